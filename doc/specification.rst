@@ -142,3 +142,96 @@ Resets
 ------
 
 ``rst_core_n`` clears the whole data path: open segments, the age map, the end queue, the end-point table, the output FIFO, the register file and the counters. SRAM contents are kept but are never used without a valid flag, and replay restarts only after 1,024 slots. ``rst_cfg_n`` clears the host side of the register port and the core side of its handshake, and nothing else. Each reset must last at least 400 ns. Release is synchronized to the reset's own clock by two flops. ``test_mode`` bypasses the reset synchronizers so that the reset pins control the flops directly during scan.
+
+Protocol models
+---------------
+
+Two Murphi models check the register port handshake and the matcher's replay at the smallest size at which accesses and end points collide. You run them with ``make model``, which needs the checker from the Debian package ``rumur`` and runs outside CI. Each model finishes within five minutes on two threads. The same run also checks each model once more for every seeded fault in the table below, and expects it to fail.
+
+Register port handshake
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The model holds the host, ``u_cfg``, the handshake side of ``u_regs``, both reset pins and their release synchronizers. Edges of ``clk_cfg`` and ``clk_core`` interleave freely, so every frequency ratio is covered. Each two-flop synchronizer is two flops, so a change of level is a message that arrives two edges of the receiving clock after it was sent. The first flop of a reset synchronizer may resolve to the old value once. Each reset is held for at least four edges of each clock. The host issues writes and reads back to back, and drops ``cfg_req`` while it asserts ``rst_cfg_n``. The register file is one register in two halves, and each write stores a new value, so that a torn write shows as two different halves.
+
+The model checks that:
+
+- ``cfg_ack`` rises only while the host waits, once per request, and never from the third ``clk_cfg`` edge after ``rst_core_n`` is asserted,
+- ``cfg_ack`` rises only once the access has taken effect, or once a core reset has lost that effect,
+- an access is performed at most once between core resets and never after its acknowledge,
+- the two halves of the register and of the read data are always equal,
+- ``cfg_ack`` is low during ``rst_cfg_n``, and otherwise falls only after ``cfg_req``,
+- the held request is loaded only while the core cannot sample it,
+- neither side receives a request or done flag that its state does not expect,
+- from every state the host can finish its access without another reset.
+
+It leaves out the address decode, the other registers, all but two data bits, scan and ``test_mode``. The last check asks only that a path to completion exists from every state, not that every run completes.
+
+Matcher replay
+^^^^^^^^^^^^^^
+
+The model runs the matcher cycle by cycle, with the live compare and then the replayed compare in every slot. The ring has 4 addresses instead of 1,024, a word is written into it 2 slots after issue, and the cooling epoch is 4 slots. There are 2 entries, each with its replay flag, creation ring address and home, and 2 homes. In each slot the chainer gives no hit, a hit without a home, a hit that joins an open segment, or a hit that opens a segment at the lowest free home. A segment can end at any slot boundary. Its end point can then fail the fit, or be allocated in either cycle of any slot, or be dropped while both entries are taken. An entry can expire at any time after its replay flag clears. Whether a hit lies in an entry's window is chosen anew at every compare.
+
+The model checks that:
+
+- each entry is compared with every live hit from the slot after its creation on, and with exactly the replayed words issued in the ring length up to and including its creation slot,
+- each hit joins at most one entry,
+- a hit in an entry's window that passed live at most one ring length before the entry's creation joins it, unless it joined another entry or belongs to the entry's own segment,
+- no hit joins the entry of its own segment, and the own-home rule never refuses a foreign hit,
+- no hit of an earlier segment at a home is in the ring while an entry of that home replays,
+- a replayed word has been written.
+
+It leaves out ticks, channels and windows (membership is free, which covers every geometry), cluster counts, charges and extents, expiry by tick, ``CTRL.flush``, the output FIFO and the chainer's ways and pipeline. Segments are told apart by a one-bit generation per home. That is exact while homes cool, because a home is then reused at most once within the span of one replay. Live compares need no own-home check, because a segment takes no hit after it has ended.
+
+Results
+^^^^^^^
+
+======================== =========== ============= =================================
+Model                    States      Time          Result
+======================== =========== ============= =================================
+Register port handshake  195,040     about 15 s    no error, six cover points reached
+Matcher replay           7,880,715   about 2 min   no error, five cover points reached
+======================== =========== ============= =================================
+
+================================================================ ==============================================
+Seeded fault                                                     Check that fails
+================================================================ ==============================================
+Either reset clears both sides of the handshake at once          no partial write
+Host holds ``cfg_req`` through ``rst_cfg_n``                     access performed twice between core resets
+Reset table that allows no acknowledge of a lost access          ``cfg_ack`` rose before the access took effect
+``rst_cfg_n`` held for one ``clk_cfg`` edge                      access performed again after its acknowledge
+``rst_cfg_n`` held for two ``clk_core`` edges                    held request reloaded while the core can sample it
+Done flag never released                                         host completes without further resets
+Released homes reused at once                                    no foreign hit of a replaying entry's home in the ring
+Entry compared in its creation slot                              entry compared live in its creation slot
+No joined bit                                                    hit joined two entries
+No own-home refusal                                              own hit joined on replay
+Replay armed by words written instead of slots issued            hit missed an entry created after it passed live
+Ring write as late as the replay read                            replay read an unwritten word
+================================================================ ==============================================
+
+The models fixed these rules:
+
+- A core reset asserted after an access has taken effect but before ``cfg_ack`` has risen is seen too late on the ``clk_cfg`` side. If the done flag has entered its synchronizer, ``cfg_ack`` still rises, at the first or second ``clk_cfg`` edge after the assertion, and the access is not repeated, so its effect is lost with the register file. Otherwise the access is served again after the reset. Either way ``cfg_ack`` rises once, and the register then holds its reset value or the written value.
+- Each domain samples the other's synchronized reset, not its pin, and its own reset sets that synchronizer to "other domain in reset".
+- A request starts only while the synchronized done flag is low, so the core never receives a request while its done flag is still set.
+- The handshake needs a reset of at least two ``clk_cfg`` edges and three ``clk_core`` edges. The 400 ns minimum gives four and 33.
+- An entry is compared with neither word of its creation slot. The word replayed in that slot was issued 1,024 slots earlier at the same ring address, so comparing it would clear the replay flag at once and the entry would miss every earlier hit. Allocating only in the replay cycle of a slot meets this rule.
+- After a core reset, replay is armed when 1,024 slots have been issued, not when 1,024 words have been written. Writes lag issue, so arming on writes suppresses the replay of the first slots after reset, and an end point allocated before slot 1,024 loses those hits.
+- Cooling alone keeps a home tag unique within one replay, so no generation number is stored.
+
+Each counterexample is a case of the testbench:
+
+============================================================= ============== ==================================================
+Counterexample                                                Run            Case
+============================================================= ============== ==================================================
+Core reset between the access and ``cfg_ack``                 reset_core     Assert ``rst_core_n`` in each ``clk_cfg`` cycle from the core's write to the rise of ``cfg_ack``. ``cfg_ack`` rises once and the register holds its reset value or the written value.
+Reset inside a write's setup window                           reset_cfg      Assert ``rst_cfg_n`` in each ``clk_core`` cycle around the write of a value that changes every bit. The register then holds the old or the new value.
+``cfg_ack`` dropped while ``cfg_req`` is high                 reset_core     Assert ``rst_core_n`` while ``cfg_ack`` and ``cfg_req`` are high. ``cfg_ack`` stays high until ``cfg_req`` falls and the write is not repeated.
+Short resets                                                  reset_both     Every reset case at exactly 400 ns, at random phases of both clocks.
+Reused home                                                   michel         A Michel electron whose segment of eight or more hits fails its fit before the muon's last segment opens and takes the freed home. The record counts the electron's hits.
+Entry compared in its creation slot                           edges          End points allocated in consecutive cycles, with Michel hits issued from 1,023 slots before to the slot of the allocation. Every hit joins.
+Replay armed by words written                                 reset_core     Michel hits in the first slots after ``rst_core_n`` is released, and their end point allocated before slot 1,024. The hits join.
+Hit joins two entries                                         overlap        Two end points with overlapping windows and a hit between them that passes live before the second is allocated. The hit counts in one cluster.
+Own hits join their entry                                     michel         A lone stopping muon with ``THRESH.min_hits`` at 3 and at 1. The record is a stopping muon.
+Host holds ``cfg_req`` through ``rst_cfg_n``                  every run      The testbench host drops ``cfg_req`` whenever it asserts ``rst_cfg_n``, and checks that it does.
+============================================================= ============== ==================================================
