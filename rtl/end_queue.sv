@@ -1,0 +1,50 @@
+// End queue of eight segments
+
+module end_queue (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        push,
+    input  logic [34:0] push_data,
+    output logic        room,
+    output logic        head_valid,
+    output logic [34:0] head_data,
+    input  logic        pop
+);
+
+    logic [34:0] entries [8];
+    logic [2:0]  write_pointer;
+    logic [2:0]  read_pointer;
+    logic [3:0]  count;
+    logic        taken;
+
+    assign taken = pop & head_valid;
+    assign head_valid = count != 4'd0;
+    assign room = ~count[3];
+    assign head_data = entries[read_pointer];
+
+    always_ff @(posedge clk) begin
+        if (push)
+            entries[write_pointer] <= push_data;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= 3'd0;
+            read_pointer <= 3'd0;
+            count <= 4'd0;
+        end else begin
+            if (push)
+                write_pointer <= write_pointer + 3'd1;
+            if (taken)
+                read_pointer <= read_pointer + 3'd1;
+            if (push & ~taken)
+                count <= count + 4'd1;
+            else if (taken & ~push)
+                count <= count - 4'd1;
+        end
+    end
+
+    // The scrubber holds a stale head rather than overfill the queue
+    assert property (@(posedge clk) push |-> room);
+
+endmodule
