@@ -1,0 +1,40 @@
+# Equivalence job for eqcheck
+
+lassign $argv work_dir netlist liberty_files
+set in_dir $work_dir/in
+
+# Copy the netlist with scan_out as an inner wire, because the RTL ties it low
+set source [open $netlist]
+set text [read $source]
+close $source
+set ports_found [regsub {,\s*scan_out\)} $text ")" text]
+set wires_found [regsub {\n\s*output \[7:0\] scan_out;} $text "\n wire \[7:0\] scan_out;" text]
+if {$ports_found != 1 || $wires_found != 1} {
+    error "equiv: scan_out not found as the last port of $netlist"
+}
+set copy [open $in_dir/netlist.v w]
+puts -nonewline $copy $text
+close $copy
+
+# Write the job
+set job [open $work_dir/job.yaml w]
+puts $job "input_paths:"
+puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+puts $job "  - \['in/netlist.v', 'in/ref.v.boxes'\]"
+puts $job "verilog_design1_top: 'godwit_trg'"
+puts $job "verilog_design2_top: 'godwit_trg'"
+puts $job "liberty_files: \[[join [lmap file $liberty_files {string cat ' $file '}] {, }]\]"
+puts $job "mode: replace"
+puts $job "golden_x: free"
+puts $job "coarse_cells: true"
+puts $job "clock: \[clk_core, clk_cfg\]"
+puts $job "constants: {scan_en: 0}"
+puts $job "control_rule: off"
+puts $job "ignored_cells: \[sky130_fd_sc_hd__tapvpwrvgnd_1\]"
+puts $job "hints: \['in/stages'\]"
+puts $job "report_json: report.json"
+puts $job "log_file: eqcheck.log"
+puts $job "budget_wall_s: 1800"
+puts $job "threads: 8"
+close $job
+puts "equiv: job written to $work_dir/job.yaml"
