@@ -1,0 +1,99 @@
+# Godwit-TRG build
+
+TOP := godwit_trg
+RTL_LIST ?= rtl/files.f
+RTL = $(shell grep -v '^\s*\(#\|$$\)' $(RTL_LIST))
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+PNR_DIR := $(BUILD)/pnr
+VIEW_DIR := $(BUILD)/views
+SIGNOFF_CONFIG := signoff/godwit_trg.toml
+
+CELL_LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIBS := $(SRAM_MASTERS:%=$(VIEW_DIR)/%.lib)
+SRAM_LEFS := $(SRAM_MASTERS:%=$(VIEW_DIR)/%.lef)
+
+FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/constraints.tcl flow/report.tcl \
+    constraints/func.sdc constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS) $(wildcard tools/hooks/*.tcl)
+
+include tools/tools.mk
+
+all: final
+
+# SRAM run-time views
+$(SRAM_LIBS) $(SRAM_LEFS) &: flow/macro_views.tcl flow/settings.tcl
+	tclsh flow/macro_views.tcl
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+$(SYNTH_DIR)/$(TOP).v: $(RTL_LIST) $(RTL) tools/synth.tcl flow/settings.tcl constraints/func.sdc constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS)
+	@echo "synth: $(words $(RTL)) sources"
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_RUN) $(SYNTH_DIR) $(RTL_LIST) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
+
+# Layout stages, each from the database of the one before
+$(PNR_DIR)/1_synth.odb: $(SYNTH_DIR)/$(TOP).v flow/1_synth.tcl $(FLOW_COMMON)
+	$(call run_stage,1_synth)
+$(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/1_synth.odb flow/2_floorplan.tcl flow/scan_replace.tcl $(FLOW_COMMON)
+	$(call run_stage,2_floorplan)
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_floorplan.odb flow/3_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(call run_stage,3_place)
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb flow/4_cts.tcl $(FLOW_COMMON)
+	$(call run_stage,4_cts)
+$(PNR_DIR)/5_grt.odb: $(PNR_DIR)/4_cts.odb flow/5_grt.tcl $(FLOW_COMMON)
+	$(call run_stage,5_grt)
+$(PNR_DIR)/6_route.odb: $(PNR_DIR)/5_grt.odb flow/6_route.tcl $(FLOW_COMMON)
+	$(call run_stage,6_route)
+$(PNR_DIR)/7_final.odb: $(PNR_DIR)/6_route.odb flow/7_final.tcl $(FLOW_COMMON)
+	$(call run_stage,7_final)
+
+$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
+
+# GDS with the cell and SRAM layouts merged in
+$(PNR_DIR)/7_final.gds: $(PNR_DIR)/7_final.odb flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py $(PNR_DIR)/7_final.def $@ > $(PNR_DIR)/gds_merge.log 2>&1 || { tail -5 $(PNR_DIR)/gds_merge.log; exit 1; }
+	@tail -1 $(PNR_DIR)/gds_merge.log
+
+floorplan: $(PNR_DIR)/2_floorplan.odb
+place: $(PNR_DIR)/3_place.odb
+cts: $(PNR_DIR)/4_cts.odb
+grt: $(PNR_DIR)/5_grt.odb
+route: $(PNR_DIR)/6_route.odb
+final: $(PNR_DIR)/7_final.gds
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(PNR_DIR)/3_place.def
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def --netlist $(SYNTH_DIR)/$(TOP).v \
+	    --chains $(PNR_DIR)/scan_chains.txt --settings flow/settings.tcl --signoff $(SIGNOFF_CONFIG)
+
+# Early sign-off of the placed design
+early: $(PNR_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def
+
+# Flow part of CI
+ci-flow: place check-floorplan early equiv
+
+# Checks of every landing
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci: ci-signoff ci-flow
+
+# Full sign-off of the routed layout
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+# Layout pictures
+pictures: $(PNR_DIR)/3_place.def $(PNR_DIR)/7_final.odb
+	for stage in 3_place 7_final; do \
+	    PICTURE_DEF=$(PNR_DIR)/$$stage.def PICTURE_PNG=$(PNR_DIR)/$$stage.png QT_QPA_PLATFORM=offscreen \
+	        openroad -exit -no_init flow/picture.tcl > $(PNR_DIR)/picture_$$stage.log 2>&1 || exit 1; \
+	done
+
+clean-layout:
+	rm -rf $(PNR_DIR)
+
+.PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff pictures clean-layout

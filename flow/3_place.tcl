@@ -1,0 +1,52 @@
+# Stage 3, placement
+
+set stage_input build/pnr/2_floorplan.odb
+source flow/open.tcl
+source flow/constraints.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Place once for wire length, then stitch the chains by location
+global_placement -density $place_density -skip_io
+source flow/scan_stitch.tcl
+
+# Put a buffer on every port, the scan ports among them
+buffer_ports -inputs -outputs
+
+# Place again for timing with the chains in
+global_placement -density $place_density -timing_driven -incremental
+estimate_parasitics -placement
+
+# Repair slew, load and fanout, scan_en among them
+repair_design -slew_margin 10 -cap_margin 10
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Check that every supply pin reaches the grid
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "place: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+        }
+    }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report the stage
+set stage_name 3_place
+source flow/report.tcl
+
+# Fail on an unconstrained endpoint, a missing clock or a loop
+if {[file size $pnr_dir/3_place.check_setup] > 0} {
+    error "place: check_setup has findings in $pnr_dir/3_place.check_setup"
+}
+
+# Save the stage
+write_db $pnr_dir/3_place.odb
+write_def $pnr_dir/3_place.def
+write_verilog $pnr_dir/3_place.v

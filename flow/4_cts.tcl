@@ -1,0 +1,35 @@
+# Stage 4, clock tree
+
+set stage_input build/pnr/3_place.odb
+source flow/open.tcl
+source flow/constraints.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Build the trees of both clocks. Skew is bounded, because the port budgets
+# count from the mean arrival and allow 500 ps of spread at the port registers.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+
+# Time against the built tree
+set ::clock_tree_built 1
+source flow/constraints.tcl
+estimate_parasitics -placement
+report_clock_skew > $pnr_dir/4_cts.skew
+
+# Repair slew and load on the tree's new loads, then setup and hold
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Report the stage
+set stage_name 4_cts
+source flow/report.tcl
+
+# Save the stage
+write_db $pnr_dir/4_cts.odb

@@ -1,0 +1,37 @@
+# Stage 5, global route
+
+set stage_input build/pnr/4_cts.odb
+set ::clock_tree_built 1
+source flow/open.tcl
+source flow/constraints.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route on the gcell grid
+global_route -congestion_iterations 100 -congestion_report_file $pnr_dir/5_grt.congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair on the routed estimate
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $pnr_dir/5_grt.congestion_incremental.rpt
+
+# Protect gates against long wires
+repair_antennas -ratio_margin $antenna_margin
+check_antennas -report_file $pnr_dir/5_grt.antenna.rpt
+estimate_parasitics -global_routing
+
+# Report the stage
+set stage_name 5_grt
+source flow/report.tcl
+
+# Save the stage
+write_db $pnr_dir/5_grt.odb
+write_guides $pnr_dir/5_grt.guide

@@ -1,0 +1,102 @@
+# Godwit-TRG flow settings
+
+# Design
+set top godwit_trg
+set rtl_list rtl/files.f
+set sdc_func constraints/func.sdc
+set sdc_shift constraints/shift.sdc
+set build_dir build
+set pnr_dir build/pnr
+set thread_count 8
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set view_dir build/views
+set corners {ss_100C_1v60 ff_n40C_1v95}
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set decap_cells {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
+
+# Cells kept out of synthesis and repair. Only the plain flops dfrtp, dfstp
+# and dfxtp are left, because the scan swap has a scan twin for each of them.
+set dont_use {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_* sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfrtn_*
+    sky130_fd_sc_hd__dfsbp_* sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__edfxtp_*
+    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dl?b* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlx*
+    sky130_fd_sc_hd__dlclkp_*
+}
+
+# Floorplan
+# Utilization counts standard cells and macros of the netlist over the core.
+set core_utilization 0.45
+set core_aspect 1.5
+set core_margin 10.0
+set macro_channel 80.0
+set macro_edge 40.0
+set north_pin_layer met2
+set west_pin_layer met3
+
+# Macro placement, by instance name
+# Row A lies on the south core edge and row B above it, charge RAMs at the west.
+set macro_row_a {*u_charge0.u_macro *u_line0.u_macro *u_line1.u_macro}
+set macro_row_b {*u_charge1.u_macro *u_line2.u_macro *u_line3.u_macro}
+set head_macros {*u_head0.u_macro *u_head1.u_macro}
+set macro_halo 5.0
+
+# Pin order, west to east on the north edge and north to south on the west
+# edge. A range [a:b] runs from bit a to bit b.
+set north_hit_ports {hit0_data[0:47] hit0_valid hit0_ready hit1_data[0:47] hit1_valid hit1_ready}
+set north_cand_ports {cand_data[0:63] cand_valid cand_ready}
+set west_ports {
+    cfg_req cfg_we cfg_addr[0:5] cfg_wdata[0:31] cfg_ack cfg_rdata[0:31]
+    clk_cfg rst_cfg_n clk_core rst_core_n test_mode scan_en scan_in[0:7] scan_out[0:7]
+}
+
+# Pin groups over the ingress and the output FIFO, as fractions of the core width
+set hit_pins_centre 0.30
+set cand_pins_centre 0.80
+set north_pin_pitch 3.68
+set west_pin_pitch 6.80
+set west_pins_top 40.0
+
+# Power grid
+set rail_width 0.48
+set strap_met4_width 1.6
+set strap_met4_pitch 56.0
+set strap_met5_width 3.2
+set strap_met5_pitch 56.0
+
+# Placement
+set place_density 0.60
+
+# Clock tree
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_max_skew 0.25
+set cts_max_sink_slew 0.20
+set hold_margin 0.10
+set setup_margin 0.0
+
+# Routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set antenna_margin 30
+
+# Scan
+# Chains 0 to 6 hold the clk_core flops and chain 7 the clk_cfg flops. No
+# chain may end on a flop of a synchronizer, found by its instance name.
+set scan_core_chains 7
+set scan_cfg_chain 7
+set scan_no_end {*u_sync* *u_rst* *sync*}
+

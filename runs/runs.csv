@@ -1,0 +1,12 @@
+run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,cell_area_um2,cells,source
+01,3_place,0.000,0.000,0.544,-0.086,,,586690,62043,flow estimate at ss; hold on ideal clocks
+01,6_route,,,,,,0,610282,63584,timing not valid: extracted wires were not loaded
+02,3_place,0.000,0.000,0.698,0.243,,,592072,63550,flow estimate at ss
+02,5_grt,0.000,0.000,0.862,0.102,,,602283,63714,flow estimate; 557 tracks over the adjusted capacity; overflow not recorded
+02,6_route,0.000,0.000,0.858,0.094,,0,602902,63888,flow extraction
+02,signoff,-18.347,-32.24,-18.347,0.083,,0,602900,,signoff timing and layout; func ss +0.910; shift fails on crossing bound
+03,3_place,0.000,0.000,0.019,0.100,,,592566,63858,flow estimate at ss; ports buffered
+03,4_cts,0.000,0.000,0.705,0.100,,,599163,63403,flow estimate
+03,5_grt,0.000,0.000,0.577,0.103,42,,600717,63835,flow estimate; 42 gcell edges over their free tracks after incremental routing
+03,6_route,0.000,0.000,0.553,0.106,,0,601021,63920,flow extraction
+03,signoff,0.000,0.000,0.685,0.092,,0,601021,63920,signoff timing and layout; power and ir not run
