@@ -73,7 +73,21 @@ A home is busy from the opening of its segment until the segment's fit fails, th
 Ageing and ending
 ^^^^^^^^^^^^^^^^^
 
-Every head has a two-bit age, cleared when the head is updated. The chainer keeps an age base tick. When the live tick is at least half of ``CHAIN.gap`` (rounded down, at least 1) ahead of the base, the base advances by that step, once per slot at most, and every open head's age increases, saturating at 3. A head of age 3 is stale, which happens between one and one and a half gaps after its last hit. A stale head could not be extended anyway, because its tick difference is already beyond the gap.
+Every head has a two-bit age, cleared when the head is updated. The age step is half of ``CHAIN.gap`` rounded up, and 1 for a gap below 2. The chainer keeps an age base tick and, in every slot, compares the live tick with it:
+
+============================================== ==============================================================
+Live tick minus base                           Action
+============================================== ==============================================================
+any, while no segment is open                  The base is set to the live tick.
+less than one step                             Nothing changes.
+one step or more, less than two                The base advances by one step, and every open head's age increases by 1.
+two steps or more, less than three             The base advances by two steps, and every open head's age increases by 2.
+three steps or more                            The base is set to the live tick, and every open head becomes stale.
+============================================== ==============================================================
+
+Ages saturate at 3, and a head of age 3 is stale. The head that the slot's own hit updates or opens has age 0 afterwards. After every slot the base lies less than one step behind the live tick, so a head becomes stale more than two steps, and at most three steps, after its last hit, which is between one and one and a half gaps. A stale head could not be extended anyway, because its tick difference is already beyond the gap.
+
+After a core reset the live tick and the base are 0 until the first word is merged. Because the base follows the live tick while no segment is open, the first ticks may have any value.
 
 The scrubber ends stale heads. It picks them from the age map, lowest channel and way first, reads each once on a free port cycle of its head RAM, closes it and puts it into the end queue. If an end read has waited 16 slots, the chainer asks the ingress to hold one slot. While the end queue (eight entries) is full the scrubber waits, and the stale head stays open until it can be queued. While ``CTRL.flush`` is set, every open head counts as stale.
 
@@ -93,12 +107,12 @@ Delay line
 
 The delay line is a ring of 1,024 words, one for each ring address, in four SRAMs. Each slot's word is written a few slots after issue, once the chainer's home tag and the matcher's live result are known, and read back 1,024 slots after issue, as the replayed word. A word holds whether it is a hit, the global channel, the tick, the integral, the home tag and whether it has one, and the joined bit, set when the hit joined an end point live.
 
-After a core reset, replayed words are empty until 1,024 slots have been written, because the SRAM contents are not reset.
+After a core reset, replayed words are empty until 1,024 slots have been issued, because the SRAM contents are not reset. The word replayed in slot n is then the one issued in slot n - 1,024, for every n from 1,024 on.
 
 Matcher
 -------
 
-The matcher holds ``NUM_ENTRIES`` end points in flops. Each entry holds its end point (global channel and tick), its home, the ring address of its creation slot, a replay flag, the cluster hit count, the cluster charge, the smallest and largest channel and tick of the cluster and end point, and the fit scale.
+The matcher holds ``NUM_ENTRIES`` end points in flops. ``NUM_ENTRIES`` is 24. The first synthesis gave 50,324 cells with 32 entries, against the plan's 37,000, so the parameter was set to the smallest value that the architecture allows. Each entry holds its end point (global channel and tick), its home, the ring address of its creation slot, a replay flag, the cluster hit count, the cluster charge, the smallest and largest channel and tick of the cluster and end point, and the fit scale.
 
 Matching
 ^^^^^^^^
