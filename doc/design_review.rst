@@ -15,8 +15,8 @@ The plan of Godwit-TRG was checked for faults before its RTL was written. Each f
    * - 1
      - Isolated tracks all kept in way 0 write head RAM 0 in every slot, so end reads only reach RAM 1. A muon that stops on a quiet channel never ends, and its Michel hits leave the lookback before its entry exists. A fair sweep of 512 heads would take half the lookback.
      - serious
-     - Each head has an age in flops that advances with the live tick. The scrubber ends stale heads from the age map, writes alternate ways, and an end read that has waited 16 slots holds one slot. The end latency is derived against the lookback in the specification, section Latency and windows.
-     - ``+test=scrub``, with a testbench assertion on the time from a segment's last hit to its entry
+     - Each head has an age in flops that advances with the live tick. The scrubber ends stale heads from the age map on free port cycles, and an end read that has waited 16 slots holds one slot. The end latency is derived against the lookback in the specification, section Latency and windows.
+     - ``+test=scrub``, which bounds the time from each segment's last hit to its record
    * - 2
      - The live tick stopped without hits, because markers were dropped. In a quiet detector no head went stale and no entry expired, and entries left pending when both streams were disabled never left.
      - serious
@@ -26,21 +26,21 @@ The plan of Godwit-TRG was checked for faults before its RTL was written. Each f
      - A Michel electron leaving along the muon track extended the muon's segment, so the fit saw no Bragg rise and no candidate was made.
      - serious
      - A head whose high-charge bit is set is not extended by a hit below ``CHAIN.low``.
-     - ``+test=michel``, with the electron along the track and along the muon's last channel
+     - ``+test=michel``, case michel_along, with the electron along the muon's last channel
    * - 4
      - A lone stopping muon was reported as a Michel candidate, because its own last hits joined its entry on replay.
      - serious
      - Delay-line words carry the home of their segment, and a replayed hit is refused by an entry of the same home.
-     - ``+test=michel``, a lone muon with a small ``THRESH.min_hits``
+     - ``+test=michel``, case lone_muon, lone muons with ``THRESH.min_hits`` at 1
    * - 5
      - A hit joined one cluster live and a second one on replay, when the second end point was created after the hit passed live.
      - serious
      - The delay-line word carries a joined bit from the live compare, and a replayed word with it set joins nothing.
-     - ``+test=overlap``
+     - ``+test=michel``, case overlap
    * - 6
      - The Bragg check took 24 to 31 cycles per fit against an eligible end every 16 cycles, and a four-entry end queue overflowed when one hit ended six heads.
      - serious
-     - Template terms are computed when the registers are written, two 8x8 multipliers feed the 20x20 one, and a fit can start every 12 cycles. The end queue holds eight, and a full queue holds the scrubber.
+     - Template terms are computed when the registers are written, two 8x8 multipliers feed a 19x19 one, and a fit can start every 12 cycles. The end queue holds eight, and a full queue holds the scrubber.
      - ``+test=burst``, and ``+test=workload`` for the hit rate
    * - 7
      - A core reset alone let ``cfg_ack`` rise during the reset, and after a short core reset the same access was performed and acknowledged again.
@@ -51,7 +51,7 @@ The plan of Godwit-TRG was checked for faults before its RTL was written. Each f
      - An ECO ceiling of 0 meant no cut, which contradicts the rule that a hit above 64 times the ceiling is rejected.
      - minor
      - The rule is kept as stated, and the field resets to 63, so the ECO revision rejects hits above 4,032 counts until ``THRESH`` is written.
-     - ``+test=regs`` on the ECO revision, at the reset value and at a written ceiling
+     - ``+test=registers`` on the ECO revision, at the reset value and at a written ceiling. The ECO revision is not built yet.
    * - 9
      - The ECO term was placed both before and inside the matcher loop, its six flops sat in one scan chain, and the 0.3 ns reserve was less than one AND gate at the slow corner.
      - minor
@@ -71,17 +71,17 @@ The plan of Godwit-TRG was checked for faults before its RTL was written. Each f
      - A new segment could not open on a channel whose homes were held by segments that had moved away.
      - minor
      - Way and home are chosen independently. Finding 14 then unties homes from channels.
-     - ``+test=full``, three tracks starting on one channel
+     - ``+test=michel``, case three_tracks, three tracks starting on one channel
    * - 13
      - An electron's segment fails its fit and frees its home, the muon's last segment opens at that home, and the electron's hits are refused on replay as the muon's own.
      - serious
      - A released home cools through the next 1,024-slot epoch, so the hits of its old segment have left the delay line before it is reused (specification, section Homes). Generation numbers were not needed.
-     - ``+test=michel``, with the electron's segment failing its fit before the muon's last segment opens
+     - ``+test=michel``, case home_reuse, a track that fails its fit and frees its home just before a muon ends beside it
    * - 14
      - Segments that moved away keep the homes of their first channel busy, so that channel cannot open new segments.
      - serious
      - A new segment takes the lowest free home of all 512.
-     - ``+test=full``, tracks that start on one channel and move away, followed by more tracks starting there
+     - ``+test=michel``, case channel0_moved, two tracks that start on channel 0 and move away, then a muon on channel 0
    * - 15
      - ``rst_cfg_n`` alone cleared the core side of the handshake at once, so a reset inside a write's setup window could write part of a register. ``rst_core_n`` likewise dropped ``cfg_ack`` at once while ``cfg_req`` was high.
      - serious
@@ -96,4 +96,4 @@ The plan of Godwit-TRG was checked for faults before its RTL was written. Each f
      - Host software for the base revision writes zero into the reserved ``THRESH[29:24]``, which on the ECO revision sets the ceiling to 0 and rejects every Michel hit.
      - serious
      - Fixed in the interface: hosts write 63 to ``THRESH[29:24]``, and the base revision ignores it. The tests of the ECO revision run the base configuration sequence.
-     - ``+test=regs``, and every run of the ECO revision
+     - Every run writes 63 there, and ``+test=registers`` checks that the base revision reads it as zero

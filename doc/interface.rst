@@ -35,7 +35,7 @@ Port                  Direction Description
 ``hit1_ready``        out       Stream 1 word accepted when ``hit1_valid`` is also high
 ===================== ========= ========================================================
 
-A word is transferred on a rising edge of ``clk_core`` at which both ``valid`` and ``ready`` are high. Once ``valid`` is high it must stay high, with the word unchanged, until the transfer. ``ready`` comes from a register and does not depend on ``valid`` in the same cycle. ``ready`` is low while ``rst_core_n`` is asserted, for two cycles after it is released, and while a stream is disabled in ``CTRL``.
+A word is transferred on a rising edge of ``clk_core`` at which both ``valid`` and ``ready`` are high. Once ``valid`` is high it must stay high, with the word unchanged, until the transfer. ``ready`` comes from a register and does not depend on ``valid`` in the same cycle. ``ready`` is low while ``rst_core_n`` is asserted, for two cycles after it is released, and while a stream is disabled in ``CTRL``. It falls one ``clk_core`` cycle after a write of ``CTRL`` that disables its stream takes effect, and rises one cycle after a write that enables it, if its buffer has room. Words that a stream has already accepted when it is disabled stay in the block and are merged after the stream is enabled again.
 
 Every stream must be in tick order, and a hit finder must send a tick marker at least every 16 ticks while it has no hits. A word with ``flags[4]`` set is a tick marker. It carries no hit and only says that the stream has no earlier hit to send. Ticks wrap at 2^14 and are compared as differences modulo 2^14.
 
@@ -102,16 +102,22 @@ Resets
 
 The two domains can be reset alone or together. A reset that starts or ends during an access has this outcome:
 
-=========================================== ==================================================================
-Case                                        Outcome
-=========================================== ==================================================================
-``rst_core_n`` asserted, access not yet     The access is served once after the core leaves reset, and acknowledged once. The register file has its reset values before the access takes effect.
-acknowledged
-``rst_core_n`` asserted while ``cfg_ack``   ``cfg_ack`` stays high until the host drops ``cfg_req``. The access is not repeated. Its effect is lost with the rest of the register file.
-is high
-``rst_cfg_n`` asserted                      ``cfg_ack`` goes low at once. An access whose request has not reached the core is not performed. One that has reached it is performed in full. No register is written in part.
-Both asserted                               As for ``rst_cfg_n``, and the register file has its reset values.
-=========================================== ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - ``rst_core_n`` asserted before the access took effect in the core
+     - The access is served once after the core leaves reset, and acknowledged once. The register file has its reset values before the access takes effect.
+   * - ``rst_core_n`` asserted after the access took effect in the core but before ``cfg_ack`` rose
+     - ``cfg_ack`` rises once, at the first or second ``clk_cfg`` edge after the assertion. The access is not repeated, and the register then holds its reset value. If the assertion comes before the first ``clk_cfg`` edge after the access, the access is instead served once more after the core leaves reset, as in the row above, and the register holds the written value.
+   * - ``rst_core_n`` asserted while ``cfg_ack`` is high
+     - ``cfg_ack`` stays high until the host drops ``cfg_req``. The access is not repeated. Its effect is lost with the rest of the register file.
+   * - ``rst_cfg_n`` asserted
+     - ``cfg_ack`` goes low at once. An access whose request has not reached the core is not performed. One that has reached it is performed in full. No register is written in part.
+   * - Both asserted
+     - As for ``rst_cfg_n``, and the register file has its reset values.
 
 The host must hold ``cfg_req`` low while ``rst_cfg_n`` is asserted, and may raise it in the first ``clk_cfg`` cycle after release. ``cfg_ack`` does not rise while ``rst_core_n`` is asserted, from the third ``clk_cfg`` edge after its assertion on. ``cfg_ack`` never rises twice for one request.
 
@@ -157,16 +163,16 @@ CUT      31:24    ``scale_max``    64    Largest fit scale A/B, with four fracti
 STATUS   0        ``segments``     0     At least one segment is open
 STATUS   1        ``pending``      0     At least one end point waits in the table or in the end queue, or a fit is running
 STATUS   2        ``output``       0     At least one record waits in the output FIFO
-STATUS   3        ``armed``        0     The delay line is full and replay runs
+STATUS   3        ``armed``        0     1,024 slots have been issued since the core reset, and replay runs
 COUNT    15:0     ``sent``         0     Candidate records sent, saturating at 65,535
 COUNT    31:16    ``dropped``      0     End points dropped because the table was full, saturating at 65,535
-LOOKUPS  31:0     ``lookups``      0     Matcher comparisons of live and replayed hits, wrapping
+LOOKUPS  31:0     ``lookups``      0     Matcher comparisons, wrapping. One for every live hit, and once ``STATUS.armed`` is set one for every replayed hit, including a hit that joined an end point live.
 ======== ======== ================ ===== ================================================================
 
 The template resets to T0 to T7 = 40, 28, 20, 16, 14, 12, 11, 10 (``TMPL0`` = 0x10141C28, ``TMPL1`` = 0x0A0B0C0E).
 
-After a write to ``TMPL0``, ``TMPL1`` or ``CUT``, the Bragg check recomputes its template terms in 12 ``clk_core`` cycles and holds fits meanwhile.
+After a write to ``TMPL0``, ``TMPL1`` or ``CUT``, the Bragg check recomputes its template terms in 11 ``clk_core`` cycles. It waits for the fits in flight, which finish with the old values, and starts no fit until the terms are done. The update starts two cycles after the write at the earliest, and it also runs once after a core reset.
 
 ``THRESH[29:24]`` is reserved in this revision. A later revision uses it as an integral ceiling whose widest setting is 63. Host software must write 63 to it, so that the same configuration keeps that revision at its widest ceiling. This revision ignores the value.
 
-Write ``tick_window`` and ``gap`` within the limits that the specification derives from the delay line (section Latency and windows), or Michel hits that precede their end point can be lost.
+Choose ``tick_window`` and ``gap``, together with the tick-marker spacing of the hit finders, within the limit that the Godwit-TRG specification derives in section Latency and windows, or Michel hits that precede their end point can be lost.

@@ -21,12 +21,14 @@ u_matcher   ``matcher``      End-point table, broadcast, compare, resolve, updat
 u_output    ``cand_output``  Four-entry FIFO to ``cand_*``
 u_regs      ``core_regs``    Register file and the ``clk_core`` side of the register port
 u_cfg       ``cfg_port``     The ``clk_cfg`` side of the register port
+u_rst_core  ``reset_sync``   Release of ``rst_core_n`` on ``clk_core``
+u_rst_cfg   ``reset_sync``   Release of ``rst_cfg_n`` on ``clk_cfg``
 =========== ================ ==================================================================================
 
 Slots
 ^^^^^
 
-The merged stream runs in slots of two ``clk_core`` cycles. In every slot the ingress issues exactly one word to the chainer, the matcher and the delay line: a hit, or a tick-only word when no hit can be issued. Each slot has a ring address, the slot number modulo 1,024. The chainer takes one hit per slot. The matcher compares the live word in the first cycle of its slot and the replayed word, issued 1,024 slots earlier, in the second.
+The merged stream runs in slots of two ``clk_core`` cycles. In every slot the ingress issues exactly one word to the chainer, the matcher and the delay line: a hit, or a tick-only word when no hit can be issued. Each slot has a ring address, the slot number modulo 1,024. The chainer takes one hit per slot. The matcher makes one comparison per cycle. It compares the live word of slot n in the second cycle of slot n, and the replayed word of slot n, issued 1,024 slots earlier, in the first cycle of slot n+1.
 
 The live tick is the tick of the word of the current slot. It never moves backwards.
 
@@ -40,7 +42,7 @@ Each stream has a two-entry skid buffer. A stream head is the oldest word in its
 3. If the taken head is a hit, it is issued. If it is a tick marker, it is consumed, and the slot carries a tick-only word with the marker's tick.
 4. If no head can be taken, the slot carries a tick-only word with the last live tick.
 
-The global channel of a hit is {stream, channel}. Ticks are compared by their difference modulo 2^14, taken as signed.
+The global channel of a hit is {stream, channel}. Ticks are compared by their difference modulo 2^14, taken as signed. After a core reset, slot 0 carries a tick-only word with tick 0 and ring address 0.
 
 Chainer
 -------
@@ -64,6 +66,27 @@ A selected head on channel c is updated in place. A selected head on c-1 or c+1 
 A hit that joins no head opens a new segment on channel c when a way of c is free (way 0 first) and a home is free. The new head has the hit's tick, one hit, direction none and the high-charge bit if q is at least ``CHAIN.high``. It takes the lowest-numbered free home. A hit that can neither join nor open is not chained, and its delay-line word carries no home.
 
 A head whose high-charge bit is set is not extended by a hit below ``CHAIN.low``, so a muon segment ends at its Bragg peak, and a Michel electron that leaves along the track opens a segment of its own.
+
+Pipeline
+^^^^^^^^
+
+The head of a channel and way is one word of the head RAM of that way, at the channel's address. A head-valid map in flops says which words hold an open head, so the RAM contents are never used without it.
+
+============ ========================================================================
+Bits         Head word field
+============ ========================================================================
+13:0         Last tick
+16:14        Charge pointer, the position that the next charge takes
+17           Eight or more hits
+26:18        Home
+28:27        Direction: 00 none, 01 up (towards higher channels), 10 down
+29           High charge seen
+31:30        Zero
+============ ========================================================================
+
+A hit of slot n on channel c reads the heads of c-1 (port 0) and c (port 1) of both head RAMs in the first cycle of slot n, and the head of c+1 (port 1) in the second cycle. A head is read only where the map shows it open and no update in flight covers it. The read data are registered beside the macros. The stage before the loop runs in the first cycle of slot n+1. It applies the updates of the two slots before (the bypass) to the heads read and checks the heads of c-1 and c against the hit. The loop runs in the second cycle of slot n+1. It checks the heads of c+1, selects one head and forms the new head word. The maps, the ages and the charge RAM take the update at the start of slot n+2, and the head RAM is written in the second cycle of slot n+2. The home tag of slot n reaches the delay line in the first cycle of slot n+2.
+
+The charge RAMs take one byte per hit at the home's address {home[7:0], pointer[2]}, byte pointer[1:0], in the RAM that home[8] selects.
 
 Homes
 ^^^^^
@@ -100,12 +123,33 @@ An ended segment with fewer than eight hits releases its home and goes no furthe
 - the segment passes when B C - A A <= ``CUT.chi2`` B, and ``CUT.scale_min`` B <= 16 A <= ``CUT.scale_max`` B, and B is not zero,
 - the fit scale is floor(16 A / B), saturating at 255.
 
-B, ``CUT.chi2`` B, ``CUT.scale_min`` B and ``CUT.scale_max`` B depend on the registers alone and are computed after a write to ``TMPL0``, ``TMPL1`` or ``CUT``. A fit starts at most every 12 cycles. A segment that passes gives an end point (its last channel and tick, its home and its fit scale) to the matcher. One that fails releases its home.
+B, ``CUT.chi2`` B, ``CUT.scale_min`` B and ``CUT.scale_max`` B depend on the registers alone and are computed after a write to ``TMPL0``, ``TMPL1`` or ``CUT``. A segment that passes gives an end point (its last channel and tick, its home and its fit scale) to the matcher. One that fails releases its home.
+
+Counting from the cycle in which the Bragg check pops a segment from the end queue, it reads the two charge words in cycles 1 and 2, sums Q T and Q Q on two 8x8 multipliers in cycles 5 to 12, forms B C and A A on a two-stage 19x19 multiplier and divides 16 A by B one bit a cycle. The release of the home, together with the allocation if the segment passes, comes in cycle 23. The next fit can start in cycle 12, so fits start at most every 12 cycles. A segment with fewer than eight hits is released in the cycle after its pop. The wide multiplier is 19x19 rather than 20x20, because A, B and C never exceed 19 bits (8 x 255 x 255 is below 2^19).
+
+The template terms are updated in 11 cycles. The update waits for the fits in flight to finish, and no fit starts until it is done. It runs after every write of ``TMPL0``, ``TMPL1`` or ``CUT`` and once after a core reset. At the start of the update the Bragg check takes its own copy of the template, so a fit always uses the template from which its terms were computed.
 
 Delay line
 ----------
 
-The delay line is a ring of 1,024 words, one for each ring address, in four SRAMs. Each slot's word is written a few slots after issue, once the chainer's home tag and the matcher's live result are known, and read back 1,024 slots after issue, as the replayed word. A word holds whether it is a hit, the global channel, the tick, the integral, the home tag and whether it has one, and the joined bit, set when the hit joined an end point live.
+The delay line is a ring of 1,024 words, one for each ring address, in four SRAMs. Each slot's word is written once the chainer's home tag and the matcher's live result are known, and read back 1,024 slots after issue, as the replayed word. A word holds whether it is a hit, the global channel, the tick, the integral, the home tag and whether it has one, and the joined bit, set when the hit joined an end point live.
+
+The word of ring address r is written in slot r+8 (slot numbers modulo 1,024). Its home tag arrives two slots after issue and its live result one slot after issue. The word is read in slot r+1,023 and replayed in slot r+1,024, so a read never meets an unwritten word.
+
+======= ================================
+Bits    Delay-line word field
+======= ================================
+0       Hit
+8:1     Global channel
+22:9    Tick
+36:23   Integral
+45:37   Home tag
+46      Has a home tag
+47      Joined live
+63:48   Zero
+======= ================================
+
+Ring addresses 0 to 511 are held in ``u_line0`` (bits 31:0) and ``u_line1`` (bits 63:32), and 512 to 1,023 in ``u_line2`` and ``u_line3``.
 
 After a core reset, replayed words are empty until 1,024 slots have been issued, because the SRAM contents are not reset. The word replayed in slot n is then the one issued in slot n - 1,024, for every n from 1,024 on.
 
@@ -119,31 +163,41 @@ Matching
 
 A hit matches an open entry when the hit's channel differs from the end point's by at most ``MATCH.chan_window`` and its tick differs from the end point's, modulo 2^14 taken as signed, by at most ``MATCH.tick_window``. The live hit of a slot is compared with every open entry. A replayed hit is compared only with the entries that have their replay flag set, and does not join one whose home equals the hit's home tag. A replayed word with the joined bit set joins nothing. Of the matching entries the lowest index wins, and its count, charge and extents take the hit.
 
-An entry allocated during a slot is seen by the live hits of the following slots, and by the replayed words that were issued in the 1,024 slots up to and including its creation slot. Its replay flag clears after the replayed word with its own creation ring address has been compared. Each hit therefore joins at most one end point, either live or on replay, and a hit that precedes an end point by less than the lookback still joins it.
+The matcher works one cycle behind the slot. The live word of slot n is compared in the second cycle of slot n, and the replayed word of slot n in the first cycle of slot n+1. The per-hit window bounds (channel plus and minus the channel window, tick plus and minus the tick window) are computed and registered in the cycle before the compare, so no register value enters the compare directly. The live result of slot n (``join_valid``) goes to the delay line in the first cycle of slot n+1.
+
+An end point that arrives from the Bragg check in slot n, in either cycle, is written into its entry in the replay cycle of slot n, which is the first cycle of slot n+1, and its creation ring address is that of slot n. The entry is compared with neither word of slot n. It is compared with the live words from slot n+1 on, and with the replayed words of slots n+1 to n+1,024, which were issued in the 1,024 slots up to and including slot n. Its replay flag clears with the compare of the replayed word of its own creation ring address. Each hit therefore joins at most one end point, either live or on replay, and a hit that precedes an end point by less than the lookback still joins it.
 
 Allocation and expiry
 ^^^^^^^^^^^^^^^^^^^^^
 
 A new end point takes the lowest free entry, with count and charge zero and its extents at the end point. When no entry is free it is dropped and counted in ``COUNT.dropped``. Either way its home is released.
 
-An entry expires when its replay flag is clear and the live tick is more than ``MATCH.tick_window`` past its end tick, or, while ``CTRL.flush`` is set, as soon as its replay flag is clear. The lowest expired entry is turned into a record and moved to the output FIFO, one per cycle while the FIFO has room, and the entry is freed. It is a Michel candidate when its count is at least ``THRESH.min_hits``.
+An entry expires when its replay flag is clear and the live tick is more than ``MATCH.tick_window`` past its end tick, or, while ``CTRL.flush`` is set, as soon as its replay flag is clear. Expiry is decided in the live compare cycle. Each entry that expires is turned into a record, moved to the output FIFO while the FIFO has room, and freed. Records leave in the order in which their entries expired, and entries that expire in the same cycle leave lowest index first. To keep that order each entry stores the number of its expiry group. A record is a Michel candidate when its count is at least ``THRESH.min_hits``.
+
+The matcher counts one comparison for every live hit and, once the delay line is armed, for every replayed hit word, including a word whose joined bit is set, because each of them takes a compare cycle. ``LOOKUPS`` holds the count.
 
 Latency and windows
 -------------------
 
-A hit that precedes its end point can only join on replay, so the end point's entry must exist before the hit leaves the delay line, 1,024 slots after issue. The slowest way from a segment's last hit to its entry is:
+A hit that precedes its end point can only join on replay, so the end point's entry must be created no later than 1,023 slots after the hit was issued. The slowest way from a segment's last hit to its entry is:
 
-=============================== ======================================
-Step                            Worst case
-=============================== ======================================
-ageing to stale                 1.5 gap + one age step in ticks
-age base catching up            1 slot
-waiting for an end read         16 slots
-end queue (eight fits ahead)    48 slots
-fit and allocation              12 slots
-=============================== ======================================
+======================================================== ======================================
+Step                                                     Worst case
+======================================================== ======================================
+ageing to stale                                          three age steps, at most 2 gap ticks
+live tick behind the quieter stream's tick markers       the marker spacing, at most 16 ticks
+age map update and scrubber pick                         4 slots
+waiting for a free port, then the held slot              17 slots
+end read and close                                       2 slots
+end queue, eight segments ahead, one fit every 12 cycles 48 slots
+fit, release and allocation (cycle 23, then replay)      13 slots
+======================================================== ======================================
 
-With the TPC sampled at 2 MHz, one tick lasts 0.5 us, which is 20.8 slots of 24 ns. The fixed part is 77 slots, or about 3.7 ticks. A Michel hit at most ``MATCH.tick_window`` ticks before its end point joins when tick_window + 2 gap + 3.7 <= 1024 / 20.8 = 49.2 ticks. At the reset values (gap 8, tick window 24) the sum is 43.7 ticks. Keep tick_window + 2 gap at or below 45.
+The live tick can lag the drift time by the marker spacing of a stream that has no hits, because the merge waits for that stream's next marker before it issues later ticks.
+
+With the TPC sampled at 2 MHz, one tick lasts 0.5 us, which is 20.8 slots of 24 ns. The fixed part is 84 slots, or about 4.0 ticks. A Michel hit at most ``MATCH.tick_window`` ticks before its end point joins when tick_window + 2 gap + marker spacing + 4.0 <= 1,023 / 20.8 = 49.1 ticks. With the reset values (gap 8, tick window 24) and hit finders that send a marker every 4 ticks the sum is 48.0 ticks. Keep tick_window + 2 gap + marker spacing at or below 45, where the marker spacing is the longest time in ticks between the tick markers of a hit finder that has no hits.
+
+The table assumes that at most eight ended segments are ahead of the one in question and that no template write falls in between. It also assumes that the ingress keeps pace with the drift time. A burst that holds the streams back spreads its ticks over more slots, and hits of such a burst can leave the ring before their end point's entry exists.
 
 Register port
 -------------
@@ -156,6 +210,263 @@ Resets
 ------
 
 ``rst_core_n`` clears the whole data path: open segments, the age map, the end queue, the end-point table, the output FIFO, the register file and the counters. SRAM contents are kept but are never used without a valid flag, and replay restarts only after 1,024 slots. ``rst_cfg_n`` clears the host side of the register port and the core side of its handshake, and nothing else. Each reset must last at least 400 ns. Release is synchronized to the reset's own clock by two flops. ``test_mode`` bypasses the reset synchronizers so that the reset pins control the flops directly during scan.
+
+Unit interfaces
+---------------
+
+Every signal below is in the ``clk_core`` domain, except the crossing signals of the register port. Every unit has the clock input ``clk`` and the reset ``rst_n`` (asynchronous, active low), which the top drives from the synchronized resets of ``u_rst_core`` (``core_rst_n``) and ``u_rst_cfg`` (``cfg_rst_n``). ``u_bragg`` and ``u_regs`` also take ``scan_en`` for the test enable of their clock gates.
+
+Issued word
+^^^^^^^^^^^
+
+The ingress drives the issued word to the chainer, the delay line and the matcher. Every ``iss_*`` signal changes only at the start of a slot and holds for both cycles.
+
+======================= ======================== ==================================================================
+Signal                  From, to                 Meaning
+======================= ======================== ==================================================================
+``slot_start``          u_ingress, all three     1 in the first cycle of every slot, 0 in the second. It runs freely after reset.
+``iss_hit``             u_ingress, all three     1 for a hit, 0 for a tick-only word
+``iss_channel[7:0]``    u_ingress, all three     Global channel
+``iss_tick[13:0]``      u_ingress, all three     Tick, the live tick
+``iss_integral[13:0]``  u_ingress, all three     Integral. The charge is ``iss_integral[13:6]``.
+``iss_peak[7:0]``       u_ingress                Peak. It travels with the word, but no unit uses it.
+``iss_ring[9:0]``       u_ingress, all three     Ring address, the slot number modulo 1,024
+``hold_request``        u_chainer, u_ingress     1 in any cycle of slot n makes slot n+1 a tick-only word with the last live tick
+======================= ======================== ==================================================================
+
+Home tags, live results and replay
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+======================= ======================== ==================================================================
+Signal                  From, to                 Meaning
+======================= ======================== ==================================================================
+``tag_valid``           u_chainer, u_delay       One-cycle pulse per slot, in the first cycle of slot n+2 for slot n
+``tag_ring[9:0]``       u_chainer, u_delay       Ring address of the tagged slot
+``tag_has_home``        u_chainer, u_delay       The hit joined or opened a segment
+``tag_home[8:0]``       u_chainer, u_delay       Home of that segment
+``join_valid``          u_matcher, u_delay       One-cycle pulse per slot, in the first cycle of slot n+1 for slot n
+``join_ring[9:0]``      u_matcher, u_delay       Ring address of the compared live word
+``join_hit``            u_matcher, u_delay       The live hit joined an entry
+``rep_hit``             u_delay, u_matcher       The replayed word is a hit, 0 before the ring is armed
+``rep_channel[7:0]``    u_delay, u_matcher       Replayed global channel
+``rep_tick[13:0]``      u_delay, u_matcher       Replayed tick
+``rep_integral[13:0]``  u_delay, u_matcher       Replayed integral
+``rep_has_home``        u_delay, u_matcher       The replayed word has a home tag
+``rep_home[8:0]``       u_delay, u_matcher       Replayed home tag
+``rep_joined``          u_delay, u_matcher       The replayed hit joined an entry live
+``ring_armed``          u_delay, u_regs          1,024 slots have been issued since reset
+======================= ======================== ==================================================================
+
+The ``rep_*`` signals hold the word issued 1,024 slots earlier for the whole slot whose ``iss_ring`` equals its ring address, with the same timing as ``iss_*``.
+
+Chainer and Bragg check
+^^^^^^^^^^^^^^^^^^^^^^^
+
+======================= ======================== ==================================================================
+Signal                  From, to                 Meaning
+======================= ======================== ==================================================================
+``end_valid``           u_chainer, u_bragg       The end queue holds a segment
+``end_ready``           u_bragg, u_chainer       Pop the head of the end queue. Combinational.
+``end_home[8:0]``       u_chainer, u_bragg       Home of the ended segment
+``end_channel[7:0]``    u_chainer, u_bragg       Channel of its last hit
+``end_tick[13:0]``      u_chainer, u_bragg       Tick of its last hit
+``end_full``            u_chainer, u_bragg       The segment has eight or more hits
+``end_pointer[2:0]``    u_chainer, u_bragg       Charge pointer after the last write. Q0 is at pointer - 1, Q7 at the pointer.
+``chg_read``            u_bragg, u_chainer       Read one charge word on port 1 of the charge RAMs, which only the Bragg check reads
+``chg_home[8:0]``       u_bragg, u_chainer       Home to read
+``chg_word``            u_bragg, u_chainer       0 for charges 0 to 3, 1 for charges 4 to 7. Byte k of word w holds charge 4w+k.
+``chg_valid``           u_chainer, u_bragg       Charge word valid, exactly two cycles after ``chg_read``
+``chg_data[31:0]``      u_chainer, u_bragg       Charge word, registered beside the macro
+``rel_valid``           u_bragg, u_chainer       One-cycle pulse that releases a home
+``rel_home[8:0]``       u_bragg, u_chainer       Home released
+``segments_open``       u_chainer, u_regs        At least one segment is open
+``chainer_busy``        u_chainer, u_regs        The end queue is not empty
+======================= ======================== ==================================================================
+
+The Bragg check releases a short segment, a failed fit, and an end point that it hands to the matcher, in the cycle in which it hands it over.
+
+Matcher and output
+^^^^^^^^^^^^^^^^^^
+
+======================= ======================== ==================================================================
+Signal                  From, to                 Meaning
+======================= ======================== ==================================================================
+``alloc_valid``         u_bragg, u_matcher       One-cycle pulse, at most one every 12 cycles
+``alloc_channel[7:0]``  u_bragg, u_matcher       End channel
+``alloc_tick[13:0]``    u_bragg, u_matcher       End tick
+``alloc_home[8:0]``     u_bragg, u_matcher       Home of the segment
+``alloc_scale[7:0]``    u_bragg, u_matcher       Fit scale
+``bragg_busy``          u_bragg, u_regs          A fit is running
+``rec_valid``           u_matcher, u_output      A record is offered
+``rec_ready``           u_output, u_matcher      The FIFO has room. The matcher frees the entry when both are high.
+``rec_data[63:0]``      u_matcher, u_output      Record in the format of the interface
+``entries_pending``     u_matcher, u_regs        An entry is valid or an end point waits to be written
+``drop_pulse``          u_matcher, u_regs        One-cycle pulse per dropped end point
+``lookup_pulse``        u_matcher, u_regs        One-cycle pulse per comparison counted in ``LOOKUPS``
+``sent_pulse``          u_output, u_regs         One-cycle pulse per record taken on ``cand_*``
+``output_busy``         u_output, u_regs         The output FIFO is not empty
+======================= ======================== ==================================================================
+
+Configuration
+^^^^^^^^^^^^^
+
+``u_regs`` drives the register fields to the units from registers. ``cfg_terms_update`` is a one-cycle pulse in the cycle after a write of ``TMPL0``, ``TMPL1`` or ``CUT``.
+
+==================== ============================================================================================
+To                   Signals
+==================== ============================================================================================
+u_ingress            ``cfg_enable[1:0]``
+u_chainer            ``cfg_gap[7:0]``, ``cfg_low[7:0]``, ``cfg_high[7:0]``, ``cfg_flush``
+u_matcher            ``cfg_tick_window[12:0]``, ``cfg_chan_window[3:0]``, ``cfg_min_hits[5:0]``, ``cfg_flush``
+u_bragg              ``cfg_template[63:0]`` (T0 in bits 7:0, T7 in bits 63:56), ``cfg_chi2[15:0]``, ``cfg_scale_min[7:0]``, ``cfg_scale_max[7:0]``, ``cfg_terms_update``
+==================== ============================================================================================
+
+Register port crossing
+^^^^^^^^^^^^^^^^^^^^^^
+
+======================= ======================== ==================================================================
+Signal                  From, to                 Meaning
+======================= ======================== ==================================================================
+``req_level``           u_cfg, u_regs            Request, a ``clk_cfg`` flop synchronized in ``u_regs``
+``held_write``          u_cfg, u_regs            Direction, a ``clk_cfg`` flop without reset
+``held_address[5:0]``   u_cfg, u_regs            Address, a ``clk_cfg`` flop without reset
+``held_wdata[31:0]``    u_cfg, u_regs            Write data, ``clk_cfg`` flops without reset
+``done_level``          u_regs, u_cfg            Done, a ``clk_core`` flop synchronized in ``u_cfg``
+``held_rdata[31:0]``    u_regs, u_cfg            Read data, ``clk_core`` flops without reset
+``cfg_reset_n``         u_rst_cfg, u_regs        Synchronized ``rst_cfg_n``, sampled by a synchronizer in ``u_regs``
+``core_reset_n``        u_rst_core, u_cfg        Synchronized ``rst_core_n``, sampled by a synchronizer in ``u_cfg``
+======================= ======================== ==================================================================
+
+Memories
+^^^^^^^^
+
+Every SRAM is reached through the wrapper ``sram_256x32`` or ``sram_512x32``, whose kit macro instance is ``u_macro``. A wrapper has a read-write port (``rw_*``) on port 0 and a read port (``rd_*``) on port 1, both on one clock, and holds no flop. Read data is valid after the falling edge of the cycle after the address, and a flop beside the macro captures it at the next rising edge. The two ports never read and write one address in the same cycle, because the macro leaves the result undefined.
+
+======================================= ======================================= ===============================================
+Instances                               Kit macro                               Use
+======================================= ======================================= ===============================================
+``u_chainer.u_head0``, ``u_head1``      ``sky130_sram_1kbyte_1rw1r_32x256_8``   Head word per channel, one macro per way. Port 0 reads c-1 and writes, port 1 reads c and c+1.
+``u_chainer.u_charge0``, ``u_charge1``  ``sky130_sram_2kbyte_1rw1r_32x512_8``   Charges, byte writes on port 0, fit reads on port 1
+``u_delay.u_line0`` to ``u_line3``      ``sky130_sram_2kbyte_1rw1r_32x512_8``   Delay-line ring, writes on port 0, replay reads on port 1
+======================================= ======================================= ===============================================
+
+Floorplan
+---------
+
+The floorplan stage of the flow sizes the outline from the synthesized netlist, places the macros and pins, and builds the power grid. It finds the macros and ports by name and derives every position from the outline, the macro sizes and the settings, so the figures below follow each new synthesis until the outline is fixed at RTL freeze. The figures given here are those of the first layout (run 01).
+
+Outline
+^^^^^^^
+
+The core is a 3:2 rectangle with its long edge north, sized for 45% utilization, which counts standard cells and macros over the core area. The eight macros take
+
+  2 x 479.78 um x 397.5 um + 6 x 683.1 um x 416.54 um = 2,088,656 um2.
+
+The first synthesis (run 01, 32 entries) gave 462,890 um2 of standard cells. The core area is then (462,890 + 2,088,656) um2 / 0.45 = 5.67 mm2. With a width of 1.5 times the height, the core is 2916.4 um by 1944.8 um, the width rounded up to the 0.46 um site and the height to the 2.72 um row. A margin of about 10 um on every side makes the die 2936.64 um by 1966.56 um. The cells then fill about 15% of the area that the macro rows, the head RAMs and their channels leave free, which leaves room for repair buffers and for the cells of the ECO near the matcher.
+
+Macros
+^^^^^^
+
+::
+
+   north edge:            hit0   hit1                         cand
+   +--------------------------------------------------------------------+
+   |   ingress, port registers, u_cfg         matcher, u_regs, output   |
+   |        [HEAD0]         [HEAD1]           Bragg, delay control      |  logic band
+   |--------------------------------------------------------------------|
+   |  [CHG1]         [LINE2]         [LINE3]         east strip         |  row B
+   |  [CHG0]         [LINE0]         [LINE1]                            |  row A
+   +--------------------------------------------------------------------+
+   west edge: register port, clocks, resets, test and scan
+
+The six 512x32 macros stand in two rows of three against the south and west core edges, with the charge RAMs below the chainer and the delay-line RAMs below the matcher. Each macro keeps 40 um to the core edge and a channel of 80 um to its neighbours, because the dual-port macros have pins on all four sides (port 0 on the south and west, port 1 on the north and east). In die coordinates row A stands at y = 51.68 um and row B at y = 549.44 um, with columns at x = 50.14, 813.28 and 1576.42 um. The rows end at x = 2259.52 um, which leaves a strip of 667 um for logic east of them. A soft placement blockage covers the rows and their channels, so that only repair buffers go there. Every macro keeps orientation N.
+
+The logic band lies above row B and its channel, from y = 1046 um to the top of the core at y = 1955.7 um, about 910 um high. The two head RAMs are islands in its lower half at y = 1126.08 um and x = 210.22 and 850.08 um, with 160 um of chainer logic to their west and between them and 80 um below them. Their tops at y = 1523.6 um leave 432 um under the north edge for the ingress, the port registers and the output FIFO.
+
+Pins
+^^^^
+
+The north pins are on met2 at a 3.68 um pitch, in the readout core's port order from west to east. The 100 pins of the hit streams are centred at 30% of the core width (x = 885 um, from 702.9 to 1067.2 um), above the ingress. The 66 pins of the candidate stream are centred at 80% (x = 2343 um, from 2223.6 to 2462.8 um), above the output FIFO. The 95 west pins are on met3 at a 6.80 um pitch, from 40 um below the top of the core (y = 1915.68 um) down to y = 1276.48 um. They all lie along the logic band, so no port wire runs past a macro row. The floorplan stage stops with an error if they would reach below the band. The order of every pin is given in the Godwit-TRG integration notes.
+
+Power grid
+^^^^^^^^^^
+
+========== ======== ============================================================
+Layer      Width    Use
+========== ======== ============================================================
+met1       0.48 um  Rails along the cell rows
+met4       1.6 um   Vertical straps at a 56 um pitch
+met5       3.2 um   Horizontal straps at a 56 um pitch, VDD and VSS 28 um apart
+========== ======== ============================================================
+
+The met5 straps cross the macros and connect to their met4 rings. They run to the west and east die edges, where they are the block's supply pins: 35 VDD straps and 34 VSS straps in the run 01 outline. The supplies are fed at both ends of every met5 strap, where the chip's own met5 straps continue across the block. Feeding both ends halves the longest path along a strap to about 1,470 um. No signal or clock is routed on met5. Static IR drop must stay within 3% on each rail with every SRAM counted at 8 mW. It has not been run yet.
+
+Clock tree
+^^^^^^^^^^
+
+Both clocks enter on the west edge within the logic band, ``clk_core`` at y = 1405.7 um and ``clk_cfg`` at y = 1419.3 um, at the height of the head RAMs. The clock tree uses ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` cells with a ``clkbuf_16`` root, is routed on met3 and met4, and aims at 0.25 ns of skew and 0.20 ns of slew at the sinks. The SRAM clock pins are sinks of the ``clk_core`` tree like the flops. At sign-off, run 03 measured 0.284 ns of skew on ``clk_core`` and 0.157 ns of spread at the port registers.
+
+Clocking and reset
+------------------
+
+Clocks and modes
+^^^^^^^^^^^^^^^^
+
+============ =========== ====================================== =====================
+Clock        Port        func                                   shift
+============ =========== ====================================== =====================
+clk_core     clk_core    12.0 ns                                50 ns
+clk_cfg      clk_cfg     100 ns, asynchronous to clk_core       50 ns
+============ =========== ====================================== =====================
+
+====== ================================ ==========================================================
+Mode   Case analysis                    Use
+====== ================================ ==========================================================
+func   ``scan_en`` 0, ``test_mode`` 0   Operation. The reset synchronizers are in the reset path.
+shift  ``scan_en`` 1, ``test_mode`` 1   Scan shift at 20 MHz. Every flop takes its scan input and the reset pins reach the flops directly.
+====== ================================ ==========================================================
+
+Timing is checked at ss_100C_1v60 and ff_n40C_1v95 with 0.36 ns of setup uncertainty and 0.05 ns of hold uncertainty on every clock. Cells and nets are derated by 5% for on-chip variation, and the SRAMs by 10%, because their only timing view is typical. Every net is held to 0.75 ns of slew.
+
+Port budgets count from the mean clock arrival at the block's registers. The hit streams have 4.8 ns outside the block in each direction, which leaves 7.2 ns inside for the path from the pin to the skid register and from the ready register to the pin. The candidate stream has 5.4 ns outside and 6.6 ns inside. Every port of both streams meets a register next to its pin, so no path joins two ports. The register port has 50 ns against ``clk_cfg``. In func mode the resets, ``test_mode``, ``scan_en`` and ``scan_in`` have 6.0 ns, and the scan outputs are not timed because they carry no function there. In shift mode every port has 20 ns.
+
+SRAM read timing
+^^^^^^^^^^^^^^^^
+
+A macro drives its read data after the falling edge of its clock, 6.0 ns into the 12.0 ns cycle, with an output delay of at most 0.53 ns in its typical view. With the 10% derate the data is valid about 6.6 ns into the cycle. After the 0.36 ns uncertainty and the setup of the capture flop beside the macro, about 4.7 ns are left for the wire and as the allowance for 1.60 V and 100 C, which the typical view does not cover. These figures are estimates.
+
+Crossings
+^^^^^^^^^
+
+All traffic between the clocks passes the register port.
+
+=========================================================== ================== ==========================================
+Signal                                                      Direction          Receiver
+=========================================================== ================== ==========================================
+``req_level``                                               clk_cfg, clk_core  ``u_regs.u_request_sync``, two flops
+``held_write``, ``held_address``, ``held_wdata``            clk_cfg, clk_core  Qualified by the synchronized request
+``done_level``                                              clk_core, clk_cfg  ``u_cfg.u_done_sync``, two flops
+``held_rdata``                                              clk_core, clk_cfg  Qualified by the synchronized done flag
+``cfg_rst_n`` from ``u_rst_cfg``                            clk_cfg, clk_core  ``u_regs.u_cfg_reset_sync``, two flops
+``core_rst_n`` from ``u_rst_core``                          clk_core, clk_cfg  ``u_cfg.u_core_reset_sync``, two flops
+=========================================================== ================== ==========================================
+
+The held values are loaded on the ``clk_cfg`` edge that raises the request, and the core uses them two or three ``clk_core`` edges later. In func mode every path between the clocks is therefore bounded by a maximum delay of 10 ns, under one ``clk_core`` period, which the held read data meet with a whole ``clk_cfg`` period to spare. In shift mode the bound is 40 ns, under one 50 ns shift period. No data crosses there, and the bound leaves room for the 20 ns port budget of the resets, which reach synchronizers in the other domain. Hold is not checked between the two clocks, because they are asynchronous.
+
+Reset synchronizers
+^^^^^^^^^^^^^^^^^^^
+
+``u_rst_core`` and ``u_rst_cfg`` each hold two flops that the reset pin clears asynchronously and that load 1, so a reset is asserted at once and released on the second edge of the domain's own clock. A multiplexer selects the pin instead of the second flop while ``test_mode`` is 1, so that the tester controls the reset of every flop during scan.
+
+Clock gates
+^^^^^^^^^^^
+
+Every clock gate is a ``sky130_fd_sc_hd__sdlclkp_2`` in the ``clock_gate`` wrapper (instance ``u_cell``), with its test enable on ``scan_en`` so that every gated flop shifts. There are gates on the Bragg check datapath (``u_bragg.u_gate``, open while a fit or a template update runs), on each rarely written configuration register of ``u_regs`` (``CTRL``, ``CHAIN``, ``MATCH``, ``THRESH``, ``TMPL0``, ``TMPL1`` and ``CUT``, each open for its own write and during reset) and on the held read data (open for an access). No gate sits inside the matcher or chainer loop.
+
+Scan
+^^^^
+
+Every flop is a scan flop. Synthesis uses only the flops ``dfrtp``, ``dfstp`` and ``dfxtp``, and the floorplan stage swaps each for its scan twin, with its scan enable on ``scan_en``. There are eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold the ``clk_core`` flops and are balanced to within one flop, and chain 7 holds the ``clk_cfg`` flops. The placement stage stitches them after a first placement. It cuts the ``clk_core`` flops into seven bands of equal count from north to south, and each chain runs east through the upper half of its band and back west through the lower half, so it starts and ends near the scan pins on the west edge. Chain 7 is ordered nearest flop first, starting from the west edge. No chain ends on a synchronizer flop, so that a value captured from the other domain passes one more flop before it reaches ``scan_out``. In the RTL ``scan_in`` is unused and ``scan_out`` is tied low until the chains are stitched.
 
 Protocol models
 ---------------
@@ -233,19 +544,19 @@ The models fixed these rules:
 - After a core reset, replay is armed when 1,024 slots have been issued, not when 1,024 words have been written. Writes lag issue, so arming on writes suppresses the replay of the first slots after reset, and an end point allocated before slot 1,024 loses those hits.
 - Cooling alone keeps a home tag unique within one replay, so no generation number is stored.
 
-Each counterexample is a case of the testbench:
+The testbench covers the counterexamples in these runs (``+test=NAME``):
 
-============================================================= ============== ==================================================
-Counterexample                                                Run            Case
-============================================================= ============== ==================================================
-Core reset between the access and ``cfg_ack``                 reset_core     Assert ``rst_core_n`` in each ``clk_cfg`` cycle from the core's write to the rise of ``cfg_ack``. ``cfg_ack`` rises once and the register holds its reset value or the written value.
-Reset inside a write's setup window                           reset_cfg      Assert ``rst_cfg_n`` in each ``clk_core`` cycle around the write of a value that changes every bit. The register then holds the old or the new value.
-``cfg_ack`` dropped while ``cfg_req`` is high                 reset_core     Assert ``rst_core_n`` while ``cfg_ack`` and ``cfg_req`` are high. ``cfg_ack`` stays high until ``cfg_req`` falls and the write is not repeated.
-Short resets                                                  reset_both     Every reset case at exactly 400 ns, at random phases of both clocks.
-Reused home                                                   michel         A Michel electron whose segment of eight or more hits fails its fit before the muon's last segment opens and takes the freed home. The record counts the electron's hits.
-Entry compared in its creation slot                           edges          End points allocated in consecutive cycles, with Michel hits issued from 1,023 slots before to the slot of the allocation. Every hit joins.
-Replay armed by words written                                 reset_core     Michel hits in the first slots after ``rst_core_n`` is released, and their end point allocated before slot 1,024. The hits join.
-Hit joins two entries                                         overlap        Two end points with overlapping windows and a hit between them that passes live before the second is allocated. The hit counts in one cluster.
-Own hits join their entry                                     michel         A lone stopping muon with ``THRESH.min_hits`` at 3 and at 1. The record is a stopping muon.
-Host holds ``cfg_req`` through ``rst_cfg_n``                  every run      The testbench host drops ``cfg_req`` whenever it asserts ``rst_cfg_n``, and checks that it does.
-============================================================= ============== ==================================================
+============================================= ================================= ==================================================
+Counterexample                                Run                               Case
+============================================= ================================= ==================================================
+Core reset between the access and ``cfg_ack`` reset_core                        The reset sweep asserts ``rst_core_n`` at 51 offsets 25 ns apart, from before the request to after the acknowledge, over reads and writes. ``cfg_ack`` rises once and the register holds its reset value or the written value.
+Reset inside a write's setup window           reset_cfg                         The same sweep with ``rst_cfg_n`` over a write that changes every bit of ``CHAIN``. The register then holds the old or the new value.
+``cfg_ack`` dropped while ``cfg_req`` is high reset_core                        The offsets after the acknowledge assert ``rst_core_n`` while ``cfg_ack`` and ``cfg_req`` are high. ``cfg_ack`` stays high until ``cfg_req`` falls and the write is not repeated.
+Short resets                                  reset_core, reset_cfg, reset_both Every reset lasts 400 ns, and the sweep moves it across the phases of both clocks, for each reset alone and both together.
+Reused home                                   michel                            Case home_reuse. An eight-hit track without a Bragg rise fails its fit and frees its home shortly before a muon ends beside it. The track's hits lie in the muon's window and count in its record.
+Entry compared in its creation slot           michel                            In every case of the run with an electron, its hits pass live before their end point is allocated and join on replay.
+Replay armed by words written                 none yet                          The case needs Michel hits in the first eight slots after ``rst_core_n`` is released and their end point allocated before slot 1,024. Every run writes the configuration before it sends hits, so no run has hits that early.
+Hit joins two entries                         michel                            Case overlap. Two end points with overlapping windows and a hit between them that joins the first live before the second is allocated. The hit counts in one cluster.
+Own hits join their entry                     michel                            Case lone_muon. Lone stopping muons with ``THRESH.min_hits`` at 1. The records are stopping muons.
+Host holds ``cfg_req`` through ``rst_cfg_n``  every run                         The testbench host drops ``cfg_req`` as soon as ``rst_cfg_n`` is asserted.
+============================================= ================================= ==================================================
