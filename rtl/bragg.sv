@@ -309,6 +309,6 @@ module bragg (
     end
 
     // The charge words arrive exactly two cycles after each read
-    assert property (@(posedge clk) (read_step[2] | read_step[3]) |-> chg_valid);
+    assert property (@(posedge clk) disable iff (!rst_n) (read_step[2] | read_step[3]) |-> chg_valid);
 
 endmodule

@@ -80,15 +80,25 @@ module chainer (
 
     // Configuration copies, so that no register feeds the loop directly
     logic [7:0]  gap;
-    logic [6:0]  age_step;
+    logic [7:0]  half_gap;
+    logic [7:0]  age_step;
+    logic [8:0]  age_two_steps;
+    logic [9:0]  age_three_steps;
+
+    // Take half the gap, rounded up, as the age step
+    assign half_gap = (cfg_gap < 8'd2) ? 8'd1 : 8'(cfg_gap[7:1]) + 8'(cfg_gap[0]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             gap <= 8'd2;
-            age_step <= 7'd1;
+            age_step <= 8'd1;
+            age_two_steps <= 9'd2;
+            age_three_steps <= 10'd3;
         end else begin
             gap <= (cfg_gap < 8'd2) ? 8'd2 : cfg_gap;
-            age_step <= (cfg_gap < 8'd2) ? 7'd1 : cfg_gap[7:1];
+            age_step <= half_gap;
+            age_two_steps <= {half_gap, 1'b0};
+            age_three_steps <= {1'b0, half_gap, 1'b0} + 10'(half_gap);
         end
     end
 
@@ -250,15 +260,17 @@ module chainer (
     logic [8:0]       scrub_target;
     logic             scrub_read_port0;
     logic             scrub_read_port1;
+    logic [1:0]       head_rw_enable;
+    logic [1:0][7:0]  head_rw_address;
+    logic [1:0]       head_rd_enable;
+    logic [1:0][7:0]  head_rd_address;
     logic [1:0][31:0] port0_rdata;
     logic [1:0][31:0] port1_rdata;
     logic [1:0][31:0] port0_data;
     logic [1:0][31:0] port1_data;
 
     for (genvar way = 0; way < 2; way++) begin : g_head
-        logic       rw_enable;
         logic [7:0] rw_address;
-        logic       rd_enable;
         logic [7:0] rd_address;
 
         assign head_write[way] = ~slot_start & update_act & (update_way == 1'(way));
@@ -280,36 +292,10 @@ module chainer (
                 rd_address = scrub_target[8:1];
         end
 
-        assign rw_enable = lower_read[way] | head_write[way] | scrub_port0[way];
-        assign rd_enable = center_read[way] | upper_read[way] | scrub_port1[way];
-
-        if (way == 0) begin : g_way0
-            sram_256x32 u_head0 (
-                .clk        (clk),
-                .rw_enable  (rw_enable),
-                .rw_write   (head_write[way]),
-                .rw_mask    (4'hf),
-                .rw_address (rw_address),
-                .rw_wdata   (update_head),
-                .rw_rdata   (port0_rdata[way]),
-                .rd_enable  (rd_enable),
-                .rd_address (rd_address),
-                .rd_rdata   (port1_rdata[way])
-            );
-        end else begin : g_way1
-            sram_256x32 u_head1 (
-                .clk        (clk),
-                .rw_enable  (rw_enable),
-                .rw_write   (head_write[way]),
-                .rw_mask    (4'hf),
-                .rw_address (rw_address),
-                .rw_wdata   (update_head),
-                .rw_rdata   (port0_rdata[way]),
-                .rd_enable  (rd_enable),
-                .rd_address (rd_address),
-                .rd_rdata   (port1_rdata[way])
-            );
-        end
+        assign head_rw_address[way] = rw_address;
+        assign head_rd_address[way] = rd_address;
+        assign head_rw_enable[way] = lower_read[way] | head_write[way] | scrub_port0[way];
+        assign head_rd_enable[way] = center_read[way] | upper_read[way] | scrub_port1[way];
 
         always_ff @(posedge clk) begin
             port0_data[way] <= port0_rdata[way];
@@ -317,8 +303,34 @@ module chainer (
         end
 
         // Never read the word that the other port writes
-        assert property (@(posedge clk) ~(head_write[way] & rd_enable & (rd_address == update_channel)));
+        assert property (@(posedge clk) disable iff (!rst_n) (head_write[way] & head_rd_enable[way]) |-> (rd_address != update_channel));
     end
+
+    sram_256x32 u_head0 (
+        .clk        (clk),
+        .rw_enable  (head_rw_enable[0]),
+        .rw_write   (head_write[0]),
+        .rw_mask    (4'hf),
+        .rw_address (head_rw_address[0]),
+        .rw_wdata   (update_head),
+        .rw_rdata   (port0_rdata[0]),
+        .rd_enable  (head_rd_enable[0]),
+        .rd_address (head_rd_address[0]),
+        .rd_rdata   (port1_rdata[0])
+    );
+
+    sram_256x32 u_head1 (
+        .clk        (clk),
+        .rw_enable  (head_rw_enable[1]),
+        .rw_write   (head_write[1]),
+        .rw_mask    (4'hf),
+        .rw_address (head_rw_address[1]),
+        .rw_wdata   (update_head),
+        .rw_rdata   (port0_rdata[1]),
+        .rd_enable  (head_rd_enable[1]),
+        .rd_address (head_rd_address[1]),
+        .rd_rdata   (port1_rdata[1])
+    );
 
     // Stage C, first cycle of the next slot: apply the last two updates to the heads read
     logic [5:0][8:0]  position;
@@ -367,7 +379,7 @@ module chainer (
         end
 
         // An open head that no update in flight covers has been read
-        assert property (@(posedge clk) (slot_start & open_now[k] & ~bypass_new[k] & ~bypass_old[k]) |-> read_issued[k]);
+        assert property (@(posedge clk) disable iff (!rst_n) (slot_start & open_now[k] & ~bypass_new[k] & ~bypass_old[k]) |-> read_issued[k]);
     end
 
     logic             l_valid;
@@ -536,20 +548,41 @@ module chainer (
     assign tag_has_home = update_act;
     assign tag_home = update_home;
 
-    // Age base: step by half the gap as the live tick passes it
+    // Age base. Decide from the slot whose hit is in the loop, so that its ages
+    // reach the map at the same edge as that hit's update, which leaves its head at 0.
     logic [13:0] age_base;
     logic [13:0] base_distance;
-    logic        age_advance;
+    logic        any_open;
+    logic        past_one;
+    logic        past_two;
+    logic        past_three;
+    logic        age_by_one;
+    logic        age_by_two;
+    logic        age_to_stale;
 
-    assign base_distance = iss_tick - age_base;
+    assign base_distance = l_tick - age_base;
+    assign any_open = |head_open;
+
+    // A live tick behind the base, as after a stream is enabled again, changes nothing
+    assign past_one = ~base_distance[13] & (base_distance >= 14'(age_step));
+    assign past_two = ~base_distance[13] & (base_distance >= 14'(age_two_steps));
+    assign past_three = ~base_distance[13] & (base_distance >= 14'(age_three_steps));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             age_base <= 14'd0;
-            age_advance <= 1'b0;
-        end else if (!slot_start) begin
-            age_advance <= ~base_distance[13] & (base_distance >= 14'(age_step));
-            if (~base_distance[13] & (base_distance >= 14'(age_step)))
+            age_by_one <= 1'b0;
+            age_by_two <= 1'b0;
+            age_to_stale <= 1'b0;
+        end else if (!slot_start & l_valid) begin
+            age_by_one <= any_open & past_one & ~past_two;
+            age_by_two <= any_open & past_two & ~past_three;
+            age_to_stale <= any_open & past_three;
+            if (~any_open | past_three)
+                age_base <= l_tick;
+            else if (past_two)
+                age_base <= age_base + 14'(age_two_steps);
+            else if (past_one)
                 age_base <= age_base + 14'(age_step);
         end
     end
@@ -584,16 +617,18 @@ module chainer (
     end
 
     // Ages need no reset, because a head's age is cleared when it opens
-    logic age_step_now;
+    logic age_apply;
+    logic age_jump;
 
-    assign age_step_now = age_advance & slot_start;
+    assign age_apply = slot_start & (age_by_one | age_by_two | age_to_stale);
+    assign age_jump = age_by_two | age_to_stale;
 
     always_ff @(posedge clk) begin
         for (int index = 0; index < 512; index++) begin
             if (dest_high[index / 32] & dest_low[index % 32])
                 head_age[index] <= 2'b00;
-            else if (age_step_now)
-                head_age[index] <= {head_age[index][1] | head_age[index][0], ~head_age[index][1]};
+            else if (age_apply)
+                head_age[index] <= {head_age[index][1] | head_age[index][0] | age_jump, ~head_age[index][1] & ~(head_age[index][0] & age_by_two) & ~age_to_stale};
         end
     end
 
@@ -672,55 +707,54 @@ module chainer (
     assign chainer_busy = end_valid;
 
     // Charge RAMs: home[8] picks the RAM, {home[7:0], word} the address
+    logic [1:0]       charge_write;
+    logic [8:0]       charge_write_address;
+    logic [3:0]       charge_mask;
+    logic [1:0]       charge_read;
+    logic [8:0]       charge_read_address;
     logic [1:0][31:0] charge_rdata;
     logic             charge_pending;
     logic             charge_select;
 
+    assign charge_write[0] = slot_start & update_act & ~update_home[8];
+    assign charge_write[1] = slot_start & update_act & update_home[8];
+    assign charge_write_address = {update_home[7:0], update_slot[2]};
+    assign charge_mask = 4'd1 << update_slot[1:0];
+    assign charge_read[0] = chg_read & ~chg_home[8];
+    assign charge_read[1] = chg_read & chg_home[8];
+    assign charge_read_address = {chg_home[7:0], chg_word};
+
     // Port 0 of a charge RAM only writes, so its read data stays open
     /* verilator lint_off PINCONNECTEMPTY */
-    for (genvar bank = 0; bank < 2; bank++) begin : g_charge
-        logic       write_enable;
-        logic [8:0] write_address;
-        logic       read_enable;
-        logic [8:0] read_address;
+    sram_512x32 u_charge0 (
+        .clk        (clk),
+        .rw_enable  (charge_write[0]),
+        .rw_write   (1'b1),
+        .rw_mask    (charge_mask),
+        .rw_address (charge_write_address),
+        .rw_wdata   ({4{update_charge}}),
+        .rw_rdata   (),
+        .rd_enable  (charge_read[0]),
+        .rd_address (charge_read_address),
+        .rd_rdata   (charge_rdata[0])
+    );
 
-        assign write_enable = slot_start & update_act & (update_home[8] == 1'(bank));
-        assign write_address = {update_home[7:0], update_slot[2]};
-        assign read_enable = chg_read & (chg_home[8] == 1'(bank));
-        assign read_address = {chg_home[7:0], chg_word};
-
-        if (bank == 0) begin : g_bank0
-            sram_512x32 u_charge0 (
-                .clk        (clk),
-                .rw_enable  (write_enable),
-                .rw_write   (1'b1),
-                .rw_mask    (4'd1 << update_slot[1:0]),
-                .rw_address (write_address),
-                .rw_wdata   ({4{update_charge}}),
-                .rw_rdata   (),
-                .rd_enable  (read_enable),
-                .rd_address (read_address),
-                .rd_rdata   (charge_rdata[bank])
-            );
-        end else begin : g_bank1
-            sram_512x32 u_charge1 (
-                .clk        (clk),
-                .rw_enable  (write_enable),
-                .rw_write   (1'b1),
-                .rw_mask    (4'd1 << update_slot[1:0]),
-                .rw_address (write_address),
-                .rw_wdata   ({4{update_charge}}),
-                .rw_rdata   (),
-                .rd_enable  (read_enable),
-                .rd_address (read_address),
-                .rd_rdata   (charge_rdata[bank])
-            );
-        end
-
-        // An ended segment's charges are no longer written
-        assert property (@(posedge clk) ~(write_enable & read_enable & (write_address == read_address)));
-    end
+    sram_512x32 u_charge1 (
+        .clk        (clk),
+        .rw_enable  (charge_write[1]),
+        .rw_write   (1'b1),
+        .rw_mask    (charge_mask),
+        .rw_address (charge_write_address),
+        .rw_wdata   ({4{update_charge}}),
+        .rw_rdata   (),
+        .rd_enable  (charge_read[1]),
+        .rd_address (charge_read_address),
+        .rd_rdata   (charge_rdata[1])
+    );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // An ended segment's charges are no longer written
+    assert property (@(posedge clk) disable iff (!rst_n) (|(charge_write & charge_read)) |-> (charge_write_address != charge_read_address));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -64,9 +64,9 @@ module delay_line (
         end
     end
 
-    // Count filled slots and written words after reset
+    // Count filled and issued slots after reset
     logic [3:0]  filled;
-    logic [10:0] written;
+    logic [10:0] issued;
     logic        write_slot;
 
     assign write_slot = slot_start & filled[3];
@@ -74,16 +74,17 @@ module delay_line (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             filled <= 4'd0;
-            written <= 11'd0;
+            issued <= 11'd0;
         end else begin
             if (slot_start & ~filled[3])
                 filled <= filled + 4'd1;
-            if (write_slot & ~written[10])
-                written <= written + 11'd1;
+            if (slot_start & ~issued[10])
+                issued <= issued + 11'd1;
         end
     end
 
-    assign ring_armed = written[10];
+    // Arm in the last cycle of slot 1,023, so that slot 1,024 replays the word of slot 0
+    assign ring_armed = issued[10];
 
     // Write the word issued eight slots ago
     logic [9:0]  write_ring;
@@ -185,8 +186,8 @@ module delay_line (
     end
 
     // Results must be in before the word is written
-    assert property (@(posedge clk) write_slot |-> tag_seen[entry] && join_seen[entry]);
-    assert property (@(posedge clk) tag_valid |-> (10'(iss_ring - tag_ring) <= 10'd6));
-    assert property (@(posedge clk) join_valid |-> (10'(iss_ring - join_ring) <= 10'd6));
+    assert property (@(posedge clk) disable iff (!rst_n) write_slot |-> tag_seen[entry] && join_seen[entry]);
+    assert property (@(posedge clk) disable iff (!rst_n) tag_valid |-> (10'(iss_ring - tag_ring) <= 10'd6));
+    assert property (@(posedge clk) disable iff (!rst_n) join_valid |-> (10'(iss_ring - join_ring) <= 10'd6));
 
 endmodule

@@ -45,6 +45,6 @@ module end_queue (
     end
 
     // The scrubber holds a stale head rather than overfill the queue
-    assert property (@(posedge clk) push |-> room);
+    assert property (@(posedge clk) disable iff (!rst_n) push |-> room);
 
 endmodule

@@ -1,7 +1,7 @@
 // Godwit-TRG trigger processor
 
 module godwit_trg #(
-    parameter int NUM_ENTRIES = 32
+    parameter int NUM_ENTRIES = 24
 ) (
     // Hit streams
     input  logic [47:0] hit0_data,

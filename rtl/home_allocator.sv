@@ -85,7 +85,7 @@ module home_allocator (
     end
 
     // Only free homes are taken and only busy homes released
-    assert property (@(posedge clk) take_valid |-> state[take_home] == FREE);
-    assert property (@(posedge clk) release_valid |-> state[release_home] == BUSY);
+    assert property (@(posedge clk) disable iff (!rst_n) take_valid |-> state[take_home] == FREE);
+    assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> state[release_home] == BUSY);
 
 endmodule

@@ -1,7 +1,7 @@
 // End-point matcher
 
 module matcher #(
-    parameter int NUM_ENTRIES = 32
+    parameter int NUM_ENTRIES = 24
 ) (
     input  logic        clk,
     input  logic        rst_n,

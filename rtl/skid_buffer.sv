@@ -55,7 +55,7 @@ module skid_buffer #(
     end
 
     // Accept only with room, pop only a held word
-    assert property (@(posedge clk) push |-> count != 2'd2);
-    assert property (@(posedge clk) pop |-> count != 2'd0);
+    assert property (@(posedge clk) disable iff (!rst_n) push |-> count != 2'd2);
+    assert property (@(posedge clk) disable iff (!rst_n) pop |-> count != 2'd0);
 
 endmodule
