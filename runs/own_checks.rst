@@ -1,0 +1,134 @@
+Own checks on the routed layout
+===============================
+
+The sign-off command does not trace scan chains, does not run the design in
+four states, and reports the clock skew at the port registers only as one
+figure. The project's own checks cover these, and the utilization and trace
+targets besides. You run them all on the current build with ``make
+own-checks``, and each bad-input case with ``make own-checks-faults``. Every
+check ends with ``CHECK NAME PASS`` or ``CHECK NAME FAIL reason`` and exits
+non-zero on a failure. A missing input, a time-out, a crash or a line that the
+check cannot read counts as a failure.
+
+The run below used the layout that the flow built from the RTL with the new
+ageing rule: 55,083 cells and 8,245 scan flops, in seven ``clk_core`` chains
+of 1,166 or 1,167 flops and one ``clk_cfg`` chain of 79. Synthesis, floorplan,
+chain record, routed netlist, DEF and SPEF all came from that one run of the
+flow. The RTL runs used the same RTL.
+
+Results
+-------
+
+======================= ====== ====== ==========================================================
+Check                   Result Time   Figures
+======================= ====== ====== ==========================================================
+``scan-shift``          pass   3 s    8 chains shifted, 0 mismatches in 8,757 compared bits
+``xcheck-rtl``          pass   1 s    17,827 ``clk_core`` and 2,138 ``clk_cfg`` samples, none unknown
+``xcheck-netlist``      fail   4 s    2,907 unknown samples, all on ``scan_out``
+``port-skew``           pass   82 s   worst port register 137 ps from the mean (ss, ``clk_core``)
+``utilization``         pass   2 s    44.98% at the floorplan, 48.25% final
+``trace-match-rtl``     pass   1 s    48 records equal, cycle for cycle
+``trace-match-netlist`` pass   6 s    48 records equal, cycle for cycle
+======================= ====== ====== ==========================================================
+
+The whole of ``make own-checks`` took 99 s. Every simulation ran on the
+kit's functional cell models at zero delay, with the SRAM models of
+``tests/models``. The netlist copies leave out the 300,068 fill, decap and
+tap cells, which hold no logic. The scan shift and the trace ran in under
+5 s on the routed netlist, so every simulation check runs on it as well as on
+the RTL.
+
+The port registers are the 411 ``clk_core`` and 73 ``clk_cfg`` registers at
+the ends of paths from and to the ``hit*``, ``cand_*`` and ``cfg_*`` ports.
+Their arrival is compared with the mean arrival over every flop of the same
+clock, the reference of the port budgets, and the SRAM clock pins are left
+out of that mean. The design has macros, so a register may lie 3% of the
+period or 500 ps from the mean, whichever is larger.
+
+=============== ========== ================= ===================
+Corner          Clock      Insertion (ns)    Skew to mean (ps)
+=============== ========== ================= ===================
+ss_100C_1v60    clk_core   3.360 to 3.621    -124 to +137
+ss_100C_1v60    clk_cfg    1.032 to 1.052    -10 to +10
+ff_n40C_1v95    clk_core   1.359 to 1.428    -43 to +26
+ff_n40C_1v95    clk_cfg    0.408 to 0.419    -6 to +4
+tt_025C_1v80    clk_core   1.956 to 2.078    -67 to +56
+tt_025C_1v80    clk_cfg    0.591 to 0.605    -8 to +6
+=============== ========== ================= ===================
+
+Unknown scan outputs
+--------------------
+
+On the routed netlist the stream and register port outputs stayed known in
+every sample after both resets, but six of the eight scan outputs did not::
+
+    xcheck: scan_out[0] unknown in 663 samples, the last at 7956.0 ns
+    xcheck: scan_out[1] unknown in 829 samples, the last at 9948.0 ns
+    xcheck: scan_out[4] unknown in 603 samples, the last at 7236.0 ns
+    xcheck: scan_out[6] unknown in 700 samples, the last at 8400.0 ns
+    CHECK xcheck-netlist FAIL 2907 unknown samples, first scan_out[0] at 12.0 ns
+
+In the RTL the scan outputs are tied low. After stitching, each drives the
+last flop of its chain, and most chains end on a data flop without a reset
+(``u_chainer.head_age[420][0]`` for chain 0). That flop stays unknown after
+reset until traffic loads it. Chain 2 ends on ``u_regs.done_level``, which
+has a reset, and its output stayed known. Gating each scan output with
+``scan_en``, or ending every chain on a flop with a reset, would keep the
+outputs known in operation. The check stays failed until one of these is
+done.
+
+Bad inputs
+----------
+
+Each check was run once on a bad input, and ``make own-checks-faults``
+passed in 35 s. A fault case passes only if its check fails for the reason
+that the case expects.
+
+========================== ============================================================== ====== ======
+Case                       Bad input                                                      Check  Time
+========================== ============================================================== ====== ======
+``scan-shift-cut``         netlist copy with the scan input of the middle flop of         failed 2 s
+                           chain 3 tied low
+``xcheck-forced``          bench forces ``cand_valid`` unknown for one cycle              failed 1 s
+``port-skew-shifted``      clock pin of one port register moved onto the clock port's     failed 28 s
+                           net, at tt_025C_1v80
+``utilization-small-core`` floorplan rows in the top 10% of the core left out             failed 3 s
+``trace-match-moved``      the run's own records with record 10 one cycle late            failed 1 s
+========================== ============================================================== ====== ======
+
+The lines that each case printed::
+
+    scan-shift-cut: failed as expected: chain 3 (614 mismatches from bit 3)
+    xcheck-forced: failed as expected: 1 unknown samples, first cand_valid at 6960.0 ns
+    port-skew-shifted: failed as expected: tt_025C_1v80: u_ingress.u_skid0.count[0]$_DFF_PP0_/CLK
+        lies -1943 ps from the mean arrival of clk_core, outside 500 ps
+    utilization-small-core: failed as expected: starting utilization 50.01%, target 45% within 0.5 points
+    trace-match-moved: failed as expected: record 10: expected 9a021e2004e40623 at cycle 11111,
+        got 9a021e2004e40623 at cycle 11110
+
+Earlier runs
+------------
+
+An earlier layout had been synthesized before the RTL changed. On it the
+RTL trace differed from the committed trace from record 0 on (the first
+record at cycle 5478 for 5434), and the testbench gave the same records
+under Verilator, so the difference came from the RTL. The trace has since
+been written again from the new RTL. The same earlier run showed two traps
+that the checks now catch. A layout rebuilt while a check reads it mixes the
+chain record of one run with the netlist of another, so the scan check traces
+every chain in the netlist and fails when the record disagrees. A synthesis
+newer than the floorplan fails the utilization check, because the two no
+longer describe one layout.
+
+Not checked
+-----------
+
+- Port skew is measured in functional mode only. It uses the flow's one
+  extraction at every corner, so the fast and slow corners carry nominal
+  wires, and the SRAM clock pins rest on their typical views.
+- The scan shift runs at zero delay and does not time the shift. Shift
+  timing is part of sign-off's shift mode.
+- The four-state run uses one test case (``burst_tracks``), one seed and
+  reset lengths of 400 ns. It samples on falling clock edges, where every
+  control output, coming from a register, holds the value that the next
+  rising edge takes.
