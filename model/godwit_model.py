@@ -3,14 +3,21 @@
 import bisect
 import dataclasses
 import heapq
+import itertools
 
 TICK_MOD = 1 << 14
 CHANNELS = 256
 RING = 1024
 HOMES = 512
-MIN_ENTRIES = 24
+NUM_ENTRIES = 24
 QUEUE = 8
+
+# End path in slots: fits start six apart and reach the matcher twelve
+# later, and the scrubber ends one head every five at most
 FIT_SLOTS = 6
+FIT_LATENCY = 12
+SCRUB_BASE = 5
+SLOT_MARGIN = 2
 
 # register addresses
 CTRL, CHAIN, MATCH, THRESH, TMPL0, TMPL1, CUT = range(1, 8)
@@ -38,7 +45,7 @@ class Config:
 
     @property
     def age_step(self):
-        return max(1, self.chain_gap // 2)
+        return (self.chain_gap + 1) // 2
 
     def register_writes(self):
         """Standard configuration sequence, CTRL last."""
@@ -67,6 +74,8 @@ class Word:
     event: int = -1
     index: int = -1
     slot: int = None
+    accept: int = None
+    order: int = None
     segment: int = None
 
     @property
@@ -79,7 +88,7 @@ class Word:
                 | (self.integral & 0x3FFF) << 13 | (self.peak & 0xFF) << 5 | flags)
 
 
-@dataclasses.dataclass
+@dataclasses.dataclass(eq=False)
 class Segment:
     ident: int
     channel: int
@@ -93,11 +102,31 @@ class Segment:
     hits: list = dataclasses.field(default_factory=list)
     stale_min: int = None
     stale_max: int = None
-    end_max: int = None
+    stale_min_order: int = None
+    stale_max_order: int = None
+    close_min: int = None
+    close_max: int = None
+    create_min: int = None
+    create_max: int = None
+    release_min: int = None
+    release_max: int = None
     closed: bool = False
+    picked: bool = False
+    sim_close: int = None
+    sim_create: int = None
+    passed: bool = False
+    end_point: object = None
+
+    @property
+    def position(self):
+        return self.channel * 2 + self.way
+
+    @property
+    def long(self):
+        return len(self.charges) >= 8
 
 
-@dataclasses.dataclass
+@dataclasses.dataclass(eq=False)
 class EndPoint:
     segment: Segment
     channel: int
@@ -107,9 +136,16 @@ class EndPoint:
     create_max: int
     anchor: Word
     hits: list = dataclasses.field(default_factory=list)
+    suffix: list = dataclasses.field(default_factory=list)
     group: int = 0
+    rank: int = None
+    index: int = None
+    dropped: bool = False
+    drop_known: bool = True
+    expire_min: int = None
     expire_max: int = None
-    order: int = 0
+    release_min: int = None
+    release_max: int = None
 
 
 @dataclasses.dataclass
@@ -144,27 +180,31 @@ FIELD_MASK_ALL = (1 << 64) - 1
 class Model:
     """Transaction-level model of one run from a core reset.
 
-    Slots are estimated with a simple ingress schedule so that outcomes that
-    the specification leaves to cycle timing can be detected and reported.
+    Slots are estimated with a simple ingress schedule. Where the
+    specification gives only a bound (ageing within one step, end reads,
+    the end queue, fits, cooling), the model keeps the earliest and latest
+    slot, and reports an issue wherever an output would depend on which.
     """
 
-    def __init__(self, cfg, words0, words1, flush=False, stall_slots=0, allow_drops=False,
-                 start_tick=0, margin=4):
+    def __init__(self, cfg, words0, words1, flush=False, ready_delay=8, start_tick=0,
+                 epoch_aligned=False, flush_slot=None):
         self.cfg = cfg
         self.streams = [words0, words1]
         self.flush = flush
-        self.stall_slots = stall_slots
-        self.allow_drops = allow_drops
+        self.ready_delay = ready_delay
         self.start_tick = start_tick
-        self.margin = margin
+        self.epoch_aligned = epoch_aligned
+        self.flush_slot = flush_slot
         self.issues = []
         self.events = []
         self.hits = []
         self.segments = []
         self.end_points = []
         self.failed_fits = 0
-        self.short_segments = 0
         self.unchained = 0
+        self.homeless = 0
+        self.dropped = 0
+        self.drops_known = True
 
     def flag(self, text, *words):
         self.issues.append(Issue(text, tuple(w.event for w in words if w is not None)))
@@ -212,110 +252,194 @@ class Model:
                 self.flag("stream %d out of tick order at word %d" % (k, word.index), word)
             live = word.tick
             word.slot = slot
+            word.accept = accept[k][ptr[k] - 1]
+            word.order = len(self.events)
             self.events.append(word)
             if not word.marker:
                 self.hits.append(word)
             slot += 1
         self.last_slot = slot
         self.final_tick = live
-
-    # age base, one step per slot at most
-    def age_base(self):
-        step = self.cfg.age_step
-        base = self.start_tick
-        live = self.start_tick
-        prev = -1
-        advances = []
-        for word in self.events:
-            idle = word.slot - prev - 1
-            if idle > 0 and live - base >= step:
-                n = min(idle, (live - base) // step)
-                advances.extend(range(prev + 1, prev + 1 + n))
-                base += n * step
-            live = word.tick
-            if live - base >= step:
-                base += step
-                advances.append(word.slot)
-            prev = word.slot
-        n = max(0, (live - base) // step)
-        advances.extend(range(prev + 1, prev + 1 + n))
-        self.advances = advances
         self.live_ticks = [w.tick for w in self.events]
-        self.live_slots = [w.slot for w in self.events]
 
-    def stale_range(self, last_slot):
-        lo = bisect.bisect_left(self.advances, last_slot)
-        hi = bisect.bisect_right(self.advances, last_slot + 1)
-        smin = self.advances[lo + 2] if lo + 2 < len(self.advances) else None
-        smax = self.advances[hi + 2] if hi + 2 < len(self.advances) else None
-        return smin, smax
-
+    # ageing: a head is stale more than two and at most three steps after its last hit
     def set_stale(self, seg):
-        seg.stale_min, seg.stale_max = self.stale_range(seg.last_slot)
-        if seg.stale_max is not None:
-            # the end read may wait 16 slots, and a full end queue holds the scrubber
-            seg.end_max = seg.stale_max + 17 + QUEUE * FIT_SLOTS + self.margin
+        step = self.cfg.age_step
+        lo = bisect.bisect_right(self.live_ticks, seg.last_tick + 2 * step)
+        hi = bisect.bisect_left(self.live_ticks, seg.last_tick + 3 * step)
+        events = self.events
+        seg.stale_min_order = lo if lo < len(events) else None
+        seg.stale_max_order = hi if hi < len(events) else None
+        seg.stale_min = events[lo].slot if lo < len(events) else None
+        seg.stale_max = events[hi].slot if hi < len(events) else None
+
+    # scrubber, end queue and fit
+    def scrub_until(self, slot):
+        """Run the scrubber and the end queue up to this slot.
+
+        Stale heads are taken lowest position first, one every SCRUB_BASE
+        slots, from the slot where each is stale at the latest. The end
+        queue holds eight segments, and fits start FIT_SLOTS apart.
+        """
+        while True:
+            time = self.scrub_time
+            while self.arrivals and self.arrivals[0][0] <= time:
+                _, position, ident, version = heapq.heappop(self.arrivals)
+                seg = self.segments[ident]
+                if seg.last_slot == version and not seg.picked:
+                    heapq.heappush(self.pending, (position, ident, version))
+            while self.pending and self.segments[self.pending[0][1]].last_slot != self.pending[0][2]:
+                heapq.heappop(self.pending)
+            if not self.pending:
+                if not self.arrivals or self.arrivals[0][0] > slot:
+                    return
+                self.scrub_time = max(self.scrub_time, self.arrivals[0][0])
+                continue
+            if time > slot:
+                return
+            _, ident, _ = heapq.heappop(self.pending)
+            seg = self.segments[ident]
+            seg.picked = True
+            # wait for room in the end queue
+            self.queue = [t for t in self.queue if t > time]
+            while len(self.queue) >= QUEUE:
+                time = self.queue[0]
+                self.queue = [t for t in self.queue if t > time]
+            done = time + SCRUB_BASE
+            seg.sim_close = done
+            head = max([done] + self.queue[-1:])
+            if seg.long:
+                start = max(head, self.last_fit + FIT_SLOTS)
+                self.last_fit = start
+                seg.sim_create = start + FIT_LATENCY
+                self.queue.append(start)
+            else:
+                self.queue.append(head + 1)
+            self.scrub_time = time + SCRUB_BASE
+
+    def close_margin(self, seg):
+        """Slots by which heads that age earlier than assumed can delay this one."""
+        low = bisect.bisect_left(self.by_stale, (seg.stale_min - 4 * RING, -1))
+        high = bisect.bisect_right(self.by_stale, (seg.sim_close, 1 << 30))
+        early = 0
+        for _, ident in self.by_stale[low:high]:
+            other = self.segments[ident]
+            if other is not seg and other.position < seg.position and other.stale_max is not None \
+                    and other.stale_max >= seg.sim_close - SCRUB_BASE:
+                early += 1
+        return SCRUB_BASE * (2 + early) + SLOT_MARGIN
+
+    def cooled(self, release):
+        """Earliest and latest slot at which a home released then is free again."""
+        if self.epoch_aligned:
+            return ((release[0] // RING + 2) * RING - SLOT_MARGIN - 1,
+                    (release[1] // RING + 2) * RING + SLOT_MARGIN + 1)
+        return release[0] + RING - SLOT_MARGIN, release[1] + 2 * RING + SLOT_MARGIN
+
+    def close(self, seg, flushed=False):
+        if seg.closed:
+            return
+        if flushed:
+            seg.close_min = self.last_slot
+            seg.close_max = self.flush_slot + 400 if self.flush_slot else self.last_slot + 600
+            create = seg.close_max + QUEUE * FIT_SLOTS + FIT_LATENCY
         else:
-            seg.end_max = None
+            if not seg.picked:
+                self.scrub_until(seg.stale_max)
+            while not seg.picked:
+                self.scrub_until(self.scrub_time + SCRUB_BASE)
+            margin = self.close_margin(seg)
+            seg.close_min = seg.stale_min + 1
+            seg.close_max = seg.sim_close + margin
+            create = (seg.sim_create or seg.sim_close + FIT_LATENCY) + margin
+        seg.closed = True
+        if self.ways[seg.channel][seg.way] is seg:
+            self.ways[seg.channel][seg.way] = None
+        if not seg.long:
+            seg.release_min = seg.close_min
+            seg.release_max = create
+        else:
+            passed, scale, _ = bragg_fit(seg.charges, self.cfg)
+            seg.create_min = seg.close_min + 2
+            seg.create_max = create
+            seg.release_min = seg.create_min
+            seg.release_max = seg.create_max + 1
+            if passed:
+                seg.passed = True
+                seg.end_point = EndPoint(seg, seg.channel, seg.last_tick, scale, seg.create_min,
+                                         seg.create_max, seg.hits[-1])
+                self.end_points.append(seg.end_point)
+            else:
+                self.failed_fits += 1
+        free_min, free_max = self.cooled((seg.release_min, seg.release_max))
+        heapq.heappush(self.free_early, free_min)
+        heapq.heappush(self.free_late, free_max)
+
+    def homes_held(self, slot):
+        """Homes held for certain and homes that may be held at this slot."""
+        while self.free_early and self.free_early[0] <= slot:
+            heapq.heappop(self.free_early)
+            self.maybe_freed += 1
+        while self.free_late and self.free_late[0] <= slot:
+            heapq.heappop(self.free_late)
+            self.surely_freed += 1
+        return self.opened - self.maybe_freed, self.opened - self.surely_freed
 
     def way_state(self, seg, slot):
         if seg is None or seg.closed:
             return "free"
-        if seg.stale_min is None or slot < seg.stale_min - 1:
+        if seg.stale_min is None or slot <= seg.stale_min:
             return "open"
-        if seg.end_max is not None and slot > seg.end_max:
-            return "free"
+        if seg.stale_max is not None and slot > seg.stale_max + SCRUB_BASE:
+            self.scrub_until(slot)
+            if seg.picked and slot > seg.sim_close + self.close_margin(seg) + 1:
+                self.close(seg)
+                return "free"
         return "unsure"
 
-    def close(self, seg):
-        if seg.closed:
-            return
-        seg.closed = True
-        if self.ways[seg.channel][seg.way] is seg:
-            self.ways[seg.channel][seg.way] = None
-        self.open_count -= 1
-        release = seg.end_max
-        if len(seg.charges) < 8:
-            self.short_segments += 1
-        else:
-            passed, scale, _ = bragg_fit(seg.charges, self.cfg)
-            if passed:
-                anchor = seg.hits[-1]
-                cmin = seg.stale_min if seg.stale_min is not None else self.last_slot
-                cmax = (seg.end_max if seg.end_max is not None else self.last_slot + 20) \
-                    + QUEUE * FIT_SLOTS + 12 + self.margin
-                self.end_points.append(EndPoint(seg, seg.channel, seg.last_tick, scale,
-                                                cmin, cmax, anchor))
-                release = cmax
-            else:
-                self.failed_fits += 1
-                release = (release or self.last_slot) + QUEUE * FIT_SLOTS + 12
-        if release is None:
-            release = self.last_slot + 100
-        # cooling runs in epochs of RING slots
-        free_at = (release // RING + 2) * RING
-        heapq.heappush(self.home_heap, free_at)
-
-    def homes_held(self, slot):
-        while self.home_heap and self.home_heap[0] <= slot:
-            heapq.heappop(self.home_heap)
-        return self.open_count + len(self.home_heap)
+    def restale(self, seg):
+        if seg.stale_min is not None:
+            key = (seg.stale_min, seg.ident)
+            at = bisect.bisect_left(self.by_stale, key)
+            if at < len(self.by_stale) and self.by_stale[at] == key:
+                self.by_stale.pop(at)
+        self.set_stale(seg)
+        if seg.stale_min is not None:
+            bisect.insort(self.by_stale, (seg.stale_min, seg.ident))
 
     # chainer
     def chain(self):
         cfg = self.cfg
         gap = cfg.chain_gap
         self.ways = [[None, None] for _ in range(CHANNELS)]
-        self.home_heap = []
-        self.open_count = 0
+        self.by_stale = []
+        self.arrivals = []
+        self.pending = []
+        self.queue = []
+        self.scrub_time = 0
+        self.last_fit = -FIT_SLOTS
+        self.free_early = []
+        self.free_late = []
+        self.maybe_freed = 0
+        self.surely_freed = 0
+        self.opened = 0
         ending = []
         order = [(0, 0), (0, 1), (-1, 0), (-1, 1), (1, 0), (1, 1)]
         for word in self.hits:
             slot = word.slot
+            self.scrub_until(slot)
             while ending and ending[0][0] < slot:
                 _, _, seg, version = heapq.heappop(ending)
-                if not seg.closed and version == seg.last_slot:
+                if seg.closed or version != seg.last_slot:
+                    continue
+                if not seg.picked:
+                    heapq.heappush(ending, (self.scrub_time + SCRUB_BASE, seg.ident, seg, version))
+                    continue
+                bound = seg.sim_close + self.close_margin(seg)
+                if bound < slot:
                     self.close(seg)
+                else:
+                    heapq.heappush(ending, (bound, seg.ident, seg, version))
             c, t, q = word.channel, word.tick, word.charge
             selected = None
             for offset, way in order:
@@ -331,7 +455,7 @@ class Model:
                     continue
                 if seg.direction and offset and -offset != seg.direction:
                     continue
-                if seg.stale_min is not None and slot >= seg.stale_min - 1:
+                if seg.stale_min is not None and slot > seg.stale_min:
                     self.flag("hit at slot %d may meet a stale but extendable head" % slot,
                               word, seg.hits[-1])
                 selected = seg
@@ -347,16 +471,23 @@ class Model:
                 selected.way = way
                 self.ways[c][way] = selected
             if selected is None:
+                surely, maybe = self.homes_held(slot)
+                if surely >= HOMES:
+                    self.unchained += 1
+                    self.homeless += 1
+                    continue
                 way = self.free_way(c, slot, word)
                 if way is None:
                     self.unchained += 1
                     continue
-                if self.homes_held(slot) >= HOMES - 8:
+                if maybe >= HOMES:
                     self.flag("home pool may be empty at slot %d" % slot, word)
+                    self.unchained += 1
+                    continue
                 selected = Segment(len(self.segments), c, way, t, slot, slot)
                 self.segments.append(selected)
                 self.ways[c][way] = selected
-                self.open_count += 1
+                self.opened += 1
             seg = selected
             seg.last_tick = t
             seg.last_slot = slot
@@ -365,99 +496,192 @@ class Model:
             if q >= cfg.high:
                 seg.high = True
             word.segment = seg.ident
-            self.set_stale(seg)
-            if seg.end_max is not None:
-                heapq.heappush(ending, (seg.end_max, seg.ident, seg, seg.last_slot))
+            self.restale(seg)
+            if seg.stale_max is not None:
+                heapq.heappush(ending, (seg.stale_max, seg.ident, seg, seg.last_slot))
+                heapq.heappush(self.arrivals, (seg.stale_max, seg.position, seg.ident, seg.last_slot))
         # the end of the stimulus
-        for seg in sorted(self.segments, key=lambda s: (s.end_max or 1 << 40, s.channel)):
-            if seg.closed:
-                continue
-            if seg.stale_min is None and not self.flush:
-                self.flag("segment %d never goes stale" % seg.ident, seg.hits[-1])
-            self.close(seg)
+        self.scrub_until(1 << 40)
+        remaining = [s for s in self.segments if not s.closed]
+        for seg in sorted(remaining, key=lambda s: (s.stale_max is None, s.stale_max or 0, s.position)):
+            if seg.stale_max is None:
+                if not self.flush:
+                    self.flag("segment %d never goes stale" % seg.ident, seg.hits[-1])
+                self.close(seg, flushed=True)
+            else:
+                self.close(seg)
 
     def free_way(self, channel, slot, word):
         states = [self.way_state(self.ways[channel][w], slot) for w in (0, 1)]
-        for w in (0, 1):
-            if states[w] == "unsure":
-                self.flag("way %d of channel %d may or may not be free at slot %d"
-                          % (w, channel, slot), word, self.ways[channel][w].hits[-1])
-                return None
-            if states[w] == "free":
-                if self.ways[channel][w] is not None:
-                    self.close(self.ways[channel][w])
-                return w
+        if states[0] == "free":
+            return 0
+        if states[0] == "open" and states[1] == "free":
+            return 1
+        if states == ["open", "open"]:
+            return None
+        w = 0 if states[0] == "unsure" else 1
+        self.flag("way %d of channel %d may or may not be free at slot %d" % (w, channel, slot),
+                  word, self.ways[channel][w].hits[-1])
         return None
 
     # matcher
-    def match(self):
+    def allocation(self):
+        """Order of allocation, entry indices and drops where they are certain."""
+        last = len(self.events)
+        eps = sorted(self.end_points, key=lambda e: (
+            last if e.segment.stale_max_order is None else e.segment.stale_max_order,
+            e.segment.position))
+        known = True
+        for n, ep in enumerate(eps):
+            ep.rank = n
+        for a, b in zip(eps, eps[1:]):
+            sa, sb = a.segment, b.segment
+            # heads with the same last tick age together, and the lower one is scrubbed first
+            together = sa.last_tick == sb.last_tick or (
+                sa.stale_max_order is not None and sb.stale_min_order is not None
+                and sa.stale_max_order <= sb.stale_min_order)
+            before = sa.close_max < sb.close_min or (together and sa.position < sb.position)
+            if not before:
+                known = False
         cfg = self.cfg
-        owners = {}
-        for n, ep in enumerate(self.end_points):
-            lo = bisect.bisect_left(self.live_ticks, ep.tick - cfg.tick_window)
-            hi = bisect.bisect_right(self.live_ticks, ep.tick + cfg.tick_window)
-            for word in self.events[lo:hi]:
-                if word.marker or abs(word.channel - ep.channel) > cfg.chan_window:
-                    continue
-                if word.segment is not None and word.segment == ep.segment.ident:
-                    continue
-                if word.slot < ep.create_min - RING - 1:
-                    continue
-                if word.slot < ep.create_max - RING + 2:
-                    self.flag("hit at slot %d may leave the delay line before its end point "
-                              "at channel %d tick %d exists" % (word.slot, ep.channel, ep.tick),
-                              word, ep.anchor)
-                owners.setdefault(id(word), (word, []))[1].append(n)
-            # expiry needs the replay and the live tick past the window
+        allocated = []
+        for ep in eps:
             past = bisect.bisect_right(self.live_ticks, ep.tick + cfg.tick_window)
-            expire = ep.create_max + RING
-            if past < len(self.events):
-                expire = max(expire, self.events[past].slot)
-            elif not self.flush:
+            tick_slot = self.events[past].slot if past < len(self.events) else None
+            ep.expire_min = ep.create_min + RING + 1
+            if tick_slot is not None and not self.flush:
+                ep.expire_min = max(ep.expire_min, tick_slot)
+            late = ep.create_max + RING + SLOT_MARGIN
+            if tick_slot is not None:
+                ep.expire_max = max(late, tick_slot + SLOT_MARGIN) + NUM_ENTRIES // 2
+            elif self.flush:
+                ep.expire_max = None
+            else:
                 self.flag("end point at channel %d tick %d never expires" % (ep.channel, ep.tick),
                           ep.anchor)
-            ep.expire_max = expire + 8 + self.stall_slots
-        parent = list(range(len(self.end_points)))
+                ep.expire_max = None
+            ep.release_min = ep.expire_min + 2
+            ep.release_max = None if ep.expire_max is None else ep.expire_max + self.ready_delay
+            busy_sure = 0
+            busy_maybe = 0
+            taken = set()
+            taken_sure = set()
+            for other in allocated:
+                if other.release_max is not None and other.release_max < ep.create_min:
+                    continue
+                busy_maybe += 1
+                if other.release_min > ep.create_max and (known or other.rank < ep.rank):
+                    busy_sure += 1
+                    taken_sure.add(other.index)
+                taken.add(other.index)
+            if busy_sure >= NUM_ENTRIES:
+                ep.dropped = True
+                self.dropped += 1
+                continue
+            if busy_maybe >= NUM_ENTRIES:
+                ep.drop_known = False
+                self.drops_known = False
+                self.flag("end point at channel %d tick %d may be dropped" % (ep.channel, ep.tick),
+                          ep.anchor)
+                allocated.append(ep)
+                continue
+            if known and None not in taken and taken == taken_sure:
+                ep.index = min(k for k in range(NUM_ENTRIES) if k not in taken)
+            allocated.append(ep)
 
-        def find(x):
-            while parent[x] != x:
-                parent[x] = parent[parent[x]]
-                x = parent[x]
-            return x
-
-        self.shared = []
-        for word, entries in owners.values():
-            if len(entries) == 1:
-                self.end_points[entries[0]].hits.append(word)
+    def outcome(self, word, entries):
+        """Possible winners of one hit: entries, None, or a frozenset for any of a group."""
+        s = word.slot
+        options = []
+        for ep in entries:
+            choice = []
+            cmin, cmax = ep.create_min, ep.create_max
+            if cmin < s + SLOT_MARGIN:
+                choice.append("live")
+            if cmax >= s - SLOT_MARGIN and cmin <= s + RING - 1 + SLOT_MARGIN:
+                choice.append("replay")
+            if cmax > s + RING - 1 - SLOT_MARGIN:
+                choice.append("none")
+            if not ep.drop_known:
+                choice.append("none")
+            options.append(choice)
+        results = set()
+        for combo in itertools.product(*options):
+            live = [ep for ep, c in zip(entries, combo) if c == "live"]
+            replay = [ep for ep, c in zip(entries, combo) if c == "replay"]
+            for pool in (live, replay):
+                if pool:
+                    if len(pool) == 1:
+                        results.add(pool[0])
+                    elif all(ep.index is not None for ep in pool):
+                        results.add(min(pool, key=lambda e: e.index))
+                    else:
+                        results.add(frozenset(pool))
+                    break
             else:
-                self.shared.append((word, entries))
-                for e in entries[1:]:
-                    parent[find(e)] = find(entries[0])
+                results.add(None)
+        return results
+
+    def match(self):
+        cfg = self.cfg
+        self.allocation()
+        live_eps = [ep for ep in self.end_points if not ep.dropped]
+        by_tick = sorted(live_eps, key=lambda e: e.tick)
+        ticks = [e.tick for e in by_tick]
+        self.shared = []
+        for word in self.hits:
+            lo = bisect.bisect_left(ticks, word.tick - cfg.tick_window)
+            hi = bisect.bisect_right(ticks, word.tick + cfg.tick_window)
+            entries = [ep for ep in by_tick[lo:hi]
+                       if abs(word.channel - ep.channel) <= cfg.chan_window
+                       and word.segment != ep.segment.ident]
+            if not entries:
+                continue
+            results = self.outcome(word, entries)
+            if len(results) == 1:
+                (result,) = results
+                if isinstance(result, EndPoint):
+                    result.hits.append(word)
+                elif isinstance(result, frozenset):
+                    self.shared.append((word, list(result)))
+                continue
+            single = [r for r in results if r is not None]
+            if None in results and len(single) == 1 and isinstance(single[0], EndPoint):
+                # a hit at the edge of the lookback: it joins if its slot is late enough
+                single[0].suffix.append(word)
+                continue
+            if None not in results and all(isinstance(r, EndPoint) for r in results):
+                self.shared.append((word, list(results)))
+                continue
+            self.flag("hit at slot %d has no certain outcome at end points %s" % (
+                word.slot, ", ".join("channel %d tick %d" % (e.channel, e.tick) for e in entries)),
+                word, *[e.anchor for e in entries])
+        # end points that share hits form groups, whose records are checked by their sums
+        parent = {id(ep): ep for ep in live_eps}
+
+        def find(ep):
+            while parent[id(ep)] is not ep:
+                ep = parent[id(ep)]
+            return ep
+
+        for _, entries in self.shared:
+            root = find(entries[0])
+            for ep in entries[1:]:
+                other = find(ep)
+                if other is not root:
+                    parent[id(other)] = root
         roots = {}
-        for n, ep in enumerate(self.end_points):
-            r = find(n)
-            if any(find(e) == r for _, entries in self.shared for e in entries):
-                ep.group = roots.setdefault(r, len(roots) + 1)
+        for ep in live_eps:
+            if any(find(e) is find(ep) for _, entries in self.shared for e in entries):
+                ep.group = roots.setdefault(id(find(ep)), len(roots) + 1)
+                if ep.suffix:
+                    self.flag("end point at channel %d tick %d shares hits and has hits at the "
+                              "edge of its lookback" % (ep.channel, ep.tick), ep.anchor)
         self.group_hits = {}
         for word, entries in self.shared:
-            g = self.end_points[entries[0]].group
-            self.group_hits.setdefault(g, []).append(word)
-        # order of allocation and table occupancy
-        ranked = sorted(self.end_points, key=lambda e: (e.segment.stale_min or 0, e.channel))
-        for n, ep in enumerate(ranked):
-            ep.order = n
-        if not self.allow_drops:
-            spans = sorted([(e.create_min, 1) for e in self.end_points]
-                           + [(e.expire_max, -1) for e in self.end_points])
-            live = 0
-            for _, d in spans:
-                live += d
-                if live > MIN_ENTRIES:
-                    self.flag("more than %d end points may be pending at once" % MIN_ENTRIES)
-                    break
+            self.group_hits.setdefault(entries[0].group, []).append(word)
 
-    def record(self, ep):
-        hits = ep.hits
+    def record(self, ep, hits):
         count = len(hits)
         charge = sum(h.charge for h in hits)
         channels = [ep.channel] + [h.channel for h in hits]
@@ -467,25 +691,29 @@ class Model:
 
     def run(self):
         self.merge()
-        self.age_base()
         self.chain()
         self.match()
         return self
 
     def expected(self):
-        """Expected records as (kind, group, record, mask)."""
+        """Expected records as (kind, group, record, mask, end point), and the group sums."""
         rows = []
-        for ep in sorted(self.end_points, key=lambda e: e.order):
-            value = self.record(ep)
-            if self.allow_drops:
-                rows.append(("ordered", ep.order, value, FIELD_MASK_ALL, ep))
-            elif ep.group:
-                rows.append(("grouped", ep.group, value, FIELD_MASK_FIXED, ep))
+        alternative = 0
+        for ep in sorted(self.end_points, key=lambda e: e.rank):
+            if ep.dropped:
+                continue
+            if ep.group:
+                rows.append(("grouped", ep.group, self.record(ep, ep.hits), FIELD_MASK_FIXED, ep))
+            elif ep.suffix:
+                alternative += 1
+                for k in range(len(ep.suffix) + 1):
+                    hits = ep.hits + ep.suffix[len(ep.suffix) - k:]
+                    rows.append(("alternative", alternative, self.record(ep, hits), FIELD_MASK_ALL, ep))
             else:
-                rows.append(("exact", 0, value, FIELD_MASK_ALL, ep))
+                rows.append(("exact", 0, self.record(ep, ep.hits), FIELD_MASK_ALL, ep))
         sums = []
         for g, words in sorted(self.group_hits.items()):
-            members = [ep for ep in self.end_points if ep.group == g]
+            members = [ep for ep in self.end_points if ep.group == g and not ep.dropped]
             count = len(words) + sum(len(ep.hits) for ep in members)
             charge = sum(w.charge for w in words) + sum(h.charge for ep in members for h in ep.hits)
             sums.append((g, count, charge))
@@ -493,9 +721,11 @@ class Model:
 
     def summary(self):
         rows, sums = self.expected()
-        michel = sum(1 for r in rows if r[2] >> 63)
+        michel = sum(1 for r in rows if r[2] >> 63 and r[0] != "alternative")
         return ("%d words, %d hits, %d slots, %d segments, %d fits failed, %d end points "
-                "(%d Michel), %d shared hits, %d unchained, %d issues"
+                "(%d Michel, %d dropped), %d shared hits, %d at a lookback edge, %d unchained "
+                "(%d for want of a home), %d issues"
                 % (len(self.events), len(self.hits), self.last_slot, len(self.segments),
-                   self.failed_fits, len(self.end_points), michel, len(self.shared),
-                   self.unchained, len(self.issues)))
+                   self.failed_fits, len(self.end_points), michel, self.dropped, len(self.shared),
+                   sum(len(ep.suffix) for ep in self.end_points), self.unchained, self.homeless,
+                   len(self.issues)))

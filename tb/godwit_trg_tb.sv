@@ -30,6 +30,16 @@ module godwit_trg_tb;
   localparam logic [7:0] DROPS = 8'h82;
   localparam logic [7:0] NO_RESET = 8'h83;
   localparam logic [7:0] HIT_RATE = 8'h84;
+  localparam logic [7:0] AT_RELEASE = 8'h86;
+  localparam logic [7:0] FIRST_HITS = 8'h87;
+  localparam logic [7:0] ALIGN = 8'h88;
+  localparam logic [7:0] END_DELAY = 8'h89;
+
+  // kinds of expected records
+  localparam logic [7:0] EXACT = 8'd1;
+  localparam logic [7:0] GROUPED = 8'd2;
+  localparam logic [7:0] GROUP_SUM = 8'd4;
+  localparam logic [7:0] ALTERNATIVE = 8'd5;
 
   localparam real RESET_NS = 400.0;
 
@@ -125,14 +135,19 @@ module godwit_trg_tb;
 
   longint unsigned core_release_cycle = 0;
 
+  // the host drops its request before it asserts rst_cfg_n
   task automatic reset_pulse(input bit core, input bit cfg);
+    if (cfg)
+      cfg_req = 1'b0;
     if (core)
       rst_core_n = 1'b0;
     if (cfg)
       rst_cfg_n = 1'b0;
     #(RESET_NS);
-    if (core)
+    if (core) begin
       rst_core_n = 1'b1;
+      core_release_cycle = cycle;
+    end
     if (cfg)
       rst_cfg_n = 1'b1;
   endtask
@@ -180,10 +195,13 @@ module godwit_trg_tb;
   bit          trace_print = 1'b0;
   longint unsigned trace_base = 0;
 
+  bit          manual_ready = 1'b0;
+
   always @(negedge clk_core) begin
     case (ready_mode)
       1: cand_ready = $urandom_range(255) < (ready_value & 32'hFF);
       2: cand_ready = cycle - case_start >= ready_value;
+      3: cand_ready = manual_ready;
       default: cand_ready = 1'b1;
     endcase
     if (rst_core_n !== 1'b1) begin
@@ -237,16 +255,23 @@ module godwit_trg_tb;
     end
     if (!rst_cfg_n && cfg_ack === 1'b1)
       fail("cfg_ack high in cfg reset");
+    if (ack_seen && cfg_ack === 1'b0 && cfg_req === 1'b1 && rst_cfg_n === 1'b1)
+      fail("cfg_ack fell while cfg_req was high");
     if (rst_cfg_n && $isunknown(cfg_ack) && $realtime > RESET_NS + 2 * cfg_period)
       fail("cfg_ack is unknown after cfg reset");
     ack_seen = cfg_ack === 1'b1;
   end
 
   always @(negedge rst_cfg_n) begin
-    cfg_req = 1'b0;
     #1;
     if (cfg_ack === 1'b1)
       fail("cfg_ack not low at once in cfg reset");
+  end
+
+  // the host's own rule: cfg_req is low whenever rst_cfg_n is asserted
+  always @(rst_cfg_n or cfg_req) begin
+    if (rst_cfg_n === 1'b0 && cfg_req === 1'b1)
+      fail("the host holds cfg_req while rst_cfg_n is asserted");
   end
 
   // register host
@@ -255,6 +280,7 @@ module godwit_trg_tb;
   logic [31:0] access_data;
   realtime     request_time = 0;
 
+  int unsigned host_hold = 0;
   bit          host_go = 1'b0;
   bit          host_we;
   logic [5:0]  host_addr;
@@ -303,9 +329,11 @@ module godwit_trg_tb;
       end
     end while (cfg_ack !== 1'b1);
     access_data = cfg_rdata;
-    @(negedge clk_cfg);
-    if (!rst_cfg_n)
-      return;
+    repeat (1 + host_hold) begin
+      @(negedge clk_cfg);
+      if (!rst_cfg_n)
+        return;
+    end
     cfg_req = 1'b0;
     waited = 0;
     do begin
@@ -432,6 +460,7 @@ module godwit_trg_tb;
   longint unsigned first_hit_cycle = 0;
   longint unsigned last_hit_cycle = 0;
   int unsigned hits_accepted = 0;
+  int unsigned early_hits = 0;
 
   function automatic longint unsigned last_due();
     longint unsigned due;
@@ -466,6 +495,8 @@ module godwit_trg_tb;
         entry = stream_word(k, index);
         accept_cycle[k][index] = cycle;
         if (!entry[4]) begin
+          if (cycle - case_start <= first_cycles)
+            early_hits++;
           if (hits_accepted == 0)
             first_hit_cycle = cycle;
           last_hit_cycle = cycle;
@@ -512,6 +543,11 @@ module godwit_trg_tb;
   int unsigned observed_base = 0;
   bit          hit_rate_check;
   int unsigned expected_drops;
+  bit          at_release;
+  int unsigned first_hits;
+  int unsigned first_cycles;
+  bit          align_epoch;
+  int unsigned end_delay;
 
   task automatic configure_case(output logic [31:0] end_ctrl, output bit no_reset);
     logic [7:0] addr;
@@ -522,6 +558,11 @@ module godwit_trg_tb;
     ready_mode = 0;
     hit_rate_check = 1'b0;
     expected_drops = 0;
+    at_release = 1'b0;
+    first_hits = 0;
+    first_cycles = 0;
+    align_epoch = 1'b0;
+    end_delay = 0;
     ctrl = 32'h3;
     for (int i = 1; i <= configs; i++) begin
       addr = config_mem[i][39:32];
@@ -535,6 +576,13 @@ module godwit_trg_tb;
         DROPS: expected_drops = data;
         NO_RESET: no_reset = 1'b1;
         HIT_RATE: hit_rate_check = 1'b1;
+        AT_RELEASE: at_release = 1'b1;
+        FIRST_HITS: begin
+          first_hits = data[31:16];
+          first_cycles = data[15:0];
+        end
+        ALIGN: align_epoch = 1'b1;
+        END_DELAY: end_delay = data;
         default: if (addr == CTRL) ctrl = data;
       endcase
     end
@@ -576,39 +624,45 @@ module godwit_trg_tb;
   task automatic check_records(input string name, input bit optional_all, input longint unsigned cutoff);
     int unsigned total;
     bit matched [];
+    bit alternative_done [256];
+    int alternative_rows [256];
     int group_count [256];
     int group_charge [256];
-    int ordered_total;
-    int ordered_seen;
-    int ordered_last;
+    int sequence_place [256];
+    int sequence_last;
+    int sequence_count;
     logic [7:0] kind;
     logic [7:0] group;
     logic [31:0] anchor;
     logic [31:0] bound;
     logic [63:0] mask;
     logic [63:0] value;
-    logic [31:0] counts;
     int found;
     int rows;
+    int bounded;
     longint unsigned latency;
 
     total = observed_record.size() - observed_base;
+    bounded = 0;
     matched = new[total];
     foreach (group_count[g]) begin
       group_count[g] = 0;
       group_charge[g] = 0;
+      alternative_done[g] = 1'b0;
+      alternative_rows[g] = 0;
     end
-    ordered_total = 0;
-    ordered_seen = 0;
-    ordered_last = -1;
+    foreach (sequence_place[g])
+      sequence_place[g] = -1;
     rows = 0;
     for (int e = 1; e <= expects; e++) begin
       {kind, group, anchor, bound, mask, value} = expect_mem[e];
-      if (kind == 4)
+      if (kind == GROUP_SUM)
         continue;
-      rows++;
-      if (kind == 3)
-        ordered_total++;
+      if (kind == ALTERNATIVE) begin
+        alternative_rows[group]++;
+        if (alternative_done[group])
+          continue;
+      end
       found = -1;
       for (int o = 0; o < total; o++) begin
         if (!matched[o] && (observed_record[observed_base + o] & mask) == (value & mask)) begin
@@ -617,39 +671,62 @@ module godwit_trg_tb;
         end
       end
       if (found < 0) begin
-        if (kind == 3 || optional_all)
-          continue;
-        fail($sformatf("%s: missing record %s", name, decode(value)));
-        for (int o = 0; o < total; o++)
-          if (!matched[o] && observed_record[observed_base + o][62:41] == value[62:41])
-            $display("      observed instead %s", decode(observed_record[observed_base + o]));
+        if (kind != ALTERNATIVE && !optional_all) begin
+          rows++;
+          fail($sformatf("%s: missing record %s", name, decode(value)));
+          for (int o = 0; o < total; o++)
+            if (!matched[o] && observed_record[observed_base + o][62:41] == value[62:41])
+              $display("      observed instead %s", decode(observed_record[observed_base + o]));
+        end
         continue;
       end
+      rows++;
       matched[found] = 1'b1;
+      if (kind == ALTERNATIVE)
+        alternative_done[group] = 1'b1;
       if (optional_all && observed_cycle[observed_base + found] > cutoff)
         fail($sformatf("%s: record after the core reset %s", name, decode(value)));
-      if (kind == 2) begin
+      if (kind == GROUPED) begin
         group_count[group] += observed_record[observed_base + found][40:35];
         group_charge[group] += observed_record[observed_base + found][34:21];
       end
-      if (kind == 3) begin
-        ordered_seen++;
-        if (group > ordered_last)
-          ordered_last = group;
-      end
+
+      // records that expire together leave in entry order
+      if (kind == EXACT && group != 0)
+        sequence_place[group] = found;
+
+      // latency from the last hit of the segment
       if (bound != 0) begin
         latency = observed_cycle[observed_base + found] - accept_cycle[anchor[31]][anchor[30:0]];
-        if (latency > bound)
+        if (bound[15:0] != 0 && latency > bound[15:0])
           fail($sformatf("%s: record %s came %0d cycles after its last hit, bound %0d",
-                         name, decode(value), latency, bound));
-        else
-          $display("  %s: record at channel %0d came %0d cycles after its last hit (bound %0d)",
-                   name, value[62:55], latency, bound);
+                         name, decode(value), latency, bound[15:0]));
+        if (latency < bound[31:16])
+          fail($sformatf("%s: record %s came %0d cycles after its last hit, before its replay could end (%0d)",
+                         name, decode(value), latency, bound[31:16]));
+        bounded++;
+      end
+    end
+    for (int g = 0; g < 256; g++) begin
+      if (alternative_rows[g] != 0 && !alternative_done[g] && !optional_all) begin
+        rows++;
+        fail($sformatf("%s: no record matches any of the %0d forms of end point %0d", name,
+                       alternative_rows[g], g));
+        for (int e = 1; e <= expects; e++) begin
+          {kind, group, anchor, bound, mask, value} = expect_mem[e];
+          if (kind == ALTERNATIVE && group == g) begin
+            $display("      expected one of %s", decode(value));
+            for (int o = 0; o < total; o++)
+              if (!matched[o] && observed_record[observed_base + o][62:41] == value[62:41])
+                $display("      observed instead %s", decode(observed_record[observed_base + o]));
+            break;
+          end
+        end
       end
     end
     for (int e = 1; e <= expects; e++) begin
       {kind, group, anchor, bound, mask, value} = expect_mem[e];
-      if (kind != 4 || optional_all)
+      if (kind != GROUP_SUM || optional_all)
         continue;
       if (group_count[group] != value[15:0] || group_charge[group] != value[47:16])
         fail($sformatf("%s: group %0d holds %0d hits of charge %0d, expected %0d of %0d", name, group,
@@ -661,16 +738,20 @@ module godwit_trg_tb;
     for (int o = 0; o < total; o++)
       if (!matched[o])
         fail($sformatf("%s: unexpected record %s", name, decode(observed_record[observed_base + o])));
-    if (ordered_total > 0) begin
-      if (ordered_seen < 24 || ordered_seen > 40)
-        fail($sformatf("%s: %0d records of %0d end points left a table that should hold 24 to 40",
-                       name, ordered_seen, ordered_total));
-      if (ordered_last > ordered_seen + 2)
-        fail($sformatf("%s: kept end point %0d of %0d, not the first ones", name, ordered_last,
-                       ordered_total));
-      $display("  %s: %0d of %0d end points kept, so the table holds %0d entries", name,
-               ordered_seen, ordered_total, ordered_seen);
+    sequence_last = -1;
+    sequence_count = 0;
+    for (int g = 1; g < 256; g++) begin
+      if (sequence_place[g] < 0)
+        continue;
+      if (sequence_place[g] < sequence_last)
+        fail($sformatf("%s: record %0d of a flush left before record %0d", name, g, sequence_count));
+      sequence_last = sequence_place[g];
+      sequence_count++;
     end
+    if (sequence_count > 0)
+      $display("  %s: %0d records of one flush left in entry order", name, sequence_count);
+    if (bounded > 0)
+      $display("  %s: %0d records checked against their latency bounds", name, bounded);
     $display("  %s: %0d records observed, %0d expected", name, total, rows);
   endtask
 
@@ -681,8 +762,45 @@ module godwit_trg_tb;
     sent = observed_record.size() - sent_base;
     if (count[15:0] != (sent > 65535 ? 65535 : sent))
       fail($sformatf("%s: COUNT.sent is %0d, %0d records were taken", name, count[15:0], sent));
-    if (dropped_expected >= 0 && count[31:16] != dropped_expected)
+    if (count[31:16] != dropped_expected)
       fail($sformatf("%s: COUNT.dropped is %0d, expected %0d", name, count[31:16], dropped_expected));
+    else if (dropped_expected != 0)
+      $display("  %s: COUNT.dropped is %0d, as expected", name, count[31:16]);
+  endtask
+
+  // A read returns the value of the cycle in which the core performs it. Hold
+  // a record at the port, read COUNT, and let the record go 150 ns after the
+  // request, when the read has been performed but not yet acknowledged.
+  task automatic read_hold_check(input string name);
+    logic [31:0] during;
+    logic [31:0] after;
+    longint unsigned limit;
+    manual_ready = 1'b0;
+    limit = cycle + 40000;
+    while (cand_valid !== 1'b1 && cycle < limit)
+      @(posedge clk_core);
+    if (cand_valid !== 1'b1) begin
+      fail($sformatf("%s: no record came to the port", name));
+    end else begin
+      fork
+        reg_read(COUNT, during);
+        begin
+          wait (cfg_req === 1'b1);
+          #150;
+          @(posedge clk_core);
+          manual_ready = 1'b1;
+          @(posedge clk_core);
+          manual_ready = 1'b0;
+        end
+      join
+      reg_read(COUNT, after);
+      if (during[15:0] != 0 || after[15:0] != 1)
+        fail($sformatf("%s: COUNT.sent read %0d while the record left and %0d after, expected 0 and 1",
+                       name, during[15:0], after[15:0]));
+      else
+        $display("  %s: a read keeps the value of its access cycle", name);
+    end
+    ready_mode = 0;
   endtask
 
   // one case from tests/cases: reset, configure, stream, drain and compare
@@ -699,25 +817,44 @@ module godwit_trg_tb;
     $display("case %s: %0.1f ns", name, $realtime);
     load_case(name);
     configure_case(end_ctrl, no_reset);
-    if (!no_reset && !skip_reset) begin
+    if (!no_reset && !skip_reset)
       reset_pulse(1'b1, 1'b0);
-      observed_base = observed_record.size();
-    end else begin
-      observed_base = observed_record.size();
-    end
-    write_config();
+    observed_base = observed_record.size();
+    if (!at_release)
+      write_config();
     if (name == "workload") begin
       while (cycle < core_release_cycle + 3000)
         @(posedge clk_core);
     end
     mandatory = 0;
     for (int e = 1; e <= expects; e++)
-      if (expect_mem[e][207:200] inside {8'd1, 8'd2})
+      if (expect_mem[e][207:200] inside {EXACT, GROUPED})
         mandatory++;
-    @(negedge clk_core);
-    case_start = cycle;
+    for (int g = 1; g < 256; g++) begin
+      for (int e = 1; e <= expects; e++) begin
+        if (expect_mem[e][207:200] == ALTERNATIVE && expect_mem[e][199:192] == g) begin
+          mandatory++;
+          break;
+        end
+      end
+    end
+
+    // start the streams as the core leaves reset, or at a ring address of zero, or now
+    if (at_release) begin
+      case_start = core_release_cycle;
+    end else begin
+      if (align_epoch) begin
+        while (((cycle - core_release_cycle) & 2047) != 0)
+          @(posedge clk_core);
+        $display("  %s: streams start at slot %0d after the core reset", name,
+                 (cycle - core_release_cycle) / 2);
+      end
+      @(negedge clk_core);
+      case_start = cycle;
+    end
     trace_base = core_release_cycle;
     hits_accepted = 0;
+    early_hits = 0;
     stream_abort = 1'b0;
     stream_done[0] = 1'b0;
     stream_done[1] = 1'b0;
@@ -726,6 +863,8 @@ module godwit_trg_tb;
       drive_stream(0);
       drive_stream(1);
     join_none
+    if (ready_mode == 3)
+      read_hold_check(name);
     if (reset_kind != 0) begin
       while (cycle < case_start + reset_at)
         @(posedge clk_core);
@@ -760,7 +899,16 @@ module godwit_trg_tb;
       if (hit_rate_check && rate < 0.5)
         fail($sformatf("%s: %0.3f hits a cycle, below 0.5", name, rate));
     end
+    if (first_hits != 0) begin
+      if (early_hits < first_hits)
+        fail($sformatf("%s: %0d hits taken in the first %0d cycles after the core reset, expected %0d",
+                       name, early_hits, first_cycles, first_hits));
+      else
+        $display("  %s: %0d hits taken in the first %0d cycles after the core reset", name,
+                 early_hits, first_cycles);
+    end
     if (end_ctrl != 32'hFFFF_FFFF) begin
+      repeat (end_delay) @(posedge clk_core);
       $display("  %s: CTRL set to %0h after the streams", name, end_ctrl);
       reg_write(CTRL, end_ctrl);
     end
@@ -770,14 +918,7 @@ module godwit_trg_tb;
     drive_valid[0] = 1'b0;
     drive_valid[1] = 1'b0;
     check_records(name, 1'b0, 0);
-    check_counters(name, expected_drops == 32'hFFFF_FFFF ? -1 : int'(expected_drops));
-    if (expected_drops == 32'hFFFF_FFFF) begin
-      reg_read(COUNT, count);
-      if (count[31:16] == 0)
-        fail($sformatf("%s: COUNT.dropped did not rise", name));
-      else
-        $display("  %s: COUNT.dropped is %0d", name, count[31:16]);
-    end
+    check_counters(name, int'(expected_drops));
   endtask
 
   // workload
@@ -871,6 +1012,11 @@ module godwit_trg_tb;
     if (status != 0)
       fail($sformatf("STATUS is %0h straight after reset", status));
 
+    $display("registers: STATUS.armed stays low for 1,024 slots");
+    while (cycle < core_release_cycle + 1850)
+      @(posedge clk_core);
+    reg_expect(STATUS, 32'h0, 32'hFFFF_FFFF, "not armed before slot 1,024");
+
     $display("registers: write and read back");
     for (int a = 1; a < 8; a++) begin
       foreach (patterns[p]) begin
@@ -907,6 +1053,9 @@ module godwit_trg_tb;
     reset_pulse(1'b0, 1'b1);
     reg_expect(CHAIN, 32'h0012_3456, 32'hFFFF_FFFF, "kept through cfg reset");
     reg_write(CHAIN, reset_value(CHAIN));
+
+    $display("registers: read data held from the access cycle");
+    run_case("read_hold");
   endtask
 
   // reset sweeps
@@ -1020,20 +1169,70 @@ module godwit_trg_tb;
     endcase
   endtask
 
+  // the core keeps the acknowledge of an access that a core reset overtakes,
+  // while a slow host holds its request
+  task automatic slow_host_trial(input int hold, input int after);
+    logic [31:0] final_value;
+    reg_write(CHAIN, 32'h0033_2211);
+    host_hold = hold;
+    fork
+      cfg_access(1'b1, CHAIN, 32'h00CC_DDEE);
+      begin
+        wait (cfg_ack === 1'b1);
+        repeat (after) @(negedge clk_cfg);
+        #7;
+        reset_pulse(1'b1, 1'b0);
+      end
+    join
+    host_hold = 0;
+    if (!access_ok)
+      fail($sformatf("slow host, core reset %0d cycles after cfg_ack: the access did not complete", after));
+    reg_read(CHAIN, final_value);
+    if (final_value !== reset_value(CHAIN))
+      fail($sformatf("slow host, core reset %0d cycles after cfg_ack: CHAIN %08h, the write was repeated",
+                     after, final_value));
+  endtask
+
   task automatic reset_sweep(input int kind);
     string label;
     string access;
+    real jitter;
     label = reset_label(kind);
     $display("reset sweep: %s reset over a register access", label);
     for (int we = 0; we < 2; we++) begin
       access = we ? "write" : "read";
       outcomes = '{default: 0};
-      for (int step = -6; step <= 44; step++)
-        reset_trial(kind, we[0], 25.0 * step + 3.0);
+      for (int step = -6; step <= 44; step++) begin
+        jitter = kind == 3 ? real'($urandom_range(0, 240)) / 10.0 : 0.0;
+        reset_trial(kind, we[0], 25.0 * step + 3.0 + jitter);
+      end
       $display("  %s reset over 51 %s accesses: %0d before the request, %0d after the acknowledge,",
                label, access, outcomes[0], outcomes[1]);
       $display("    %0d served after the reset, %0d cut and performed, %0d cut and lost; %0d errors so far",
                outcomes[2], outcomes[3], outcomes[4], errors);
+    end
+
+    // every clk_core cycle around the core's write, and every clk_cfg cycle up to the acknowledge
+    outcomes = '{default: 0};
+    if (kind == 2) begin
+      for (int step = 0; step < 48; step++)
+        reset_trial(kind, 1'b1, 30.0 + 3.0 * step);
+      $display("  cfg reset in 48 steps of 3 ns around the core's write: %0d performed, %0d lost; %0d errors so far",
+               outcomes[3], outcomes[4], errors);
+    end else begin
+      for (int step = 0; step < 50; step++)
+        reset_trial(kind, 1'b1, 60.0 + 8.0 * step);
+      $display("  %s reset in 50 steps of 8 ns from the core's write to cfg_ack: %0d acknowledged before,",
+               label, outcomes[1]);
+      $display("    %0d served after the reset, %0d cut; %0d errors so far", outcomes[2],
+               outcomes[3] + outcomes[4], errors);
+    end
+
+    // a core reset while cfg_ack and cfg_req are both high
+    if (kind == 1) begin
+      for (int after = 0; after < 4; after++)
+        slow_host_trial(4, after);
+      $display("  core reset while a slow host holds cfg_req after cfg_ack: %0d errors so far", errors);
     end
 
     // an access in the first cycle after a reset with nothing in flight
@@ -1087,14 +1286,14 @@ module godwit_trg_tb;
     reset_kind = 0;
     case (test_name)
       "workload": names = '{"workload"};
-      "scrub": names = '{"scrub"};
+      "scrub": names = '{"scrub", "homes"};
       "quiet": names = '{"quiet_markers", "idle_stream", "disabled_stream", "flush_disable",
-                         "flush_enabled", "flush_after"};
+                         "flush_enabled", "flush_after", "ages_gap1", "ages_gap7", "ages_gap8"};
       "michel": names = '{"michel_forward", "michel_along", "lone_muon", "overlap", "fit_edges", "saturation",
-                          "home_reuse",
-                          "channel0_moved", "three_tracks", "channel_edges"};
-      "burst": names = '{"burst_tracks", "end_burst", "table_full", "long_stall"};
-      "wrap": names = '{"wrap"};
+                          "home_reuse", "channel0_moved", "three_tracks", "channel_edges", "edges",
+                          "low_rule", "bypass", "fit_cuts"};
+      "burst": names = '{"burst_tracks", "end_burst", "table", "table_saturated", "long_stall"};
+      "wrap": names = '{"wrap", "age_jump"};
       "stalls": names = '{"stalls"};
       "registers": ;
       "reset_core": reset_kind = 1;
@@ -1104,6 +1303,8 @@ module godwit_trg_tb;
     endcase
     if (reset_kind != 0)
       names = '{"reset_traffic", "reset_after"};
+    if (reset_kind == 1)
+      names.push_back("first_slots");
 
     foreach (names[i]) begin
       if (names[i] == "workload") begin
