@@ -95,7 +95,7 @@ Port                  Direction Description
 
 The port is a four-phase handshake timed to ``clk_cfg``. The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` valid, and holds all four until it sees ``cfg_ack``. The block raises ``cfg_ack`` once the access has taken effect in the core, with ``cfg_rdata`` valid for a read. The host then drops ``cfg_req``, and the block drops ``cfg_ack``. The host may raise the next request in the cycle after it sees ``cfg_ack`` low. An access takes about 8 ``clk_cfg`` cycles, most of it in the two synchronizers.
 
-Only one access is in flight at a time, so the order of accesses is the order of requests. A write takes effect in one ``clk_core`` cycle, all bits together. A read returns the register value of one ``clk_core`` cycle.
+Only one access is in flight at a time, so the order of accesses is the order of requests. A write takes effect in one ``clk_core`` cycle, all bits together. A read returns the register value of the ``clk_core`` cycle in which the core performs the access, which lies between the rise of ``cfg_req`` and the rise of ``cfg_ack``.
 
 Resets
 ^^^^^^
