@@ -112,7 +112,7 @@ Ages saturate at 3, and a head of age 3 is stale. The head that the slot's own h
 
 After a core reset the live tick and the base are 0 until the first word is merged. Because the base follows the live tick while no segment is open, the first ticks may have any value.
 
-The scrubber ends stale heads. It picks them from the age map, lowest channel and way first, reads each once on a free port cycle of its head RAM, closes it and puts it into the end queue. It ends at most one head every five slots, the time of one end read and its queue write, and a read waits only while the slot's own hit takes all four port cycles of that head RAM. If an end read has waited 16 slots, the chainer asks the ingress to hold one slot. While the end queue (eight entries) is full the scrubber waits, and the stale head stays open until it can be queued. While ``CTRL.flush`` is set, every open head counts as stale.
+The scrubber ends stale heads. It picks them from the age map, lowest channel and way first, reads each once on a free port cycle of its head RAM, closes it and puts it into the end queue. An end read and its queue write take four to five cycles, so the scrubber ends at least one head every five slots, and a read waits only while the slot's own hit takes all four port cycles of that head RAM. If an end read has waited 16 slots, the chainer asks the ingress to hold one slot. While the end queue (eight entries) is full the scrubber waits, and the stale head stays open until it can be queued. While ``CTRL.flush`` is set, every open head counts as stale.
 
 Bragg check
 -----------
