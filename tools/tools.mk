@@ -12,6 +12,7 @@ SYNTH_RUN = $(SYNTHESIS) tools/synth.tcl
 # constraints that matched nothing, which the timer only warns about.
 LAYOUT_RUN = $(LAYOUT) -exit
 export LAYOUT_HOOKS := tools/hooks
+LAYOUT_HOOK_FILES := $(LAYOUT_HOOKS)/estimates.tcl $(LAYOUT_HOOKS)/route_repair.tcl
 LAYOUT_UNMATCHED := STA-0363|STA-0364|STA-0365|STA-0366|STA-0367|STA-0471|STA-0472|STA-0473
 
 define run_stage
