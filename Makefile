@@ -7,6 +7,7 @@ BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
 VIEW_DIR := $(BUILD)/views
+HANDOFF_DIR := $(BUILD)/handoff
 SIGNOFF_CONFIG := signoff/godwit_trg.toml
 
 CELL_LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -14,10 +15,11 @@ SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x51
 SRAM_LIBS := $(SRAM_MASTERS:%=$(VIEW_DIR)/%.lib)
 SRAM_LEFS := $(SRAM_MASTERS:%=$(VIEW_DIR)/%.lef)
 
-FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/constraints.tcl flow/report.tcl \
-    constraints/func.sdc constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS) $(wildcard tools/hooks/*.tcl)
+FLOW_COMMON = flow/settings.tcl flow/open.tcl flow/constraints.tcl flow/report.tcl \
+    constraints/func.sdc constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS) $(LAYOUT_HOOK_FILES)
 
 include tools/tools.mk
+-include tools/checks.mk
 
 all: final
 
@@ -39,7 +41,7 @@ $(PNR_DIR)/1_synth.odb: $(SYNTH_DIR)/$(TOP).v flow/1_synth.tcl $(FLOW_COMMON)
 	$(call run_stage,1_synth)
 $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/1_synth.odb flow/2_floorplan.tcl flow/scan_replace.tcl $(FLOW_COMMON)
 	$(call run_stage,2_floorplan)
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_floorplan.odb flow/3_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+$(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v &: $(PNR_DIR)/2_floorplan.odb flow/3_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call run_stage,3_place)
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb flow/4_cts.tcl $(FLOW_COMMON)
 	$(call run_stage,4_cts)
@@ -47,13 +49,11 @@ $(PNR_DIR)/5_grt.odb: $(PNR_DIR)/4_cts.odb flow/5_grt.tcl $(FLOW_COMMON)
 	$(call run_stage,5_grt)
 $(PNR_DIR)/6_route.odb: $(PNR_DIR)/5_grt.odb flow/6_route.tcl $(FLOW_COMMON)
 	$(call run_stage,6_route)
-$(PNR_DIR)/7_final.odb: $(PNR_DIR)/6_route.odb flow/7_final.tcl $(FLOW_COMMON)
+$(PNR_DIR)/7_final.odb $(PNR_DIR)/7_final.def $(PNR_DIR)/7_final.v $(PNR_DIR)/7_final.spef &: $(PNR_DIR)/6_route.odb flow/7_final.tcl $(FLOW_COMMON)
 	$(call run_stage,7_final)
 
-$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
-
 # GDS with the cell and SRAM layouts merged in
-$(PNR_DIR)/7_final.gds: $(PNR_DIR)/7_final.odb flow/gds_merge.py
+$(PNR_DIR)/7_final.gds: $(PNR_DIR)/7_final.def flow/gds_merge.py $(SRAM_LEFS)
 	$(PYTHON_EXE) flow/gds_merge.py $(PNR_DIR)/7_final.def $@ > $(PNR_DIR)/gds_merge.log 2>&1 || { tail -5 $(PNR_DIR)/gds_merge.log; exit 1; }
 	@tail -1 $(PNR_DIR)/gds_merge.log
 
@@ -78,22 +78,64 @@ ci-flow: place check-floorplan early equiv
 
 # Checks of every landing
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 ci: ci-signoff ci-flow
 
-# Full sign-off of the routed layout
-signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+# Full sign-off of the routed layout, then the project's own checks. Both
+# always run, and the target fails if either fails. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 
-# Layout pictures
-pictures: $(PNR_DIR)/3_place.def $(PNR_DIR)/7_final.odb
-	for stage in 3_place 7_final; do \
-	    PICTURE_DEF=$(PNR_DIR)/$$stage.def PICTURE_PNG=$(PNR_DIR)/$$stage.png QT_QPA_PLATFORM=offscreen \
-	        openroad -exit -no_init flow/picture.tcl > $(PNR_DIR)/picture_$$stage.log 2>&1 || exit 1; \
-	done
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Hand-off views
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef \
+    $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP).%.lib) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP).%.sdc)
+HANDOFF_INPUTS := $(PNR_DIR)/7_final.odb flow/handoff.tcl flow/settings.tcl constraints/func.sdc \
+    constraints/shift.sdc constraints/common.sdc $(SRAM_LIBS)
+
+define run_handoff
+	@mkdir -p $(HANDOFF_DIR)
+	$(1) $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$(2).log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(2).log; exit 1; }
+	@if grep -E '$(LAYOUT_UNMATCHED)' $(HANDOFF_DIR)/$(2).log; then echo "handoff: $(2) has constraints that match nothing"; exit 1; fi
+	@grep '^handoff:' $(HANDOFF_DIR)/$(2).log
+endef
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_DIR)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/7_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+$(HANDOFF_DIR)/$(TOP).v: $(PNR_DIR)/7_final.v
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_INPUTS)
+	$(call run_handoff,HANDOFF_VIEW=lef,lef)
+$(HANDOFF_DIR)/$(TOP).%.lib $(HANDOFF_DIR)/$(TOP).%.spef: $(HANDOFF_INPUTS)
+	$(call run_handoff,HANDOFF_VIEW=lib HANDOFF_CORNER=$*,lib_$*)
+$(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_INPUTS)
+	$(call run_handoff,HANDOFF_VIEW=sdc HANDOFF_MODE=$*,sdc_$*)
+
+# Picture of the routed layout, kept in doc/ at 600 pixels high
+pictures: doc/layout.png
+
+doc/layout.png: $(PNR_DIR)/7_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_HEIGHT=600 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/picture.tcl > $(PNR_DIR)/picture_7_final.log 2>&1 || { tail -5 $(PNR_DIR)/picture_7_final.log; exit 1; }
+	@tail -1 $(PNR_DIR)/picture_7_final.log
 
 clean-layout:
-	rm -rf $(PNR_DIR)
+	rm -rf $(PNR_DIR) $(HANDOFF_DIR)
 
-.PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff pictures clean-layout
+.PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff \
+    handoff pictures clean-layout
+
+# ECO revision
+-include eco/eco.mk

@@ -14,8 +14,11 @@ set sram_cells [get_lib_cells */sky130_sram_*]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Drive and load every port
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+# Drive and load every port. The hand-off timing models are written without
+# the drivers, because a model counts their delay into every arc.
+if {![info exists ::port_drivers] || $::port_drivers} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_load 0.025 [get_ports {cand_data[*] cand_valid}]
 

@@ -171,6 +171,28 @@ define_pdn_grid -name sram -macro -cells {sky130_sram_.*} -halo $macro_halo -gri
 add_pdn_connect -grid sram -layers {met4 met5}
 pdngen
 
+# List the feed points at both ends of every met5 strap that reaches the die
+# edges, in the form of the sign-off configuration, which must be updated when
+# the outline changes
+set feed [open $pnr_dir/power_sources.toml w]
+foreach net_name {VDD VSS} {
+    set heights {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "met5" && [$sbox getDX] == [[$block getDieArea] dx]} {
+                lappend heights [expr {([$sbox yMin] + [$sbox yMax]) / 2.0 / $dbu}]
+            }
+        }
+    }
+    set points {}
+    foreach y [lsort -real -unique $heights] {
+        lappend points [format {["met5", 1.0, %.2f], ["met5", %.2f, %.2f]} $y [expr {$die_width - 1.0}] $y]
+    }
+    puts $feed "sources.$net_name = \[\n    [join $points ",\n    "],\n\]"
+    puts "floorplan: [llength $points] $net_name straps fed at both ends"
+}
+close $feed
+
 # Swap every flop for its scan twin
 source flow/scan_replace.tcl
 global_connect

@@ -1,6 +1,10 @@
 # Read the flow constraints
 
 read_sdc $sdc_func
+# Repair slew to 0.675 ns, a tenth under the SDC's limit. The flow's
+# extraction rules give 6% less capacitance than sign-off's at the slow
+# corner, where routed nets came out up to 3% over 0.75 ns.
+set_max_transition 0.675 [current_design]
 # Leave scan_en free in the flow, so that it gets a buffer tree and the
 # shift paths get hold repair. Sign-off holds it in each mode by case analysis.
 unset_case_analysis [get_ports scan_en]

@@ -94,22 +94,23 @@ while {[llength $remaining]} {
 }
 lappend chains $ordered
 
-# Keep synchronizer flops off the chain ends by moving the last plain flop to the end
-proc plain_end {chain patterns} {
+# End each chain on the last flop that has a reset and is no synchronizer
+# flop. A flop without reset would leave scan_out unknown after reset.
+proc reset_end {chain patterns} {
     for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-        set name [[lindex [lindex $chain $index] 0] getName]
-        set plain 1
+        set inst [lindex [lindex $chain $index] 0]
+        set eligible [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
         foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                set plain 0
+            if {[string match $pattern [$inst getName]]} {
+                set eligible 0
             }
         }
-        if {$plain} {
+        if {$eligible} {
             set flop [lindex $chain $index]
             return [concat [lreplace $chain $index $index] [list $flop]]
         }
     }
-    error "scan: every flop of a chain belongs to a synchronizer"
+    error "scan: no flop of a chain has a reset outside a synchronizer"
 }
 
 proc output_net {inst} {
@@ -125,7 +126,7 @@ proc output_net {inst} {
 # Connect each chain from its scan_in port to its scan_out port
 set report [open $pnr_dir/scan_chains.txt w]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-    set flops [plain_end [lindex $chains $chain] $scan_no_end]
+    set flops [reset_end [lindex $chains $chain] $scan_no_end]
     set in_port [$block findBTerm "scan_in\[$chain\]"]
     set previous [$in_port getNet]
     if {$previous eq "NULL"} {

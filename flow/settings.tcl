@@ -100,3 +100,8 @@ set scan_core_chains 7
 set scan_cfg_chain 7
 set scan_no_end {*u_sync* *u_rst* *sync*}
 
+# Hand-off views
+# Each corner is extracted with the kit's rules of its own RC corner.
+set handoff_dir build/handoff
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}

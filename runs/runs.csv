@@ -10,3 +10,9 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 03,5_grt,0.000,0.000,0.577,0.103,42,,600717,63835,flow estimate; 42 gcell edges over their free tracks after incremental routing
 03,6_route,0.000,0.000,0.553,0.106,,0,601021,63920,flow extraction
 03,signoff,0.000,0.000,0.685,0.092,,0,601021,63920,signoff timing and layout; power and ir not run
+04,3_place,0.000,0.000,0.534,-0.175,,,529450,56415,flow estimate at ss; 24 entries; slew repaired to 0.675 ns
+04,4_cts,0.000,0.000,1.269,0.100,,,540896,56980,flow estimate
+04,5_grt,0.000,0.000,0.929,0.114,1,,542448,57294,flow estimate; 1 gcell edge over its free tracks after incremental routing
+04,6_route,0.000,0.000,1.215,0.108,,0,542632,57345,flow extraction
+04,signoff,0.000,0.000,1.218,0.101,,0,542384,56924,whole signoff run before the chain ends moved to flops with reset; 29 passed; record not yet written
+04,signoff,0.000,0.000,1.222,0.078,,0,542632,57345,whole signoff run with the own checks; SIGNOFF PASS, 30 passed

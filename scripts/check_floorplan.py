@@ -375,7 +375,7 @@ def next_scan_step(net, loads, layout, pins, want_port=False, depth=0):
         if instance == "PIN" or pin != "A":
             continue
         master = layout["components"][instance]["master"]
-        kind = re.search(r"__(buf|bufinv|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+|inv|clkinv)_", master)
+        kind = re.search(r"__(buf|bufbuf|bufinv|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+|inv|clkinv)_", master)
         if kind:
             output = pins.get((instance, "Y" if "inv" in kind.group(1) else "X"))
             found = next_scan_step(output, loads, layout, pins, want_port, depth + 1) if output else None
