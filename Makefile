@@ -78,7 +78,7 @@ ci-flow: place check-floorplan early equiv
 
 # Checks of every landing
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 ci: ci-signoff ci-flow
 
@@ -136,6 +136,12 @@ clean-layout:
 
 .PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff \
     handoff pictures clean-layout
+
+# Protocol models, outside CI
+model:
+	sh model/run.sh
+
+.PHONY: model
 
 # ECO revision
 -include eco/eco.mk
