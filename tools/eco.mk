@@ -1,0 +1,25 @@
+# ECO tool commands
+
+# Synthesis of the patched RTL with the base script
+define eco_synth
+	@mkdir -p $(1)
+	rm -rf $(1)/stages
+	$(SYNTH_RUN) $(1) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(1)/synth.log || true
+endef
+
+# The ECO script in one layout session. As in the base stages, a constraint
+# that matches nothing fails the run.
+define eco_layout
+	ECO_THREADS=$(ECO_THREADS) $(LAYOUT_RUN) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	@if grep -E '$(LAYOUT_UNMATCHED)' $(2); then echo "eco: the layout has constraints that match nothing"; exit 1; fi
+	@grep -E '^(eco|report):' $(2)
+endef
+
+# Equivalence of the ECO netlist with the patched RTL, by the base rule in a
+# folder of its own
+ECO_EQUIV_DIR = $(shell readlink -f $(BUILD))/eco/equiv
+
+define eco_equiv
+	$(MAKE) --no-print-directory equiv RTL_LIST=$(1) SYNTH_DIR=$(2) EQUIV_NETLIST=$(3) EQUIV_DIR=$(ECO_EQUIV_DIR)
+endef
