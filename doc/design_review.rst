@@ -51,7 +51,7 @@ The plan of Godwit-TRG was checked for faults before its RTL was written. Each f
      - An ECO ceiling of 0 meant no cut, which contradicts the rule that a hit above 64 times the ceiling is rejected.
      - minor
      - The rule is kept as stated, and the field resets to 63, so the ECO revision rejects hits above 4,032 counts until ``THRESH`` is written.
-     - ``+test=registers`` on the ECO revision, at the reset value and at a written ceiling. The ECO revision is not built yet.
+     - ``+test=ceiling`` and ``+test=registers`` of the ECO revision, at the reset value and at a written ceiling
    * - 9
      - The ECO term was placed both before and inside the matcher loop, its six flops sat in one scan chain, and the 0.3 ns reserve was less than one AND gate at the slow corner.
      - minor

@@ -176,3 +176,8 @@ After a write to ``TMPL0``, ``TMPL1`` or ``CUT``, the Bragg check recomputes its
 ``THRESH[29:24]`` is reserved in this revision. A later revision uses it as an integral ceiling whose widest setting is 63. Host software must write 63 to it, so that the same configuration keeps that revision at its widest ceiling. This revision ignores the value.
 
 Choose ``tick_window`` and ``gap``, together with the tick-marker spacing of the hit finders, within the limit that the Godwit-TRG specification derives in section Latency and windows, or Michel hits that precede their end point can be lost.
+
+ECO revision
+------------
+
+The ECO revision differs from this one in two registers. ``ID`` reads 0x47545202. ``THRESH[29:24]`` is the field ``ceiling``, which resets to 63 and reads back. A hit whose integral exceeds 64 times ``ceiling`` joins no cluster, neither live nor on replay. Such a hit is still chained, fitted and replayed, so a muon's own high-charge hits keep their Bragg fit. At the reset value, hits above 4,032 counts are rejected until the host writes ``THRESH``. A host written for this revision writes 63 there and keeps the ECO revision at its widest ceiling.
