@@ -174,3 +174,12 @@ Sign-off does not read density fill, judge the inside of the SRAMs, search
 the shift mode for crossings, or judge Gray coding, pulse widths and
 reconvergence. The hand-off views are written by ``make handoff`` and are
 not compared with the layout by any check.
+
+RTL freeze
+----------
+
+With this pass complete, the RTL of commit bae9a96 is ready to freeze. It
+synthesizes to 43,520 cells and 406,343 um2 of standard cells beside
+2,088,656 um2 of SRAM macros. At 45% utilization the core is 2884.20 um by
+1923.04 um and the die 2904.44 um by 1944.80 um. Coverage joins the CI
+checks from here on.
