@@ -129,7 +129,7 @@ ended::
 The own checks are the scan shift through every chain, the four-state runs
 of the RTL and the final netlist, the port register skew, the utilization
 and the workload trace on the RTL and the final netlist. ``runs/signoff.csv``
-was then written again from this layout. ``make ci`` took 10 minutes 13
+was then written again from this layout. ``make ci`` took 9 minutes 17
 seconds from an empty build folder.
 
 Figures
