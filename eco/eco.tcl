@@ -484,6 +484,11 @@ proc route_changes {} {
 
 route_changes
 
+# Repair slew to 0.6 ns on the ECO's extraction. On the long net into the
+# first ceiling register the layout tool read 0.626 ns where sign-off, with
+# the kit's maximum RC, read 0.827 ns against the limit of 0.75 ns.
+set_max_transition 0.6 [current_design]
+
 # Repair timing on extracted wires and route the changes again
 run_hook eco_repair
 check_antennas -report_file $eco_dir/eco.antenna.rpt

@@ -21,18 +21,17 @@ start = "build/eco/base/7_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
     "u_regs.cfg_ceiling*",
-    "_36732_", "_36970_", "_37234_", "_38049_", "_41633_", "_46157_", "_46158_", "_46462_",
-    "_46777_", "_46898_", "_46950_", "_47295_", "_47392_", "_48425_", "_48583_", "_49117_",
-    "_49134_", "_49604_", "_50479_", "_50707_", "_50803_", "_51078_", "_51932_", "_62939_",
-    "_69809_", "_70232_", "rebuffer11160", "rebuffer11876", "rebuffer13829", "rebuffer15671",
-    "rebuffer17372", "rebuffer17409", "rebuffer17532", "rebuffer18132", "rebuffer20111",
-    "rebuffer20117", "rebuffer20128", "rebuffer22380", "rebuffer23497", "rebuffer23508",
-    "rebuffer23514", "rebuffer3384", "rebuffer4683", "remap20680", "remap20963", "remap21109",
-    "remap21975", "remap22030", "remap22100", "remap22128", "remap22145", "remap22146",
-    "u_chainer.u_homes.state[104][0]$_DFFE_PP0P_", "u_delay.u_line3.u_macro_18174",
+    "_36732_", "_36970_", "_37234_", "_38049_", "_41633_", "_46000_", "_46140_", "_46141_",
+    "_46157_", "_46158_", "_46160_", "_46168_", "_46462_", "_46777_", "_46898_", "_46950_",
+    "_48425_", "_49117_", "_49142_", "_50479_", "_50707_", "_50803_", "_51078_", "_51873_",
+    "_51932_", "_52763_", "_62939_", "_69809_", "_70232_", "rebuffer11876", "rebuffer13829",
+    "rebuffer15671", "rebuffer17193", "rebuffer17372", "rebuffer18132", "rebuffer20111",
+    "rebuffer20117", "rebuffer20128", "rebuffer23481", "rebuffer23497", "rebuffer23514",
+    "rebuffer2940", "rebuffer3384", "rebuffer4724", "rebuffer5398", "remap20680", "remap20963",
+    "remap21109", "remap21975", "remap22128", "remap22136", "remap22137", "remap22145",
+    "remap22146", "u_chainer.u_homes.state[104][0]$_DFFE_PP0P_", "u_delay.u_line3.u_macro_18174",
     "u_delay.u_line3.u_macro_18181", "u_ingress.u_skid0.second_data[11]$_DFFE_PP_",
-    "u_matcher.g_entry[1].u_entry.cluster_channel_below[2]$_DFFE_PP_",
-    "u_regs.cfg_min_hits[1]$_DFF_PP1_"
+    "u_matcher.g_entry[21].u_entry.end_channel[5]$_DFFE_PP_", "u_regs.cfg_tick_window[3]$_DFF_PP1_"
 ]
 reason = "the ECO adds the ceiling registers on an existing clock leaf, and its timing repair resizes cells of the broadcast tree and moves their neighbours by a few sites"
 
