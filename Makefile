@@ -82,14 +82,17 @@ ci-signoff:
 
 ci: ci-signoff ci-flow
 
-# Full sign-off of the routed layout, then the project's own checks. Both
-# always run, and the target fails if either fails. SIGNOFF_ARGS=--record
+# Full sign-off of the routed layout, then the project's own checks, then
+# the ECO revision's equivalence and sign-off, one run at a time. Each step
+# always runs, and the target fails if any fails. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	signoff run signoff/godwit_trg_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # Hand-off views

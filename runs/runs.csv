@@ -16,3 +16,5 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 04,6_route,0.000,0.000,1.215,0.108,,0,542632,57345,flow extraction
 04,signoff,0.000,0.000,1.218,0.101,,0,542384,56924,whole signoff run before the chain ends moved to flops with reset; 29 passed; record not yet written
 04,signoff,0.000,0.000,1.222,0.078,,0,542632,57345,whole signoff run with the own checks; SIGNOFF PASS, 30 passed
+05,eco,0.000,0.000,0.549,0.110,,0,543870,57479,flow extraction; ECO on the final run 04 base with slew repaired to 0.6 ns; 134 added 35 resized 60 moved
+05,signoff,0.000,0.000,0.422,0.079,,0,543918,57479,ECO level; 21 groups with --only pass; no whole run yet
