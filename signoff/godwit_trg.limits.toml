@@ -92,3 +92,9 @@ min = 0.5
 [[goal]]
 figure = "bench_matcher_lookups_per_cycle"
 min = 1.0
+
+# outline at RTL freeze: 3:2 core at 45% utilization of the frozen RTL's
+# synthesized cells and macros (2884.2 x 1923.0 um core, 2904.4 x 1944.8 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 5650000
