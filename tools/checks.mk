@@ -5,6 +5,12 @@ CHECK_THREADS = 3
 CHECK_NETLIST = $(PNR_DIR)/7_final.v
 CHECK_DEF = $(PNR_DIR)/7_final.def
 CHECK_SPEF = $(PNR_DIR)/7_final.spef
+CHECK_CHAINS = $(PNR_DIR)/scan_chains.txt
+CHECK_SYNTH = $(SYNTH_DIR)/$(TOP).v
+CHECK_FLOORPLAN = $(PNR_DIR)/2_floorplan.def
+CHECK_TB = tb/godwit_trg_tb.sv
+CHECK_XCHECK_TB = tests/xcheck/xcheck_tb.sv
+CHECK_TRACE = tests/cases/workload_trace.hex
 
 # Simulation with the kit's functional cell models and the SRAM models
 CHECK_MODEL_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -17,18 +23,18 @@ CHECK_SIM_RTL = $(CHECK_SIM) -f $(RTL_LIST) $(CHECK_SRAMS)
 # Timing sessions for the port registers, one corner each
 CHECK_TIMING = openroad -exit -no_init -threads $(CHECK_THREADS) scripts/port_skew.tcl
 
-CHECK_WORKLOAD = --top godwit_trg_tb tb/godwit_trg_tb.sv +test=workload +trace_check +trace_print +period_ns=12.0
+CHECK_WORKLOAD = --top godwit_trg_tb $(CHECK_TB) +test=workload +trace_check +trace_print +period_ns=12.0
 
 OWN_CHECKS = scan-shift xcheck-rtl xcheck-netlist port-skew utilization trace-match-rtl trace-match-netlist
 OWN_FAULTS = scan-shift-cut xcheck-forced port-skew-shifted utilization-small-core trace-match-moved
 
 # Scan shift through every chain of the final netlist
 scan-shift:
-	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(PNR_DIR)/scan_chains.txt \
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
 	    --work $(CHECK_DIR)/scan -- $(CHECK_SIM_NETLIST) tests/scan/scan_shift_tb.sv --top scan_shift_tb
 
 scan-shift-cut:
-	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(PNR_DIR)/scan_chains.txt \
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
 	    --work $(CHECK_DIR)/scan_cut --cut-chain 3 --name $@ --expect-fail '^chain 3 \(' \
 	    -- $(CHECK_SIM_NETLIST) tests/scan/scan_shift_tb.sv --top scan_shift_tb
 
@@ -37,15 +43,15 @@ xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
 	python3 scripts/run_bench.py --name $@ --work $(CHECK_DIR)/xcheck_rtl \
-	    -- $(CHECK_SIM_RTL) tests/xcheck/xcheck_tb.sv --top xcheck_tb
+	    -- $(CHECK_SIM_RTL) $(CHECK_XCHECK_TB) --top xcheck_tb
 
 xcheck-netlist:
 	python3 scripts/run_bench.py --name $@ --work $(CHECK_DIR)/xcheck_netlist --netlist $(CHECK_NETLIST) \
-	    -- $(CHECK_SIM_NETLIST) tests/xcheck/xcheck_tb.sv --top xcheck_tb
+	    -- $(CHECK_SIM_NETLIST) $(CHECK_XCHECK_TB) --top xcheck_tb
 
 xcheck-forced:
 	python3 scripts/run_bench.py --name $@ --work $(CHECK_DIR)/xcheck_forced --expect-fail 'first cand_valid' \
-	    -- $(CHECK_SIM_RTL) tests/xcheck/xcheck_tb.sv --top xcheck_tb +force_x=cand_valid
+	    -- $(CHECK_SIM_RTL) $(CHECK_XCHECK_TB) --top xcheck_tb +force_x=cand_valid
 
 # Clock arrival at the port registers of the routed layout
 port-skew:
@@ -58,26 +64,26 @@ port-skew-shifted:
 
 # Starting and final utilization
 utilization:
-	python3 scripts/utilization.py --synth $(SYNTH_DIR)/$(TOP).v --floorplan $(PNR_DIR)/2_floorplan.def \
+	python3 scripts/utilization.py --synth $(CHECK_SYNTH) --floorplan $(CHECK_FLOORPLAN) \
 	    --final $(CHECK_DEF)
 
 utilization-small-core:
-	python3 scripts/utilization.py --synth $(SYNTH_DIR)/$(TOP).v --floorplan $(PNR_DIR)/2_floorplan.def \
+	python3 scripts/utilization.py --synth $(CHECK_SYNTH) --floorplan $(CHECK_FLOORPLAN) \
 	    --final $(CHECK_DEF) --drop-rows 0.1 --name $@ --expect-fail '^starting utilization'
 
 # Workload trace against the first release
 trace-match: trace-match-rtl trace-match-netlist
 
 trace-match-rtl:
-	python3 scripts/trace_match.py --name $@ --trace tests/cases/workload_trace.hex --work $(CHECK_DIR)/trace_rtl \
+	python3 scripts/trace_match.py --name $@ --trace $(CHECK_TRACE) --work $(CHECK_DIR)/trace_rtl \
 	    -- $(CHECK_SIM_RTL) $(CHECK_WORKLOAD)
 
 trace-match-netlist:
-	python3 scripts/trace_match.py --name $@ --trace tests/cases/workload_trace.hex --work $(CHECK_DIR)/trace_netlist \
+	python3 scripts/trace_match.py --name $@ --trace $(CHECK_TRACE) --work $(CHECK_DIR)/trace_netlist \
 	    --netlist $(CHECK_NETLIST) -- $(CHECK_SIM_NETLIST) $(CHECK_WORKLOAD)
 
 trace-match-moved:
-	python3 scripts/trace_match.py --name $@ --trace tests/cases/workload_trace.hex --work $(CHECK_DIR)/trace_moved \
+	python3 scripts/trace_match.py --name $@ --trace $(CHECK_TRACE) --work $(CHECK_DIR)/trace_moved \
 	    --change-record 10 --expect-fail '^record 10:' -- $(CHECK_SIM_RTL) $(CHECK_WORKLOAD)
 
 # Every check on the current build, or every fault case, to the end
