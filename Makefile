@@ -82,32 +82,41 @@ ci-signoff:
 
 ci: ci-signoff ci-flow
 
-# Full sign-off of the routed layout, then the project's own checks, then
-# the ECO revision's equivalence and sign-off, one run at a time. Each step
-# always runs, and the target fails if any fails. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# Full sign-off of both revisions, each followed by the project's own checks
+# on its layout, one run at a time. Each step always runs, and the target
+# fails if any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
-	signoff run signoff/godwit_trg_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
-# Hand-off views
+# Release bars of both revisions, after make signoff
+release:
+	signoff run $(SIGNOFF_CONFIG) --release; status=$$?; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --release || status=1; \
+	exit $$status
+
+# Hand-off views, each corner's timing model and parasitics in a session of its own
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef \
-    $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP).%.lib) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP).%.sdc)
-HANDOFF_INPUTS := $(PNR_DIR)/7_final.odb flow/handoff.tcl flow/settings.tcl constraints/func.sdc \
-    constraints/shift.sdc constraints/common.sdc $(SRAM_LIBS)
+    $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP).%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP).%.spef) \
+    $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP).%.sdc)
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc \
+    constraints/common.sdc $(SRAM_LIBS)
+HANDOFF_INPUTS := $(PNR_DIR)/7_final.odb $(HANDOFF_SCRIPTS)
 
+# Write one view: environment, log name, folder and database
 define run_handoff
-	@mkdir -p $(HANDOFF_DIR)
-	$(1) $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$(2).log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(2).log; exit 1; }
-	@if grep -E '$(LAYOUT_UNMATCHED)' $(HANDOFF_DIR)/$(2).log; then echo "handoff: $(2) has constraints that match nothing"; exit 1; fi
-	@grep '^handoff:' $(HANDOFF_DIR)/$(2).log
+	@mkdir -p $(3)
+	$(1) HANDOFF_DIR=$(3) HANDOFF_DB=$(4) $(LAYOUT_RUN) flow/handoff.tcl > $(3)/$(2).log 2>&1 || { tail -20 $(3)/$(2).log; exit 1; }
+	@if grep -E '$(LAYOUT_UNMATCHED)' $(3)/$(2).log; then echo "handoff: $(2) has constraints that match nothing"; exit 1; fi
+	@grep '^handoff:' $(3)/$(2).log
 endef
 
 handoff: $(HANDOFF_VIEWS)
@@ -120,11 +129,11 @@ $(HANDOFF_DIR)/$(TOP).v: $(PNR_DIR)/7_final.v
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_INPUTS)
-	$(call run_handoff,HANDOFF_VIEW=lef,lef)
+	$(call run_handoff,HANDOFF_VIEW=lef,lef,$(HANDOFF_DIR),$(PNR_DIR)/7_final.odb)
 $(HANDOFF_DIR)/$(TOP).%.lib $(HANDOFF_DIR)/$(TOP).%.spef: $(HANDOFF_INPUTS)
-	$(call run_handoff,HANDOFF_VIEW=lib HANDOFF_CORNER=$*,lib_$*)
+	$(call run_handoff,HANDOFF_VIEW=lib HANDOFF_CORNER=$*,lib_$*,$(HANDOFF_DIR),$(PNR_DIR)/7_final.odb)
 $(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_INPUTS)
-	$(call run_handoff,HANDOFF_VIEW=sdc HANDOFF_MODE=$*,sdc_$*)
+	$(call run_handoff,HANDOFF_VIEW=sdc HANDOFF_MODE=$*,sdc_$*,$(HANDOFF_DIR),$(PNR_DIR)/7_final.odb)
 
 # Picture of the routed layout, kept in doc/ at 600 pixels high
 pictures: doc/layout.png
@@ -137,7 +146,7 @@ doc/layout.png: $(PNR_DIR)/7_final.def flow/picture.tcl
 clean-layout:
 	rm -rf $(PNR_DIR) $(HANDOFF_DIR)
 
-.PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff \
+.PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff release \
     handoff pictures clean-layout
 
 # Protocol models, outside CI
@@ -148,3 +157,6 @@ model:
 
 # ECO revision
 -include eco/eco.mk
+
+# Clock-tree and SRAM timing reports of both revisions
+-include flow/reports.mk

@@ -14,15 +14,24 @@ include tools/eco.mk
 
 # Copy the frozen sources and apply the patches, which must fit exactly
 eco-rtl: $(ECO_PATCHED)
-$(ECO_PATCHED): eco/rtl.patch eco/tests.patch $(RTL_LIST) $(RTL) $(wildcard tb/*.sv model/*.py tests/cases/*)
+# The workload trace of the ECO revision replaces the first release's in the copy
+ECO_TRACE := eco/workload_trace.hex
+
+$(ECO_PATCHED): eco/rtl.patch eco/tests.patch $(ECO_TRACE) $(RTL_LIST) $(RTL) \
+    $(wildcard tb/*.sv model/*.py tests/cases/* tests/xcheck/* tests/models/*)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model tests $(ECO_SRC)/
 	rm -rf $(ECO_SRC)/model/__pycache__
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < eco/rtl.patch
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < eco/tests.patch
+	cp $(ECO_TRACE) $(ECO_SRC)/tests/cases/workload_trace.hex
 	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $(ECO_RTL_LIST)
 	touch $@
+
+# Write the ECO revision's expected workload trace from both models
+eco-trace: $(ECO_PATCHED)
+	python3 eco/make_trace.py --eco $(ECO_SRC) --out $(ECO_TRACE)
 
 # Synthesis of the patched RTL, which gives the cones and the sign-off reference
 eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
@@ -32,7 +41,8 @@ $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_PATCHED) tools/synth.tcl flow/settings.tcl cons
 	$(call eco_synth,$(ECO_SYNTH_DIR),$(ECO_RTL_LIST))
 
 # The ECO script on a copy of the routed base layout
-ECO_OUTPUTS := $(ECO_PNR_DIR)/$(TOP).odb $(ECO_PNR_DIR)/$(TOP).def $(ECO_PNR_DIR)/$(TOP).v $(ECO_PNR_DIR)/$(TOP).spef
+ECO_OUTPUTS := $(ECO_PNR_DIR)/$(TOP).odb $(ECO_PNR_DIR)/$(TOP).def $(ECO_PNR_DIR)/$(TOP).v $(ECO_PNR_DIR)/$(TOP).spef \
+    $(ECO_PNR_DIR)/scan_chains.txt $(ECO_PNR_DIR)/eco.moved
 
 eco-layout: $(ECO_PNR_DIR)/$(TOP).gds
 
@@ -58,10 +68,50 @@ $(ECO_PNR_DIR)/$(TOP).gds: $(ECO_PNR_DIR)/$(TOP).def flow/gds_merge.py $(SRAM_LE
 eco-equiv: $(ECO_PNR_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v
 	$(call eco_equiv,$(ECO_RTL_LIST),$(ECO_SYNTH_DIR),$(ECO_PNR_DIR)/$(TOP).v)
 
+# Except list of the frozen placement, from the ECO script's report
+eco-frozen-list: $(ECO_PNR_DIR)/eco.moved
+	python3 eco/frozen_except.py --listing $< --config $(ECO_SIGNOFF_CONFIG) --write
+
+eco-frozen-check: $(ECO_PNR_DIR)/eco.moved
+	python3 eco/frozen_except.py --listing $< --config $(ECO_SIGNOFF_CONFIG)
+
 # Sign-off of the ECO revision
-eco-signoff: eco-layout
-	signoff run $(ECO_SIGNOFF_CONFIG)
+eco-signoff: eco-layout eco-frozen-check
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+# The project's own checks on the ECO revision's RTL and final layout, against
+# the base floorplan and synthesis, whose outline the ECO keeps
+eco-own-checks: eco-layout
+	$(MAKE) --no-print-directory own-checks CHECK_DIR=$(ECO_DIR)/checks \
+	    CHECK_NETLIST=$(ECO_PNR_DIR)/$(TOP).v CHECK_DEF=$(ECO_PNR_DIR)/$(TOP).def \
+	    CHECK_SPEF=$(ECO_PNR_DIR)/$(TOP).spef CHECK_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt \
+	    RTL_LIST=$(ECO_RTL_LIST) CHECK_TB=$(ECO_SRC)/tb/godwit_trg_tb.sv \
+	    CHECK_XCHECK_TB=$(ECO_SRC)/tests/xcheck/xcheck_tb.sv CHECK_TRACE=$(ECO_TRACE)
 
 eco: eco-layout eco-equiv
 
-.PHONY: eco eco-rtl eco-synth eco-layout eco-equiv eco-signoff
+# Hand-off views of the ECO revision, written as the base revision's
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_HANDOFF_VIEWS := $(ECO_HANDOFF_DIR)/$(TOP).gds $(ECO_HANDOFF_DIR)/$(TOP).v $(ECO_HANDOFF_DIR)/$(TOP).lef \
+    $(HANDOFF_CORNERS:%=$(ECO_HANDOFF_DIR)/$(TOP).%.lib) $(HANDOFF_CORNERS:%=$(ECO_HANDOFF_DIR)/$(TOP).%.spef) \
+    $(HANDOFF_MODES:%=$(ECO_HANDOFF_DIR)/$(TOP).%.sdc)
+ECO_HANDOFF_INPUTS := $(ECO_PNR_DIR)/$(TOP).odb $(HANDOFF_SCRIPTS)
+
+eco-handoff: $(ECO_HANDOFF_VIEWS)
+	@ls -l $(ECO_HANDOFF_DIR)
+
+$(ECO_HANDOFF_DIR)/$(TOP).gds: $(ECO_PNR_DIR)/$(TOP).gds
+	@mkdir -p $(ECO_HANDOFF_DIR)
+	cp $< $@
+$(ECO_HANDOFF_DIR)/$(TOP).v: $(ECO_PNR_DIR)/$(TOP).v
+	@mkdir -p $(ECO_HANDOFF_DIR)
+	cp $< $@
+$(ECO_HANDOFF_DIR)/$(TOP).lef: $(ECO_HANDOFF_INPUTS)
+	$(call run_handoff,HANDOFF_VIEW=lef,lef,$(ECO_HANDOFF_DIR),$(ECO_PNR_DIR)/$(TOP).odb)
+$(ECO_HANDOFF_DIR)/$(TOP).%.lib $(ECO_HANDOFF_DIR)/$(TOP).%.spef: $(ECO_HANDOFF_INPUTS)
+	$(call run_handoff,HANDOFF_VIEW=lib HANDOFF_CORNER=$*,lib_$*,$(ECO_HANDOFF_DIR),$(ECO_PNR_DIR)/$(TOP).odb)
+$(ECO_HANDOFF_DIR)/$(TOP).%.sdc: $(ECO_HANDOFF_INPUTS)
+	$(call run_handoff,HANDOFF_VIEW=sdc HANDOFF_MODE=$*,sdc_$*,$(ECO_HANDOFF_DIR),$(ECO_PNR_DIR)/$(TOP).odb)
+
+.PHONY: eco eco-rtl eco-synth eco-layout eco-equiv eco-signoff eco-handoff eco-trace eco-frozen-list \
+    eco-frozen-check eco-own-checks

@@ -4,6 +4,12 @@ source flow/settings.tcl
 set_thread_count $thread_count
 set view $::env(HANDOFF_VIEW)
 set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : $slow_corner}]
+
+# Take the base revision unless a revision's database and folder are given
+set handoff_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$pnr_dir/7_final.odb"}]
+if {[info exists ::env(HANDOFF_DIR)]} {
+    set handoff_dir $::env(HANDOFF_DIR)
+}
 file mkdir $handoff_dir
 
 # Read one corner alone. With several loaded, a timing model takes the slow
@@ -13,7 +19,7 @@ read_liberty -corner $corner $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
 foreach master $sram_masters {
     read_liberty -corner $corner $view_dir/$master.lib
 }
-read_db $pnr_dir/7_final.odb
+read_db $handoff_db
 set ::clock_tree_built 1
 
 switch -- $view {
