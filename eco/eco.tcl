@@ -503,6 +503,8 @@ set added 0
 set resized 0
 set moved 0
 set removed 0
+set moved_names {}
+set removed_names {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match FILLER_* $name]} {
@@ -518,13 +520,25 @@ foreach inst [$block getInsts] {
     }
     if {$place ne [$inst getLocation]} {
         incr moved
+        lappend moved_names $name
     }
 }
 dict for {name row} $base_cells {
     if {[$block findInst $name] eq "NULL"} {
         incr removed
+        lappend removed_names $name
     }
 }
+
+# List the moved and removed base cells, which the frozen placement excepts
+set listing [open $eco_dir/eco.moved w]
+foreach name [lsort $moved_names] {
+    puts $listing "moved $name"
+}
+foreach name [lsort $removed_names] {
+    puts $listing "removed $name"
+}
+close $listing
 set figures [open $eco_dir/eco.changes w]
 puts $figures "cells_added $added"
 puts $figures "cells_resized $resized"
