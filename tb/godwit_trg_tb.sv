@@ -109,10 +109,17 @@ module godwit_trg_tb;
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
+  // clk_cfg stops low on request, and restarts with a whole low phase
+  bit          cfg_clock_stop = 1'b0;
+
   initial begin
     void'($value$plusargs("cfg_phase_ns=%f", cfg_phase));
     #(cfg_phase);
-    forever #(cfg_period / 2.0) clk_cfg = ~clk_cfg;
+    forever begin
+      #(cfg_period / 2.0) clk_cfg = ~clk_cfg;
+      if (!clk_cfg && cfg_clock_stop)
+        wait (!cfg_clock_stop);
+    end
   end
 
   always @(posedge clk_core) begin
@@ -1242,6 +1249,83 @@ module godwit_trg_tb;
     reg_write(MATCH, reset_value(MATCH));
   endtask
 
+  // test-mode reset of the register port
+
+  task automatic raise_read();
+    cfg_we = 1'b0;
+    cfg_addr = ID;
+    request_id++;
+    request_time = $realtime;
+    cfg_req = 1'b1;
+  endtask
+
+  // count clk_cfg edges up to cfg_ack, then finish the handshake
+  task automatic count_to_ack(input string what, output int edges);
+    edges = 0;
+    do begin
+      @(posedge clk_cfg);
+      edges++;
+      @(negedge clk_cfg);
+    end while (cfg_ack !== 1'b1 && edges < 40);
+    if (cfg_ack !== 1'b1)
+      fail($sformatf("%s: no cfg_ack", what));
+    else if (cfg_rdata !== ID_VALUE)
+      fail($sformatf("%s: ID reads %08h", what, cfg_rdata));
+    @(negedge clk_cfg);
+    cfg_req = 1'b0;
+    repeat (40) begin
+      @(negedge clk_cfg);
+      if (cfg_ack === 1'b0)
+        break;
+    end
+    if (cfg_ack !== 1'b0)
+      fail($sformatf("%s: cfg_ack stays high", what));
+  endtask
+
+  // With test_mode set, rst_cfg_n clears the clk_cfg flops without a clock
+  // edge. Pulse it with clk_cfg stopped low, optionally while a read waits
+  // for cfg_ack, and restart clk_cfg at the same phase to clk_core each time,
+  // so that the read after the reset takes the same number of edges.
+  task automatic stopped_clock_reset(input bit cut, input int cut_edges, output int edges);
+    if (cut) begin
+      @(negedge clk_cfg);
+      raise_read();
+      repeat (cut_edges) @(posedge clk_cfg);
+    end
+    cfg_clock_stop = 1'b1;
+    @(negedge clk_cfg);
+    if (cut && cfg_ack !== 1'b0)
+      fail("cfg_ack rose before the test-mode reset");
+    reset_pulse(1'b0, 1'b1);
+    #(2 * cfg_period);
+    raise_read();
+    @(posedge clk_core);
+    #3;
+    cfg_clock_stop = 1'b0;
+    count_to_ack(cut ? "read after a reset cut into a read" : "read after an idle reset", edges);
+  endtask
+
+  task automatic test_mode_reset();
+    int running;
+    int idle;
+    int cut;
+    $display("test mode: cfg reset with clk_cfg stopped");
+    @(negedge clk_cfg);
+    test_mode = 1'b1;
+    @(negedge clk_cfg);
+    raise_read();
+    count_to_ack("read in test mode", running);
+    stopped_clock_reset(1'b0, 0, idle);
+    stopped_clock_reset(1'b1, running - 1, cut);
+    $display("  cfg_ack %0d clk_cfg edges after the request, %0d after an idle reset, %0d after a cut one",
+             running, idle, cut);
+    if (cut != idle)
+      fail($sformatf("a test-mode reset cut into a read left the port %0d edges slower", cut - idle));
+    @(negedge clk_cfg);
+    test_mode = 1'b0;
+    reg_expect(ID, ID_VALUE, 32'hFFFF_FFFF, "first access after test mode");
+  endtask
+
   // main
 
   initial begin
@@ -1321,6 +1405,8 @@ module godwit_trg_tb;
       test_registers();
     if (reset_kind != 0)
       reset_sweep(reset_kind);
+    if (reset_kind == 2)
+      test_mode_reset();
 
     $display("test %s: %0d errors, %0d cycles, %0d records", test_name, errors, cycle,
              observed_record.size());
@@ -1332,3 +1418,33 @@ module godwit_trg_tb;
   end
 
 endmodule
+
+
+// SRAM clock check
+
+module sram_clock_check (
+  input logic clk0,
+  input logic clk1
+);
+
+  bit          reported = 1'b0;
+
+  // Both clock pins of every macro follow clk_core. At each change a pin must
+  // take the value that clk_core already has, which a buffered copy does and
+  // an inverted or unrelated clock does not.
+  always @(clk0)
+    if ($realtime > 0 && clk0 !== godwit_trg_tb.clk_core && !reported) begin
+      reported = 1'b1;
+      godwit_trg_tb.fail($sformatf("%m: clk0 went to %b with clk_core at %b", clk0, godwit_trg_tb.clk_core));
+    end
+
+  always @(clk1)
+    if ($realtime > 0 && clk1 !== godwit_trg_tb.clk_core && !reported) begin
+      reported = 1'b1;
+      godwit_trg_tb.fail($sformatf("%m: clk1 went to %b with clk_core at %b", clk1, godwit_trg_tb.clk_core));
+    end
+
+endmodule
+
+bind sky130_sram_1kbyte_1rw1r_32x256_8 sram_clock_check u_clock_check (.clk0(clk0), .clk1(clk1));
+bind sky130_sram_2kbyte_1rw1r_32x512_8 sram_clock_check u_clock_check (.clk0(clk0), .clk1(clk1));
