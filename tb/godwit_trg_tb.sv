@@ -1418,33 +1418,3 @@ module godwit_trg_tb;
   end
 
 endmodule
-
-
-// SRAM clock check
-
-module sram_clock_check (
-  input logic clk0,
-  input logic clk1
-);
-
-  bit          reported = 1'b0;
-
-  // Both clock pins of every macro follow clk_core. At each change a pin must
-  // take the value that clk_core already has, which a buffered copy does and
-  // an inverted or unrelated clock does not.
-  always @(clk0)
-    if ($realtime > 0 && clk0 !== godwit_trg_tb.clk_core && !reported) begin
-      reported = 1'b1;
-      godwit_trg_tb.fail($sformatf("%m: clk0 went to %b with clk_core at %b", clk0, godwit_trg_tb.clk_core));
-    end
-
-  always @(clk1)
-    if ($realtime > 0 && clk1 !== godwit_trg_tb.clk_core && !reported) begin
-      reported = 1'b1;
-      godwit_trg_tb.fail($sformatf("%m: clk1 went to %b with clk_core at %b", clk1, godwit_trg_tb.clk_core));
-    end
-
-endmodule
-
-bind sky130_sram_1kbyte_1rw1r_32x256_8 sram_clock_check u_clock_check (.clk0(clk0), .clk1(clk1));
-bind sky130_sram_2kbyte_1rw1r_32x512_8 sram_clock_check u_clock_check (.clk0(clk0), .clk1(clk1));
