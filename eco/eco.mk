@@ -29,14 +29,22 @@ $(ECO_PATCHED): eco/rtl.patch eco/tests.patch $(ECO_TRACE) $(RTL_LIST) $(RTL) \
 	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $(ECO_RTL_LIST)
 	touch $@
 
+# Keep a sum of the patched RTL that changes only with its content, so that a
+# change of a bench or a case does not synthesize and lay out the ECO again
+ECO_RTL_SUM := $(ECO_DIR)/rtl.sum
+
+$(ECO_RTL_SUM): $(ECO_PATCHED)
+	( cd $(ECO_SRC) && sha256sum rtl/*.sv rtl/files.f ) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Write the ECO revision's expected workload trace from both models
 eco-trace: $(ECO_PATCHED)
 	python3 eco/make_trace.py --eco $(ECO_SRC) --out $(ECO_TRACE)
 
 # Synthesis of the patched RTL, which gives the cones and the sign-off reference
 eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
-$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_PATCHED) tools/synth.tcl flow/settings.tcl constraints/func.sdc constraints/common.sdc \
-    $(SRAM_LIBS) $(SRAM_LEFS)
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_RTL_SUM) tools/synth.tcl flow/settings.tcl constraints/func.sdc constraints/common.sdc \
+    $(SRAM_LIBS) $(SRAM_LEFS) | $(ECO_PATCHED)
 	@echo "eco: synthesis of the patched RTL"
 	$(call eco_synth,$(ECO_SYNTH_DIR),$(ECO_RTL_LIST))
 
