@@ -1,5 +1,7 @@
 // Simulation model of the 256 x 32 dual-port SRAM macro
 
+`timescale 1ns/1ps
+
 module sky130_sram_1kbyte_1rw1r_32x256_8 (
 `ifdef USE_POWER_PINS
     vccd1,
@@ -80,6 +82,17 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     always @(negedge clk1) begin
         if (select1) begin
             dout1 <= memory[address1];
+        end
+    end
+
+    // Check that both ports share one clock in phase. The block runs every
+    // macro on clk_core, and this model orders a write of port 0 and a read
+    // of port 1 in the same cycle only for a common clock. A clock pin that
+    // is inverted or from another source stops the run.
+    always @(clk0 or clk1) begin
+        #1;
+        if (clk0 !== clk1) begin
+            $fatal(1, "%m: clk0 is %b and clk1 is %b 1 ns after a clock edge", clk0, clk1);
         end
     end
 
