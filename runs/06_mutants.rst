@@ -3,16 +3,16 @@ Run 06, surviving mutants
 
 The mutant check of sign-off run t2 caught 28 of 30 mutants over all
 modules and 19 of 20 in control logic. Both bars were met, but three
-mutants survived. Each was studied on a hand-mutated copy of
-the RTL outside the repository, built and run like sign-off's bench in
-Verilator. One is now caught by a new check in the testbench. The other two
-cannot be caught by a testbench that sign-off accepts, one because it shows
-only inside the block and one because it changes no output at all.
+mutants survived. Each was studied on a hand-mutated copy of the RTL outside
+the repository, built and run like sign-off's bench in Verilator. Two are
+now caught, one by a new check in the testbench and one by a clock check in
+the SRAM simulation models. The third changes no output, and no test can
+catch it.
 
 ======= ======= ========================= ================================================== ========================
 Mutant  Draw    Place                     Change                                             Outcome
 ======= ======= ========================= ================================================== ========================
-13      all     ``rtl/sram_512x32.sv:16`` ``clk0`` of ``u_delay.u_line1.u_macro`` inverted   survives, inside only
+13      all     ``rtl/sram_512x32.sv:16`` ``clk0`` of ``u_delay.u_line1.u_macro`` inverted   caught by SRAM models 
 19      all     ``rtl/sync_2ff.sv:15``    ``u_cfg.u_done_sync.stage1`` never reset           caught by ``reset_cfg``
 112     control ``rtl/chainer.sv:577``    hold path of ``u_chainer.age_by_two`` inverted     equivalent, survives
 ======= ======= ========================= ================================================== ========================
@@ -44,10 +44,15 @@ Sign-off's design check then failed the testbench for it::
             fail bench/inside: 2 places where the bench reaches inside the design:
             tb/godwit_trg_tb.sv:1449 bind sky130_sram_1kbyte_1rw1r_32x256_8, ...
 
-The checker was taken out again (commit 2219959), and mutant 13 survives.
-Only a check of the macro clock pins can catch it, in the SRAM simulation
-model or in a testbench that may look inside the block, and neither is
-part of the project.
+The checker was taken out again (commit 2219959). The SRAM simulation
+models in ``tests/models`` now stop a run with ``$fatal`` when ``clk0`` and
+``clk1`` of a macro differ 1 ns after a clock edge (commit c89da94). They
+are models of the kit macros, not part of the testbench, and sign-off uses
+them for the bench, the netlists and the mutants alike. Mutant 13 now stops
+every run in the first cycle::
+
+    %Fatal: sky130_sram_2kbyte_1rw1r_32x512_8.v:95: Assertion failed in godwit_trg_tb.dut.u_delay.u_line1.u_macro:
+    ... clk0 is 0 and clk1 is 1 1 ns after a clock edge
 
 Done flag synchronizer
 ----------------------
@@ -106,46 +111,48 @@ whole design, so the mutant stays a survivor in the report.
 Results
 -------
 
-======================== ============= =============== ===============
-Mutant check             Run t2        Run h1_mut      Run h1_mut
-                                       on b9e18bd      on 2219959
-======================== ============= =============== ===============
-Over all modules         28 of 30, 93% 30 of 30, 100%  29 of 30, 97%
-Control logic            19 of 20, 95% 19 of 20, 95%   19 of 20, 95%
-Survivors                13, 19, 112   112             13, 112
-Design check             not run       not run         pass
-======================== ============= =============== ===============
+======================== ============= =============== =============== ===============
+Mutant check             Run t2        h1_mut, first   h1_mut, second  h1_mut, third
+======================== ============= =============== =============== ===============
+Testbench commit         before        b9e18bd         2219959         2219959
+SRAM models              before        before          before          c89da94
+Over all modules         28 of 30, 93% 30 of 30, 100%  29 of 30, 97%   30 of 30, 100%
+Control logic            19 of 20, 95% 19 of 20, 95%   19 of 20, 95%   19 of 20, 95%
+Survivors                13, 19, 112   112             13, 112         112
+Design check             not run       not run         pass            pass
+======================== ============= =============== =============== ===============
 
-Both h1_mut runs were ``signoff run signoff/godwit_trg.toml --only
-bench,mutants`` on four cores, the second with ``design`` added. The second
-is the one that stands::
+The h1_mut runs were ``signoff run signoff/godwit_trg.toml --only
+bench,mutants`` on four cores, the second and third with ``design`` added.
+The first had the bound checker, which the design check refuses. The third,
+on commit 129259e, is the one that stands::
 
     PASS  design       14 of 14 items passed, 2 s
-    PASS  bench        15 of 15 items passed, 18 s
-    PASS  mutants      2 of 2 items passed, 507 s
-            note: survivor 13 (all): rtl/sram_512x32.sv:16: u_matcher.g_entry[0].u_entry.clk inverted at pin clk0 of u_delay.u_line1.u_macro
+    PASS  bench        15 of 15 items passed, 13 s
+    PASS  mutants      2 of 2 items passed, 486 s
             note: survivor 112 (control): rtl/chainer.sv:577: u_chainer.age_by_two inverted in ...
 
 The mutant draw was the same as in run t2, because the RTL did not change.
-Mutant 19 was caught by ``test=reset_cfg``. The workload run still matches
-its frozen trace, 48 records cycle for cycle. Every run takes under 1.1 s
-in Verilator, and ``reset_cfg`` went from 0.78 s to 0.70 s, within the
-spread between runs.
+Mutant 13 was first caught by ``test=wrap`` and mutant 19 by
+``test=reset_cfg``. The workload run still matches its frozen trace, 48
+records cycle for cycle. With the new SRAM models every run takes under
+1.3 s in Verilator, the longest being ``michel``, and ``reset_cfg`` takes
+1.2 s.
 
 ``eco/tests.patch`` still applies to the new testbench with ``--fuzz=0``,
-at an offset, and ``make eco-rtl`` gave the same ECO tests. The ECO level's
-``signoff run signoff/godwit_trg_eco.toml --only design,bench`` passed the
-design check and 16 of 16 bench items, including the test-mode check in
-``reset_cfg``.
+at an offset, and ``make eco-rtl`` gave the same ECO tests, with the new
+SRAM models. The ECO level's ``signoff run signoff/godwit_trg_eco.toml
+--only design,bench`` passed the design check and 16 of 16 bench items,
+including the test-mode check in ``reset_cfg``.
 
 Also run
 --------
 
 The simulator ran ``reset_cfg`` with the command line of the own checks on
 the RTL, on the hand mutant of 19 and on the current routed netlist
-(``build/pnr/7_final.v``), with the SRAM models at zero delay. The RTL and
-the netlist passed with 4, 4 and 4 edges, and the mutant failed with 4, 4
-and 5.
+(``build/pnr/7_final.v``), with the new SRAM models at zero delay. The RTL
+and the netlist passed with 4, 4 and 4 edges, and the mutant failed with 4,
+4 and 5.
 
 Sign-off's gate-level runs (``--only gatesim``, run h1_gatesim on
 2219959) passed all eleven runs on the synthesized and the routed netlist,
@@ -156,4 +163,5 @@ Not checked
 -----------
 
 The coverage, gatesim and mutant checks of the ECO level were not run again.
-Mutants 13 and 112 stay in every mutant report as survivors.
+The gate-level runs and the coverage check ran before the SRAM models
+changed. Mutant 112 stays in every mutant report as a survivor.
