@@ -165,3 +165,121 @@ Not checked
 The coverage, gatesim and mutant checks of the ECO level were not run again.
 The gate-level runs and the coverage check ran before the SRAM models
 changed. Mutant 112 stays in every mutant report as a survivor.
+
+ECO revision
+------------
+
+The ECO revision draws its own mutants, because the patched RTL text
+differs from the base revision's. The mutant check of the ECO level in run
+eco_trial caught 28 of 30 mutants over all modules and 19 of 20 in control
+logic. Its survivors were 13, 19, 28 and 105. Mutants 13 and 19 are the
+base revision's survivors of the same numbers, and the run predates the
+SRAM models' clock check and the test-mode check in ``reset_cfg`` that now
+catch them. Mutant 28 is now caught by a new case. Mutant 105 changes no
+output, and no test can catch it.
+
+======= ======= ================================ ============================================== =========================
+Mutant  Draw    Place in the patched RTL         Change                                         Outcome
+======= ======= ================================ ============================================== =========================
+28      all     ``rtl/matcher_entry.sv:105``     saturated charge ``14'h3fff`` of               caught by ``ceiling``
+                                                 ``g_entry[22]`` read as ``14'h3ffb``
+105     control ``rtl/matcher.sv:247``           ``pending_tick`` loaded in every cycle,        equivalent, survives
+                                                 not only with ``alloc_valid``
+======= ======= ================================ ============================================== =========================
+
+Charge saturation in entry 22
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the base revision the cases ``saturation`` and ``table_saturated`` drive
+a cluster charge to 16,383 with hits of charge 235 to 255. The standard
+configuration of the ECO writes ceiling 63, so every hit with an integral
+above 4,032 counts joins nothing, and the ECO's expected records of both
+cases stay below saturation. The highest charge that can still join is
+63, and a cluster needs 261 such hits to saturate. The mutant changes one
+entry only, so its cluster must be the one that saturates.
+
+The ``ceiling`` run now has a fourth case, ``ceiling_table``, laid out like
+``table_saturated``. A stopping muon ends at tick 400 on each of the
+channels 4, 12 and so on up to 188, so that all 24 entries are open at
+once. From tick 413 to 456 each end point takes 264 hits with an integral
+of exactly 4,032 (charge 63, at the ceiling), two to four channels on
+either side, inside MATCH windows of 4 channels and 240 ticks. Every record
+carries 63 hits and charge 16,383, so the case catches this change in any
+entry, not only in the entry that this draw picked. The expected records
+come from the patched model.
+
+A hand-mutated copy of the patched RTL, with the change in entry 22 only,
+was built and run in Verilator like sign-off's bench. The ``ceiling`` run
+failed on the new case and passed on the patched RTL::
+
+    ERROR 513127.0 ns: ceiling_table: missing record da0321ffffe7381a (michel ch 180 tick 400 hits 63 charge 16383 extent 7/56 scale 26)
+    ERROR 513127.0 ns: ceiling_table: unexpected record da0321ffff67381a (michel ch 180 tick 400 hits 63 charge 16379 extent 7/56 scale 26)
+    test ceiling: 2 errors, 42820 cycles, 30 records
+
+Pending end-point tick
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fit unit loads ``alloc_tick`` in every cycle in which a fit decides
+(``decide_step[9]``), whether the fit passes or fails, and raises
+``alloc_valid`` the cycle after only for a passing fit. A fit can start
+only when ``read_step[10:0]`` is clear, so two decisions are at least 12
+cycles apart. The matcher keeps a passing end point in ``alloc_pending``
+until the next cycle with ``hit_replayed``, which is every second cycle
+because ``slot_start`` toggles in every cycle. The entry is therefore
+allocated one or two cycles after ``alloc_valid``, long before
+``alloc_tick`` can change, and the mutant allocates with the same tick as
+the RTL. No test can catch it.
+
+The proof in ``tests/formal`` (``make formal-pending-tick``) holds a copy
+of the registers involved: the fit steps and result registers of
+``bragg.sv``, the slot phase of ``ingress.sv`` and the pending allocation of
+``matcher.sv``, with a free fit request, fit result and tick. It proves by
+k-induction that the tick loaded in every cycle equals the pending tick in
+every cycle that allocates, and covers an allocation so that the
+assertion is not vacuous. Note that the copy must follow the RTL by hand.
+
+On the copy the proof passed at depth 30, and the cover was reached in
+step 25::
+
+    SBY [pending_tick_prove] summary: successful proof by k-induction.
+    SBY [pending_tick_prove] DONE (PASS, rc=0)
+    SBY [pending_tick_cover] DONE (PASS, rc=0)
+
+With the step counter taken out of the fit start, so that fits may decide
+in consecutive cycles, the same assertion failed in the base case, as it
+must. That variant was run outside the repository. Sign-off's own proof
+does not settle the mutant, so it stays a survivor in every report of this
+draw.
+
+ECO results
+~~~~~~~~~~~
+
+======================== ======================= =======================
+Mutant check             Run eco_trial           Run h3_mut
+======================== ======================= =======================
+Over all modules         28 of 30, 93%           30 of 30, 100%
+Control logic            19 of 20, 95%           19 of 20, 95%
+Survivors                13, 19, 28, 105         105
+======================== ======================= =======================
+
+Run h3_mut was ``signoff run signoff/godwit_trg_eco.toml --only
+design,bench,mutants`` on four cores, with the new case in
+``eco/tests.patch``. The draw was the same as in run eco_trial, mutant for
+mutant, and three further mutants were proved equivalent by sign-off in
+both runs (12, 101 and 109). Mutant 13 was caught by ``test=wrap``, 19 by
+``test=reset_cfg`` and 28 by ``test=ceiling``::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 13 s
+    PASS  mutants      2 of 2 items passed, 470 s
+            note: survivor 105 (control): .../eco/src/rtl/matcher.sv:247: u_bragg.alloc_valid stuck at 1 as ...
+
+``make eco-rtl`` applies the new ``eco/tests.patch`` with ``--fuzz=0`` and
+without offsets. All the other cases of the ECO, written again by the
+patched model, are unchanged. In Verilator the ``ceiling`` run takes 0.88 s
+instead of 0.47 s, and the twelve runs together take 8.8 s. The workload run
+still matches its frozen trace.
+
+The gate-level runs and the coverage check of the ECO level were not run
+again, and the new case has not been run on the ECO's netlists. The proof
+holds for a copy of the registers, not for the RTL itself.
