@@ -80,7 +80,7 @@ ci-flow: place check-floorplan early equiv
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
-ci: ci-signoff ci-flow
+ci: ci-signoff ci-flow formal
 
 # Full sign-off of both revisions, each followed by the project's own checks
 # on its layout, one run at a time. Each step always runs, and the target
@@ -160,3 +160,6 @@ model:
 
 # Clock-tree and SRAM timing reports of both revisions
 -include flow/reports.mk
+
+# Proofs that support the mutant records
+-include tests/formal/formal.mk
