@@ -353,7 +353,7 @@ Instances                               Kit macro                               
 Floorplan
 ---------
 
-The floorplan stage of the flow sizes the outline from the synthesized netlist, places the macros and pins, and builds the power grid. It finds the macros and ports by name and derives every position from the outline, the macro sizes and the settings, so the figures below follow each new synthesis until the outline is fixed at RTL freeze. The figures given here are those of the first layout (run 01).
+The floorplan stage of the flow sizes the outline from the synthesized netlist, places the macros and pins, and builds the power grid. It finds the macros and ports by name and derives every position from the outline, the macro sizes and the settings, so the figures below followed each new synthesis until the outline was fixed at RTL freeze. The outline is now frozen at the figures of run 04, which both revisions keep.
 
 Outline
 ^^^^^^^
@@ -362,7 +362,7 @@ The core is a 3:2 rectangle with its long edge north, sized for 45% utilization,
 
   2 x 479.78 um x 397.5 um + 6 x 683.1 um x 416.54 um = 2,088,656 um2.
 
-The first synthesis (run 01, 32 entries) gave 462,890 um2 of standard cells. The core area is then (462,890 + 2,088,656) um2 / 0.45 = 5.67 mm2. With a width of 1.5 times the height, the core is 2916.4 um by 1944.8 um, the width rounded up to the 0.46 um site and the height to the 2.72 um row. A margin of about 10 um on every side makes the die 2936.64 um by 1966.56 um. The cells then fill about 15% of the area that the macro rows, the head RAMs and their channels leave free, which leaves room for repair buffers and for the cells of the ECO near the matcher.
+The frozen RTL (24 entries) synthesizes to 406,343 um2 of standard cells. The core area is then (406,343 + 2,088,656) um2 / 0.45 = 5.54 mm2. With a width of 1.5 times the height, the core is 2884.20 um by 1923.04 um, the width rounded up to the 0.46 um site and the height to the 2.72 um row. A margin of about 10 um on every side makes the die 2904.44 um by 1944.80 um (5,648,555 um2), which the locked limits hold as a goal. The first layout (run 01, 32 entries, 462,890 um2 of cells) had a die of 2936.64 um by 1966.56 um. The cells then fill about 15% of the area that the macro rows, the head RAMs and their channels leave free, which leaves room for repair buffers and for the cells of the ECO near the matcher.
 
 Macros
 ^^^^^^
@@ -379,14 +379,14 @@ Macros
    +--------------------------------------------------------------------+
    west edge: register port, clocks, resets, test and scan
 
-The six 512x32 macros stand in two rows of three against the south and west core edges, with the charge RAMs below the chainer and the delay-line RAMs below the matcher. Each macro keeps 40 um to the core edge and a channel of 80 um to its neighbours, because the dual-port macros have pins on all four sides (port 0 on the south and west, port 1 on the north and east). In die coordinates row A stands at y = 51.68 um and row B at y = 549.44 um, with columns at x = 50.14, 813.28 and 1576.42 um. The rows end at x = 2259.52 um, which leaves a strip of 667 um for logic east of them. A soft placement blockage covers the rows and their channels, so that only repair buffers go there. Every macro keeps orientation N.
+The six 512x32 macros stand in two rows of three against the south and west core edges, with the charge RAMs below the chainer and the delay-line RAMs below the matcher. Each macro keeps 40 um to the core edge and a channel of 80 um to its neighbours, because the dual-port macros have pins on all four sides (port 0 on the south and west, port 1 on the north and east). In die coordinates row A stands at y = 51.68 um and row B at y = 549.44 um, with columns at x = 50.14, 813.28 and 1576.42 um. The rows end at x = 2259.52 um, which leaves a strip of 635 um for logic east of them. A soft placement blockage covers the rows and their channels, so that only repair buffers go there. Every macro keeps orientation N.
 
-The logic band lies above row B and its channel, from y = 1046 um to the top of the core at y = 1955.7 um, about 910 um high. The two head RAMs are islands in its lower half at y = 1126.08 um and x = 210.22 and 850.08 um, with 160 um of chainer logic to their west and between them and 80 um below them. Their tops at y = 1523.6 um leave 432 um under the north edge for the ingress, the port registers and the output FIFO.
+The logic band lies above row B and its channel, from y = 1046 um to the top of the core at y = 1933.92 um, about 888 um high. The two head RAMs are islands in its lower half at y = 1126.08 um and x = 210.22 and 850.08 um, with 160 um of chainer logic to their west and between them and 80 um below them. Their tops at y = 1523.6 um leave 410 um under the north edge for the ingress, the port registers and the output FIFO.
 
 Pins
 ^^^^
 
-The north pins are on met2 at a 3.68 um pitch, in the readout core's port order from west to east. The 100 pins of the hit streams are centred at 30% of the core width (x = 885 um, from 702.9 to 1067.2 um), above the ingress. The 66 pins of the candidate stream are centred at 80% (x = 2343 um, from 2223.6 to 2462.8 um), above the output FIFO. The 95 west pins are on met3 at a 6.80 um pitch, from 40 um below the top of the core (y = 1915.68 um) down to y = 1276.48 um. They all lie along the logic band, so no port wire runs past a macro row. The floorplan stage stops with an error if they would reach below the band. The order of every pin is given in the Godwit-TRG integration notes.
+The north pins are on met2 at a 3.68 um pitch, in the readout core's port order from west to east. The 100 pins of the hit streams are centred at 30% of the core width (x = 876 um, from 693.45 to 1057.77 um), above the ingress. The 66 pins of the candidate stream are centred at 80% (x = 2318 um, from 2198.11 to 2437.31 um), above the output FIFO. The 95 west pins are on met3 at a 6.80 um pitch, from 40 um below the top of the core (y = 1894.14 um) down to y = 1254.94 um. They all lie along the logic band, so no port wire runs past a macro row. The floorplan stage stops with an error if they would reach below the band. The order of every pin is given in the Godwit-TRG integration notes.
 
 Power grid
 ^^^^^^^^^^
@@ -399,12 +399,12 @@ met4       1.6 um   Vertical straps at a 56 um pitch
 met5       3.2 um   Horizontal straps at a 56 um pitch, VDD and VSS 28 um apart
 ========== ======== ============================================================
 
-The met5 straps cross the macros and connect to their met4 rings. They run to the west and east die edges, where they are the block's supply pins: 35 VDD straps and 34 VSS straps in the run 01 outline. The supplies are fed at both ends of every met5 strap, where the chip's own met5 straps continue across the block. Feeding both ends halves the longest path along a strap to about 1,470 um. No signal or clock is routed on met5. Static IR drop must stay within 3% on each rail with every SRAM counted at 8 mW. It has not been run yet.
+The met5 straps cross the macros and connect to their met4 rings. They run to the west and east die edges, where they are the block's supply pins: 35 VDD straps and 34 VSS straps. The supplies are fed at both ends of every met5 strap, where the chip's own met5 straps continue across the block. Feeding both ends halves the longest path along a strap to about 1,450 um. No signal or clock is routed on met5. Static IR drop must stay within 3% on each rail with every SRAM counted at 8 mW. Run 07 measured 0.51% on VDD and 0.52% on VSS in both revisions.
 
 Clock tree
 ^^^^^^^^^^
 
-Both clocks enter on the west edge within the logic band, ``clk_core`` at y = 1405.7 um and ``clk_cfg`` at y = 1419.3 um, at the height of the head RAMs. The clock tree uses ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` cells with a ``clkbuf_16`` root, is routed on met3 and met4, and aims at 0.25 ns of skew and 0.20 ns of slew at the sinks. The SRAM clock pins are sinks of the ``clk_core`` tree like the flops. At sign-off, run 03 measured 0.284 ns of skew on ``clk_core`` and 0.157 ns of spread at the port registers.
+Both clocks enter on the west edge within the logic band, ``clk_core`` at y = 1384.14 um and ``clk_cfg`` at y = 1397.74 um, at the height of the head RAMs. The clock tree uses ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` cells with a ``clkbuf_16`` root, is routed on met3 and met4, and aims at 0.25 ns of skew and 0.20 ns of slew at the sinks. The SRAM clock pins are sinks of the ``clk_core`` tree like the flops. At sign-off, run 07 measured 0.250 ns of skew on ``clk_core`` and 0.086 ns of spread at its port registers in func mode at the slow corner.
 
 Clocking and reset
 ------------------

@@ -18,3 +18,8 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 04,signoff,0.000,0.000,1.222,0.078,,0,542632,57345,whole signoff run with the own checks; SIGNOFF PASS, 30 passed
 05,eco,0.000,0.000,0.549,0.110,,0,543870,57479,flow extraction; ECO on the final run 04 base with slew repaired to 0.6 ns; 134 added 35 resized 60 moved
 05,signoff,0.000,0.000,0.422,0.079,,0,543918,57479,ECO level; 21 groups with --only pass; no whole run yet
+07,eco_trial,0.000,0.000,0.422,0.079,,0,543918,57479,whole ECO signoff run; 30 passed; record open for want of a row
+07,signoff,0.000,0.000,1.222,0.078,,0,542632,57345,clean clone of 9c1f068; base SIGNOFF PASS with --record; own checks pass
+07,signoff_eco,0.000,0.000,0.422,0.079,,0,543918,57479,clean clone of 9c1f068; ECO SIGNOFF PASS with --record; own checks pass
+07,release,0.000,0.000,1.222,0.078,,0,542632,57345,make release on 89400ea with the build of the clean run; base SIGNOFF PASS at the release bars
+07,release_eco,0.000,0.000,0.422,0.079,,0,543918,57479,make release on 89400ea with the build of the clean run; ECO SIGNOFF PASS at the release bars
