@@ -103,7 +103,11 @@ This was proved by k-induction with SBY on a copy of the registers involved
 ``chainer.sv``, and ``age_by_two`` as written and as mutated, with a free new
 value and a free core reset). The assertion that both agree whenever
 ``slot_start`` is 1 passed, and the same assertion in every cycle failed at
-once. The copy lives outside the repository. All eleven runs of the
+once. The copy was later committed as ``tests/formal/age_by_two.sv``, and
+``make formal-age-by-two`` (part of ``make formal`` and of CI) runs both:
+the proof must pass and the comparison in every cycle must fail. With the
+assertion moved to the cycles in which ``slot_start`` is 0, the proof failed,
+as it must. Note that the copy must follow the RTL by hand. All eleven runs of the
 testbench also gave the same records, cycle for cycle, on the RTL and on
 the hand mutant. Sign-off's own proof gives up after about a minute on the
 whole design, so the mutant stays a survivor in the report.
