@@ -8,8 +8,10 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Place once for wire length, then stitch the chains by location
+# Place once for wire length, lock the spare islands beside the registers
+# that they serve, then stitch the chains by location
 global_placement -density $place_density -skip_io
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # Put a buffer on every port, the scan ports among them

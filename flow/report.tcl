@@ -27,6 +27,20 @@ foreach {loop pattern} {matcher u_matcher.* chainer u_chainer.*} {
     report_checks -from $starts -to $ends -path_delay max -corner $slow_corner -fields {fanout capacitance slew} -digits 3 > $pnr_dir/$stage_name.$loop.rpt
 }
 
+# Collect the slack through the root of the matcher's broadcast tree, which
+# the ceiling term of the ECO revision drives
+set root_net [get_nets -quiet eco_term_broadcast]
+if {[llength $root_net] == 0} {
+    set root_net [get_nets -quiet u_matcher.hit_valid]
+}
+if {[llength $root_net] == 0} {
+    error "report: no net at the root of the broadcast tree"
+}
+set paths [find_timing_paths -through $root_net -path_delay max -corner $slow_corner]
+puts $figures "broadcast_root_slack_ns [format %.3f [get_property [lindex $paths 0] slack]]"
+report_checks -through $root_net -path_delay max -corner $slow_corner -fields {fanout capacitance slew} -digits 3 \
+    > $pnr_dir/$stage_name.broadcast.rpt
+
 # Count cells and area
 set cell_count 0
 set cell_area 0.0

@@ -77,7 +77,10 @@ set strap_met5_width 3.2
 set strap_met5_pitch 56.0
 
 # Placement
-set place_density 0.60
+# The tree, repair and hold buffers add about two points to the density of
+# the placement, and the register port and the matcher's input register must
+# stay below 60%.
+set place_density 0.55
 
 # Clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -95,13 +98,42 @@ set antenna_margin 30
 
 # Scan
 # Chains 0 to 6 hold the clk_core flops and chain 7 the clk_cfg flops. No
-# chain may end on a flop of a synchronizer, found by its instance name.
+# chain may end on a flop of a synchronizer, found by its instance name, or
+# on a spare flop, whose reset is tied inactive.
 set scan_core_chains 7
 set scan_cfg_chain 7
-set scan_no_end {*u_sync* *u_rst* *sync*}
+set scan_no_end {*u_sync* *u_rst* *sync* spare_*}
 
 # Hand-off views
 # Each corner is extracted with the kit's rules of its own RC corner.
 set handoff_dir build/handoff
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set rc_rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+
+# Spare cells
+# Each island holds twice the trial netlist's count of each cell type of its
+# kind (eco/trial_netlist.v), and the extra cells listed here for fixes that
+# nobody has planned. Counts are per island; names drop the kit's prefix.
+set spare_trial eco/trial_netlist.v
+set spare_extra {
+    matcher {inv_2 2 buf_8 2 nand2_1 2 nor2_1 2 or2_1 2 a21oi_1 2 o21ai_1 2 nor3b_1 2 nor4_1 2
+             sdfrtp_1 2 dlygate4sd3_1 4 diode_2 6}
+    read    {inv_2 2 buf_4 2 buf_8 2 nand2_1 2 nor2_1 2 and2_1 2 xnor2_1 2 a21oi_1 2 o21ai_1 2 nor4b_1 2
+             mux2_1 2 sdfrtp_1 2 dlygate4sd3_1 2 diode_2 4}
+    stop    {dlygate4sd3_1 2 diode_2 4}
+    enable  {buf_4 2 nand2_1 1 nor2_1 1 dlygate4sd3_1 1 diode_2 2}
+    cfg     {inv_2 1 buf_4 1 nand2_1 1 nor2_1 1 a21o_1 1 mux2_1 1 sdfrtp_1 2 sdfstp_1 2 dlygate4sd3_1 1 diode_2 2}
+    grid    {inv_2 1 buf_4 2 buf_8 1 nand2_1 1 nor2_1 1 xnor2_1 1 a21oi_1 1 o21ai_1 1 mux2_1 1
+             dlygate4sd3_1 1 diode_2 2}
+}
+# Side of the square region that holds the matcher's input register
+set spare_input_region 60.0
+# Grid islands alternate one spare flop of each reset kind
+set spare_grid_flops {sdfrtp_1 sdfstp_1}
+set spare_grid_pitch 300.0
+# Repeater stops every 0.4 mm between the register port and the matcher
+set spare_stop_pitch 400.0
+# A tie cell serves at most this many inputs
+set spare_tie_fanout 12
+# Islands fill every second row, with a free site between cells
+set spare_row_length 40.0
