@@ -50,7 +50,7 @@ $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_RTL_SUM) tools/synth.tcl flow/settings.tcl cons
 
 # The ECO script on a copy of the routed base layout
 ECO_OUTPUTS := $(ECO_PNR_DIR)/$(TOP).odb $(ECO_PNR_DIR)/$(TOP).def $(ECO_PNR_DIR)/$(TOP).v $(ECO_PNR_DIR)/$(TOP).spef \
-    $(ECO_PNR_DIR)/scan_chains.txt $(ECO_PNR_DIR)/eco.moved
+    $(ECO_PNR_DIR)/scan_chains.txt $(ECO_PNR_DIR)/eco.spares $(ECO_PNR_DIR)/eco.rerouted
 
 eco-layout: $(ECO_PNR_DIR)/$(TOP).gds
 
@@ -59,13 +59,9 @@ $(ECO_BASE_DIR)/7_final.def: $(PNR_DIR)/7_final.odb $(PNR_DIR)/7_final.def
 	cp $(PNR_DIR)/7_final.odb $(ECO_BASE_DIR)/7_final.odb
 	cp $(PNR_DIR)/7_final.def $(ECO_BASE_DIR)/7_final.def
 
-$(ECO_PNR_DIR)/cones.tcl: $(ECO_SYNTH_DIR)/$(TOP).v eco/cones.py
-	@mkdir -p $(ECO_PNR_DIR)
-	python3 eco/cones.py $< $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $@ \
-	    --register 'u_regs.cfg_ceiling[*'
-
-$(ECO_OUTPUTS) &: $(ECO_BASE_DIR)/7_final.def $(ECO_PNR_DIR)/cones.tcl eco/eco.tcl tools/hooks/eco_repair.tcl $(FLOW_COMMON)
+$(ECO_OUTPUTS) &: $(ECO_BASE_DIR)/7_final.def eco/eco.tcl $(FLOW_COMMON)
 	@echo "eco: layout"
+	@mkdir -p $(ECO_PNR_DIR)
 	$(call eco_layout,eco/eco.tcl,$(ECO_PNR_DIR)/eco.log)
 
 $(ECO_PNR_DIR)/$(TOP).gds: $(ECO_PNR_DIR)/$(TOP).def flow/gds_merge.py $(SRAM_LEFS)
@@ -76,15 +72,8 @@ $(ECO_PNR_DIR)/$(TOP).gds: $(ECO_PNR_DIR)/$(TOP).def flow/gds_merge.py $(SRAM_LE
 eco-equiv: $(ECO_PNR_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v
 	$(call eco_equiv,$(ECO_RTL_LIST),$(ECO_SYNTH_DIR),$(ECO_PNR_DIR)/$(TOP).v)
 
-# Except list of the frozen placement, from the ECO script's report
-eco-frozen-list: $(ECO_PNR_DIR)/eco.moved
-	python3 eco/frozen_except.py --listing $< --config $(ECO_SIGNOFF_CONFIG) --write
-
-eco-frozen-check: $(ECO_PNR_DIR)/eco.moved
-	python3 eco/frozen_except.py --listing $< --config $(ECO_SIGNOFF_CONFIG)
-
 # Sign-off of the ECO revision
-eco-signoff: eco-layout eco-frozen-check
+eco-signoff: eco-layout
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # The project's own checks on the ECO revision's RTL and final layout, against
@@ -121,5 +110,7 @@ $(ECO_HANDOFF_DIR)/$(TOP).%.lib $(ECO_HANDOFF_DIR)/$(TOP).%.spef: $(ECO_HANDOFF_
 $(ECO_HANDOFF_DIR)/$(TOP).%.sdc: $(ECO_HANDOFF_INPUTS)
 	$(call run_handoff,HANDOFF_VIEW=sdc HANDOFF_MODE=$*,sdc_$*,$(ECO_HANDOFF_DIR),$(ECO_PNR_DIR)/$(TOP).odb)
 
-.PHONY: eco eco-rtl eco-synth eco-layout eco-equiv eco-signoff eco-handoff eco-trace eco-frozen-list \
-    eco-frozen-check eco-own-checks
+.PHONY: eco eco-rtl eco-synth eco-layout eco-equiv eco-signoff eco-handoff eco-trace eco-own-checks
+
+# Masks that differ between the base and ECO layouts
+include eco/masks.mk

@@ -1,4 +1,4 @@
-# Godwit-TRG integral ceiling ECO
+# Godwit-TRG integral ceiling ECO on metal
 
 set stage_input build/eco/base/7_final.odb
 set ::clock_tree_built 1
@@ -8,6 +8,7 @@ source flow/constraints.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set eco_dir build/eco/pnr
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Find an instance or net by its netlist name, whose brackets the database escapes
 proc escaped {name} {
@@ -49,102 +50,315 @@ set pnr_dir $eco_dir
 set stage_name eco_before
 source flow/report.tcl
 
-# Remember where every cell stands
+# Remember every cell of the base layout, fill included
 set base_cells [dict create]
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match FILLER_* $name]} {
-        continue
-    }
-    dict set base_cells $name [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+        [$inst getOrient] [$inst getPlacementStatus]]
 }
 puts "eco: [dict size $base_cells] cells in the base layout"
 
-# Take out the fill, which covers every free site
-set fillers 0
+# Collect the spare cells by island and cell type
+set spares [dict create]
 foreach inst [$block getInsts] {
-    if {[string match FILLER_* [$inst getName]]} {
-        odb::dbInst_destroy $inst
-        incr fillers
+    set name [$inst getName]
+    if {[regexp {^spare_([a-z0-9_]+?)_\d{3}_(\w+)$} $name -> island cell]} {
+        dict lappend spares $island/$cell $inst
     }
 }
-puts "eco: $fillers fill and decap cells removed"
+if {[dict size $spares] == 0} {
+    error "eco: the base layout has no spare cells"
+}
+set used {}
+set usage {}
+set touched {}
+
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
 
-# Read the cones copied from the ECO synthesis
-source $eco_dir/cones.tcl
-set touched {}
-set new_cells {}
-
-proc edge_net {kind args} {
-    switch -- $kind {
-        register {
-            lassign $args name pin
-            return [pin_net [find_inst $name] $pin]
+# Take a free spare of a cell type from an island, nearest to a point, and
+# free its inputs from the tie cell
+proc take_spare {island cell function {point ""}} {
+    set key $island/$cell
+    if {![dict exists $::spares $key]} {
+        error "eco: island $island holds no $cell"
+    }
+    set best ""
+    set best_distance inf
+    foreach inst [dict get $::spares $key] {
+        if {[lsearch -exact $::used $inst] >= 0} {
+            continue
         }
-        port {
-            return [[[ord::get_db_block] findBTerm [lindex $args 0]] getNet]
-        }
-        net {
-            set name [escaped [lindex $args 0]]
-            set net [[ord::get_db_block] findNet $name]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create [ord::get_db_block] $name]
-            }
-            return $net
+        set gap [expr {$point eq "" ? 0 : [distance [location $inst] $point]}]
+        if {$gap < $best_distance} {
+            set best $inst
+            set best_distance $gap
         }
     }
-    error "eco: unknown edge kind $kind"
+    if {$best eq ""} {
+        error "eco: no free $cell left in island $island for $function"
+    }
+    lappend ::used $best
+    $best setDoNotTouch 0
+    foreach iterm [$best getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isInputSignal] && [string match spare_*_tie* [$net getName]]} {
+            $net setDoNotTouch 0
+            $iterm disconnect
+            lappend ::touched $net
+        }
+    }
+    lassign [location $best] x y
+    lappend ::usage [list $function [$best getName] $island $cell \
+        [format %.2f [expr {double($x) / $::dbu}]] [format %.2f [expr {double($y) / $::dbu}]]]
+    return $best
 }
 
-proc add_cell {name master_name x y} {
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "eco: no cell $master_name"
+# Take the free spare nearest to a point of any of the given cell types, in
+# any island
+proc take_nearest {cells function point} {
+    set best_island ""
+    set best_cell ""
+    set best_distance inf
+    dict for {key insts} $::spares {
+        lassign [split $key /] island type
+        if {[lsearch -exact $cells $type] < 0} {
+            continue
+        }
+        foreach inst $insts {
+            if {[lsearch -exact $::used $inst] < 0 && [distance [location $inst] $point] < $best_distance} {
+                set best_island $island
+                set best_cell $type
+                set best_distance [distance [location $inst] $point]
+            }
+        }
     }
-    set inst [odb::dbInst_create [ord::get_db_block] $master [escaped $name]]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend ::new_cells $inst
-    return $inst
+    if {$best_island eq ""} {
+        error "eco: no free [join $cells { or }] left for $function"
+    }
+    take_spare $best_island $best_cell $function $point
+}
+
+# Carry a net towards a point through free spare buffers on the way, each
+# the one that gets closest to the point within 0.5 mm of the last
+proc relay {net from to function} {
+    set reach [expr {500 * $::dbu}]
+    set hop 0
+    while {[distance $from $to] > 450 * $::dbu} {
+        set best ""
+        set best_left [distance $from $to]
+        dict for {key insts} $::spares {
+            lassign [split $key /] island type
+            if {$type ni {buf_4 buf_8}} {
+                continue
+            }
+            foreach inst $insts {
+                set here [location $inst]
+                if {[lsearch -exact $::used $inst] < 0 && [distance $from $here] <= $reach &&
+                    [distance $here $to] < $best_left - 150 * $::dbu} {
+                    set best [list $island $type $inst]
+                    set best_left [distance $here $to]
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts "eco: no spare buffer on the way for $function, [expr {[distance $from $to] / $::dbu}] um left"
+            break
+        }
+        lassign $best island type inst
+        set repeater [take_spare $island $type "$function, relay $hop" [location $inst]]
+        set next [new_net eco_[string map {" " _} $function]_relay$hop]
+        wire_gate $repeater [list A $net X $next]
+        set net $next
+        set from [location $repeater]
+        incr hop
+    }
+    return $net
 }
 
 proc connect {inst pin net} {
-    [$inst findITerm $pin] connect $net
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        lappend ::touched [$iterm getNet]
+        $iterm disconnect
+    }
+    $iterm connect $net
     lappend ::touched $net
 }
 
-# Add the ceiling registers as scan flops on the clock leaf, reset and scan
-# enable of the other THRESH field
-set sibling [find_inst {u_regs.cfg_min_hits[0]$_DFF_PP1_}]
-lassign [location $sibling] sibling_x sibling_y
-set new_flops {}
-foreach row $eco_registers {
-    lassign $row name master pins
-    regsub {^sky130_fd_sc_hd__} $master {sky130_fd_sc_hd__s} scan_master
-    set flop [add_cell $name $scan_master $sibling_x $sibling_y]
-    foreach pin_row $pins {
-        connect $flop [lindex $pin_row 0] [edge_net {*}[lrange $pin_row 1 end]]
-    }
-    foreach pin {CLK SET_B SCE} {
-        connect $flop $pin [pin_net $sibling $pin]
-    }
-    lappend new_flops $flop
+proc new_net {name} {
+    odb::dbNet_create [ord::get_db_block] $name
 }
-puts "eco: [llength $new_flops] ceiling registers on clock net [[pin_net $sibling CLK] getName]"
 
-# Copy the gates of the register cones beside the other THRESH field
-foreach row $eco_cells {
-    lassign $row name master pins
-    set gate [add_cell $name $master $sibling_x $sibling_y]
-    foreach pin_row $pins {
-        connect $gate [lindex $pin_row 0] [edge_net {*}[lrange $pin_row 1 end]]
+# Join a spare gate's pins to nets, pin by pin
+proc wire_gate {gate pins} {
+    foreach {pin net} $pins {
+        connect $gate $pin $net
+    }
+    return $gate
+}
+
+# Build a gate from the free spare of an island nearest to the drivers of
+# its inputs, so that a chain of gates stays short
+proc build {island cell function pins} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach {pin net} $pins {
+        if {$pin in {X Y}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [location [$iterm getInst]] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+    }
+    set point [expr {$count ? [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] : $::term_point}]
+    wire_gate [take_spare $island $cell $function $point] $pins
+}
+
+# Registers and nets of the base that the patch reads
+set hit_valid [find_inst {u_matcher.hit_valid$_DFF_PP0_}]
+set valid_net [pin_net $hit_valid Q]
+set core_reset [pin_net $hit_valid RESET_B]
+set gate_thresh [find_inst u_regs.u_gate_thresh.u_cell]
+set load_source [pin_net $gate_thresh GATE]
+set read_point [location [find_inst {u_regs.held_rdata[0]$_DFF_P_}]]
+set wdata_source {}
+for {set bit 0} {$bit < 6} {incr bit} {
+    lappend wdata_source [pin_net [find_inst "u_cfg.held_wdata\[[expr {24 + $bit}]\]\$_DFFE_PP_"] Q]
+}
+
+# Carry a net through the repeater stops, from the stop nearest its source,
+# on a spare of the given type at each
+set stops {}
+foreach key [dict keys $spares] {
+    if {[regexp {^(s\d+)/} $key -> island] && [lsearch -exact $stops $island] < 0} {
+        lappend stops $island
     }
 }
-puts "eco: [llength $eco_cells] gates copied from the ECO synthesis"
+set stops [lsort -dictionary $stops]
+puts "eco: repeater stops [join $stops {, }]"
+
+proc driver_point {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [location [$iterm getInst]]
+        }
+    }
+    error "eco: net [$net getName] has no driver"
+}
+
+# Tap a net of the base at the free spare buffer nearest its driver, so that
+# the base paths see no more than that buffer's input, a small one first
+proc tap {net function} {
+    if {[catch {take_nearest buf_4 "$function tap" [driver_point $net]} buffer]} {
+        set buffer [take_nearest buf_8 "$function tap" [driver_point $net]]
+    }
+    set tapped [new_net eco_[string map {" " _ , ""} $function]_tap]
+    wire_gate $buffer [list A $net X $tapped]
+    return $tapped
+}
+
+# Carry a tapped net through the repeater stops that lie closer to its
+# destination than the last buffer, on a spare of the given type at each
+proc carry {net cell function stops destination} {
+    set here [driver_point $net]
+    foreach island $stops {
+        set stop [lindex [dict get $::spares $island/$cell] 0]
+        if {[distance [location $stop] $destination] >= [distance $here $destination]} {
+            continue
+        }
+        set repeater [take_spare $island $cell "$function, stop $island" $here]
+        set next [new_net eco_[string map {" " _ , ""} $function]_$island]
+        wire_gate $repeater [list A $net X $next]
+        set net $next
+        set here [location $repeater]
+    }
+    return $net
+}
+
+# Write data and load enable, from the register port to the matcher
+set term_point [location $hit_valid]
+set wdata_matcher {}
+for {set bit 0} {$bit < 6} {incr bit} {
+    set function "write data $bit"
+    lappend wdata_matcher [carry [tap [lindex $wdata_source $bit] $function] buf_4 $function $stops $term_point]
+}
+set load_matcher [carry [tap $load_source "load enable"] buf_8 "load enable" $stops $term_point]
+
+# Ceiling registers on spare flops of the matcher island, each loaded
+# through a spare mux from the write data, with a buffer for the read-back
+set ceiling {}
+set ceiling_back {}
+for {set bit 0} {$bit < 6} {incr bit} {
+    set flop [take_spare m sdfstp_1 "ceiling register $bit" $term_point]
+    set load [take_spare m mux2_1 "ceiling load enable $bit" [location $flop]]
+    set ceiling_net [pin_net $flop Q]
+    set next [new_net eco_ceiling_next$bit]
+    wire_gate $load [list A0 $ceiling_net A1 [lindex $wdata_matcher $bit] S $load_matcher X $next]
+    connect $flop D $next
+    connect $flop SET_B $core_reset
+    lappend ceiling $ceiling_net
+    set back [take_spare m buf_4 "ceiling read-back $bit" [location $flop]]
+    set back_net [new_net eco_ceiling_back$bit]
+    wire_gate $back [list A $ceiling_net X $back_net]
+    lappend ceiling_back [carry $back_net buf_4 "read-back $bit" [lreverse $stops] $read_point]
+}
+puts "eco: ceiling registers on [join [lmap net $ceiling {$net getName}] {, }]"
+
+# Take each input of the term from the spare buffer nearest its register,
+# so that the base paths from the register see no more than that buffer,
+# and relay it to the matcher island
+proc term_input {inst function} {
+    set tapped [tap [pin_net $inst Q] $function]
+    relay $tapped [driver_point $tapped] $::term_point $function
+}
+
+set charge {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    lappend charge [term_input [find_inst "u_matcher.hit_charge\[$bit\]\$_DFF_P_"] "charge $bit"]
+}
+set remainder [term_input [find_inst {u_matcher.hit_remainder$_DFF_P_}] "remainder"]
+
+# Compare charge bit i with ceiling bit i. The remainder stands below bit 0
+# against a ceiling bit of 0, so it counts as greater on its own.
+for {set bit 0} {$bit < 6} {incr bit} {
+    set greater($bit) [new_net eco_term_greater$bit]
+    set equal($bit) [new_net eco_term_equal$bit]
+    build m and2b_1 "term greater $bit" \
+        [list A_N [lindex $ceiling $bit] B [lindex $charge $bit] X $greater($bit)]
+    build m xnor2_1 "term equal $bit" \
+        [list A [lindex $charge $bit] B [lindex $ceiling $bit] Y $equal($bit)]
+}
+
+# Join bit pairs, then pairs of pairs, high bits first
+foreach {high low} {5 4 3 2 1 0} {
+    set greater($high$low) [new_net eco_term_greater$high$low]
+    set equal($high$low) [new_net eco_term_equal$high$low]
+    build m a21o_1 "term greater $high$low" \
+        [list A1 $equal($high) A2 $greater($low) B1 $greater($high) X $greater($high$low)]
+    build m and2_1 "term equal $high$low" \
+        [list A $equal($high) B $equal($low) X $equal($high$low)]
+}
+set greater(10r) [new_net eco_term_greater10r]
+build m a21o_1 "term greater 10r" \
+    [list A1 $equal(10) A2 $remainder B1 $greater(10) X $greater(10r)]
+set greater(5432) [new_net eco_term_greater5432]
+set equal(5432) [new_net eco_term_equal5432]
+build m a21o_1 "term greater 5432" \
+    [list A1 $equal(54) A2 $greater(32) B1 $greater(54) X $greater(5432)]
+build m and2_1 "term equal 5432" \
+    [list A $equal(54) B $equal(32) X $equal(5432)]
+set above [new_net eco_term_above]
+build m a21o_1 "term above" \
+    [list A1 $equal(5432) A2 $greater(10r) B1 $greater(5432) X $above]
 
 # Follow a net through buffers and inverters to the scan inputs and ports it
 # reaches, with the number of inversions on the way
@@ -183,132 +397,69 @@ proc scan_reach {net {inverted 0} {depth 0}} {
     return $found
 }
 
-# Build the ceiling term by hand, as greater and equal terms of the integral
-# and ceiling bits joined in a two-level prefix. The synthesized cone ripples
-# through two majority gates, and closing the loop behind it took about 120
-# resized cells of the broadcast tree.
-proc add_gate {name master x y pins} {
-    set gate [add_cell u_$name $master $x $y]
-    foreach {pin net} $pins {
-        connect $gate $pin $net
-    }
-    return $gate
-}
-
-proc new_net {name} {
-    odb::dbNet_create [ord::get_db_block] $name
-}
-
-set hit_valid [find_inst {u_matcher.hit_valid$_DFF_PP0_}]
-lassign [location $hit_valid] term_x term_y
-set valid_net [pin_net $hit_valid Q]
-set remainder [pin_net [find_inst {u_matcher.hit_remainder$_DFF_P_}] Q]
-set charge {}
-for {set bit 0} {$bit < 8} {incr bit} {
-    lappend charge [pin_net [find_inst "u_matcher.hit_charge\[$bit\]\$_DFF_P_"] Q]
-}
-
-# Compare charge bit i with ceiling bit i. The remainder stands below bit 0
-# against a ceiling bit of 0, so it counts as greater on its own.
-for {set bit 0} {$bit < 6} {incr bit} {
-    set ceiling [pin_net [lindex $new_flops $bit] Q]
-    set greater($bit) [new_net eco_term_greater$bit]
-    set equal($bit) [new_net eco_term_equal$bit]
-    add_gate eco_term_greater$bit sky130_fd_sc_hd__and2b_1 $term_x $term_y \
-        [list A_N $ceiling B [lindex $charge $bit] X $greater($bit)]
-    add_gate eco_term_equal$bit sky130_fd_sc_hd__xnor2_1 $term_x $term_y \
-        [list A [lindex $charge $bit] B $ceiling Y $equal($bit)]
-}
-
-# Join bit pairs, then pairs of pairs, high bits first
-foreach {high low} {5 4 3 2 1 0} {
-    set greater($high$low) [new_net eco_term_greater$high$low]
-    set equal($high$low) [new_net eco_term_equal$high$low]
-    add_gate eco_term_greater$high$low sky130_fd_sc_hd__a21o_1 $term_x $term_y \
-        [list A1 $equal($high) A2 $greater($low) B1 $greater($high) X $greater($high$low)]
-    add_gate eco_term_equal$high$low sky130_fd_sc_hd__and2_1 $term_x $term_y \
-        [list A $equal($high) B $equal($low) X $equal($high$low)]
-}
-set greater(10r) [new_net eco_term_greater10r]
-add_gate eco_term_greater10r sky130_fd_sc_hd__a21o_1 $term_x $term_y \
-    [list A1 $equal(10) A2 $remainder B1 $greater(10) X $greater(10r)]
-set greater(5432) [new_net eco_term_greater5432]
-set equal(5432) [new_net eco_term_equal5432]
-add_gate eco_term_greater5432 sky130_fd_sc_hd__a21o_1 $term_x $term_y \
-    [list A1 $equal(54) A2 $greater(32) B1 $greater(54) X $greater(5432)]
-add_gate eco_term_equal5432 sky130_fd_sc_hd__and2_1 $term_x $term_y \
-    [list A $equal(54) B $equal(32) X $equal(5432)]
-set above [new_net eco_term_above]
-add_gate eco_term_above sky130_fd_sc_hd__a21o_1 $term_x $term_y \
-    [list A1 $equal(5432) A2 $greater(10r) B1 $greater(5432) X $above]
-
-# Pass the hit valid only for charge bits 7 and 6 clear and the integral not above
+# Pass the hit valid only for charge bits 7 and 6 clear and the integral not
+# above, and move every load of the hit valid behind the term
 set broadcast [new_net eco_term_broadcast]
-add_gate eco_term_broadcast sky130_fd_sc_hd__nor4b_2 $term_x $term_y \
-    [list A [lindex $charge 7] B [lindex $charge 6] C $above D_N $valid_net Y $broadcast]
-set term_cells [expr {[llength $new_cells] - [llength $new_flops] - [llength $eco_cells]}]
-puts "eco: ceiling term built of $term_cells gates"
-
-# Move every load of the hit valid behind the term. The scan input that the
-# register reached stays on the register itself.
-set moved 0
+set loads {}
 foreach iterm [$valid_net getITerms] {
-    if {[$iterm isOutputSignal] || [lsearch -exact $new_cells [$iterm getInst]] >= 0} {
-        continue
+    if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
     }
+}
+foreach iterm $loads {
     $iterm disconnect
     $iterm connect $broadcast
-    incr moved
 }
 lappend touched $valid_net $broadcast
+set term_out [new_net eco_term_out]
+build m nor4b_2 "term broadcast" \
+    [list A [lindex $charge 7] B [lindex $charge 6] C $above D_N $valid_net Y $term_out]
+build m buf_8 "broadcast root driver" [list A $term_out X $broadcast]
+puts "eco: [llength $loads] loads of [$valid_net getName] moved behind the ceiling term"
+
+# The scan input that the hit valid reached stays on the register itself
 foreach reached [scan_reach $broadcast] {
     lassign $reached kind object inverted
     if {$kind ne "scan" || $inverted} {
         error "eco: the hit valid reaches a [expr {$inverted ? {inverted } : {}}]$kind behind the term"
     }
-    lappend touched [$object getNet]
-    $object disconnect
-    $object connect $valid_net
+    connect [$object getInst] SCD $valid_net
     puts "eco: scan input of [[$object getInst] getName] kept on the hit valid"
 }
-puts "eco: $moved loads of [$valid_net getName] moved behind the ceiling term"
 
 # Patch the read data: the ID revision byte reads 0x02, and THRESH returns
-# the ceiling. A copy of the new read multiplexer would repeat the address
-# decode for every bit, so the old one stays and each bit gets one gate.
+# the ceiling. The old read multiplexer stays, and each bit gets one gate.
 set address {}
 for {set bit 0} {$bit < 6} {incr bit} {
-    lappend address [pin_net [find_inst "u_cfg.held_address\[$bit\]\$_DFFE_PP_"] Q]
+    lappend address [tap [pin_net [find_inst "u_cfg.held_address\[$bit\]\$_DFFE_PP_"] Q] "address $bit"]
 }
-set read_bit0 [find_inst {u_regs.held_rdata[0]$_DFF_P_}]
-lassign [location $read_bit0] read_x read_y
-
 lassign $address a0 a1 a2 a3 a4 a5
 set thresh_low [new_net eco_rdata_thresh_low]
 set thresh_select [new_net eco_rdata_thresh]
 set id_low [new_net eco_rdata_id_low]
 set id_select [new_net eco_rdata_id]
-add_gate eco_rdata_thresh_low sky130_fd_sc_hd__nor4b_1 $read_x $read_y [list A $a0 B $a1 C $a3 D_N $a2 Y $thresh_low]
-add_gate eco_rdata_thresh sky130_fd_sc_hd__nor3b_1 $read_x $read_y [list A $a4 B $a5 C_N $thresh_low Y $thresh_select]
-add_gate eco_rdata_id_low sky130_fd_sc_hd__nor4_1 $read_x $read_y [list A $a0 B $a1 C $a2 D $a3 Y $id_low]
-add_gate eco_rdata_id sky130_fd_sc_hd__nor3b_1 $read_x $read_y [list A $a4 B $a5 C_N $id_low Y $id_select]
+build r nor4b_1 "read THRESH decode low" [list A $a0 B $a1 C $a3 D_N $a2 Y $thresh_low]
+set thresh_decoded [new_net eco_rdata_thresh_decoded]
+build r nor3b_1 "read THRESH decode" [list A $a4 B $a5 C_N $thresh_low Y $thresh_decoded]
+build r buf_4 "read THRESH select driver" [list A $thresh_decoded X $thresh_select]
+build r nor4_1 "read ID decode low" [list A $a0 B $a1 C $a2 D $a3 Y $id_low]
+build r nor3b_1 "read ID decode" [list A $a4 B $a5 C_N $id_low Y $id_select]
 
-proc patch_bit {bit master pins} {
+proc patch_bit {bit cell pins} {
     set flop [find_inst "u_regs.held_rdata\[$bit\]\$_DFF_P_"]
     set old_d [pin_net $flop D]
     set new_d [new_net eco_rdata_d$bit]
-    [$flop findITerm D] disconnect
+    set gate [take_spare r $cell "read data $bit" [location $flop]]
     connect $flop D $new_d
-    add_gate eco_rdata_bit$bit $master $::read_x $::read_y [string map [list OLD $old_d NEW $new_d] $pins]
+    wire_gate $gate [string map [list OLD $old_d NEW $new_d] $pins]
 }
 
-patch_bit 0 sky130_fd_sc_hd__and2b_1 [list A_N $id_select B OLD X NEW]
-patch_bit 1 sky130_fd_sc_hd__or2_1 [list A OLD B $id_select X NEW]
+patch_bit 0 and2b_1 [list A_N $id_select B OLD X NEW]
+patch_bit 1 or2_1 [list A OLD B $id_select X NEW]
 for {set bit 0} {$bit < 6} {incr bit} {
-    set ceiling [pin_net [lindex $new_flops $bit] Q]
-    patch_bit [expr {24 + $bit}] sky130_fd_sc_hd__a21o_1 [list A1 $thresh_select A2 $ceiling B1 OLD X NEW]
+    patch_bit [expr {24 + $bit}] a21o_1 [list A1 $thresh_select A2 [lindex $ceiling_back $bit] B1 OLD X NEW]
 }
-puts "eco: read data patched with 12 gates"
+puts "eco: [llength $used] spare cells in use"
 
 # Walk a scan chain from its input port to its output port
 proc walk_chain {chain} {
@@ -344,43 +495,7 @@ proc walk_chain {chain} {
     }
 }
 
-# Give each ceiling register its own chain, shortest chains first, and
-# splice it in where the chain passes closest
-set chains {}
-for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
-    set flops [walk_chain $chain]
-    set nearest inf
-    foreach flop $flops {
-        set nearest [expr {min($nearest, [distance [location $flop] [list $sibling_x $sibling_y]])}]
-    }
-    lappend chains [list $chain [llength $flops] $nearest $flops]
-    puts "eco: chain $chain holds [llength $flops] flops before the ECO"
-}
-set chains [lsort -real -index 2 $chains]
-set chains [lsort -integer -index 1 $chains]
-foreach flop $new_flops row [lrange $chains 0 [expr {[llength $new_flops] - 1}]] {
-    lassign $row chain length nearest flops
-    set here [list $sibling_x $sibling_y]
-    set best 1
-    set best_cost inf
-    for {set index 1} {$index < [llength $flops]} {incr index} {
-        set before [location [lindex $flops [expr {$index - 1}]]]
-        set after [location [lindex $flops $index]]
-        set cost [expr {[distance $before $here] + [distance $here $after] - [distance $before $after]}]
-        if {$cost < $best_cost} {
-            set best $index
-            set best_cost $cost
-        }
-    }
-    set next [[lindex $flops $best] findITerm SCD]
-    set scan_net [$next getNet]
-    connect $flop SCD $scan_net
-    $next disconnect
-    connect [lindex $flops $best] SCD [pin_net $flop Q]
-    puts "eco: [$flop getName] joins chain $chain before [[lindex $flops $best] getName]"
-}
-
-# Check every chain again and write their lengths
+# Check every chain, which the ECO leaves as the base stitched them
 set report [open $eco_dir/scan_chains.txt w]
 for {set chain 0} {$chain <= $scan_cfg_chain} {incr chain} {
     set flops [walk_chain $chain]
@@ -389,163 +504,109 @@ for {set chain 0} {$chain <= $scan_cfg_chain} {incr chain} {
 }
 close $report
 
-# Move each new gate to the middle of the pins it connects, a few times
-# over, so that chains of new gates settle between their registers. The
-# registers stay on the clock leaf of the other THRESH field, and their
-# outputs, which change only between runs, do not pull the gates.
-for {set round 0} {$round < 8} {incr round} {
-    foreach inst $new_cells {
-        if {[lsearch -exact $new_flops $inst] >= 0} {
-            continue
-        }
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                if {[$other getInst] ne $inst && [lsearch -exact $new_flops [$other getInst]] < 0} {
-                    lassign [location [$other getInst]] x y
-                    set sum_x [expr {$sum_x + $x}]
-                    set sum_y [expr {$sum_y + $y}]
-                    incr count
-                }
-            }
-        }
-        if {$count > 0} {
-            $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
-        }
-    }
-}
-
-# Legalize the new cells with every other cell locked in place
-proc legalize {} {
-    set status [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $::base_cells $name]} {
-            lassign [dict get $::base_cells $name] master place
-            if {$master eq [[$inst getMaster] getName] && $place eq [$inst getLocation]} {
-                dict set status $inst [$inst getPlacementStatus]
-                $inst setPlacementStatus LOCKED
-            }
-        }
-    }
-    set_placement_padding -masters $::tie_cell -left 1 -right 1
-    detailed_placement
-    dict for {inst placement} $status {
-        $inst setPlacementStatus $placement
-    }
-
-    # Check without the padding, which the repair after routing did not keep
-    # around some tie cells of the base layout
-    set_placement_padding -masters $::tie_cell -left 0 -right 0
-    check_placement
-}
-legalize
-
-# Route the nets of every added, resized or moved cell, and those that the
-# edits touched
-proc changed_nets {} {
-    set nets $::touched
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $::base_cells $name]} {
-            lassign [dict get $::base_cells $name] master place
-            if {$master eq [[$inst getMaster] getName] && $place eq [$inst getLocation]} {
-                continue
-            }
-        }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-                lappend nets [$iterm getNet]
-            }
-        }
-    }
-    return [lsort -unique $nets]
-}
-
-proc route_changes {} {
-    foreach net [changed_nets] {
+# Route again every net whose pins changed. The router cures antenna
+# violations with metal bridges only, since its diodes would add cells.
+proc route_nets {nets round} {
+    foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
-    global_connect
-    global_route -end_incremental -congestion_report_file $::eco_dir/eco.congestion.rpt
+    global_route -end_incremental -congestion_report_file $::eco_dir/eco_$round.congestion.rpt
     lassign [split $::signal_layers -] bottom_layer top_layer
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $::eco_dir/eco.drc.rpt -verbose 1
+        -output_drc $::eco_dir/eco_$round.drc.rpt -verbose 1 -bridge_antennas
 }
 
-route_changes
+set touched [lsort -unique $touched]
+set rerouted [lmap net $touched {$net getName}]
+route_nets $touched 1
 
-# Repair slew to 0.6 ns on the ECO's extraction. On the long net into the
-# first ceiling register the layout tool read 0.626 ns where sign-off, with
-# the kit's maximum RC, read 0.827 ns against the limit of 0.75 ns.
-set_max_transition 0.6 [current_design]
+# Mend antenna violations with the spare diode nearest the failing gate, and
+# route those nets again
+set violations [check_antennas -report_file $eco_dir/eco.antenna.rpt]
+puts "eco: $violations antenna violations after routing"
+if {$violations > 0} {
+    global_route -start_incremental
+    set mended {}
+    foreach name [lsort -unique $rerouted] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [check_antennas -net $name] == 0} {
+            continue
+        }
+        set sink ""
+        set far -1
+        set driver_point ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver_point [location [$iterm getInst]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && $driver_point ne ""} {
+                set gap [distance [location [$iterm getInst]] $driver_point]
+                if {$gap > $far} {
+                    set far $gap
+                    set sink $iterm
+                }
+            }
+        }
+        set diode [take_nearest diode_2 "antenna diode on $name" [location [$sink getInst]]]
+        connect $diode DIODE $net
+        lappend mended $net
+    }
+    route_nets $mended 2
+    lappend rerouted {*}[lmap net $mended {$net getName}]
+    set violations [check_antennas -report_file $eco_dir/eco.antenna.rpt]
+    puts "eco: $violations antenna violations after the spare diodes"
+}
 
-# Repair timing on extracted wires and route the changes again
-run_hook eco_repair
-check_antennas -report_file $eco_dir/eco.antenna.rpt
-
-# Fill again
-filler_placement [concat $decap_cells $fill_cells]
-global_connect
-check_placement
-
-# Count what changed
-set added 0
-set resized 0
-set moved 0
-set removed 0
-set moved_names {}
-set removed_names {}
+# Fail on any change of the base cells
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match FILLER_* $name]} {
-        continue
-    }
     if {![dict exists $base_cells $name]} {
-        incr added
+        puts "eco: cell $name was added"
+        incr changed
         continue
     }
-    lassign [dict get $base_cells $name] master place
-    if {$master ne [[$inst getMaster] getName]} {
-        incr resized
-    }
-    if {$place ne [$inst getLocation]} {
-        incr moved
-        lappend moved_names $name
+    lassign [dict get $base_cells $name] master place orient status
+    if {$master ne [[$inst getMaster] getName] || $place ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        puts "eco: cell $name was resized or moved"
+        incr changed
     }
 }
-dict for {name row} $base_cells {
-    if {[$block findInst $name] eq "NULL"} {
-        incr removed
-        lappend removed_names $name
-    }
+if {[llength [$block getInsts]] != [dict size $base_cells]} {
+    puts "eco: [expr {[dict size $base_cells] - [llength [$block getInsts]]}] cells were removed"
+    incr changed
 }
+if {$changed} {
+    error "eco: $changed base cells changed, which a metal-only change may not do"
+}
+check_placement
 
-# List the moved and removed base cells, which the frozen placement excepts
-set listing [open $eco_dir/eco.moved w]
-foreach name [lsort $moved_names] {
-    puts $listing "moved $name"
+# Record which spare serves which function, and the nets routed again
+set record [open $eco_dir/eco.spares w]
+foreach row $usage {
+    puts $record [join $row "\t"]
 }
-foreach name [lsort $removed_names] {
-    puts $listing "removed $name"
+close $record
+set record [open $eco_dir/eco.rerouted w]
+foreach name [lsort -unique $rerouted] {
+    puts $record $name
 }
-close $listing
+close $record
 set figures [open $eco_dir/eco.changes w]
-puts $figures "cells_added $added"
-puts $figures "cells_resized $resized"
-puts $figures "cells_moved $moved"
-puts $figures "cells_removed $removed"
+puts $figures "cells_added 0"
+puts $figures "cells_resized 0"
+puts $figures "cells_moved 0"
+puts $figures "cells_removed 0"
+puts $figures "spares_used [llength $used]"
+puts $figures "nets_rerouted [llength [lsort -unique $rerouted]]"
+puts $figures "antenna_violations $violations"
 close $figures
-puts "eco: $added cells added, $resized resized, $moved moved, $removed removed"
+puts "eco: [llength $used] spares used, [llength [lsort -unique $rerouted]] nets routed again, no cell added, resized or moved"
 
 # Time on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -553,6 +614,19 @@ write_spef $eco_dir/godwit_trg.spef
 read_spef $eco_dir/godwit_trg.spef
 set stage_name eco_after
 source flow/report.tcl
+
+# Report the paths that the term joins
+set term_starts [get_pins -quiet [list {u_matcher.hit_valid$_DFF_PP0_/CLK} {u_matcher.hit_remainder$_DFF_P_/CLK}]]
+foreach bit {0 1 2 3 4 5 6 7} {
+    lappend term_starts [get_pins "u_matcher.hit_charge\\\[$bit\\\]\$_DFF_P_/CLK"]
+}
+foreach name [lmap row [lrange $usage 0 end] {lindex $row 1}] {
+    if {[string match *sdfstp* $name]} {
+        lappend term_starts [get_pins $name/CLK]
+    }
+}
+report_checks -from $term_starts -through [get_nets eco_term_broadcast] -path_delay max -corner $slow_corner \
+    -fields {fanout capacitance slew} -digits 3 > $eco_dir/eco_after.term.rpt
 
 # Save the layout
 write_db $eco_dir/godwit_trg.odb
