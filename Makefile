@@ -41,7 +41,7 @@ $(PNR_DIR)/1_synth.odb: $(SYNTH_DIR)/$(TOP).v flow/1_synth.tcl $(FLOW_COMMON)
 	$(call run_stage,1_synth)
 $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/1_synth.odb flow/2_floorplan.tcl flow/scan_replace.tcl $(FLOW_COMMON)
 	$(call run_stage,2_floorplan)
-$(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v &: $(PNR_DIR)/2_floorplan.odb flow/3_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+$(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v &: $(PNR_DIR)/2_floorplan.odb flow/3_place.tcl flow/spares.tcl eco/trial_netlist.v flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call run_stage,3_place)
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb flow/4_cts.tcl $(FLOW_COMMON)
 	$(call run_stage,4_cts)
@@ -80,7 +80,7 @@ ci-flow: place check-floorplan early equiv
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
-ci: ci-signoff ci-flow formal
+ci: ci-signoff ci-flow formal spare-test mask-test
 
 # Full sign-off of both revisions, each followed by the project's own checks
 # on its layout, one run at a time. Each step always runs, and the target
@@ -89,11 +89,18 @@ SIGNOFF_ARGS ?=
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory final-equiv || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory spare-report || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-masks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
+
+# Equivalence of the final base netlist with the RTL, in a folder of its own
+final-equiv: $(PNR_DIR)/7_final.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/7_final.v EQUIV_DIR=$(shell readlink -f $(BUILD))/equiv_final
 
 # Release bars of both revisions, after make signoff
 release:
@@ -146,7 +153,7 @@ doc/layout.png: $(PNR_DIR)/7_final.def flow/picture.tcl
 clean-layout:
 	rm -rf $(PNR_DIR) $(HANDOFF_DIR)
 
-.PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff release \
+.PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff release final-equiv \
     handoff pictures clean-layout
 
 # Protocol models, outside CI
@@ -163,3 +170,6 @@ model:
 
 # Proofs that support the mutant records
 -include tests/formal/formal.mk
+
+# Spare cells of the base layout
+-include flow/spares.mk
