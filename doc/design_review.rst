@@ -97,3 +97,58 @@ The plan of Godwit-TRG was checked for faults before its RTL was written. Each f
      - serious
      - Fixed in the interface: hosts write 63 to ``THRESH[29:24]``, and the base revision ignores it. The tests of the ECO revision run the base configuration sequence.
      - Every run writes 63 there, and ``+test=registers`` checks that the base revision reads it as zero
+
+Release 1.1 review
+------------------
+
+The plan for spare cells in the base layers and a metal-only ceiling ECO was checked against the flow and ECO scripts of release 1.0 before it was built. The findings continue the numbering above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - A rerouted ECO net of 1 mm that breaks the antenna rule could be mended only by the router's antenna repair, which adds diode cells and breaks the base-layer freeze. Met5 carries power, so no jumper can lift a met4 run.
+     - serious
+     - Every island holds spare ``diode_2`` cells, repeater stops break the long nets, and the ECO script runs ``check_antennas`` with metal bridges only, connecting a spare diode to any net that still fails.
+     - ECO sign-off with the antenna check passing and ``[frozen]`` keeping ``base_layers`` with an empty except list
+   * - 19
+     - The ID byte has no tie cells, because the ID constant is merged into the read multiplexer, so rewiring tie cells leaves the ID at 0x01 and equivalence fails on the read data. The 1.0 patch also used ``a21o``, ``and2b``, ``nor3b`` and ``nor4``, which the first mix left out.
+     - serious
+     - An island beside the read-data registers, and every island sized by cell type from a trial netlist of the term, the read patch and the ID change (``eco/trial_netlist.v``).
+     - The base record's spare table against the trial netlist, and ``make eco-equiv``
+   * - 20
+     - The setup budget counted one AND gate. The term is five levels deep, the 1.0 ECO took 0.66 ns of the matcher loop with free placement and resizing, and a metal-only change can resize nothing.
+     - serious
+     - At least 1.2 ns of setup slack at ss_100C_1v60 in the base on the paths that the term joins, and spare buffers up to ``buf_16`` for the broadcast root.
+     - The base record reports that slack, and ECO sign-off passes setup at ss_100C_1v60
+   * - 21
+     - Spares created before the stitch were moved out of their islands by the timing-driven placement and legalization, and spares created after placement were in no chain and left the chain list stale.
+     - serious
+     - Spares are created after the first global placement and before the stitch, at legal sites and ``LOCKED``. The stitch takes the spare flops, and no chain ends on one.
+     - The scan shift check through all eight chains with the spare flops in them, on both layouts
+   * - 22
+     - With the ceiling flops at the matcher, about thirteen nets run over 1 mm from the register port, and in 1.0 one such net behind a ``buf_2`` broke the 0.75 ns slew limit.
+     - serious
+     - Repeater stops every 0.4 mm on those routes, the first at the register port, and a buffer beside each ceiling flop for the read-back branch.
+     - ECO sign-off with the electrical check passing
+   * - 23
+     - The 1.0 ECO had to move a chain's scan input off the broadcast tree back onto the hit-valid register.
+     - minor
+     - The ECO script keeps that step.
+     - Scan shift check on the ECO layout
+   * - 24
+     - The router reroutes neighbouring nets and clock trunks, so every metal and via mask can differ.
+     - minor
+     - The ECO record gives the masks that differ, from a per-layer comparison of the two GDS files.
+     - The mask table of the ECO record (``make eco-masks``)
+   * - 25
+     - Every spare flop was on ``clk_core``, so a late fix in the ``clk_cfg`` domain had none.
+     - minor
+     - Spare flops on ``clk_cfg`` leaves beside ``u_cfg`` as well.
+     - The base record's spare table
