@@ -11,6 +11,12 @@ foreach {layer adjustment} $layer_adjustments {
 # Place once for wire length, lock the spare islands beside the registers
 # that they serve, then stitch the chains by location
 global_placement -density $place_density -skip_io
+
+# Give every load of a constant its own tie cell beside it. A shared tie
+# cell drives long wires whose slew the flow does not time, because the
+# constant has no arrival, while sign-off checks it.
+repair_tie_fanout -separation 1 [lindex [get_lib_pins -of_objects [lindex [get_lib_cells */$tie_cell] 0] -filter "name == LO"] 0]
+repair_tie_fanout -separation 1 [lindex [get_lib_pins -of_objects [lindex [get_lib_cells */$tie_cell] 0] -filter "name == HI"] 0]
 source flow/spares.tcl
 source flow/scan_stitch.tcl
 
