@@ -114,3 +114,14 @@ $(ECO_HANDOFF_DIR)/$(TOP).%.sdc: $(ECO_HANDOFF_INPUTS)
 
 # Masks that differ between the base and ECO layouts
 include eco/masks.mk
+
+# ECO record: which spare serves which function, the nets routed again and
+# the masks that differ
+ECO_RECORD_RUN ?= the ECO build in $(ECO_PNR_DIR)
+
+eco-record: eco-masks
+	python3 eco/eco_record.py --changes $(ECO_PNR_DIR)/eco.changes --spares $(ECO_PNR_DIR)/eco.spares \
+	    --rerouted $(ECO_PNR_DIR)/eco.rerouted --masks $(ECO_PNR_DIR)/masks.txt --run "$(ECO_RECORD_RUN)" \
+	    --out $(ECO_PNR_DIR)/eco_record.rst
+
+.PHONY: eco-record

@@ -18,6 +18,27 @@ set die [$block getDieArea]
 set die_height [expr {double([$die dy]) / [$block getDbUnitsPerMicron]}]
 set resolution [expr {$die_height / $height}]
 
+# Outline each island of spare cells, where the layout has them, as a region
+# of this session
+set islands [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([a-z0-9_]+?)_(\d{3}_|tie)} [$inst getName] -> island]} {
+        set box [$inst getBBox]
+        if {[dict exists $islands $island]} {
+            lassign [dict get $islands $island] x0 y0 x1 y1
+            dict set islands $island [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        } else {
+            dict set islands $island [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+dict for {island box} $islands {
+    set region [odb::dbRegion_create $block picture_$island]
+    odb::dbBox_create $region {*}$box
+}
+puts "picture: [dict size $islands] spare islands outlined"
+
 # Draw cells, macros and pins without the supply nets
 save_image -resolution $resolution \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
