@@ -250,11 +250,58 @@ def window_figures(placed, centre, side, core):
             "spare_count": spare_count, "utilization": 100 * cells / free, "without": 100 * (cells - spares) / free}
 
 
+def read_trial(path):
+    # Cell count of each module of the trial netlist; a generate loop of N
+    # turns counts its instances N times
+    counts = {}
+    module = None
+    repeat = 1
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise InputError(f"cannot read the trial netlist {path}: {error}")
+    for line in text.splitlines():
+        match = re.match(r"^\s*module\s+trial_(\w+)", line)
+        if match:
+            module = match.group(1)
+            counts[module] = {}
+            continue
+        match = re.search(r"for\s*\(\s*\w+\s*=\s*0\s*;\s*\w+\s*<\s*(\d+)\s*;", line)
+        if match:
+            repeat = int(match.group(1))
+            continue
+        if re.match(r"^\s*end\s*$", line):
+            repeat = 1
+            continue
+        match = re.match(r"^\s*sky130_fd_sc_hd__(\w+)\s+u_\w+\s*\(", line)
+        if match:
+            if module is None:
+                raise InputError(f"{path}: instance outside a module")
+            counts[module][match.group(1)] = counts[module].get(match.group(1), 0) + repeat
+    if not counts or not any(counts.values()):
+        raise InputError(f"{path} holds no trial module with cells")
+    return counts
+
+
+def trial_kind(island):
+    if island == "m":
+        return "matcher"
+    if island == "r":
+        return "read"
+    if island == "e":
+        return "enable"
+    if re.fullmatch(r"s\d+", island):
+        return "stop"
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Report the spare cells of a layout and the density around them")
     parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
     parser.add_argument("--lef", action="append", required=True, help="LEF with cell or macro sizes (repeatable)")
     parser.add_argument("--out", required=True, help="report to write")
+    parser.add_argument("--trial", help="trial netlist; each island of a kind must hold twice its count of each cell")
     arguments = parser.parse_args()
 
     # Remove an earlier report, so that a run that cannot finish leaves none
@@ -412,6 +459,41 @@ def main():
         [cell, "tie" if cell == TIE_CELL else "flop" if FLOP.match(cell) else "diode" if DIODE.match(cell) else "gate",
          entry["count"], len(entry["islands"]), f"{entry['area']:.1f}"]
         for cell, entry in sorted(by_type.items())])
+
+    # Contents against the trial netlist
+    if arguments.trial:
+        trial = read_trial(arguments.trial)
+        lines += ["",
+                  "Islands against the trial netlist",
+                  "=================================",
+                  "",
+                  f"Each island must hold at least twice the count of each cell type of its module in {arguments.trial}.",
+                  ""]
+        trial_rows = []
+        kinds_seen = set()
+        for island in order:
+            kind = trial_kind(island)
+            if kind is None:
+                continue
+            if kind not in trial:
+                raise InputError(f"the trial netlist has no module trial_{kind} for island {island}")
+            kinds_seen.add(kind)
+            held = {}
+            for spare in islands[island]:
+                held[spare["cell"]] = held.get(spare["cell"], 0) + 1
+            for cell, count in sorted(trial[kind].items()):
+                enough = held.get(cell, 0) >= 2 * count
+                trial_rows.append([island, kind, cell, count, held.get(cell, 0), "PASS" if enough else "FAIL"])
+                if not enough:
+                    failures.append(f"island {island} holds {held.get(cell, 0)} {cell}, "
+                                    f"under twice the trial's {count}")
+        for kind in sorted(set(trial) - kinds_seen):
+            failures.append(f"no island of the trial module trial_{kind}")
+        lines += format_table(["Island", "Module", "Cell", "Trial", "Held", "Verdict"], trial_rows)
+        short = [row for row in trial_rows if row[-1] == "FAIL"]
+        lines += ["", f"{'FAIL' if short else 'PASS'}: {len(trial_rows) - len(short)} of {len(trial_rows)} "
+                  "cell types hold twice the trial count"]
+        say(lines[-1])
 
     # Listing and placement status. The DEF writer stores both LOCKED and
     # FIRM as FIXED, so FIXED is the locked state as far as a DEF can tell.

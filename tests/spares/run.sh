@@ -126,6 +126,27 @@ run_case no_matcher "$work/no_matcher.txt" 2 "no placed instance u_matcher.hit_v
 sed 's/\(_1000_ .*\) ( 310200 299200 ) FS/\1 ( 310200 ) FS/' "$work/good.txt" > "$work/broken.txt"
 run_case broken "$work/broken.txt" 2 "unreadable placement of _1000_"
 
+# Hold the islands to a trial netlist: island m holds one a21o_1, which is
+# twice a trial count of 0 only
+trial_case() {
+    make_def "$work/good.txt" "$work/$1.def"
+    python3 "$report_script" --def "$work/$1.def" --lef "$lef" --trial "$2" --out "$work/$1.rpt" > "$work/$1.log" 2>&1
+    status=$?
+    if [ "$status" -eq "$3" ] && grep -q -- "$4" "$work/$1.log"; then
+        echo "pass: $1: exit status $status, '$4' printed"
+    else
+        echo "FAIL: $1: exit status $status, expected $3 and '$4'"
+        tail -5 "$work/$1.log"
+        failures=$((failures + 1))
+    fi
+}
+printf 'module trial_matcher ();\n    sky130_fd_sc_hd__inv_2 u_spare_free (.A(a), .Y(b));\nendmodule\n' > "$work/trial_none.v"
+trial_case trial_missing "$work/trial_none.v" 1 "island m holds 0 inv_2, under twice the trial's 1"
+printf 'module trial_matcher ();\nendmodule\nmodule trial_read ();\n    sky130_fd_sc_hd__inv_2 u_a (.A(a), .Y(b));\nendmodule\n' > "$work/trial_no_island.v"
+trial_case trial_no_island "$work/trial_no_island.v" 1 "no island of the trial module trial_read"
+printf 'module trial_matcher ();\n    genvar n;\n    generate\n        for (n = 0; n < 1; n = n + 1) begin : g_bit\n            sky130_fd_sc_hd__sdfrtp_1 u_flop (.CLK(c));\n        end\n    endgenerate\nendmodule\n' > "$work/trial_loop.v"
+trial_case trial_loop "$work/trial_loop.v" 1 "island m holds 1 sdfrtp_1, under twice the trial's 1"
+
 # Cut the DEF short, with the report of an earlier run in place
 make_def "$work/good.txt" "$work/cut.def"
 cp "$work/good.rpt" "$work/cut.rpt"
