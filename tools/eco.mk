@@ -17,9 +17,11 @@ define eco_layout
 endef
 
 # Equivalence of the ECO netlist with the patched RTL, by the base rule in a
-# folder of its own
+# folder of its own. The ceiling registers are spare flops on clk_core that
+# load through a multiplexer, where the RTL gates their clock.
 ECO_EQUIV_DIR = $(shell readlink -f $(BUILD))/eco/equiv
 
 define eco_equiv
-	$(MAKE) --no-print-directory equiv RTL_LIST=$(1) SYNTH_DIR=$(2) EQUIV_NETLIST=$(3) EQUIV_DIR=$(ECO_EQUIV_DIR)
+	$(MAKE) --no-print-directory equiv RTL_LIST=$(1) SYNTH_DIR=$(2) EQUIV_NETLIST=$(3) EQUIV_DIR=$(ECO_EQUIV_DIR) \
+	    EQUIV_CLOCK_GATES=as_enables
 endef

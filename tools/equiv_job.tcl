@@ -1,6 +1,6 @@
 # Equivalence job for eqcheck
 
-lassign $argv work_dir netlist liberty_files
+lassign $argv work_dir netlist liberty_files clock_gates
 set in_dir $work_dir/in
 
 # Copy the netlist with scan_out as an inner wire, because the RTL ties it low
@@ -30,6 +30,11 @@ puts $job "coarse_cells: true"
 puts $job "clock: \[clk_core, clk_cfg\]"
 puts $job "constants: {scan_en: 0}"
 puts $job "control_rule: off"
+# A netlist whose registers load through a multiplexer where the RTL gates
+# their clock needs the library's clock gates read as enables
+if {$clock_gates ne ""} {
+    puts $job "clock_gates: $clock_gates"
+}
 puts $job "ignored_cells: \[sky130_fd_sc_hd__tapvpwrvgnd_1\]"
 puts $job "hints: \['in/stages'\]"
 puts $job "report_json: report.json"
