@@ -18,10 +18,12 @@ endef
 
 # Equivalence of the ECO netlist with the patched RTL, by the base rule in a
 # folder of its own. The ceiling registers are spare flops on clk_core that
-# load through a multiplexer, where the RTL gates their clock.
+# load through a multiplexer, where the RTL gates their clock. The netlist
+# comes from the base synthesis, whose stages guide the search as well, and
+# both designs start from a reset of both domains held for four cycles.
 ECO_EQUIV_DIR = $(shell readlink -f $(BUILD))/eco/equiv
 
 define eco_equiv
 	$(MAKE) --no-print-directory equiv RTL_LIST=$(1) SYNTH_DIR=$(2) EQUIV_NETLIST=$(3) EQUIV_DIR=$(ECO_EQUIV_DIR) \
-	    EQUIV_CLOCK_GATES=as_enables
+	    EQUIV_CLOCK_GATES=as_enables EQUIV_BASE_STAGES=$(SYNTH_DIR)/stages EQUIV_RESET=4
 endef

@@ -1,6 +1,6 @@
 # Equivalence job for eqcheck
 
-lassign $argv work_dir netlist liberty_files clock_gates
+lassign $argv work_dir netlist liberty_files clock_gates base_stages reset
 set in_dir $work_dir/in
 
 # Copy the netlist with scan_out as an inner wire, because the RTL ties it low
@@ -36,7 +36,19 @@ if {$clock_gates ne ""} {
     puts $job "clock_gates: $clock_gates"
 }
 puts $job "ignored_cells: \[sky130_fd_sc_hd__tapvpwrvgnd_1\]"
-puts $job "hints: \['in/stages'\]"
+# A netlist laid out from an earlier synthesis takes that synthesis's
+# stages as hints too
+if {$base_stages ne ""} {
+    puts $job "hints: \['in/stages', '$base_stages'\]"
+} else {
+    puts $job "hints: \['in/stages'\]"
+}
+# Start both designs from a reset of both domains, where the netlist comes
+# from another synthesis than the reference's hints
+if {$reset ne ""} {
+    puts $job "reset: {rst_core_n: 0, rst_cfg_n: 0}"
+    puts $job "reset_cycles: $reset"
+}
 puts $job "report_json: report.json"
 puts $job "log_file: eqcheck.log"
 puts $job "budget_wall_s: 1800"

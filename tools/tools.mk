@@ -31,6 +31,8 @@ EQUIV_LIBS = $(CELL_LIB_SLOW) $(abspath $(SRAM_LIBS))
 
 EQUIV_NETLIST ?= $(PNR_DIR)/3_place.v
 EQUIV_CLOCK_GATES ?=
+EQUIV_BASE_STAGES ?=
+EQUIV_RESET ?=
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
 	@echo "equiv: placed netlist against the RTL"
@@ -39,7 +41,9 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
 	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(CELL_LIB_SLOW) $(SRAM_LIBS)) --remove-port scan_out \
 	    -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	tclsh tools/equiv_job.tcl $(EQUIV_DIR) $(EQUIV_NETLIST) "$(EQUIV_LIBS)" $(EQUIV_CLOCK_GATES)
+	$(if $(EQUIV_BASE_STAGES),cp -r $(EQUIV_BASE_STAGES) $(EQUIV_DIR)/in/base_stages)
+	tclsh tools/equiv_job.tcl $(EQUIV_DIR) $(EQUIV_NETLIST) "$(EQUIV_LIBS)" "$(EQUIV_CLOCK_GATES)" \
+	    "$(if $(EQUIV_BASE_STAGES),in/base_stages)" "$(EQUIV_RESET)"
 	cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; \
 	    if [ $$status -ne 0 ]; then echo "equiv: FAIL (exit $$status)"; exit 1; fi
 	@echo "equiv: PASS"
