@@ -406,6 +406,33 @@ Clock tree
 
 Both clocks enter on the west edge within the logic band, ``clk_core`` at y = 1384.14 um and ``clk_cfg`` at y = 1397.74 um, at the height of the head RAMs. The clock tree uses ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` cells with a ``clkbuf_16`` root, is routed on met3 and met4, and aims at 0.25 ns of skew and 0.20 ns of slew at the sinks. The SRAM clock pins are sinks of the ``clk_core`` tree like the flops. At sign-off, run 07 measured 0.250 ns of skew on ``clk_core`` and 0.086 ns of spread at its port registers in func mode at the slow corner.
 
+Spare cells
+^^^^^^^^^^^
+
+From release 1.1 the base layers hold spare cells, so that the integral ceiling, or a late fix of its size, can go in on the metal and via masks alone. The placement stage creates them after the first global placement and before the scan stitch, on legal sites, and locks them, so the timing-driven placement and legalization that follow leave them where they are. Gates and tie cells are ``dont_touch``, with every input tied low through a tie cell of their island and the output open. A tie cell serves at most 12 inputs. Spare flops have D tied low and their reset or set tied inactive, take ``scan_en`` and the root net of their clock, and are stitched into the chains like the other flops. No chain ends on a spare flop.
+
+Each island of a planned function holds at least twice the count of each cell type that the trial netlist of the ceiling ECO (``eco/trial_netlist.v``) needs there, and a few cells for fixes that nobody has planned. The cell types of an island are dealt out in turn along its rows, so that any part of it holds a mix. An island fills every second row, with a free site between cells.
+
+========== =================================================== ===================================================
+Island     Place                                               Function
+========== =================================================== ===================================================
+``m``      At the matcher's input register, whose ten bits      Ceiling registers (``sdfstp``) with their load
+           are kept together in a 60 um region                 multiplexers and read-back buffers, the term,
+                                                               the broadcast root driver, taps of the input bits
+``r``      At the read-data registers of the register port      Address taps and decode, ID byte and ceiling
+                                                               read-back into the read data
+``e``      At the THRESH clock gate                             Tap of the gate's enable, which loads the ceiling
+``s0``..   Every 0.4 mm from the held write data to ``m``,      Repeaters for the six write-data nets, the load
+``s3``     the first at the write data                          enable and the six read-back nets
+``c``      Beside ``u_cfg``                                     Spare flops of both reset kinds on ``clk_cfg``
+``gI_J``   A grid at a 300 um pitch over the rest of the        Small mixed islands with one spare flop on
+           standard-cell area, clear of the macro rows          ``clk_core`` each, ``sdfrtp`` and ``sdfstp`` in turn
+========== =================================================== ===================================================
+
+Every island holds ``diode_2`` cells for antenna repair and ``dlygate4sd3`` cells for hold. The placement density is 0.55, because the tree, repair and hold buffers add about two points to it and the register port and the matcher's input register must stay below 60% in a 100 um window.
+
+The ECO revision reconnects spare cells on the routed base, deletes the wires of every net whose pins change and routes those nets again. A metal-only change cannot resize the broadcast tree, so the base keeps at least 1.2 ns of setup slack at ss_100C_1v60 through the root of the broadcast tree. The term is about five gates deep, and the 1.0 ECO took 0.66 ns of the matcher loop even with free placement and resizing.
+
 Clocking and reset
 ------------------
 
