@@ -19,7 +19,7 @@ set die_height [expr {double([$die dy]) / [$block getDbUnitsPerMicron]}]
 set resolution [expr {$die_height / $height}]
 
 # Outline each island of spare cells, where the layout has them, as a region
-# of this session
+# of this session, 10 um outside its cells so that it shows at this scale
 set islands [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^spare_([a-z0-9_]+?)_(\d{3}_|tie)} [$inst getName] -> island]} {
@@ -33,9 +33,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set margin [expr {10 * [$block getDbUnitsPerMicron]}]
 dict for {island box} $islands {
+    lassign $box x0 y0 x1 y1
     set region [odb::dbRegion_create $block picture_$island]
-    odb::dbBox_create $region {*}$box
+    odb::dbBox_create $region [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
 }
 puts "picture: [dict size $islands] spare islands outlined"
 
