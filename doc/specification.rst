@@ -413,21 +413,31 @@ From release 1.1 the base layers hold spare cells, so that the integral ceiling,
 
 Each island of a planned function holds at least twice the count of each cell type that the trial netlist of the ceiling ECO (``eco/trial_netlist.v``) needs there, and a few cells for fixes that nobody has planned. The cell types of an island are dealt out in turn along its rows, so that any part of it holds a mix. An island fills every second row, with a free site between cells.
 
-========== =================================================== ===================================================
-Island     Place                                               Function
-========== =================================================== ===================================================
-``m``      At the matcher's input register, whose ten bits      Ceiling registers (``sdfstp``) with their load
-           are kept together in a 60 um region                 multiplexers and read-back buffers, the term,
-                                                               the broadcast root driver, taps of the input bits
-``r``      At the read-data registers of the register port      Address taps and decode, ID byte and ceiling
-                                                               read-back into the read data
-``e``      At the THRESH clock gate                             Tap of the gate's enable, which loads the ceiling
-``s0``..   Every 0.4 mm from the held write data to ``m``,      Repeaters for the six write-data nets, the load
-``s3``     the first at the write data                          enable and the six read-back nets
-``c``      Beside ``u_cfg``                                     Spare flops of both reset kinds on ``clk_cfg``
-``gI_J``   A grid at a 300 um pitch over the rest of the        Small mixed islands with one spare flop on
-           standard-cell area, clear of the macro rows          ``clk_core`` each, ``sdfrtp`` and ``sdfstp`` in turn
-========== =================================================== ===================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Island
+     - Place
+     - Function
+   * - ``m``
+     - At the matcher's input register, whose ten bits are kept together in a 60 um region
+     - Ceiling registers (``sdfstp``) with their load multiplexers and read-back buffers, the term, the broadcast root driver, taps of the input bits
+   * - ``r``
+     - At the read-data registers of the register port
+     - Address taps and decode, ID byte and ceiling read-back into the read data
+   * - ``e``
+     - At the THRESH clock gate
+     - Tap of the gate's enable, which loads the ceiling
+   * - ``s0`` to ``s3``
+     - Every 0.4 mm from the held write data to ``m``, the first at the write data
+     - Repeaters for the six write-data nets, the load enable and the six read-back nets
+   * - ``c``
+     - Beside ``u_cfg``
+     - Spare flops of both reset kinds on ``clk_cfg``
+   * - ``gI_J``
+     - A grid at a 300 um pitch over the rest of the standard-cell area, clear of the macro rows
+     - Small mixed islands with one spare flop on ``clk_core`` each, ``sdfrtp`` and ``sdfstp`` in turn
 
 Every island holds ``diode_2`` cells for antenna repair and ``dlygate4sd3`` cells for hold. The placement density is 0.55, because the tree, repair and hold buffers add about two points to it and the register port and the matcher's input register must stay below 60% in a 100 um window.
 
