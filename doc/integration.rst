@@ -1,11 +1,11 @@
 Godwit-TRG integration notes
 ============================
 
-Godwit-TRG is a hard block with one flat level, ``godwit_trg``, built in sky130hd with eight SRAM macros of the kit. It is delivered in two revisions. The base revision is the frozen RTL of the first release, and the ECO revision adds the integral ceiling of ``THRESH[29:24]`` by a change of the routed base layout. Both have the same outline, pins, macros, supply straps and clock tree, so you can place either one in the same spot of the chip.
+Godwit-TRG is a hard block with one flat level, ``godwit_trg``, built in sky130hd with eight SRAM macros of the kit. It is delivered in two revisions. The base revision is the frozen RTL of the first release, and its base layers hold spare cells. The ECO revision adds the integral ceiling of ``THRESH[29:24]`` by a metal-only change of the routed base layout, made from those spare cells. Both have the same outline, pins, macros, supply straps, clock tree and front-end layers, so you can place either one in the same spot of the chip, and the ECO needs new metal and via masks only.
 
 The die is 2904.44 um by 1944.80 um (5,648,555 um2) with the long edge north, and the core is 2884.20 um by 1923.04 um. The hit streams and the candidate stream have their pins on the north edge, and the register port, clocks, resets and scan pins are on the west edge. Signals are routed on met1 to met4, and met5 carries only the power straps, whose ends on the west and east edges are the supply pins.
 
-The function, ports and registers are given in the Godwit-TRG interface, and the floorplan, clocking and scan are derived in the Godwit-TRG specification. The figures below come from release run 07 unless another run is named.
+The function, ports and registers are given in the Godwit-TRG interface, and the floorplan, clocking and scan are derived in the Godwit-TRG specification. The figures below come from release 1.1, run 08, unless another run is named.
 
 Views
 -----
@@ -82,9 +82,9 @@ The static IR drop is measured from these 138 feed points, on the activity of th
 ================================ ================ ================
 Figure                           Base             ECO
 ================================ ================ ================
-Power, workload                  149.6 mW         149.6 mW
-Worst static drop, ``VDD``       0.51% (9.14 mV)  0.51% (9.14 mV)
-Worst static drop, ``VSS``       0.52% (9.41 mV)  0.52% (9.41 mV)
+Power, workload                  150.8 mW         150.8 mW
+Worst static drop, ``VDD``       0.51% (9.12 mV)  0.51% (9.12 mV)
+Worst static drop, ``VSS``       0.52% (9.38 mV)  0.52% (9.39 mV)
 ================================ ================ ================
 
 The block is held to 3% on each rail. The drop of the chip's grid up to the block's pins adds to it, so the chip must keep its own share within the rest of the budget.
@@ -159,7 +159,7 @@ What the neighbours must meet:
 - The hit finders abut the block. They must launch ``hit*_data`` and ``hit*_valid`` from a register and bring them to the pins within 4.8 ns of the ``clk_core`` edge, and must capture ``hit*_ready`` with at most 4.8 ns from the pin.
 - The link formatter lies across the chip. It has 5.4 ns on each side of the candidate stream, wire included.
 - The minimum delays are 0 ns, so each side meets hold on its own.
-- The budgets count from the mean arrival of ``clk_core`` at the block's port registers, so any skew between that arrival and the clock at your registers comes out of your side. In both revisions the ``clk_core`` port registers lie within 0.086 ns of their mean arrival at ss_100C_1v60 in func mode.
+- The budgets count from the mean arrival of ``clk_core`` at the block's port registers, so any skew between that arrival and the clock at your registers comes out of your side. The ``clk_core`` port registers lie within 0.098 ns (base) and 0.103 ns (ECO) of their mean arrival at ss_100C_1v60 in func mode.
 - Every port has a buffer next to its pin. A wire load beyond 10 fF (25 fF on the candidate stream) must be counted in your side of the budget.
 
 Clock trees
@@ -170,17 +170,18 @@ Each clock has its own tree from its pin. The insertion delay is the arrival of 
 ============ ============== ========== ====== =================== ======== =========
 Clock        Corner         Revision   Sinks  Insertion min / max Skew     Sink slew
 ============ ============== ========== ====== =================== ======== =========
-``clk_core`` ss_100C_1v60   base       8,182  3.557 / 3.831 ns    0.274 ns 0.183 ns
-``clk_core`` ss_100C_1v60   ECO        8,188  3.558 / 3.832 ns    0.274 ns 0.213 ns
-``clk_core`` ff_n40C_1v95   base       8,182  1.290 / 1.408 ns    0.118 ns 0.083 ns
-``clk_core`` ff_n40C_1v95   ECO        8,188  1.290 / 1.408 ns    0.118 ns 0.094 ns
-``clk_cfg``  ss_100C_1v60   both       79     1.019 / 1.037 ns    0.018 ns 0.134 ns
-``clk_cfg``  ff_n40C_1v95   both       79     0.387 / 0.395 ns    0.008 ns 0.060 ns
+``clk_core`` ss_100C_1v60   base       8,228  3.714 / 3.996 ns    0.281 ns 0.198 ns
+``clk_core`` ss_100C_1v60   ECO        8,228  3.720 / 4.009 ns    0.289 ns 0.198 ns
+``clk_core`` ff_n40C_1v95   base       8,228  1.367 / 1.483 ns    0.116 ns 0.085 ns
+``clk_core`` ff_n40C_1v95   ECO        8,228  1.368 / 1.486 ns    0.118 ns 0.085 ns
+``clk_cfg``  ss_100C_1v60   base       83     1.040 / 1.052 ns    0.012 ns 0.125 ns
+``clk_cfg``  ss_100C_1v60   ECO        83     1.043 / 1.055 ns    0.012 ns 0.125 ns
+``clk_cfg``  ff_n40C_1v95   both       83     0.394 / 0.399 ns    0.005 ns 0.055 ns
 ============ ============== ========== ====== =================== ======== =========
 
-The ECO revision adds six sinks to ``clk_core`` on existing leaf buffers and changes the tree nowhere else, and ``clk_cfg`` is equal in both revisions to 1 ps. Its worst sink slew is at the clock pin of ``u_regs.cfg_ceiling[5]``. The tree of ``clk_core`` holds 805 buffers and 9 clock gates in 9 to 13 levels, and its worst slew at any pin is 0.414 ns at ss_100C_1v60, against the limit of 0.75 ns. The tree of ``clk_cfg`` holds 10 buffers in 3 levels.
+The sinks include the 46 spare flops on ``clk_core`` and the 4 on ``clk_cfg``, which the tree builder clocks like the other flops. The ECO revision keeps every cell of both trees and its sinks, and the ceiling registers are spare flops that were sinks already. On the extracted wires its insertion delays differ from the base by at most 13 ps. The tree of ``clk_core`` holds 568 buffers and 9 clock gates in 9 to 14 levels, and its worst slew at any pin is 0.431 ns at ss_100C_1v60, against the limit of 0.75 ns. The tree of ``clk_cfg`` holds 11 buffers in 3 levels.
 
-The latest and earliest ``clk_core`` sinks at ss_100C_1v60 are the two clock pins of ``u_chainer.u_charge1.u_macro`` (3.831 and 3.557 ns). Among flops alone the skew is 0.225 ns. The setup skew that ``report_clock_skew`` gives (2.420 ns) pairs a flop with the clock pin of the Bragg check's clock gate near the root, so it measures the gate's enable check and not the tree.
+Among flops alone the skew of ``clk_core`` is 0.276 ns at ss_100C_1v60. The setup skew that ``report_clock_skew`` gives (2.651 ns) pairs a flop with the clock pin of a clock gate near the root, so it measures the gate's enable check and not the tree.
 
 Register port
 -------------
@@ -208,15 +209,17 @@ There are eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
 ======= ====== ====== ===========
 Chain   Base   ECO    Clock
 ======= ====== ====== ===========
-0       1,166  1,167  ``clk_core``
-1       1,167  1,168  ``clk_core``
-2       1,166  1,167  ``clk_core``
-3       1,167  1,168  ``clk_core``
-4       1,166  1,167  ``clk_core``
-5       1,167  1,168  ``clk_core``
-6       1,167  1,167  ``clk_core``
-7       79     79     ``clk_cfg``
+0       1,173  1,173  ``clk_core``
+1       1,173  1,173  ``clk_core``
+2       1,173  1,173  ``clk_core``
+3       1,173  1,173  ``clk_core``
+4       1,173  1,173  ``clk_core``
+5       1,173  1,173  ``clk_core``
+6       1,174  1,174  ``clk_core``
+7       83     83     ``clk_cfg``
 ======= ====== ====== ===========
+
+The chains hold the spare flops too, 46 on ``clk_core`` and 4 on ``clk_cfg``, and none ends on one. The ECO keeps every chain as it is, because its ceiling registers are spare flops that were stitched in the base.
 
 ====== ================================= ================================================ ==========================================
 Mode   ``scan_en``, ``test_mode``         Clocks                                           Use
@@ -227,24 +230,67 @@ shift  1, 1                              both at 50 ns (20 MHz)                 
 
 In shift mode ``test_mode`` bypasses the reset synchronizers, so the reset pins control the flops directly, and ``scan_en`` opens every clock gate. Only these two modes are timed. Capture with ``scan_en`` low and ``test_mode`` high is not a timed mode of this release. Hold ``scan_en`` and ``test_mode`` at 0 in operation.
 
+Spare cells
+-----------
+
+The base layers hold 770 spare cells and 111 tie cells in 38 islands, 1.5% of the 58,429 cells of the final base layout. They let you make the ceiling ECO, or a late fix of its size, on the metal and via masks alone. Every spare is named ``spare_ISLAND_NNN_CELL`` (for example ``spare_m_012_a21o_1``) and every tie cell ``spare_ISLAND_tieN``, and all are placed ``FIXED`` in the DEF. ``make spare-report`` lists each spare with its cell and position from the final DEF (``build/reports/spares.txt``), and checks that every island of a planned function holds at least twice the cells that the trial netlist of the ceiling ECO needs there (``eco/trial_netlist.v``).
+
+========= ============== ===== ===== ===================================================================
+Island    Centre (um)    Cells Ties  Use
+========= ============== ===== ===== ===================================================================
+``m``     1477.1, 1417.1 132   23    Ceiling registers (12 ``sdfstp``), term, broadcast root driver, taps of
+                                     the matcher's input register, which a 60 um region keeps beside it
+``r``     253.5, 1564.0  68    13    Address taps and decode, ID byte and ceiling read-back into the read data
+``e``     623.8, 1604.8  9     1     Tap of the THRESH clock gate's enable
+``s0``    24.8, 1653.8   32    3     Repeater stop at the held write data
+``s1``    363.9, 1599.4  32    3     Repeater stop
+``s2``    707.5, 1542.2  32    3     Repeater stop
+``s3``    1049.3, 1534.1 32    3     Repeater stop, 0.47 mm before ``m``
+``c``     54.3, 1637.4   13    2     Two spare flops of each reset kind on ``clk_cfg``, beside ``u_cfg``
+``gI_J``  see below      14    2     One spare flop on ``clk_core`` each, ``sdfrtp`` and ``sdfstp`` in turn
+========= ============== ===== ===== ===================================================================
+
+The centre is the median of the lower-left corners of an island's cells, in um. The 30 grid islands lie at a 300 um pitch over the standard-cell area outside the macro rows, their channels and the head RAMs: ``g0_3`` (155, 1061), ``g0_4`` (155, 1360), ``g1_3`` (455, 1061), ``g2_3`` (755, 1061), ``g2_4`` (755, 1360), ``g3_3`` (1058, 1061), ``g3_5`` (1055, 1662), ``g4_3`` (1356, 1061), ``g4_5`` (1355, 1662), ``g5_3`` (1661, 1061), ``g5_4`` (1657, 1360), ``g5_5`` (1655, 1662), ``g6_3`` (1957, 1061), ``g6_4`` (1957, 1360), ``g6_5`` (1955, 1662), ``g7_3`` (2255, 1061), ``g7_4`` (2255, 1360), ``g7_5`` (2257, 1662), ``g8_0`` (2556, 160), ``g8_1`` (2556, 460), ``g8_2`` (2558, 762), ``g8_3`` (2556, 1061), ``g8_4`` (2555, 1360), ``g8_5`` (2557, 1662), ``g9_0`` (2855, 160), ``g9_1`` (2855, 460), ``g9_2`` (2855, 762), ``g9_3`` (2855, 1061), ``g9_4`` (2855, 1360), ``g9_5`` (2856, 1662).
+
+Each grid island holds ``inv_2``, two ``buf_4``, ``buf_8``, ``nand2_1``, ``nor2_1``, ``xnor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``dlygate4sd3_1``, two ``diode_2`` and a flop. The planned islands also hold ``a21o``, ``and2``, ``and2b``, ``or2``, ``nor3b``, ``nor4``, ``nor4b``, ``buf_16`` and spares of both reset kinds, and every island holds ``diode_2`` cells for antenna repair and delay cells for hold.
+
+To use a spare gate, take the ``dont_touch`` mark off it, disconnect its inputs from the tie net, connect its pins, delete the wires of every net whose pins changed and route those nets again. A spare flop is already clocked by a leaf of its clock tree and stitched into a chain, with ``scan_en`` on its scan enable. Connect its D and its reset or set pin, and leave its scan pins, so that the chains keep their length. A flop whose register has an enable takes a spare ``mux2`` as its load enable, because its clock must stay on its leaf. Where a long net breaks the antenna rule, break it at a repeater stop or connect a spare ``diode_2``, since the router's own antenna repair adds cells. ``eco/eco.tcl`` does all of this for the ceiling ECO.
+
 ECO revision
 ------------
 
 The ECO revision rejects hits whose integral exceeds 64 times the 6-bit ceiling in ``THRESH[29:24]``. Such a hit joins no cluster, live or on replay, but is still chained, fitted and replayed. The field resets to 63 and reads back, and ``ID`` reads 0x47545202. A host that writes 63 to the field, as it must for the base revision, keeps the ECO revision at its widest ceiling. On the sustained workload of the testbench this changes no record, because none of the 41 hits above 4,032 counts lies in the window of an end point.
 
-The change was made on the routed base layout. Macros, pins, outline and clock tree are unchanged apart from the six new clock sinks.
+From release 1.1 the ECO is a metal-only change of the routed base layout. It reconnects 115 spare cells and routes 191 nets again, and no cell of the base is added, removed, resized or moved, fill and decap included. Macros, pins, outline, clock tree, scan chains and every front-end layer are those of the base. You order new masks only for the layers below, which the per-layer comparison of the two GDS files gives (``make eco-masks``, ``build/eco/pnr/masks.txt``).
 
-=============================================== =========
-Change                                          Count
-=============================================== =========
-Ceiling registers (scan flops set by reset)     6
-Cells added, registers included                 134
-Cells of the base layout resized                35
-Cells of the base layout moved                  60
-Cells removed                                   0
-=============================================== =========
+=================== ========= ============================
+Mask                GDS layer Changed area (XOR)
+=================== ========= ============================
+``mcon``            67/44     12.4 um2
+``met1``            68/20     1,432.8 um2
+``via``             68/44     34.4 um2
+``met2``            69/20     1,049.7 um2
+``via2``            69/44     32.5 um2
+``met3``            70/20     4,181.7 um2
+``via3``            70/44     15.4 um2
+``met4``            71/20     1,004.2 um2
+=================== ========= ============================
 
-The ceiling registers stand in ``u_regs`` beside ``u_regs.cfg_min_hits`` and share its clock leaf and reset. Each joined a different chain of ``clk_core``, so that the chains stay balanced. The ceiling term sits between ``u_matcher.hit_valid`` and the root of its broadcast tree, so every entry's compare sees it in the same cycle.
+``via4``, ``met5``, the pin and label layers and all 34 front-end layers, ``li1`` and ``licon1`` among them, are identical in both files. Sign-off's frozen check counts 403 nets whose wires differ from the base: the 191 that the ECO routed again and neighbours that the router moved while it did so.
+
+=============================================== =============================================================
+Function of the patch                           Spares
+=============================================== =============================================================
+Ceiling registers                               6 ``sdfstp_1`` of ``m``, on ``clk_core`` leaves, set by the core reset
+Load enables of the ceiling registers           6 ``mux2_1`` of ``m``
+Read-back of the ceiling                        6 ``buf_4`` of ``m``, then one ``buf_4`` a net at each stop
+Write data and load enable to ``m``             taps at ``s0`` and ``e``, then ``buf_4`` and ``buf_8`` at the stops
+Taps of the matcher's input register            9 ``buf_4`` of ``m``
+Ceiling term and broadcast root                 ``and2b``, ``xnor2``, ``a21o``, ``and2``, ``nor4b_2`` and ``buf_8`` of ``m``
+Address decode, ID byte, THRESH read data       ``buf_4`` taps, ``nor4b``, ``nor3b``, ``nor4``, ``and2b``, ``or2``, ``a21o`` of ``r``
+=============================================== =============================================================
+
+The ECO record (``make eco-record``, ``build/eco/pnr/eco_record.rst``) names the spare of every function with its position, and the nets routed again. The ceiling term sits between ``u_matcher.hit_valid`` and the root of its broadcast tree, so every entry's compare sees it in the same cycle. At ss_100C_1v60 the flow reads 3.49 ns of setup slack through the root of the broadcast tree in the base and 0.63 ns in the ECO, and sign-off reads a worst setup slack of 1.420 ns in the base and 0.681 ns in the ECO.
 
 SRAM timing estimate
 --------------------
@@ -255,17 +301,17 @@ The SRAM macros have only a typical timing view, which sign-off derates by 10%, 
 Macro                           Worst input pin        Input slack,       Read slack,        Clock-to-output may grow by,
                                                        base / ECO         base / ECO         base / ECO
 =============================== ====================== ================== ================== ==============================
-``u_chainer.u_head0.u_macro``   ``addr0[6]``           1.324 / 1.188 ns   3.343 / 3.319 ns   3.039 / 3.017 ns
-``u_chainer.u_head1.u_macro``   ``addr1[7]``           1.674 / 1.370 ns   3.702 / 3.700 ns   3.365 / 3.363 ns
-``u_chainer.u_charge0.u_macro`` ``csb0``               4.823 / 4.812 ns   2.137 / 2.138 ns   1.943 / 1.943 ns
-``u_chainer.u_charge1.u_macro`` ``csb0``               5.169 / 5.159 ns   3.449 / 3.450 ns   3.136 / 3.136 ns
-``u_delay.u_line0.u_macro``     ``din0[20]``           3.347 / 3.345 ns   2.099 / 2.099 ns   1.908 / 1.908 ns
-``u_delay.u_line1.u_macro``     ``csb1``               3.217 / 3.213 ns   2.305 / 2.305 ns   2.095 / 2.095 ns
-``u_delay.u_line2.u_macro``     ``din0[29]``           3.606 / 3.603 ns   3.230 / 3.230 ns   2.937 / 2.936 ns
-``u_delay.u_line3.u_macro``     ``csb1``               3.630 / 3.626 ns   3.309 / 3.313 ns   3.008 / 3.012 ns
+``u_chainer.u_head0.u_macro``   ``addr1[6]``           1.845 / 1.830 ns   3.728 / 3.729 ns   3.389 / 3.390 ns
+``u_chainer.u_head1.u_macro``   ``addr1[5]``           2.182 / 2.175 ns   3.710 / 3.708 ns   3.373 / 3.371 ns
+``u_chainer.u_charge0.u_macro`` ``csb0``               6.099 / 6.088 ns   1.969 / 1.971 ns   1.790 / 1.791 ns
+``u_chainer.u_charge1.u_macro`` ``csb0``               6.450 / 6.439 ns   3.340 / 3.341 ns   3.036 / 3.037 ns
+``u_delay.u_line0.u_macro``     ``din0[26]``           2.278 / 2.260 ns   1.894 / 1.888 ns   1.722 / 1.717 ns
+``u_delay.u_line1.u_macro``     ``csb1``               2.006 / 1.929 ns   1.974 / 1.969 ns   1.795 / 1.790 ns
+``u_delay.u_line2.u_macro``     ``csb0``               2.858 / 2.851 ns   2.767 / 2.762 ns   2.516 / 2.511 ns
+``u_delay.u_line3.u_macro``     ``addr1[8]``           2.926 / 2.850 ns   2.526 / 2.520 ns   2.296 / 2.291 ns
 =============================== ====================== ================== ================== ==============================
 
-The head RAMs' address and select inputs, which come from ``u_ingress.iss_channel[0]``, have the least margin, and the ECO revision takes 0.14 to 0.30 ns of it, where its worst pins are ``addr1[6]`` of ``u_head0`` and ``csb1`` of ``u_head1``. The smallest margin on read data is 1.91 ns of clock-to-output on ``u_delay.u_line0.u_macro``. Neither figure includes a derate of the macros' setup times, which the constraints do not derate.
+The head RAMs' address inputs, which come from ``u_ingress.iss_channel``, have the least input margin (1.83 ns), and the ECO revision changes each margin by at most 0.08 ns. The smallest margin on read data is 1.72 ns of clock-to-output on ``u_delay.u_line0.u_macro``. Neither figure includes a derate of the macros' setup times, which the constraints do not derate.
 
 Estimates and open items
 ------------------------
