@@ -121,12 +121,12 @@ The plan for spare cells in the base layers and a metal-only ceiling ECO was che
      - The ID byte has no tie cells, because the ID constant is merged into the read multiplexer, so rewiring tie cells leaves the ID at 0x01 and equivalence fails on the read data. The 1.0 patch also used ``a21o``, ``and2b``, ``nor3b`` and ``nor4``, which the first mix left out.
      - serious
      - An island beside the read-data registers, and every island sized by cell type from a trial netlist of the term, the read patch and the ID change (``eco/trial_netlist.v``).
-     - The base record's spare table against the trial netlist, and ``make eco-equiv``
+     - ``make spare-report``, which fails when an island holds less than twice the trial netlist's count of a cell, and ``make eco-equiv``
    * - 20
      - The setup budget counted one AND gate. The term is five levels deep, the 1.0 ECO took 0.66 ns of the matcher loop with free placement and resizing, and a metal-only change can resize nothing.
      - serious
      - At least 1.2 ns of setup slack at ss_100C_1v60 in the base on the paths that the term joins, and spare buffers up to ``buf_16`` for the broadcast root.
-     - The base record reports that slack, and ECO sign-off passes setup at ss_100C_1v60
+     - The stage reports give the slack through the broadcast root (3.49 ns in the base of run 08), and ECO sign-off passes setup at ss_100C_1v60
    * - 21
      - Spares created before the stitch were moved out of their islands by the timing-driven placement and legalization, and spares created after placement were in no chain and left the chain list stale.
      - serious
@@ -151,4 +151,4 @@ The plan for spare cells in the base layers and a metal-only ceiling ECO was che
      - Every spare flop was on ``clk_core``, so a late fix in the ``clk_cfg`` domain had none.
      - minor
      - Spare flops on ``clk_cfg`` leaves beside ``u_cfg`` as well.
-     - The base record's spare table
+     - The spare table of ``make spare-report`` (island ``c``)
