@@ -23,3 +23,9 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 07,signoff_eco,0.000,0.000,0.422,0.079,,0,543918,57479,clean clone of 9c1f068; ECO SIGNOFF PASS with --record; own checks pass
 07,release,0.000,0.000,1.222,0.078,,0,542632,57345,make release on 89400ea with the build of the clean run; base SIGNOFF PASS at the release bars
 07,release_eco,0.000,0.000,0.422,0.079,,0,543918,57479,make release on 89400ea with the build of the clean run; ECO SIGNOFF PASS at the release bars
+08,eco_trial,-3.141,-2307.036,-3.141,0.328,,,549516,58062,flow figures of the ECO on a base with the matcher's island at the mean of its input bits; not signed off
+08,eco_trial,-0.727,-48.708,-0.727,0.292,,,,,flow figures of the ECO with the input bits in a region and the island around it; not signed off
+08,signoff,0.000,0.000,1.420,0.091,,0,570196,59310,clean clone of 0ffbad5; base SIGNOFF PASS with --record; own checks spare report and final equivalence pass
+08,signoff_eco,0.000,0.000,0.681,0.091,,0,570196,59310,clean clone of 0ffbad5; ECO SIGNOFF PASS with --record; metal-only with no cell changed
+08,release,0.000,0.000,1.420,0.091,,0,570196,59310,make release on f3b41b1 with the build of the clean run; base SIGNOFF PASS at the release bars
+08,release_eco,0.000,0.000,0.681,0.091,,0,570196,59310,make release on f3b41b1 with the build of the clean run; ECO SIGNOFF PASS at the release bars
