@@ -113,10 +113,10 @@ Checks
 
 ``make eco-equiv`` proved the ECO netlist equal to the patched RTL::
 
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+    equiv: PASS
 
 A copy of the netlist in which one read data gate (``a21o``) was made an
-``o21a`` gave ``Verdict: NOT-EQUIVALENT (exit 1)``, and the target failed.
+``o21a`` was found not equivalent (exit status 1), and the target failed.
 
 The ECO testbench passes all twelve runs in 14 s. The new run
 ``+test=ceiling`` writes no ``THRESH`` in case ceiling_reset, so the reset

@@ -93,19 +93,22 @@ Clean sign-off
     PASS  rtl          7 of 7 items passed, 870 s
     PASS  drc          3 of 3 items passed, 1578 s
     SIGNOFF PASS godwit_trg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free
+    equiv: PASS
     own-checks: every check passed
     spares: PASS: all 881 spare cells are FIXED
     spares: PASS: 25 of 25 cell types hold twice the trial count
     spares: PASS: 100 um window at the matcher input register: 29.0% below 60%
     spares: PASS: 100 um window at the register port: 58.7% below 60%
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ... the run starts from a reset ...
+    equiv: PASS
     PASS  frozen       5 of 5 items passed, 274 s
     PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF PASS godwit_trg_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     mask_diff: PASS: every front-end layer is identical
     own-checks: every check passed
 
+The first ``equiv: PASS`` is the proof of the final base netlist from any
+power-up state, the second that of the ECO netlist from a reset of both
+domains. Their verdicts are in ``tools/logs/equiv_release_1_1.rst``.
 The own checks shifted patterns through all eight chains of both layouts,
 with the spare flops in them, ran the four-state tests of the RTL and of
 both final netlists, held the port register skew and the utilization,
