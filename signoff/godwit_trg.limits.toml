@@ -98,3 +98,10 @@ min = 1.0
 [[goal]]
 figure = "die_area_um2"
 max = 5650000
+
+# power of the standard cells on the sustained workload at 12.0 ns,
+# without the SRAMs' allowance and view
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 32
