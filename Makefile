@@ -102,6 +102,30 @@ signoff: final
 final-equiv: $(PNR_DIR)/7_final.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/7_final.v EQUIV_DIR=$(shell readlink -f $(BUILD))/equiv_final
 
+# Equivalence of the final base netlist with the RTL of release 1.1, clock
+# gates read as enables, so that no register's next state has changed. The
+# release 1.1 sources come from its commit, and their synthesis guides the
+# search beside this release's. Both designs start from a reset of both
+# domains held for four cycles.
+RTL_1_1_COMMIT := 0ffbad5
+RTL_1_1_DIR := $(BUILD)/rtl_1_1
+RTL_1_1_NETLIST ?= $(PNR_DIR)/7_final.v
+
+$(RTL_1_1_DIR)/files.f:
+	rm -rf $(RTL_1_1_DIR)
+	mkdir -p $(RTL_1_1_DIR)
+	git archive $(RTL_1_1_COMMIT) rtl | tar -x -C $(RTL_1_1_DIR)
+	sed 's|^rtl/|$(RTL_1_1_DIR)/rtl/|' $(RTL_1_1_DIR)/rtl/files.f > $@
+
+$(RTL_1_1_DIR)/synth/$(TOP).v: $(RTL_1_1_DIR)/files.f tools/synth.tcl flow/settings.tcl constraints/func.sdc \
+    constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS)
+	$(call eco_synth,$(RTL_1_1_DIR)/synth,$(RTL_1_1_DIR)/files.f)
+
+release-equiv: $(RTL_1_1_NETLIST) $(RTL_1_1_DIR)/synth/$(TOP).v
+	$(MAKE) --no-print-directory equiv RTL_LIST=$(RTL_1_1_DIR)/files.f SYNTH_DIR=$(RTL_1_1_DIR)/synth \
+	    EQUIV_NETLIST=$(RTL_1_1_NETLIST) EQUIV_DIR=$(shell readlink -f $(BUILD))/equiv_1_1 \
+	    EQUIV_CLOCK_GATES=as_enables EQUIV_BASE_STAGES=$(SYNTH_DIR)/stages EQUIV_RESET=4
+
 # Release bars of both revisions, after make signoff
 release:
 	signoff run $(SIGNOFF_CONFIG) --release; status=$$?; \
@@ -153,7 +177,7 @@ doc/layout.png: $(PNR_DIR)/7_final.def flow/picture.tcl
 clean-layout:
 	rm -rf $(PNR_DIR) $(HANDOFF_DIR)
 
-.PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff release final-equiv \
+.PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff release final-equiv release-equiv \
     handoff pictures clean-layout
 
 # Protocol models, outside CI

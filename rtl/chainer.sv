@@ -3,6 +3,7 @@
 module chainer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        slot_start,
     input  logic        iss_hit,
     input  logic [7:0]  iss_channel,
@@ -101,6 +102,29 @@ module chainer (
             age_three_steps <= {1'b0, half_gap, 1'b0} + 10'(half_gap);
         end
     end
+
+    // Clock gates of the slot stages and the maps. Every gate stays open
+    // during reset, like those of the register file.
+    logic in_reset;
+    logic clk_slot;
+    logic clk_update;
+    logic clk_charge;
+
+    assign in_reset = !rst_n;
+
+    clock_gate u_gate_slot (
+        .clk         (clk),
+        .enable      (slot_start || in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (clk_slot)
+    );
+
+    clock_gate u_gate_update (
+        .clk         (clk),
+        .enable      (!slot_start || in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (clk_update)
+    );
 
     // Head maps. Ages count 00, 01, 11, 10 in Gray code and stay at 10, which is stale.
     logic [511:0] head_open;
@@ -230,7 +254,7 @@ module chainer (
     end
 
     // Compute the per-hit values one stage before the loop
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_slot) begin
         if (slot_start) begin
             a_channel <= iss_channel;
             a_lower_channel <= lower_channel;
@@ -407,7 +431,7 @@ module chainer (
             l_valid <= a_valid;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_slot) begin
         if (slot_start) begin
             l_hit <= a_hit;
             l_channel <= a_channel;
@@ -521,7 +545,7 @@ module chainer (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_update) begin
         if (!slot_start) begin
             update_way <= in_place ? select[CENTER1] : ~l_free[0];
             update_channel <= l_channel;
@@ -602,16 +626,28 @@ module chainer (
     assign close_high = close ? (16'd1 << close_position[8:5]) : 16'd0;
     assign close_low = 32'd1 << close_position[4:0];
 
-    // Apply the update and the close to the maps at the slot start
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            head_open <= 512'd0;
-        end else begin
-            for (int index = 0; index < 512; index++) begin
-                if (dest_high[index / 32] & dest_low[index % 32])
-                    head_open[index] <= 1'b1;
-                else if ((source_high[index / 32] & source_low[index % 32]) | (close_high[index / 32] & close_low[index % 32]))
-                    head_open[index] <= 1'b0;
+    // Apply the update and the close to the maps at the slot start. The maps
+    // are clocked by words of 32 bits, each gate opened by any write to its word.
+    for (genvar word = 0; word < 16; word++) begin : g_open_word
+        logic word_clk;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (dest_high[word] || source_high[word] || close_high[word] || in_reset),
+            .test_enable (scan_en),
+            .gated_clk   (word_clk)
+        );
+
+        always_ff @(posedge word_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                head_open[word * 32 +: 32] <= 32'd0;
+            end else begin
+                for (int index = 0; index < 32; index++) begin
+                    if (dest_high[word] & dest_low[index])
+                        head_open[word * 32 + index] <= 1'b1;
+                    else if ((source_high[word] & source_low[index]) | (close_high[word] & close_low[index]))
+                        head_open[word * 32 + index] <= 1'b0;
+                end
             end
         end
     end
@@ -623,12 +659,27 @@ module chainer (
     assign age_apply = slot_start & (age_by_one | age_by_two | age_to_stale);
     assign age_jump = age_by_two | age_to_stale;
 
-    always_ff @(posedge clk) begin
-        for (int index = 0; index < 512; index++) begin
-            if (dest_high[index / 32] & dest_low[index % 32])
-                head_age[index] <= 2'b00;
-            else if (age_apply)
-                head_age[index] <= {head_age[index][1] | head_age[index][0] | age_jump, ~head_age[index][1] & ~(head_age[index][0] & age_by_two) & ~age_to_stale};
+    // Age words of 16 heads, opened by a head that opens there or by an age step
+    for (genvar word = 0; word < 32; word++) begin : g_age_word
+        logic word_clk;
+        logic word_opened;
+
+        assign word_opened = dest_high[word / 2] & (update_dest[4] == 1'(word % 2));
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (word_opened || age_apply || in_reset),
+            .test_enable (scan_en),
+            .gated_clk   (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            for (int index = word * 16; index < word * 16 + 16; index++) begin
+                if (dest_high[index / 32] & dest_low[index % 32])
+                    head_age[index] <= 2'b00;
+                else if (age_apply)
+                    head_age[index] <= {head_age[index][1] | head_age[index][0] | age_jump, ~head_age[index][1] & ~(head_age[index][0] & age_by_two) & ~age_to_stale};
+            end
         end
     end
 
@@ -643,6 +694,7 @@ module chainer (
     home_allocator u_homes (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .epoch_start   (slot_start & (iss_ring == 10'd0)),
         .take_valid    (slot_start & update_opened),
         .take_home     (update_home),
@@ -691,6 +743,7 @@ module chainer (
     end_queue u_queue (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .push       (close),
         .push_data  (close_entry),
         .room       (queue_room),
@@ -766,9 +819,19 @@ module chainer (
         end
     end
 
+    clock_gate u_gate_charge (
+        .clk         (clk),
+        .enable      (charge_pending || in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (clk_charge)
+    );
+
     always_ff @(posedge clk) begin
         if (chg_read)
             charge_select <= chg_home[8];
+    end
+
+    always_ff @(posedge clk_charge) begin
         if (charge_pending)
             chg_data <= charge_rdata[charge_select];
     end

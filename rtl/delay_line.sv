@@ -3,6 +3,7 @@
 module delay_line (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        slot_start,
     input  logic        iss_hit,
     input  logic [7:0]  iss_channel,
@@ -36,9 +37,31 @@ module delay_line (
 
     assign entry = iss_ring[2:0];
 
+    // One clock gate a pending word, opened at its slot start
+    logic in_reset;
+
+    assign in_reset = !rst_n;
+
+    for (genvar word = 0; word < 8; word++) begin : g_word
+        logic word_clk;
+        logic word_load;
+
+        assign word_load = slot_start & (entry == 3'(word));
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (word_load || in_reset),
+            .test_enable (scan_en),
+            .gated_clk   (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            if (word_load)
+                pending_word[word] <= {iss_integral, iss_tick, iss_channel, iss_hit};
+        end
+    end
+
     always_ff @(posedge clk) begin
-        if (slot_start)
-            pending_word[entry] <= {iss_integral, iss_tick, iss_channel, iss_hit};
         if (tag_valid)
             pending_tag[tag_ring[2:0]] <= {tag_has_home, tag_home};
         if (join_valid)
@@ -174,7 +197,17 @@ module delay_line (
             rep_hit <= read_word[0] & ring_armed;
     end
 
-    always_ff @(posedge clk) begin
+    // Replayed word, loaded in the second cycle of each slot
+    logic clk_replay;
+
+    clock_gate u_gate_replay (
+        .clk         (clk),
+        .enable      (!slot_start || in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (clk_replay)
+    );
+
+    always_ff @(posedge clk_replay) begin
         if (!slot_start) begin
             rep_channel <= read_word[8:1];
             rep_tick <= read_word[22:9];

@@ -3,6 +3,7 @@
 module end_queue (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        push,
     input  logic [34:0] push_data,
     output logic        room,
@@ -22,9 +23,24 @@ module end_queue (
     assign room = ~count[3];
     assign head_data = entries[read_pointer];
 
-    always_ff @(posedge clk) begin
-        if (push)
-            entries[write_pointer] <= push_data;
+    // One clock gate an entry, opened by a push into it
+    for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+        logic entry_clk;
+        logic entry_push;
+
+        assign entry_push = push & (write_pointer == 3'(entry));
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (entry_push || !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            if (entry_push)
+                entries[entry] <= push_data;
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

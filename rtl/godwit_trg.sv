@@ -138,6 +138,7 @@ module godwit_trg #(
     chainer u_chainer (
         .clk           (clk_core),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .slot_start    (slot_start),
         .iss_hit       (iss_hit),
         .iss_channel   (iss_channel),
@@ -226,6 +227,7 @@ module godwit_trg #(
     delay_line u_delay (
         .clk          (clk_core),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .slot_start   (slot_start),
         .iss_hit      (iss_hit),
         .iss_channel  (iss_channel),
@@ -262,6 +264,7 @@ module godwit_trg #(
     ) u_matcher (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .slot_start      (slot_start),
         .iss_hit         (iss_hit),
         .iss_channel     (iss_channel),

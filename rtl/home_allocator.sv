@@ -3,6 +3,7 @@
 module home_allocator (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
     input  logic       epoch_start,
     input  logic       take_valid,
     input  logic [8:0] take_home,
@@ -40,20 +41,42 @@ module home_allocator (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int home = 0; home < 512; home++)
-                state[home] <= FREE;
-        end else begin
-            for (int home = 0; home < 512; home++) begin
-                if (taken[home])
-                    state[home] <= BUSY;
-                else if (released[home])
-                    state[home] <= COOL_THIS;
-                else if (epoch_start && state[home] == COOL_THIS)
-                    state[home] <= COOL_LAST;
-                else if (epoch_start && state[home] == COOL_LAST)
+    // Clock the states by words of 16 homes. A word's gate opens for a take or
+    // a release in it, for a new epoch and during reset.
+    logic in_reset;
+
+    assign in_reset = !rst_n;
+
+    for (genvar word = 0; word < 32; word++) begin : g_word
+        logic word_clk;
+        logic word_taken;
+        logic word_released;
+
+        assign word_taken = take_high[word / 2] & (take_home[4] == 1'(word % 2));
+        assign word_released = release_high[word / 2] & (release_home[4] == 1'(word % 2));
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (word_taken || word_released || epoch_start || in_reset),
+            .test_enable (scan_en),
+            .gated_clk   (word_clk)
+        );
+
+        always_ff @(posedge word_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                for (int home = word * 16; home < word * 16 + 16; home++)
                     state[home] <= FREE;
+            end else begin
+                for (int home = word * 16; home < word * 16 + 16; home++) begin
+                    if (taken[home])
+                        state[home] <= BUSY;
+                    else if (released[home])
+                        state[home] <= COOL_THIS;
+                    else if (epoch_start && state[home] == COOL_THIS)
+                        state[home] <= COOL_LAST;
+                    else if (epoch_start && state[home] == COOL_LAST)
+                        state[home] <= FREE;
+                end
             end
         end
     end

@@ -5,6 +5,7 @@ module matcher #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // Issued word
     input  logic        slot_start,
@@ -167,6 +168,7 @@ module matcher #(
         ) u_entry (
             .clk                   (clk),
             .rst_n                 (rst_n),
+            .scan_en               (scan_en),
             .broadcast_valid       (broadcast_valid),
             .hit_replayed          (hit_replayed),
             .hit_channel_low_bits  (hit_channel_low_bits),
@@ -244,7 +246,20 @@ module matcher #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The pending end point is clocked only when loaded
+    logic in_reset;
+    logic clk_pending;
+
+    assign in_reset = !rst_n;
+
+    clock_gate u_gate_pending (
+        .clk         (clk),
+        .enable      (alloc_valid || in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (clk_pending)
+    );
+
+    always_ff @(posedge clk_pending) begin
         if (alloc_valid) begin
             pending_channel <= alloc_channel;
             pending_tick <= alloc_tick;

@@ -5,6 +5,7 @@ module matcher_entry #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  scan_en,
 
     // Broadcast hit
     input  logic                  broadcast_valid,
@@ -153,8 +154,17 @@ module matcher_entry #(
         end
     end
 
-    // End point
-    always_ff @(posedge clk) begin
+    // End point, clocked only at allocation
+    logic end_point_clk;
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (allocate || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (end_point_clk)
+    );
+
+    always_ff @(posedge end_point_clk) begin
         if (allocate) begin
             end_channel <= alloc_channel;
             end_tick <= alloc_tick;
