@@ -3,7 +3,7 @@ Godwit-TRG integration notes
 
 Godwit-TRG is a hard block with one flat level, ``godwit_trg``, built in sky130hd with eight SRAM macros of the kit. It is delivered in two revisions. The base revision is the frozen RTL of the first release, and its base layers hold spare cells. The ECO revision adds the integral ceiling of ``THRESH[29:24]`` by a metal-only change of the routed base layout, made from those spare cells. Both have the same outline, pins, macros, supply straps, clock tree and front-end layers, so you can place either one in the same spot of the chip, and the ECO needs new metal and via masks only.
 
-The die is 2904.44 um by 1944.80 um (5,648,555 um2) with the long edge north, and the core is 2884.20 um by 1923.04 um. The hit streams and the candidate stream have their pins on the north edge, and the register port, clocks, resets and scan pins are on the west edge. Signals are routed on met1 to met4, and met5 carries only the power straps, whose ends on the west and east edges are the supply pins.
+The die is 2904.44 um by 1944.80 um (5,648,555 um2) with the long edge north, and the core is 2884.20 um by 1923.04 um. The outline was sized for 45% utilization at the RTL freeze of the first release, and since release 1.2 it is frozen as the block's footprint in the chip, so later netlists do not change it. The hit streams and the candidate stream have their pins on the north edge, and the register port, clocks, resets and scan pins are on the west edge. Signals are routed on met1 to met4, and met5 carries only the power straps, whose ends on the west and east edges are the supply pins.
 
 The function, ports and registers are given in the Godwit-TRG interface, and the floorplan, clocking and scan are derived in the Godwit-TRG specification. The figures below come from release 1.1, run 08, unless another run is named.
 

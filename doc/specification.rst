@@ -353,16 +353,18 @@ Instances                               Kit macro                               
 Floorplan
 ---------
 
-The floorplan stage of the flow sizes the outline from the synthesized netlist, places the macros and pins, and builds the power grid. It finds the macros and ports by name and derives every position from the outline, the macro sizes and the settings, so the figures below followed each new synthesis until the outline was fixed at RTL freeze. The outline is now frozen at the figures of run 04, which both revisions keep.
+The floorplan stage of the flow draws the outline, places the macros and pins, and builds the power grid. It finds the macros and ports by name and derives every position from the outline, the macro sizes and the settings. Up to release 1.1 the stage sized the outline from the synthesized netlist, so the figures below followed each new synthesis until the RTL freeze of the first release, and both revisions keep the figures of run 04. Since release 1.2 the outline is frozen as the block's footprint in the chip. The flow settings give the core width and height, and the stage adds the margins to them.
 
 Outline
 ^^^^^^^
 
-The core is a 3:2 rectangle with its long edge north, sized for 45% utilization, which counts standard cells and macros over the core area. The eight macros take
+The core is a 3:2 rectangle with its long edge north. It was sized at the RTL freeze of the first release for 45% utilization, which counts standard cells and macros over the core area. The eight macros take
 
   2 x 479.78 um x 397.5 um + 6 x 683.1 um x 416.54 um = 2,088,656 um2.
 
 The frozen RTL (24 entries) synthesizes to 406,343 um2 of standard cells. The core area is then (406,343 + 2,088,656) um2 / 0.45 = 5.54 mm2. With a width of 1.5 times the height, the core is 2884.20 um by 1923.04 um, the width rounded up to the 0.46 um site and the height to the 2.72 um row. A margin of about 10 um on every side makes the die 2904.44 um by 1944.80 um (5,648,555 um2), which the locked limits hold as a goal. The first layout (run 01, 32 entries, 462,890 um2 of cells) had a die of 2936.64 um by 1966.56 um. The cells then fill about 15% of the area that the macro rows, the head RAMs and their channels leave free, which leaves room for repair buffers and for the cells of the ECO near the matcher.
+
+A netlist of a later release keeps this outline, and only the utilization changes. The floorplan stage prints it for each netlist (44.98% for the frozen RTL), and the floorplan check holds the core to the frozen size and the die to the core plus the margins, both to the database unit.
 
 Macros
 ^^^^^^

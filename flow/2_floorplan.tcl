@@ -6,7 +6,7 @@ source flow/constraints.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Size the core from the synthesized area
+# Sum the synthesized area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -18,21 +18,28 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+
+# Take the frozen core and put the margins on the site grid
 foreach library [[ord::get_db] getLibs] {
     set site_object [$library findSite $site]
     if {$site_object ne "NULL"} {
-        set site_width [expr {double([$site_object getWidth]) / $dbu}]
-        set row_height [expr {double([$site_object getHeight]) / $dbu}]
+        set site_step [$site_object getWidth]
+        set row_step [$site_object getHeight]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $core_aspect / $row_height) * $row_height}]
+set site_width [expr {double($site_step) / $dbu}]
+set row_height [expr {double($row_step) / $dbu}]
+if {round($core_width * $dbu) % $site_step != 0 || round($core_height * $dbu) % $row_step != 0} {
+    error "floorplan: frozen core $core_width x $core_height um is off the $site_width um site and $row_height um row grid"
+}
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, frozen core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: utilization %.2f%% (cells and macros over the core), outline sized for %.0f%%" \
+    $utilization [expr {100 * $core_utilization}]]
 
 # Draw the outline, rows and tracks
 initialize_floorplan -site $site \

@@ -40,6 +40,11 @@ set dont_use {
 # Utilization counts standard cells and macros of the netlist over the core.
 set core_utilization 0.45
 set core_aspect 1.5
+# Frozen core, the block's footprint since release 1.2. It was sized for
+# core_utilization at the RTL freeze of the first release and is no longer
+# derived from the synthesized area.
+set core_width 2884.20
+set core_height 1923.04
 set core_margin 10.0
 set macro_channel 80.0
 set macro_edge 40.0

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -114,7 +115,8 @@ def read_def(path):
             y2 = y1 if match.group(6) == "*" else int(match.group(6)) / units
             shapes.append((layer, width, x1, y1, x2, y2))
         special[name] = shapes
-    core = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) ", text, re.M)
+    core = [tuple(map(int, row)) for row in
+            re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M)]
     return {"units": units, "die": die, "components": components, "pins": pins, "nets": nets,
             "routed_layers": routed_layers, "special": special, "rows": core}
 
@@ -154,21 +156,36 @@ def main():
     print(f"check_floorplan: {arguments.def_file}, {len(layout['components'])} components, {len(layout['pins'])} pins")
 
     # Outline
-    rows = [(float(x) / layout["units"], float(y) / layout["units"]) for x, y in layout["rows"]]
-    core_x = min(x for x, _ in rows)
-    core_y = min(y for _, y in rows)
+    units = layout["units"]
+    rows = layout["rows"]
+    site_step = rows[0][3]
+    heights = sorted({y for _, y, _, _ in rows})
+    row_step = heights[1] - heights[0]
+    core = (min(x for x, _, _, _ in rows), heights[0],
+            max(x + count * step for x, _, count, step in rows), heights[-1] + row_step)
+    die = [round(value * units) for value in layout["die"]]
+    core_x, core_y = core[0] / units, core[1] / units
+    core_width, core_height = (core[2] - core[0]) / units, (core[3] - core[1]) / units
     die_width, die_height = layout["die"][2] - layout["die"][0], layout["die"][3] - layout["die"][1]
-    margin_x = core_x - layout["die"][0]
-    margin_y = core_y - layout["die"][1]
-    core_width = die_width - 2 * margin_x
-    core_height = die_height - 2 * margin_y
+    print(f"core {core_width:.2f} x {core_height:.2f} um at ({core_x:.2f}, {core_y:.2f}), "
+          f"die {die_width:.2f} x {die_height:.2f} um")
+    frozen = (round(float(settings["core_width"]) * units), round(float(settings["core_height"]) * units))
+    check((core[2] - core[0], core[3] - core[1]) == frozen,
+          f"core {core_width:.3f} x {core_height:.3f} um, frozen at {frozen[0] / units:.3f} x {frozen[1] / units:.3f} um")
+    margin = float(settings["core_margin"]) * units
+    margin_x = math.ceil(margin / site_step) * site_step
+    margin_y = math.ceil(margin / row_step) * row_step
+    planned = (frozen[0] + 2 * margin_x, frozen[1] + 2 * margin_y)
+    check((die[2] - die[0], die[3] - die[1]) == planned and (core[0] - die[0], core[1] - die[1]) == (margin_x, margin_y),
+          f"die {die_width:.3f} x {die_height:.3f} um with the core at ({core_x:.3f}, {core_y:.3f}), planned "
+          f"{planned[0] / units:.3f} x {planned[1] / units:.3f} with margins of {margin_x / units:.3f} "
+          f"and {margin_y / units:.3f} um")
     aspect = float(settings["core_aspect"])
-    print(f"core {core_width:.2f} x {core_height:.2f} um at ({core_x:.2f}, {core_y:.2f})")
     check(abs(core_width / core_height - aspect) <= 0.005 * aspect,
           f"core aspect {core_width / core_height:.4f}, target {aspect} within 0.5%")
     check(core_width > core_height, "long edge of the core runs north")
 
-    # Utilization of the synthesized netlist over the core
+    # Utilization of the synthesized netlist over the core, for information
     area = 0.0
     instances = 0
     for match in re.finditer(r"^\s*(sky130_\w+)\s+\S+\s*\(", open(arguments.netlist).read(), re.M):
@@ -178,10 +195,9 @@ def main():
             continue
         area += cell["width"] * cell["height"]
         instances += 1
-    target = float(settings["core_utilization"])
     utilization = area / (core_width * core_height)
-    print(f"synthesized netlist: {instances} instances, {area:.0f} um2")
-    check(abs(utilization - target) <= 0.005, f"utilization at floorplan {100 * utilization:.2f}%, target {100 * target:.0f}% within 0.5 points")
+    print(f"synthesized netlist: {instances} instances, {area:.0f} um2, utilization at floorplan "
+          f"{100 * utilization:.2f}% (outline sized for {100 * float(settings['core_utilization']):.0f}%)")
 
     # Macros
     channel = float(settings["macro_channel"])

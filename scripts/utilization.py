@@ -33,7 +33,7 @@ def read_sizes(paths):
 
 
 def read_core(path, drop_rows=0.0):
-    # Core box from the rows of a DEF, in um
+    # Core box from the rows of a DEF, in um, and the DEF's units
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     rows = re.findall(r"^ROW \S+ (\S+) (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
@@ -56,7 +56,7 @@ def read_core(path, drop_rows=0.0):
     y1 = min(box[1] for box in boxes)
     x2 = max(box[2] for box in boxes)
     y2 = max(box[1] for box in boxes) + height
-    return tuple(value / units for value in (x1, y1, x2, y2))
+    return tuple(value / units for value in (x1, y1, x2, y2)), units
 
 
 def netlist_area(path, sizes):
@@ -99,12 +99,11 @@ def layout_area(path, sizes):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the starting utilization and report the final one")
+    parser = argparse.ArgumentParser(description="Check the frozen core and report the starting and final utilization")
     parser.add_argument("--synth", required=True, help="synthesized netlist")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--final", required=True, help="DEF of the final stage")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--tolerance", type=float, default=0.5, help="points of utilization around the target")
     parser.add_argument("--drop-rows", type=float, default=0.0, help="fault case: leave out this share of the rows")
     checklib.add_arguments(parser)
     arguments = parser.parse_args()
@@ -121,7 +120,8 @@ def main():
     if missing:
         return checklib.finish(name, missing, expect)
     sizes = read_sizes(lefs)
-    target = 100 * float(settings["core_utilization"])
+    sized_for = 100 * float(settings["core_utilization"])
+    frozen = (float(settings["core_width"]), float(settings["core_height"]))
     # Refuse inputs of different runs, such as a synthesis newer than the layout
     order = (arguments.synth, arguments.floorplan, arguments.final)
     for path in order:
@@ -132,19 +132,21 @@ def main():
 
     # Starting utilization: synthesized cells and macros over the floorplan's core
     try:
-        core = read_core(arguments.floorplan, arguments.drop_rows)
-        final_core = read_core(arguments.final)
+        core, units = read_core(arguments.floorplan, arguments.drop_rows)
+        final_core, _ = read_core(arguments.final)
         layout, counts, unknown_layout = layout_area(arguments.final, sizes)
     except ValueError as error:
         return checklib.finish(name, str(error), expect)
     cells, macros, unknown = netlist_area(arguments.synth, sizes)
     if unknown or unknown_layout:
         return checklib.finish(name, f"cells without a LEF: {sorted(unknown | unknown_layout)[:5]}", expect)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    core_size = (core[2] - core[0], core[3] - core[1])
+    core_area = core_size[0] * core_size[1]
     start = 100 * (cells + macros) / core_area
-    print(f"utilization: core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {core_area:.0f} um2")
+    print(f"utilization: core {core_size[0]:.2f} x {core_size[1]:.2f} um, {core_area:.0f} um2, "
+          f"frozen at {frozen[0]:.2f} x {frozen[1]:.2f} um")
     print(f"utilization: synthesized cells {cells:.0f} um2, macros {macros:.0f} um2")
-    print(f"utilization: starting {start:.2f}%, target {target:.0f}% within {arguments.tolerance} points")
+    print(f"utilization: starting {start:.2f}%, outline sized for {sized_for:.0f}%")
 
     # Final utilization: cells, taps and macros of the routed layout
     final = 100 * (layout["cells"] + layout["taps"] + layout["macros"]) / core_area
@@ -156,8 +158,9 @@ def main():
           f"outside the macros")
 
     failure = None
-    if abs(start - target) > arguments.tolerance:
-        failure = f"starting utilization {start:.2f}%, target {target:.0f}% within {arguments.tolerance} points"
+    if any(round(size * units) != round(planned * units) for size, planned in zip(core_size, frozen)):
+        failure = (f"floorplan core {core_size[0]:.3f} x {core_size[1]:.3f} um, "
+                   f"frozen at {frozen[0]:.3f} x {frozen[1]:.3f} um")
     elif any(abs(a - b) > 0.01 for a, b in zip(core, final_core)):
         failure = f"the final core {final_core} differs from the floorplan's {core}"
     elif macros != layout["macros"]:
