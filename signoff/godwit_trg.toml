@@ -42,6 +42,12 @@ reason = "the SRAM views ask 0.04 ns of slew on address and mask pins, which no 
 # and the floorplan check holds them to the straps.
 [power]
 workload = "test=workload,trace_check"
+# The window is the workload's streaming part, from the clock edge that takes
+# the first hit to the edge that takes the last one. The tick markers that
+# close each stream are not hits and come after it. Both times are written by
+# scripts/power_window.py (make power-window-write).
+from_ns = 37218
+to_ns = 336642
 sources.VDD = [
     ["met5", 1.0, 24.88], ["met5", 2903.44, 24.88],
     ["met5", 1.0, 80.88], ["met5", 2903.44, 80.88],
