@@ -62,14 +62,14 @@ port-skew-shifted:
 	python3 scripts/port_skew.py --def $(CHECK_DEF) --spef $(CHECK_SPEF) --work $(CHECK_DIR)/skew_shifted \
 	    --corners tt_025C_1v80 --move-clock-pin --name $@ --expect-fail 'lies -[0-9]+ ps from the mean arrival of clk_core, outside' -- $(CHECK_TIMING)
 
-# Starting and final utilization
+# Frozen core, starting and final utilization
 utilization:
 	python3 scripts/utilization.py --synth $(CHECK_SYNTH) --floorplan $(CHECK_FLOORPLAN) \
 	    --final $(CHECK_DEF)
 
 utilization-small-core:
 	python3 scripts/utilization.py --synth $(CHECK_SYNTH) --floorplan $(CHECK_FLOORPLAN) \
-	    --final $(CHECK_DEF) --drop-rows 0.1 --name $@ --expect-fail '^starting utilization'
+	    --final $(CHECK_DEF) --drop-rows 0.1 --name $@ --expect-fail '^floorplan core'
 
 # Workload trace against the first release
 trace-match: trace-match-rtl trace-match-netlist
@@ -85,6 +85,27 @@ trace-match-netlist:
 trace-match-moved:
 	python3 scripts/trace_match.py --name $@ --trace $(CHECK_TRACE) --work $(CHECK_DIR)/trace_moved \
 	    --change-record 10 --expect-fail '^record 10:' -- $(CHECK_SIM_RTL) $(CHECK_WORKLOAD)
+
+# Power window of the workload in both sign-off configurations, from the
+# RTL run with the window monitor as a second top
+POWER_WORKLOAD = --top godwit_trg_tb $(CHECK_TB) +test=workload +trace_check +period_ns=12.0 \
+    --top power_window_monitor tests/power/power_window_monitor.sv
+POWER_CONFIGS = --config $(SIGNOFF_CONFIG) --config $(ECO_SIGNOFF_CONFIG)
+
+power-window:
+	python3 scripts/power_window.py --check $(POWER_CONFIGS) --work $(CHECK_DIR)/power_window \
+	    -- $(CHECK_SIM_RTL) $(POWER_WORKLOAD)
+
+power-window-shifted:
+	python3 scripts/power_window.py --check $(POWER_CONFIGS) --work $(CHECK_DIR)/power_window_shifted \
+	    --shift-ns 12 --name $@ --expect-fail 'from_ns is [0-9.]+, the run gives [0-9.]+' \
+	    -- $(CHECK_SIM_RTL) $(POWER_WORKLOAD)
+
+power-window-write:
+	python3 scripts/power_window.py --write $(POWER_CONFIGS) --work $(CHECK_DIR)/power_window \
+	    -- $(CHECK_SIM_RTL) $(POWER_WORKLOAD)
+
+.PHONY: power-window power-window-shifted power-window-write
 
 # Every check on the current build, or every fault case, to the end
 own-checks own-checks-faults:
