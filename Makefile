@@ -15,7 +15,7 @@ SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x51
 SRAM_LIBS := $(SRAM_MASTERS:%=$(VIEW_DIR)/%.lib)
 SRAM_LEFS := $(SRAM_MASTERS:%=$(VIEW_DIR)/%.lef)
 
-FLOW_COMMON = flow/settings.tcl flow/open.tcl flow/constraints.tcl flow/report.tcl \
+FLOW_COMMON = flow/settings.tcl flow/open.tcl flow/constraints.tcl flow/report.tcl flow/root_margin.tcl \
     constraints/func.sdc constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS) $(LAYOUT_HOOK_FILES)
 
 include tools/tools.mk

@@ -3,6 +3,7 @@
 set stage_input build/pnr/3_place.odb
 source flow/open.tcl
 source flow/constraints.tcl
+source flow/root_margin.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
@@ -22,6 +23,7 @@ report_clock_skew > $pnr_dir/4_cts.skew
 # Repair slew and load on the tree's new loads, then setup and hold
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
+repair_root_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

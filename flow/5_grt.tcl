@@ -4,6 +4,7 @@ set stage_input build/pnr/4_cts.odb
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/constraints.tcl
+source flow/root_margin.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -16,6 +17,7 @@ estimate_parasitics -global_routing
 # Repair on the routed estimate
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
+repair_root_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement

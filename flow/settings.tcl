@@ -95,6 +95,12 @@ set cts_max_sink_slew 0.20
 set hold_margin 0.10
 set setup_margin 0.0
 
+# Slack kept through the root of the matcher's broadcast tree for the
+# metal-only ECO: 3.4 ns at sign-off, with 0.2 ns for routing and extraction
+set core_period 12.0
+set broadcast_root u_matcher.hit_valid
+set root_margin 3.6
+
 # Routing
 set signal_layers met1-met4
 set clock_layers met3-met4

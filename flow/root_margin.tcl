@@ -1,0 +1,23 @@
+# ECO margin through the root of the matcher's broadcast tree
+#
+# The metal-only ECO puts its ceiling term at the root of the matcher's
+# broadcast tree, and in release 1.1 it took 2.86 ns of slack there. The base
+# keeps at least 3.4 ns through the root. Repair therefore aims at the paths
+# through the root with a limit below the period, a flow target only: the
+# limit is lifted before the stage reports and saves, so the sign-off
+# constraints never carry it.
+proc repair_root_margin {} {
+    set net [get_nets $::broadcast_root]
+    if {[llength $net] != 1} {
+        error "root margin: no net $::broadcast_root"
+    }
+    set limit [expr {$::core_period - $::root_margin}]
+    set_max_delay $limit -through $net
+    set paths [find_timing_paths -through $net -path_delay max -corner $::slow_corner]
+    puts [format "root margin: %.3f ns through $::broadcast_root against a limit of %.2f ns" \
+        [get_property [lindex $paths 0] slack] $limit]
+    repair_timing -setup -setup_margin 0.0
+    set paths [find_timing_paths -through $net -path_delay max -corner $::slow_corner]
+    puts [format "root margin: %.3f ns after repair" [get_property [lindex $paths 0] slack]]
+    unset_path_exceptions -through $net
+}
