@@ -3,6 +3,7 @@
 module cand_output (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // Records from the matcher
     input  logic        rec_valid,
@@ -59,8 +60,18 @@ module cand_output (
     end
 
     // Queue slot k holds FIFO position k + 1
+    // Each queue slot is clocked only when it loads
     for (genvar slot = 0; slot < DEPTH - 2; slot++) begin : g_queue
-        always_ff @(posedge clk) begin
+        logic slot_clk;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (write_slot[slot+1] || (pop && slot_valid[slot+2]) || !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
             if (write_slot[slot+1]) begin
                 queue_data[slot] <= rec_data;
             end else if (pop && slot_valid[slot+2]) begin
@@ -69,7 +80,16 @@ module cand_output (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic last_clk;
+
+    clock_gate u_gate_last (
+        .clk         (clk),
+        .enable      (write_slot[DEPTH-1] || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (last_clk)
+    );
+
+    always_ff @(posedge last_clk) begin
         if (write_slot[DEPTH-1]) begin
             queue_data[DEPTH-2] <= rec_data;
         end

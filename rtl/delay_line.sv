@@ -61,9 +61,27 @@ module delay_line (
         end
     end
 
+    // One clock gate a pending tag, opened when its tag arrives
+    for (genvar word = 0; word < 8; word++) begin : g_tag
+        logic tag_clk;
+        logic tag_load;
+
+        assign tag_load = tag_valid & (tag_ring[2:0] == 3'(word));
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (tag_load || in_reset),
+            .test_enable (scan_en),
+            .gated_clk   (tag_clk)
+        );
+
+        always_ff @(posedge tag_clk) begin
+            if (tag_load)
+                pending_tag[word] <= {tag_has_home, tag_home};
+        end
+    end
+
     always_ff @(posedge clk) begin
-        if (tag_valid)
-            pending_tag[tag_ring[2:0]] <= {tag_has_home, tag_home};
         if (join_valid)
             pending_joined[join_ring[2:0]] <= join_hit;
     end
