@@ -174,8 +174,17 @@ module matcher_entry #(
         end
     end
 
-    // Cluster
-    always_ff @(posedge clk) begin
+    // Cluster, clocked at allocation and when the entry wins a hit
+    logic cluster_clk;
+
+    clock_gate u_gate_cluster (
+        .clk         (clk),
+        .enable      (allocate || win || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (cluster_clk)
+    );
+
+    always_ff @(posedge cluster_clk) begin
         if (allocate) begin
             count <= 6'd0;
             charge <= 14'd0;
