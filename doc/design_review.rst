@@ -152,3 +152,58 @@ The plan for spare cells in the base layers and a metal-only ceiling ECO was che
      - minor
      - Spare flops on ``clk_cfg`` leaves beside ``u_cfg`` as well.
      - The spare table of ``make spare-report`` (island ``c``)
+
+Release 1.2 review
+------------------
+
+The plan for power recovery was checked against the release 1.1 records, the SRAM view and sign-off's activity table before the RTL changed. The findings continue the numbering above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - The ECO margin was too small. The plan kept 1.2 ns through the broadcast root in the base, but the metal-only ECO of release 1.1 took 2.86 ns there (3.49 ns in the base, 0.63 ns after). A base with 2.0 ns passes that rule and leaves the ECO near -0.9 ns, which only new base masks could mend.
+     - serious
+     - The base keeps at least 3.4 ns through the broadcast root, and a base is accepted only after the ECO script has closed setup on it at ss_100C_1v60 in the flow. Stages 4 and 5 repair the paths through the root to 3.6 ns. Gates on the loop fields are judged on those paths.
+     - The run table's slack through the root for each base judged, beside its trial ECO's setup slack, and ECO sign-off
+   * - 27
+     - The power goal counted a model effect. The SRAM view charges the same energy on every clock edge whatever the chip select, so gating the macro clocks would have moved about 21 mW of sign-off's figure while the macro's own control already gates its internals.
+     - serious
+     - The goal is on the standard cells' power, sign-off's power less its macro power, at most 32 mW. SRAM clocks stay ungated, and the SRAM lines are reported as the view's and the limits' figures.
+     - The goal ``cell_power_mw`` in both sign-off runs, and the run record's table of power by part
+   * - 28
+     - A proof of function could not cover gated SRAM clocks: their pins stop in cycles where release 1.1's toggle, and the workload never selects ``u_charge1``.
+     - serious
+     - SRAM clocks stay ungated. The proofs read the flop gates as enables.
+     - ``make final-equiv`` (final base netlist against the release 1.2 RTL) and ``make release-equiv`` (against the release 1.1 RTL, gates read as enables)
+   * - 29
+     - The power average included idle cycles: about 5,650 of the workload's 30,611 cycles carry no hits, and a gated design draws less there, so its figure reads low.
+     - minor
+     - Power is taken over the streaming part of the workload, from the edge that takes the first hit to the edge that takes the last.
+     - ``from_ns`` and ``to_ns`` of both sign-off configurations, checked by ``make power-window`` in CI
+   * - 30
+     - Gates could block reset and epochs. A gate enabled only by take and release would miss the home map's new epoch, which changes every cooling home.
+     - minor
+     - Every gate is open while its domain is in reset, and a word's enable includes every write to it, the epoch and the age step included.
+     - The bench's reset runs and workload trace, and both equivalence proofs
+   * - 31
+     - Inferred gates had no rules, and could gate port registers, synchronizers or crossing registers, or leave the test enable open.
+     - minor
+     - No gate is inferred. Every gate is an instance of ``clock_gate`` with ``scan_en`` on its test enable, and none stands on a port register, synchronizer or crossing register.
+     - The scan shift check through all eight chains, the port-register skew check and sign-off's crossing check
+   * - 32
+     - The floorplan check recomputed the outline from the cells. With fewer cells the 45% outline would shrink below the frozen one, and the check's half-point tolerance would fail.
+     - minor
+     - The outline stays frozen as the chip's footprint, the floorplan stage draws it from its frozen size, and the checks hold it there and print the utilization.
+     - ``make check-floorplan``, the utilization check and the die-area goal
+   * - 33
+     - The bench is locked, so a mutant on a redundant gate enable may survive, and a netlist proof may need a held reset with more than a hundred gates.
+     - minor
+     - A surviving mutant is proved equivalent or listed. A proof that needs a held reset says so.
+     - The mutant run and the equivalence records
