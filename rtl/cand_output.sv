@@ -47,7 +47,7 @@ module cand_output (
 
     // Reset the port slot so that the pins never carry an unknown value
     logic [63:0] port_data;
-    logic [63:0] queue_data [DEPTH-1];
+    logic [DEPTH-2:0][63:0] queue_data;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

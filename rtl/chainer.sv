@@ -128,7 +128,7 @@ module chainer (
 
     // Head maps. Ages count 00, 01, 11, 10 in Gray code and stay at 10, which is stale.
     logic [511:0] head_open;
-    logic [1:0]   head_age [512];
+    logic [511:0][1:0] head_age;
     logic [511:0] head_stale;
 
     always_comb begin

@@ -28,8 +28,8 @@ module delay_line (
 );
 
     // Words wait here for their home tag and joined bit
-    logic [36:0] pending_word [8];
-    logic [9:0]  pending_tag [8];
+    logic [7:0][36:0] pending_word;
+    logic [7:0][9:0]  pending_tag;
     logic [7:0]  pending_joined;
     logic [7:0]  tag_seen;
     logic [7:0]  join_seen;

@@ -12,7 +12,7 @@ module end_queue (
     input  logic        pop
 );
 
-    logic [34:0] entries [8];
+    logic [7:0][34:0] entries;
     logic [2:0]  write_pointer;
     logic [2:0]  read_pointer;
     logic [3:0]  count;
