@@ -59,7 +59,7 @@ $(ECO_BASE_DIR)/7_final.def: $(PNR_DIR)/7_final.odb $(PNR_DIR)/7_final.def
 	cp $(PNR_DIR)/7_final.odb $(ECO_BASE_DIR)/7_final.odb
 	cp $(PNR_DIR)/7_final.def $(ECO_BASE_DIR)/7_final.def
 
-$(ECO_OUTPUTS) &: $(ECO_BASE_DIR)/7_final.def eco/eco.tcl $(FLOW_COMMON)
+$(ECO_OUTPUTS) &: $(ECO_BASE_DIR)/7_final.def eco/eco.tcl eco/procs.tcl eco/diodes.tcl $(FLOW_COMMON)
 	@echo "eco: layout"
 	@mkdir -p $(ECO_PNR_DIR)
 	$(call eco_layout,eco/eco.tcl,$(ECO_PNR_DIR)/eco.log)
@@ -110,7 +110,28 @@ $(ECO_HANDOFF_DIR)/$(TOP).%.lib $(ECO_HANDOFF_DIR)/$(TOP).%.spef: $(ECO_HANDOFF_
 $(ECO_HANDOFF_DIR)/$(TOP).%.sdc: $(ECO_HANDOFF_INPUTS)
 	$(call run_handoff,HANDOFF_VIEW=sdc HANDOFF_MODE=$*,sdc_$*,$(ECO_HANDOFF_DIR),$(ECO_PNR_DIR)/$(TOP).odb)
 
+# The ECO script's spare-diode step on an antenna violation planted in a copy
+# of the ECO layout, and the fault case with the step skipped, which must fail
+# on the net's violation
+DIODE_TEST_DIR := $(ECO_DIR)/diode_test
+DIODE_TEST_INPUTS := $(ECO_PNR_DIR)/$(TOP).odb $(ECO_PNR_DIR)/eco.rerouted eco/diode_test.tcl eco/procs.tcl \
+    eco/diodes.tcl $(FLOW_COMMON)
+
+diode-test: $(DIODE_TEST_INPUTS)
+	@echo "diode-test: spare diode on a planted antenna violation"
+	$(call eco_diode_test,$(DIODE_TEST_DIR),)
+	@grep -q '^result: PASS' $(DIODE_TEST_DIR)/result.txt
+
+diode-test-skip: $(DIODE_TEST_INPUTS)
+	@echo "diode-test-skip: the same test with the spare-diode step skipped"
+	@if $(call eco_diode_test,$(DIODE_TEST_DIR)/skip,skip); then \
+	    echo "diode-test-skip: FAIL, the test passed without the spare-diode step"; exit 1; fi
+	@grep -q '^no antenna violation on the net after the step *FAIL' $(DIODE_TEST_DIR)/skip/result.txt || \
+	    { echo "diode-test-skip: FAIL, the test did not fail on the net's violation"; exit 1; }
+	@echo "diode-test-skip: PASS, the test failed on the net's violation"
+
 .PHONY: eco eco-rtl eco-synth eco-layout eco-equiv eco-signoff eco-handoff eco-trace eco-own-checks
+.PHONY: diode-test diode-test-skip
 
 # Masks that differ between the base and ECO layouts
 include eco/masks.mk

@@ -10,6 +10,9 @@ set eco_dir build/eco/pnr
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+source eco/procs.tcl
+source eco/diodes.tcl
+
 # Find an instance or net by its netlist name, whose brackets the database escapes
 proc escaped {name} {
     string map {[ \\[ ] \\]} $name
@@ -33,15 +36,6 @@ proc pin_net {inst pin} {
     return $net
 }
 
-proc location {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc distance {a b} {
-    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
 # Time the base layout on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $eco_dir/base.spef
@@ -59,13 +53,7 @@ foreach inst [$block getInsts] {
 puts "eco: [dict size $base_cells] cells in the base layout"
 
 # Collect the spare cells by island and cell type
-set spares [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^spare_([a-z0-9_]+?)_\d{3}_(\w+)$} $name -> island cell]} {
-        dict lappend spares $island/$cell $inst
-    }
-}
+set spares [collect_spares $block]
 if {[dict size $spares] == 0} {
     error "eco: the base layout has no spare cells"
 }
@@ -77,69 +65,6 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-
-# Take a free spare of a cell type from an island, nearest to a point, and
-# free its inputs from the tie cell
-proc take_spare {island cell function {point ""}} {
-    set key $island/$cell
-    if {![dict exists $::spares $key]} {
-        error "eco: island $island holds no $cell"
-    }
-    set best ""
-    set best_distance inf
-    foreach inst [dict get $::spares $key] {
-        if {[lsearch -exact $::used $inst] >= 0} {
-            continue
-        }
-        set gap [expr {$point eq "" ? 0 : [distance [location $inst] $point]}]
-        if {$gap < $best_distance} {
-            set best $inst
-            set best_distance $gap
-        }
-    }
-    if {$best eq ""} {
-        error "eco: no free $cell left in island $island for $function"
-    }
-    lappend ::used $best
-    $best setDoNotTouch 0
-    foreach iterm [$best getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm isInputSignal] && [string match spare_*_tie* [$net getName]]} {
-            $net setDoNotTouch 0
-            $iterm disconnect
-            lappend ::touched $net
-        }
-    }
-    lassign [location $best] x y
-    lappend ::usage [list $function [$best getName] $island $cell \
-        [format %.2f [expr {double($x) / $::dbu}]] [format %.2f [expr {double($y) / $::dbu}]]]
-    return $best
-}
-
-# Take the free spare nearest to a point of any of the given cell types, in
-# any island
-proc take_nearest {cells function point} {
-    set best_island ""
-    set best_cell ""
-    set best_distance inf
-    dict for {key insts} $::spares {
-        lassign [split $key /] island type
-        if {[lsearch -exact $cells $type] < 0} {
-            continue
-        }
-        foreach inst $insts {
-            if {[lsearch -exact $::used $inst] < 0 && [distance [location $inst] $point] < $best_distance} {
-                set best_island $island
-                set best_cell $type
-                set best_distance [distance [location $inst] $point]
-            }
-        }
-    }
-    if {$best_island eq ""} {
-        error "eco: no free [join $cells { or }] left for $function"
-    }
-    take_spare $best_island $best_cell $function $point
-}
 
 # Carry a net towards a point through free spare buffers on the way, each
 # the one that gets closest to the point within 0.5 mm of the last
@@ -176,16 +101,6 @@ proc relay {net from to function} {
         incr hop
     }
     return $net
-}
-
-proc connect {inst pin net} {
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} {
-        lappend ::touched [$iterm getNet]
-        $iterm disconnect
-    }
-    $iterm connect $net
-    lappend ::touched $net
 }
 
 proc new_net {name} {
@@ -504,63 +419,13 @@ for {set chain 0} {$chain <= $scan_cfg_chain} {incr chain} {
 }
 close $report
 
-# Route again every net whose pins changed. The router cures antenna
-# violations with metal bridges only, since its diodes would add cells.
-proc route_nets {nets round} {
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental -congestion_report_file $::eco_dir/eco_$round.congestion.rpt
-    lassign [split $::signal_layers -] bottom_layer top_layer
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $::eco_dir/eco_$round.drc.rpt -verbose 1 -bridge_antennas
-}
-
 set touched [lsort -unique $touched]
 set rerouted [lmap net $touched {$net getName}]
 route_nets $touched 1
 
-# Mend antenna violations with the spare diode nearest the failing gate, and
-# route those nets again
-set violations [check_antennas -report_file $eco_dir/eco.antenna.rpt]
-puts "eco: $violations antenna violations after routing"
-if {$violations > 0} {
-    global_route -start_incremental
-    set mended {}
-    foreach name [lsort -unique $rerouted] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [check_antennas -net $name] == 0} {
-            continue
-        }
-        set sink ""
-        set far -1
-        set driver_point ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver_point [location [$iterm getInst]]
-            }
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal] && $driver_point ne ""} {
-                set gap [distance [location [$iterm getInst]] $driver_point]
-                if {$gap > $far} {
-                    set far $gap
-                    set sink $iterm
-                }
-            }
-        }
-        set diode [take_nearest diode_2 "antenna diode on $name" [location [$sink getInst]]]
-        connect $diode DIODE $net
-        lappend mended $net
-    }
-    route_nets $mended 2
-    lappend rerouted {*}[lmap net $mended {$net getName}]
-    set violations [check_antennas -report_file $eco_dir/eco.antenna.rpt]
-    puts "eco: $violations antenna violations after the spare diodes"
-}
+# Mend antenna violations with spare diodes
+lassign [mend_antennas $rerouted] violations mended
+lappend rerouted {*}$mended
 
 # Fail on any change of the base cells
 set changed 0
