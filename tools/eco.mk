@@ -27,3 +27,12 @@ define eco_equiv
 	$(MAKE) --no-print-directory equiv RTL_LIST=$(1) SYNTH_DIR=$(2) EQUIV_NETLIST=$(3) EQUIV_DIR=$(ECO_EQUIV_DIR) \
 	    EQUIV_CLOCK_GATES=as_enables EQUIV_BASE_STAGES=$(SYNTH_DIR)/stages EQUIV_RESET=4
 endef
+
+# The spare-diode test in one layout session on a copy of the ECO layout, as
+# one shell command that exits with the test's status. The router's own option
+# leaves the planted antenna violation uncured, and the test's lines are shown
+# whether it passes or fails.
+eco_diode_test = ( mkdir -p $(1); \
+    ECO_THREADS=$(ECO_THREADS) DIODE_TEST_DIR=$(1) DIODE_TEST_FAULT=$(2) DIODE_TEST_ROUTE_ARGS=-skip_antennas \
+    $(LAYOUT_RUN) eco/diode_test.tcl > $(1)/diode_test.log 2>&1; status=$$?; \
+    grep -E '^(eco|diode-test):' $(1)/diode_test.log; [ $$status -eq 0 ] || tail -1 $(1)/diode_test.log; exit $$status )
