@@ -83,19 +83,25 @@ ci-signoff:
 ci: ci-signoff ci-flow formal spare-test mask-test power-window power-window-shifted
 
 # Full sign-off of both revisions, each followed by the project's own checks
-# on its layout, one run at a time. Each step always runs, and the target
-# fails if any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# on its layout, one run at a time: both proofs of the base netlist (against
+# this RTL, and against release 1.1's with gates read as enables), the spare
+# report, the ECO and its proof, and the spare-diode test on a copy of the
+# ECO layout with its fault case. Each step always runs, and the target fails
+# if any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory final-equiv || status=1; \
+	$(MAKE) --no-print-directory release-equiv || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory spare-report || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-record || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory diode-test || status=1; \
+	$(MAKE) --no-print-directory diode-test-skip || status=1; \
 	exit $$status
 
 # Equivalence of the final base netlist with the RTL, in a folder of its own
