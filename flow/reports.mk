@@ -10,7 +10,7 @@ REPORT_CLOCKS := clk_core clk_cfg
 REPORT_SRAMS := u_chainer.u_head0.u_macro u_chainer.u_head1.u_macro u_chainer.u_charge0.u_macro \
     u_chainer.u_charge1.u_macro u_delay.u_line0.u_macro u_delay.u_line1.u_macro u_delay.u_line2.u_macro \
     u_delay.u_line3.u_macro
-CLOCK_SECTIONS := Tree|Sinks|Insertion delay|Skew|Slew|Summary
+CLOCK_SECTIONS := Tree|Clock gates|Sinks|Insertion delay|Skew|Slew|Summary
 SRAM_SECTIONS := Setup paths into the inputs|Setup paths from the read data|Margins|Summary
 
 # Run one report session and check its log and sections: script, report

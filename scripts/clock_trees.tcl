@@ -79,10 +79,14 @@ foreach clock [lmap item [all_clocks] {get_property $item name}] {
     set others {}
     set tree_pins [list $source]
     set drivers [list $source]
+    set owner [dict create [get_full_name $source] ""]
+    set gate_sinks [dict create]
+    set gate_info [dict create]
     set level 0
     while {[llength $drivers]} {
         set next {}
         foreach driver $drivers {
+            set driver_gate [dict get $owner [get_full_name $driver]]
             foreach load [pin_loads $driver] {
                 set cell [get_cells -of_objects $load]
                 set outputs {}
@@ -92,11 +96,27 @@ foreach clock [lmap item [all_clocks] {get_property $item name}] {
                     }
                 }
                 if {[llength $outputs]} {
-                    dict set cells [get_full_name $cell] $level
+                    set cell_name [get_full_name $cell]
+                    dict set cells $cell_name $level
                     lappend tree_pins $load {*}$outputs
                     lappend next {*}$outputs
+
+                    # A clock gate owns the sinks below it, through any buffers
+                    set gate $driver_gate
+                    if {[string match *dlclkp* [get_property $cell ref_name]]} {
+                        set gate $cell_name
+                        dict set gate_sinks $gate 0
+                        dict set gate_info $gate [list [get_property $cell ref_name] $level \
+                            [get_property $load arrival_max_rise] $driver_gate]
+                    }
+                    foreach output $outputs {
+                        dict set owner [get_full_name $output] $gate
+                    }
                 } elseif {[get_property $load is_register_clock]} {
                     dict set sinks [get_full_name $load] $level
+                    if {$driver_gate ne ""} {
+                        dict incr gate_sinks $driver_gate
+                    }
                 } else {
                     lappend others [get_full_name $load]
                 }
@@ -202,6 +222,28 @@ foreach clock [lmap item [all_clocks] {get_property $item name}] {
     foreach name $others {
         puts $report "    $name"
     }
+    puts $report ""
+    puts $report "Clock gates"
+    set gated 0
+    if {[dict size $gate_info]} {
+        puts $report [format "  %-52s %-26s %5s %6s %9s" "gate" "master" "level" "sinks" "arrival"]
+        foreach gate [lsort [dict keys $gate_info]] {
+            lassign [dict get $gate_info $gate] master gate_level arrival parent
+            set count [dict get $gate_sinks $gate]
+            if {$count == 0} {
+                error "clock trees: clock gate $gate of $clock drives no sink"
+            }
+            incr gated $count
+            puts $report [format "  %-52s %-26s %5d %6d %6.3f ns" $gate $master $gate_level $count $arrival]
+            if {$parent ne ""} {
+                puts $report "    behind $parent"
+            }
+        }
+        puts $report "  The level counts the cells from the port to the gate, the arrival is at its"
+        puts $report "  clock pin, and the sinks are the clock pins behind it, through any buffers."
+    }
+    puts $report [format "  %-36s %d" "gated sinks" $gated]
+    puts $report [format "  %-36s %d" "sinks on no gate" [expr {[dict size $sinks] - $gated}]]
     puts $report ""
     puts $report "Sinks"
     puts $report [format "  %-36s %d" "flop clock pins" [expr {[dict size $sinks] - $macro_pins}]]
