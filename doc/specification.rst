@@ -214,7 +214,7 @@ Resets
 Unit interfaces
 ---------------
 
-Every signal below is in the ``clk_core`` domain, except the crossing signals of the register port. Every unit has the clock input ``clk`` and the reset ``rst_n`` (asynchronous, active low), which the top drives from the synchronized resets of ``u_rst_core`` (``core_rst_n``) and ``u_rst_cfg`` (``cfg_rst_n``). ``u_bragg`` and ``u_regs`` also take ``scan_en`` for the test enable of their clock gates.
+Every signal below is in the ``clk_core`` domain, except the crossing signals of the register port. Every unit has the clock input ``clk`` and the reset ``rst_n`` (asynchronous, active low), which the top drives from the synchronized resets of ``u_rst_core`` (``core_rst_n``) and ``u_rst_cfg`` (``cfg_rst_n``). ``u_chainer``, ``u_bragg``, ``u_delay``, ``u_matcher``, ``u_output`` and ``u_regs`` also take ``scan_en`` for the test enable of their clock gates.
 
 Issued word
 ^^^^^^^^^^^
@@ -443,7 +443,7 @@ Each island of a planned function holds at least twice the count of each cell ty
 
 Every island holds ``diode_2`` cells for antenna repair and ``dlygate4sd3`` cells for hold. The placement density is 0.55, because the tree, repair and hold buffers add about two points to it and the register port and the matcher's input register must stay below 60% in a 100 um window.
 
-The ECO revision reconnects spare cells on the routed base, deletes the wires of every net whose pins change and routes those nets again. A metal-only change cannot resize the broadcast tree, so the base keeps at least 1.2 ns of setup slack at ss_100C_1v60 through the root of the broadcast tree. The term is about five gates deep, and the 1.0 ECO took 0.66 ns of the matcher loop even with free placement and resizing.
+The ECO revision reconnects spare cells on the routed base, deletes the wires of every net whose pins change and routes those nets again. A metal-only change cannot resize the broadcast tree. The metal-only ECO of release 1.1 took 2.86 ns through the root of the broadcast tree (``u_matcher.hit_valid``), so from release 1.2 the base keeps at least 3.4 ns of setup slack at ss_100C_1v60 through it: the clock-tree and global-route stages repair the paths through the root to 3.6 ns, and a base layout is accepted only once the ECO script has closed setup on it in the flow.
 
 Clocking and reset
 ------------------
@@ -500,7 +500,92 @@ Reset synchronizers
 Clock gates
 ^^^^^^^^^^^
 
-Every clock gate is a ``sky130_fd_sc_hd__sdlclkp_2`` in the ``clock_gate`` wrapper (instance ``u_cell``), with its test enable on ``scan_en`` so that every gated flop shifts. There are gates on the Bragg check datapath (``u_bragg.u_gate``, open while a fit or a template update runs), on each rarely written configuration register of ``u_regs`` (``CTRL``, ``CHAIN``, ``MATCH``, ``THRESH``, ``TMPL0``, ``TMPL1`` and ``CUT``, each open for its own write and during reset) and on the held read data (open for an access). No gate sits inside the matcher or chainer loop.
+Every clock gate is a ``sky130_fd_sc_hd__sdlclkp_2`` in the ``clock_gate`` wrapper (instance ``u_cell``), with its test enable on ``scan_en`` so that every gated flop shifts. Synthesis infers no gate. Every gate added in release 1.2, and every gate of a configuration register, is open while its domain is in reset. The two gates of the first release on flops without a reset, the Bragg check datapath and the held read data, open only for their own loads, since those flops are loaded before they are read. No gate stands on a port register, a synchronizer, a crossing register or an SRAM clock pin.
+
+Design change after the freeze. Release 1.2 adds the gates from the chainer's maps down in the table below to a design whose RTL was frozen for the first release. The reason is the power of the standard cells: on the sustained workload release 1.1 drew 52.6 mW in them (flops 27.2 mW, clock tree 17.1 mW, logic 8.3 mW), and 5,056 flops that hold their value in most cycles were clocked in every cycle behind a hold multiplexer. Release 1.2 holds the standard cells to at most 32 mW. The function does not change: every gated register keeps its load condition in the RTL, so that its next state equals release 1.1's with the gate read as an enable, and the interface is the same. The SRAM clocks stay ungated, since the macro's own control already gates its internals by chip select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 10 52
+
+   * - Group (instances)
+     - Gates
+     - Registers a gate
+     - Enable
+   * - Bragg check datapath (``u_bragg.u_gate``)
+     - 1
+     - 586
+     - A fit starts, a read or decision step runs, or a template update starts or steps
+   * - ``u_regs`` configuration registers (``u_gate_ctrl``, ``u_gate_chain``, ``u_gate_match``, ``u_gate_thresh``, ``u_gate_tmpl0``, ``u_gate_tmpl1``, ``u_gate_cut``)
+     - 7
+     - 3, 24, 17, 6, 32, 32, 32
+     - A write of the register, or reset
+   * - ``u_regs`` held read data (``u_gate_rdata``)
+     - 1
+     - 32
+     - A register access
+   * - Chainer open map, a word of 32 heads (``u_chainer.g_open_word[0:15].u_gate``)
+     - 16
+     - 32
+     - Any head of the word is opened or closed, as destination or source of a chain step or by a close, or reset
+   * - Chainer age map, a word of 16 heads (``u_chainer.g_age_word[0:31].u_gate``)
+     - 32
+     - 32
+     - Any head of the word is opened, the age step of the live tick, or reset
+   * - Chainer home map, a word of 32 homes (``u_chainer.u_homes.g_word[0:31].u_gate``)
+     - 32
+     - 32
+     - A home of the word is taken or released, a new epoch, or reset
+   * - Chainer slot stage (``u_chainer.u_gate_slot``)
+     - 1
+     - 213
+     - The first cycle of a slot, or reset
+   * - Chainer update stage (``u_chainer.u_gate_update``)
+     - 1
+     - 121
+     - The second cycle of a slot, or reset
+   * - Chainer charge register (``u_chainer.u_gate_charge``)
+     - 1
+     - 32
+     - A charge read is pending, or reset
+   * - Chainer end queue, an entry (``u_chainer.u_queue.g_entry[0:7].u_gate``)
+     - 8
+     - 35
+     - A push into the entry, or reset
+   * - Delay-line pending words (``u_delay.g_word[0:7].u_gate``)
+     - 8
+     - 37
+     - The issued word is loaded into the pending slot, or reset
+   * - Delay-line pending home tags (``u_delay.g_tag[0:7].u_gate``)
+     - 8
+     - 10
+     - The slot's home tag is loaded, or reset
+   * - Delay-line replayed word (``u_delay.u_gate_replay``)
+     - 1
+     - 47
+     - The second cycle of a slot, or reset
+   * - Matcher end point: end channel and tick, home, ring, scale (``u_matcher.g_entry[0:23].u_entry.u_gate``)
+     - 24
+     - 49
+     - Allocation of the entry, or reset
+   * - Matcher cluster: count, charge, channel and tick extent (``u_matcher.g_entry[0:23].u_entry.u_gate_cluster``)
+     - 24
+     - 46
+     - Allocation of the entry, the entry wins a hit, or reset
+   * - Matcher pending allocation (``u_matcher.u_gate_pending``)
+     - 1
+     - 39
+     - An allocation is pending, or reset
+   * - Output queue slots (``u_output.g_queue[0:1].u_gate``, ``u_output.u_gate_last``)
+     - 3
+     - 64
+     - A record is written into the slot or moves into it, or reset
+   * - All
+     - 169
+     - 6,904 of 8,245 flops
+     -
+
+The register counts are those of the synthesized netlist. The matcher entry's state stays on the free clock behind its hold multiplexer. The clock-tree report of the layout lists every gate with the sinks behind it.
 
 Scan
 ^^^^
