@@ -119,3 +119,40 @@ own-checks own-checks-faults:
 	echo "$@: every check passed"
 
 .PHONY: own-checks own-checks-faults xcheck trace-match $(OWN_CHECKS) $(OWN_FAULTS)
+
+# The layout tool's own power analysis of the final layout, at the typical
+# corner, from a dump of the final netlist's simulation: the quiet test as a
+# low rate, and the workload over sign-off's power window as the sustained
+# rate. The dump's time step is 1 ps.
+FLOW_POWER_DIR = $(BUILD)/power
+FLOW_POWER_DB = $(PNR_DIR)/7_final.odb
+FLOW_POWER_SPEF = $(HANDOFF_DIR)/$(TOP).tt_025C_1v80.spef
+FLOW_POWER_FROM_NS = $(shell awk -F'= *' '$$1 ~ /^from_ns/ {print $$2}' $(SIGNOFF_CONFIG))
+FLOW_POWER_TO_NS = $(shell awk -F'= *' '$$1 ~ /^to_ns/ {print $$2}' $(SIGNOFF_CONFIG))
+
+# Simulate with a dump and take the power: name, test, read arguments
+define flow_power
+	@mkdir -p $(FLOW_POWER_DIR)/$(1)
+	@rm -f $(FLOW_POWER_DIR)/$(1)/power.txt
+	python3 scripts/run_bench.py --bench-lines --name flow-power-$(1) --work $(FLOW_POWER_DIR)/$(1) --netlist $(CHECK_NETLIST) \
+	    -- $(CHECK_SIM_NETLIST) --top godwit_trg_tb $(CHECK_TB) +test=$(2) +period_ns=12.0 \
+	    -vcd $(FLOW_POWER_DIR)/$(1)/dump.vcd
+	POWER_THREADS=$(CHECK_THREADS) POWER_DB=$(FLOW_POWER_DB) POWER_SPEF=$(FLOW_POWER_SPEF) \
+	    POWER_VCD=$(FLOW_POWER_DIR)/$(1)/dump.vcd POWER_SCOPE=godwit_trg_tb/dut POWER_NAME=$(1) \
+	    POWER_READ_ARGS="$(3)" POWER_REPORT=$(FLOW_POWER_DIR)/$(1)/power.txt \
+	    $(LAYOUT_RUN) scripts/flow_power.tcl > $(FLOW_POWER_DIR)/$(1)/power.log 2>&1 || \
+	    { rm -f $(FLOW_POWER_DIR)/$(1)/power.txt; tail -20 $(FLOW_POWER_DIR)/$(1)/power.log; exit 1; }
+	@rm -f $(FLOW_POWER_DIR)/$(1)/dump.vcd
+	@grep '^flow power:' $(FLOW_POWER_DIR)/$(1)/power.log
+endef
+
+flow-power: flow-power-quiet flow-power-workload
+
+flow-power-quiet: $(FLOW_POWER_DB) $(FLOW_POWER_SPEF)
+	$(call flow_power,quiet,quiet,)
+
+flow-power-workload: $(FLOW_POWER_DB) $(FLOW_POWER_SPEF)
+	@test -n "$(FLOW_POWER_FROM_NS)" -a -n "$(FLOW_POWER_TO_NS)" || { echo "flow-power: no power window in $(SIGNOFF_CONFIG)"; exit 1; }
+	$(call flow_power,workload,workload,-begin_time $(FLOW_POWER_FROM_NS)000 -end_time $(FLOW_POWER_TO_NS)000)
+
+.PHONY: flow-power flow-power-quiet flow-power-workload
