@@ -85,7 +85,8 @@ ci: ci-signoff ci-flow formal spare-test mask-test power-window power-window-shi
 # Full sign-off of both revisions, each followed by the project's own checks
 # on its layout, one run at a time: both proofs of the base netlist (against
 # this RTL, and against release 1.1's with gates read as enables), the spare
-# report, the ECO and its proof, and the spare-diode test on a copy of the
+# report, the layout tool's power analysis of the quiet test and the
+# workload, the ECO and its proof, and the spare-diode test on a copy of the
 # ECO layout with its fault case. Each step always runs, and the target fails
 # if any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -95,6 +96,7 @@ signoff: final
 	$(MAKE) --no-print-directory final-equiv || status=1; \
 	$(MAKE) --no-print-directory release-equiv || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory flow-power || status=1; \
 	$(MAKE) --no-print-directory spare-report || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
