@@ -532,7 +532,7 @@ Design change after the freeze. Release 1.2 adds the gates from the chainer's ma
      - 32
      - 32
      - Any head of the word is opened, the age step of the live tick, or reset
-   * - Chainer home map, a word of 32 homes (``u_chainer.u_homes.g_word[0:31].u_gate``)
+   * - Chainer home map, a word of 16 homes (``u_chainer.u_homes.g_word[0:31].u_gate``)
      - 32
      - 32
      - A home of the word is taken or released, a new epoch, or reset
