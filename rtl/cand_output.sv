@@ -3,7 +3,6 @@
 module cand_output (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
 
     // Records from the matcher
     input  logic        rec_valid,
@@ -47,7 +46,7 @@ module cand_output (
 
     // Reset the port slot so that the pins never carry an unknown value
     logic [63:0] port_data;
-    logic [DEPTH-2:0][63:0] queue_data;
+    logic [63:0] queue_data [DEPTH-1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -60,18 +59,8 @@ module cand_output (
     end
 
     // Queue slot k holds FIFO position k + 1
-    // Each queue slot is clocked only when it loads
     for (genvar slot = 0; slot < DEPTH - 2; slot++) begin : g_queue
-        logic slot_clk;
-
-        clock_gate u_gate (
-            .clk         (clk),
-            .enable      (write_slot[slot+1] || (pop && slot_valid[slot+2]) || !rst_n),
-            .test_enable (scan_en),
-            .gated_clk   (slot_clk)
-        );
-
-        always_ff @(posedge slot_clk) begin
+        always_ff @(posedge clk) begin
             if (write_slot[slot+1]) begin
                 queue_data[slot] <= rec_data;
             end else if (pop && slot_valid[slot+2]) begin
@@ -80,16 +69,7 @@ module cand_output (
         end
     end
 
-    logic last_clk;
-
-    clock_gate u_gate_last (
-        .clk         (clk),
-        .enable      (write_slot[DEPTH-1] || !rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (last_clk)
-    );
-
-    always_ff @(posedge last_clk) begin
+    always_ff @(posedge clk) begin
         if (write_slot[DEPTH-1]) begin
             queue_data[DEPTH-2] <= rec_data;
         end

@@ -305,7 +305,6 @@ module godwit_trg #(
     cand_output u_output (
         .clk         (clk_core),
         .rst_n       (core_rst_n),
-        .scan_en     (scan_en),
         .rec_valid   (rec_valid),
         .rec_ready   (rec_ready),
         .rec_data    (rec_data),
