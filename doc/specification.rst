@@ -214,7 +214,7 @@ Resets
 Unit interfaces
 ---------------
 
-Every signal below is in the ``clk_core`` domain, except the crossing signals of the register port. Every unit has the clock input ``clk`` and the reset ``rst_n`` (asynchronous, active low), which the top drives from the synchronized resets of ``u_rst_core`` (``core_rst_n``) and ``u_rst_cfg`` (``cfg_rst_n``). ``u_chainer``, ``u_bragg``, ``u_delay``, ``u_matcher``, ``u_output`` and ``u_regs`` also take ``scan_en`` for the test enable of their clock gates.
+Every signal below is in the ``clk_core`` domain, except the crossing signals of the register port. Every unit has the clock input ``clk`` and the reset ``rst_n`` (asynchronous, active low), which the top drives from the synchronized resets of ``u_rst_core`` (``core_rst_n``) and ``u_rst_cfg`` (``cfg_rst_n``). ``u_chainer``, ``u_bragg``, ``u_delay``, ``u_matcher`` and ``u_regs`` also take ``scan_en`` for the test enable of their clock gates.
 
 Issued word
 ^^^^^^^^^^^
@@ -576,16 +576,12 @@ Design change after the freeze. Release 1.2 adds the gates from the chainer's ma
      - 1
      - 39
      - An allocation is pending, or reset
-   * - Output queue slots (``u_output.g_queue[0:1].u_gate``, ``u_output.u_gate_last``)
-     - 3
-     - 64
-     - A record is written into the slot or moves into it, or reset
    * - All
-     - 169
-     - 6,904 of 8,245 flops
+     - 166
+     - 6,712 of 8,245 flops
      -
 
-The register counts are those of the synthesized netlist. The matcher entry's state stays on the free clock behind its hold multiplexer. The clock-tree report of the layout lists every gate with the sinks behind it.
+The register counts are those of the synthesized netlist. The matcher entry's state stays on the free clock behind its hold multiplexer. The output queue's slots stay on the free clock as well, because the candidate port's ready reaches them, which makes them port registers. The clock-tree report of the layout lists every gate with the sinks behind it.
 
 Scan
 ^^^^
