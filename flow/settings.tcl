@@ -90,7 +90,11 @@ set place_density 0.55
 # Clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_max_skew 0.25
+# With 166 gates the tree builder balanced gated against free branches with
+# chains of single-fanout buffers: at 0.25 ns it built 1,374 buffers in 11 to
+# 14 levels, 176 of them in such chains. At 0.40 ns it built 1,006 in 9 to
+# 11 levels, with 23, and the port registers stay within 90 ps of the mean.
+set cts_max_skew 0.40
 set cts_max_sink_slew 0.20
 set hold_margin 0.10
 set setup_margin 0.0
