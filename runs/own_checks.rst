@@ -132,3 +132,42 @@ Not checked
   reset lengths of 400 ns. It samples on falling clock edges, where every
   control output, coming from a register, holds the value that the next
   rising edge takes.
+
+Release 1.2
+-----------
+
+Release 1.2 adds checks of its own, each seen to fail on a bad input once.
+The fault cases below ran on the base layout of commit 60074f9 in the
+working build, the same RTL and flow as run 09's clean clone.
+
+============================ ==========================================================================
+Check                        Bad input and its failure
+============================ ==========================================================================
+``utilization-small-core``   A floorplan DEF with a tenth of the rows dropped: ``floorplan core 2884.200
+                             x 1729.920 um, frozen at 2884.200 x 1923.040 um``
+``power-window-shifted``     The window monitor's edges moved by one cycle: ``from_ns is 37218, the run
+                             gives 37230``, and three more of both configurations
+``diode-test-skip``          The spare-diode test with the ECO script's diode step skipped fails on the
+                             planted net's violation (run 09 record)
+``flow-power``               A dump scope that the dump does not hold (``godwit_trg_tb/nodut``): the
+                             layout tool stops with ``STA-0800 ... the file has no scope``, and the
+                             script also fails where a pin of the layout gets no activity
+``run_bench.py``             With ``--bench-lines``, a run of an unknown test: ``CHECK bench-lines-fault
+  ``--bench-lines``          FAIL the testbench printed BENCH FAIL``
+``power_parts.py``           A sign-off folder without ``report.json``: ``power parts: FAIL, no file
+                             .../report.json``
+============================ ==========================================================================
+
+The fault cases of the earlier checks failed as before, with these lines::
+
+    scan-shift-cut: failed as expected: chain 3 (616 mismatches from bit 3)
+    xcheck-forced: failed as expected: 1 unknown samples, first cand_valid at 6960.0 ns
+    port-skew-shifted: failed as expected: tt_025C_1v80: u_ingress.u_skid0.count[0]$_DFF_PP0_/CLK
+        lies -2288 ps from the mean arrival of clk_core, outside 500 ps
+    trace-match-moved: failed as expected: record 10: expected 9a021e2004e40623 at cycle 11111,
+        got 9a021e2004e40623 at cycle 11110
+
+The clock-gate section of the clock-tree report fails where a gate drives
+no sink; no layout has given it that input, so that failure has not been
+seen. The power-by-part table's check that the parts add up to sign-off's
+totals has not been seen to fail either.

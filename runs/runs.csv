@@ -29,3 +29,9 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 08,signoff_eco,0.000,0.000,0.681,0.091,,0,570196,59310,clean clone of 0ffbad5; ECO SIGNOFF PASS with --record; metal-only with no cell changed
 08,release,0.000,0.000,1.420,0.091,,0,570196,59310,make release on f3b41b1 with the build of the clean run; base SIGNOFF PASS at the release bars
 08,release_eco,0.000,0.000,0.681,0.091,,0,570196,59310,make release on f3b41b1 with the build of the clean run; ECO SIGNOFF PASS at the release bars
+09,base_judged,0.000,0.000,1.270,0.080,,,,,first layout of db8d555 (maps and end points gated) before the root repair existed; root 2.654 ns; trial ECO not run; cell power 32.04 mW (sign-off --only power over the window); rejected on the root slack and the power; figures from the working notes since its build was lost with its machine
+09,base_judged,0.000,0.000,0.589,0.106,,0,558391,59232,flow at 7_final of dc66e25 (queue and tag gates; loop fields behind hold muxes); root 4.766 ns; trial ECO setup +0.584 ns with root 1.494 ns; cell power 29.57 mW (sign-off --only power over the window)
+09,base_judged,0.000,0.000,0.208,0.121,,0,578290,60829,flow at 7_final of a392dba (cluster fields gated per entry); root 4.379 ns; trial ECO setup +0.205 ns with root 1.546 ns; cell power 25.75 mW (sign-off --only power over the window)
+09,base_judged,0.000,0.000,0.443,0.105,,0,568572,60971,flow at 7_final of 993dd3f (a392dba with packed arrays); root 4.536 ns; trial ECO setup +0.440 ns with root 1.637 ns; cell power 25.91 mW (sign-off --only power over the window); gates on the output queue's slots, which are port registers, so not taken
+09,base_judged,0.000,0.000,1.116,0.110,,0,575234,60157,flow at 7_final of 60074f9 (993dd3f with the output queue back on the free clock); root 4.175 ns; trial ECO setup +1.116 ns with root 1.468 ns; cell power 28.08 mW (sign-off --only power over the window); clock tree of 1374 buffers in 11 to 14 levels, 176 in single-fanout chains
+09,base_judged,0.000,0.000,0.811,0.107,,0,568334,59552,flow at 7_final of 0b6469a (60074f9 with the tree's skew bound at 0.40 ns); root 4.409 ns; trial ECO setup +0.806 ns with root 1.656 ns; cell power 26.09 mW (sign-off --only power over the window); tree of 1006 buffers in 9 to 11 levels; chosen base
