@@ -129,8 +129,10 @@ $(RTL_1_1_DIR)/synth/$(TOP).v: $(RTL_1_1_DIR)/files.f tools/synth.tcl flow/setti
     constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS)
 	$(call eco_synth,$(RTL_1_1_DIR)/synth,$(RTL_1_1_DIR)/files.f)
 
+# The netlist is taken as it stands (-o): with SYNTH_DIR pointing at release
+# 1.1's synthesis, make would otherwise lay the base out again from stage 1.
 release-equiv: $(RTL_1_1_NETLIST) $(RTL_1_1_DIR)/synth/$(TOP).v
-	$(MAKE) --no-print-directory equiv RTL_LIST=$(RTL_1_1_DIR)/files.f SYNTH_DIR=$(RTL_1_1_DIR)/synth \
+	$(MAKE) --no-print-directory -o $(RTL_1_1_NETLIST) equiv RTL_LIST=$(RTL_1_1_DIR)/files.f SYNTH_DIR=$(RTL_1_1_DIR)/synth \
 	    EQUIV_NETLIST=$(RTL_1_1_NETLIST) EQUIV_DIR=$(shell readlink -f $(BUILD))/equiv_1_1 \
 	    EQUIV_CLOCK_GATES=as_enables EQUIV_BASE_STAGES=$(SYNTH_DIR)/stages EQUIV_RESET=4
 
