@@ -1,11 +1,11 @@
 Godwit-TRG integration notes
 ============================
 
-Godwit-TRG is a hard block with one flat level, ``godwit_trg``, built in sky130hd with eight SRAM macros of the kit. It is delivered in two revisions. The base revision is the frozen RTL of the first release, and its base layers hold spare cells. The ECO revision adds the integral ceiling of ``THRESH[29:24]`` by a metal-only change of the routed base layout, made from those spare cells. Both have the same outline, pins, macros, supply straps, clock tree and front-end layers, so you can place either one in the same spot of the chip, and the ECO needs new metal and via masks only.
+Godwit-TRG is a hard block with one flat level, ``godwit_trg``, built in sky130hd with eight SRAM macros of the kit. It is delivered in two revisions. The base revision is the frozen RTL of the first release with the clock gates of release 1.2, which change no register's next state, and its base layers hold spare cells. The ECO revision adds the integral ceiling of ``THRESH[29:24]`` by a metal-only change of the routed base layout, made from those spare cells. Both have the same outline, pins, macros, supply straps, clock tree and front-end layers, so you can place either one in the same spot of the chip, and the ECO needs new metal and via masks only.
 
 The die is 2904.44 um by 1944.80 um (5,648,555 um2) with the long edge north, and the core is 2884.20 um by 1923.04 um. The outline was sized for 45% utilization at the RTL freeze of the first release, and since release 1.2 it is frozen as the block's footprint in the chip, so later netlists do not change it. The hit streams and the candidate stream have their pins on the north edge, and the register port, clocks, resets and scan pins are on the west edge. Signals are routed on met1 to met4, and met5 carries only the power straps, whose ends on the west and east edges are the supply pins.
 
-The function, ports and registers are given in the Godwit-TRG interface, and the floorplan, clocking and scan are derived in the Godwit-TRG specification. The figures below come from release 1.1, run 08, unless another run is named.
+The function, ports and registers are given in the Godwit-TRG interface, and the floorplan, clocking and scan are derived in the Godwit-TRG specification. The figures below come from release 1.2, run 09, unless another run is named.
 
 Views
 -----
@@ -77,15 +77,58 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAMs. Its pins are horizontal met5 straps 3.2 um wide that reach both the west and east die edges, with ``VDD`` and ``VSS`` alternating every 28 um. There are 35 ``VDD`` straps at y = 24.88 + 56 k um and 34 ``VSS`` straps at y = 52.88 + 56 k um. You must connect the chip's met5 straps to both ends of every strap, which is where sign-off feeds the supplies. Feeding one end only doubles the longest path along a strap to the full width of the block.
 
-The static IR drop is measured from these 138 feed points, on the activity of the sustained workload with every SRAM at 8 mW. The worst drop of both rails lies at ``u_chainer.u_head1.u_macro``, at x = 1090 um and y = 1325 um.
+The static IR drop is measured from these 138 feed points, on the activity of the sustained workload with every SRAM at 8 mW. The worst drop of both rails lies at ``u_delay.u_line0.u_macro`` for ``VDD`` (x = 1155 um, y = 260 um) and ``u_delay.u_line2.u_macro`` for ``VSS`` (x = 1155 um, y = 758 um).
 
-================================ ================ ================
-Figure                           Base             ECO
-================================ ================ ================
-Power, workload                  150.8 mW         150.8 mW
-Worst static drop, ``VDD``       0.51% (9.12 mV)  0.51% (9.12 mV)
-Worst static drop, ``VSS``       0.52% (9.38 mV)  0.52% (9.39 mV)
-================================ ================ ================
+Sign-off takes the power of the sustained workload over its streaming part, from the clock edge that takes the first hit to the edge that takes the last one (37,218 ns to 336,642 ns of the testbench's workload run, 24,952 cycles at 12.0 ns), so that idle cycles before and after do not lower the average.
+
+================================ =============== ===============
+Figure (sign-off, run 09)        Base            ECO
+================================ =============== ===============
+Power, sustained workload        124.23 mW       124.27 mW
+of which SRAM allowance (limits) 64.00 mW        64.00 mW
+of which SRAM view               34.14 mW        34.14 mW
+of which flops                   7.59 mW         7.59 mW
+of which clock tree              9.15 mW         9.16 mW
+of which logic                   9.35 mW         9.38 mW
+Standard cells                   26.09 mW        26.13 mW
+Worst static drop, ``VDD``       0.43% (7.83 mV) 0.43% (7.83 mV)
+Worst static drop, ``VSS``       0.45% (8.10 mV) 0.45% (8.10 mV)
+================================ =============== ===============
+
+The two SRAM lines are not a measurement. The allowance is the 8 mW a macro that the limits add for power and IR drop, and the view line is the kit's typical view, which charges the same energy on every edge of both clock pins whatever the chip select, so it does not fall when a macro is idle. The SRAM clocks are not gated, because the macro's own control already gates its internals by chip select.
+
+At a low rate the block draws less. The layout tool's own power analysis of the base layout (``make flow-power``, run 09) read a simulation dump of the final netlist at tt_025C_1v80, with the SRAMs' view alone and no allowance:
+
+============================ ========== ================
+Figure (layout tool, run 09) Quiet test Workload, window
+============================ ========== ================
+Flops                        6.38 mW    7.60 mW
+Clock tree                   8.66 mW    9.19 mW
+Logic                        3.98 mW    8.56 mW
+Standard cells               19.01 mW   25.35 mW
+SRAM view                    34.14 mW   34.14 mW
+============================ ========== ================
+
+The quiet test is the testbench's run of tick markers, idle and disabled streams, flushes and ageing cases (``+test=quiet``, 69,853 cycles), in which few hits arrive. Its standard cells draw 19.01 mW, of which the free-running part of the clock tree and the ungated flops are most. The same analysis of the workload over sign-off's window reads 25.35 mW, against sign-off's 26.09 mW. Add 8 mW a macro for the SRAMs, as the limits do, at any rate.
+
+The clocks of 6,712 of the 8,245 flops are gated. Each gate is a ``sky130_fd_sc_hd__sdlclkp`` cell in front of one group of registers, with ``scan_en`` on its test enable, so that every flop shifts in scan mode. The specification's clock-gate table gives each group, its register count and its enable; the clock-tree report (``make reports``) lists every gate with its sinks.
+
+============================================= ===== =====================
+Group                                         Gates Registers a gate
+============================================= ===== =====================
+Chainer open map, words of 32 heads           16    32
+Chainer age map, words of 16 heads            32    32
+Chainer home map, words of 16 homes           32    32
+Chainer slot, update and charge stages        3     213, 121, 32
+Chainer end queue entries                     8     35
+Delay-line pending words and home tags        16    37 and 10
+Delay-line replayed word                      1     47
+Matcher end points, one a entry               24    49
+Matcher clusters, one a entry                 24    46
+Matcher pending allocation                    1     39
+Bragg check datapath (since release 1.0)      1     586
+Register file (since release 1.0)             8     3 to 32
+============================================= ===== =====================
 
 The block is held to 3% on each rail. The drop of the chip's grid up to the block's pins adds to it, so the chip must keep its own share within the rest of the budget.
 
@@ -159,7 +202,7 @@ What the neighbours must meet:
 - The hit finders abut the block. They must launch ``hit*_data`` and ``hit*_valid`` from a register and bring them to the pins within 4.8 ns of the ``clk_core`` edge, and must capture ``hit*_ready`` with at most 4.8 ns from the pin.
 - The link formatter lies across the chip. It has 5.4 ns on each side of the candidate stream, wire included.
 - The minimum delays are 0 ns, so each side meets hold on its own.
-- The budgets count from the mean arrival of ``clk_core`` at the block's port registers, so any skew between that arrival and the clock at your registers comes out of your side. The ``clk_core`` port registers lie within 0.098 ns (base) and 0.103 ns (ECO) of their mean arrival at ss_100C_1v60 in func mode.
+- The budgets count from the mean arrival of ``clk_core`` at the block's port registers, so any skew between that arrival and the clock at your registers comes out of your side. The ``clk_core`` port registers lie within 0.104 ns (base) and 0.104 ns (ECO) of their mean arrival at ss_100C_1v60 in func mode. None of them has a clock gate.
 - Every port has a buffer next to its pin. A wire load beyond 10 fF (25 fF on the candidate stream) must be counted in your side of the budget.
 
 Clock trees
@@ -170,18 +213,20 @@ Each clock has its own tree from its pin. The insertion delay is the arrival of 
 ============ ============== ========== ====== =================== ======== =========
 Clock        Corner         Revision   Sinks  Insertion min / max Skew     Sink slew
 ============ ============== ========== ====== =================== ======== =========
-``clk_core`` ss_100C_1v60   base       8,228  3.714 / 3.996 ns    0.281 ns 0.198 ns
-``clk_core`` ss_100C_1v60   ECO        8,228  3.720 / 4.009 ns    0.289 ns 0.198 ns
-``clk_core`` ff_n40C_1v95   base       8,228  1.367 / 1.483 ns    0.116 ns 0.085 ns
-``clk_core`` ff_n40C_1v95   ECO        8,228  1.368 / 1.486 ns    0.118 ns 0.085 ns
-``clk_cfg``  ss_100C_1v60   base       83     1.040 / 1.052 ns    0.012 ns 0.125 ns
-``clk_cfg``  ss_100C_1v60   ECO        83     1.043 / 1.055 ns    0.012 ns 0.125 ns
-``clk_cfg``  ff_n40C_1v95   both       83     0.394 / 0.399 ns    0.005 ns 0.055 ns
+``clk_core`` ss_100C_1v60   base       8,227  3.925 / 4.417 ns    0.492 ns 0.192 ns
+``clk_core`` ss_100C_1v60   ECO        8,227  3.927 / 4.417 ns    0.490 ns 0.192 ns
+``clk_core`` ff_n40C_1v95   base       8,227  1.415 / 1.600 ns    0.185 ns 0.083 ns
+``clk_core`` ff_n40C_1v95   ECO        8,227  1.415 / 1.600 ns    0.185 ns 0.083 ns
+``clk_cfg``  ss_100C_1v60   base       83     1.169 / 1.185 ns    0.016 ns 0.144 ns
+``clk_cfg``  ss_100C_1v60   ECO        83     1.173 / 1.191 ns    0.018 ns 0.146 ns
+``clk_cfg``  ff_n40C_1v95   base       83     0.439 / 0.444 ns    0.005 ns 0.063 ns
 ============ ============== ========== ====== =================== ======== =========
 
-The sinks include the 46 spare flops on ``clk_core`` and the 4 on ``clk_cfg``, which the tree builder clocks like the other flops. The ECO revision keeps every cell of both trees and its sinks, and the ceiling registers are spare flops that were sinks already. On the extracted wires its insertion delays differ from the base by at most 13 ps. The tree of ``clk_core`` holds 568 buffers and 9 clock gates in 9 to 14 levels, and its worst slew at any pin is 0.431 ns at ss_100C_1v60, against the limit of 0.75 ns. The tree of ``clk_cfg`` holds 11 buffers in 3 levels.
+The sinks include the 45 spare flops on ``clk_core`` and the 4 on ``clk_cfg``, which the tree builder clocks like the other flops. The ECO revision keeps every cell of both trees and its sinks, and the ceiling registers are spare flops that were sinks already. On the extracted wires its insertion delays differ from the base by at most 4 ps on ``clk_core`` and 6 ps on ``clk_cfg``. The tree of ``clk_core`` holds 1,006 buffers and 166 clock gates in 9 to 11 levels, and its worst slew at any pin is 0.468 ns at ss_100C_1v60, against the limit of 0.75 ns. The tree of ``clk_cfg`` holds 11 buffers in 3 levels.
 
-Among flops alone the skew of ``clk_core`` is 0.276 ns at ss_100C_1v60. The setup skew that ``report_clock_skew`` gives (2.651 ns) pairs a flop with the clock pin of a clock gate near the root, so it measures the gate's enable check and not the tree.
+Since release 1.2, 6,712 of the 8,227 sinks of ``clk_core`` sit behind a clock gate. The gates stand 5 to 9 cells from the pin, most at 6 or 7, a median of 16 um from the centroid of their flops, and the clock-tree report lists each with its level, its arrival and its sinks. Against release 1.1 the tree has 438 more buffers, since each gate's group gets its own leaves, and 0.2 ns more insertion delay at its mean at ss, since the gate is one more stage; its deepest branches are three cells shorter. Its power on the sustained workload fell from 17.25 mW to 9.15 mW.
+
+Among flops alone the skew of ``clk_core`` is 0.338 ns at ss_100C_1v60. The tree builder holds the gated and free branches within 0.40 ns of each other, and the port registers within 90 ps of the mean arrival (see Port timing). The setup skew that ``report_clock_skew`` gives (2.397 ns) pairs a flop with the clock pin of a clock gate near the root, so it measures the gate's enable check and not the tree.
 
 Register port
 -------------
@@ -233,24 +278,27 @@ In shift mode ``test_mode`` bypasses the reset synchronizers, so the reset pins 
 Spare cells
 -----------
 
-The base layers hold 770 spare cells and 111 tie cells in 38 islands, 1.5% of the 58,429 cells of the final base layout. They let you make the ceiling ECO, or a late fix of its size, on the metal and via masks alone. Every spare is named ``spare_ISLAND_NNN_CELL`` (for example ``spare_m_012_a21o_1``) and every tie cell ``spare_ISLAND_tieN``, and all are placed ``FIXED`` in the DEF. ``make spare-report`` lists each spare with its cell and position from the final DEF (``build/reports/spares.txt``), and checks that every island of a planned function holds at least twice the cells that the trial netlist of the ceiling ECO needs there (``eco/trial_netlist.v``).
+The base layers hold 788 spare cells and 112 tie cells in 38 islands, 1.53% of the 58,652 logic cells of the final base layout. They let you make the ceiling ECO, or a late fix of its size, on the metal and via masks alone. Every spare is named ``spare_ISLAND_NNN_CELL`` (for example ``spare_m_012_a21o_1``) and every tie cell ``spare_ISLAND_tieN``, and all are placed ``FIXED`` in the DEF. ``make spare-report`` lists each spare with its cell and position from the final DEF (``build/reports/spares.txt``), and checks that every island of a planned function holds at least twice the cells that the trial netlist of the ceiling ECO needs there (``eco/trial_netlist.v``).
 
 ========= ============== ===== ===== ===================================================================
 Island    Centre (um)    Cells Ties  Use
 ========= ============== ===== ===== ===================================================================
-``m``     1477.1, 1417.1 132   23    Ceiling registers (12 ``sdfstp``), term, broadcast root driver, taps of
+``m``     1478.4, 1098.9 132   23    Ceiling registers (12 ``sdfstp``), term, broadcast root driver, taps of
                                      the matcher's input register, which a 60 um region keeps beside it
-``r``     253.5, 1564.0  68    13    Address taps and decode, ID byte and ceiling read-back into the read data
-``e``     623.8, 1604.8  9     1     Tap of the THRESH clock gate's enable
-``s0``    24.8, 1653.8   32    3     Repeater stop at the held write data
-``s1``    363.9, 1599.4  32    3     Repeater stop
-``s2``    707.5, 1542.2  32    3     Repeater stop
-``s3``    1049.3, 1534.1 32    3     Repeater stop, 0.47 mm before ``m``
-``c``     54.3, 1637.4   13    2     Two spare flops of each reset kind on ``clk_cfg``, beside ``u_cfg``
+``r``     372.1, 1583.0  68    13    Address taps and decode, ID byte and ceiling read-back into the read data
+``e``     604.4, 1678.2  9     1     Tap of the THRESH clock gate's enable
+``s0``    75.4, 1653.8   32    3     Repeater stop at the held write data
+``s1``    362.5, 1539.5  32    3     Repeater stop
+``s2``    645.8, 1534.1  32    3     Repeater stop
+``s3``    935.6, 1109.8  32    3     Repeater stop
+``s4``    1218.1, 1112.5 32    3     Repeater stop, 0.27 mm before ``m``
+``c``     156.9, 1653.8  13    2     Two spare flops of each reset kind on ``clk_cfg``, beside ``u_cfg``
 ``gI_J``  see below      14    2     One spare flop on ``clk_core`` each, ``sdfrtp`` and ``sdfstp`` in turn
 ========= ============== ===== ===== ===================================================================
 
-The centre is the median of the lower-left corners of an island's cells, in um. The 30 grid islands lie at a 300 um pitch over the standard-cell area outside the macro rows, their channels and the head RAMs: ``g0_3`` (155, 1061), ``g0_4`` (155, 1360), ``g1_3`` (455, 1061), ``g2_3`` (755, 1061), ``g2_4`` (755, 1360), ``g3_3`` (1058, 1061), ``g3_5`` (1055, 1662), ``g4_3`` (1356, 1061), ``g4_5`` (1355, 1662), ``g5_3`` (1661, 1061), ``g5_4`` (1657, 1360), ``g5_5`` (1655, 1662), ``g6_3`` (1957, 1061), ``g6_4`` (1957, 1360), ``g6_5`` (1955, 1662), ``g7_3`` (2255, 1061), ``g7_4`` (2255, 1360), ``g7_5`` (2257, 1662), ``g8_0`` (2556, 160), ``g8_1`` (2556, 460), ``g8_2`` (2558, 762), ``g8_3`` (2556, 1061), ``g8_4`` (2555, 1360), ``g8_5`` (2557, 1662), ``g9_0`` (2855, 160), ``g9_1`` (2855, 460), ``g9_2`` (2855, 762), ``g9_3`` (2855, 1061), ``g9_4`` (2855, 1360), ``g9_5`` (2856, 1662).
+The centre is the median of the lower-left corners of an island's cells, in um. The 29 grid islands lie at a 300 um pitch over the standard-cell area outside the macro rows, their channels and the head RAMs, where a site is free: ``g0_3`` (155, 1061), ``g0_4`` (155, 1360), ``g1_3`` (455, 1061), ``g2_3`` (755, 1061), ``g3_3`` (1058, 1061), ``g3_5`` (1056, 1662), ``g4_4`` (1357, 1360), ``g4_5`` (1355, 1662), ``g5_3`` (1657, 1061), ``g5_4`` (1661, 1360), ``g5_5`` (1655, 1662), ``g6_3`` (1957, 1061), ``g6_4`` (1957, 1360), ``g6_5`` (1955, 1662), ``g7_3`` (2255, 1061), ``g7_4`` (2255, 1360), ``g7_5`` (2257, 1662), ``g8_0`` (2556, 161), ``g8_1`` (2556, 460), ``g8_2`` (2558, 762), ``g8_3`` (2555, 1061), ``g8_4`` (2556, 1360), ``g8_5`` (2557, 1662), ``g9_0`` (2855, 161), ``g9_1`` (2855, 460), ``g9_2`` (2855, 762), ``g9_3`` (2855, 1061), ``g9_4`` (2855, 1360), ``g9_5`` (2856, 1662). The matcher's input register lies further south than in release 1.1, so its island ``m`` moved with it and the path of stops from the held write data gained a fifth stop.
+
+The 100 um windows at the matcher's input register and at the register port hold 47.5% and 57.9% of their area in cells, below the 60% target, and the window at the read-data registers 31.8%.
 
 Each grid island holds ``inv_2``, two ``buf_4``, ``buf_8``, ``nand2_1``, ``nor2_1``, ``xnor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``dlygate4sd3_1``, two ``diode_2`` and a flop. The planned islands also hold ``a21o``, ``and2``, ``and2b``, ``or2``, ``nor3b``, ``nor4``, ``nor4b``, ``buf_16`` and spares of both reset kinds, and every island holds ``diode_2`` cells for antenna repair and delay cells for hold.
 
@@ -261,22 +309,24 @@ ECO revision
 
 The ECO revision rejects hits whose integral exceeds 64 times the 6-bit ceiling in ``THRESH[29:24]``. Such a hit joins no cluster, live or on replay, but is still chained, fitted and replayed. The field resets to 63 and reads back, and ``ID`` reads 0x47545202. A host that writes 63 to the field, as it must for the base revision, keeps the ECO revision at its widest ceiling. On the sustained workload of the testbench this changes no record, because none of the 41 hits above 4,032 counts lies in the window of an end point.
 
-From release 1.1 the ECO is a metal-only change of the routed base layout. It reconnects 115 spare cells and routes 191 nets again, and no cell of the base is added, removed, resized or moved, fill and decap included. Macros, pins, outline, clock tree, scan chains and every front-end layer are those of the base. You order new masks only for the layers below, which the per-layer comparison of the two GDS files gives (``make eco-masks``, ``build/eco/pnr/masks.txt``).
+The ECO revision of release 1.2 is not signed off. Sign-off's electrical check finds seven pins on the hop from repeater stop ``s2`` to ``s3`` at up to 0.787 ns of slew at ss_100C_1v60, against 0.75 ns, because the stops of this base cross the head RAMs and leave a 0.71 mm hop for a spare ``buf_4``. Every other check of the ECO revision passes. The mend is a new stop plan in the base layers, and until then use the figures below as those of a revision under work.
+
+From release 1.1 the ECO is a metal-only change of the routed base layout. It reconnects 129 spare cells and routes 209 nets again, and no cell of the base is added, removed, resized or moved, fill and decap included. Macros, pins, outline, clock tree, scan chains and every front-end layer are those of the base. You order new masks only for the layers below, which the per-layer comparison of the two GDS files gives (``make eco-masks``, ``build/eco/pnr/masks.txt``).
 
 =================== ========= ============================
 Mask                GDS layer Changed area (XOR)
 =================== ========= ============================
-``mcon``            67/44     12.4 um2
-``met1``            68/20     1,432.8 um2
-``via``             68/44     34.4 um2
-``met2``            69/20     1,049.7 um2
-``via2``            69/44     32.5 um2
-``met3``            70/20     4,181.7 um2
-``via3``            70/44     15.4 um2
-``met4``            71/20     1,004.2 um2
+``mcon``            67/44     11.2 um2
+``met1``            68/20     1,884.7 um2
+``via``             68/44     37.3 um2
+``met2``            69/20     1,719.1 um2
+``via2``            69/44     33.7 um2
+``met3``            70/20     3,132.4 um2
+``via3``            70/44     15.1 um2
+``met4``            71/20     778.7 um2
 =================== ========= ============================
 
-``via4``, ``met5``, the pin and label layers and all 34 front-end layers, ``li1`` and ``licon1`` among them, are identical in both files. Sign-off's frozen check counts 403 nets whose wires differ from the base: the 191 that the ECO routed again and neighbours that the router moved while it did so.
+``via4``, ``met5``, the pin and label layers and all 34 front-end layers, ``li1`` and ``licon1`` among them, are identical in both files. Sign-off's frozen check counts 369 nets whose wires differ from the base: the 209 that the ECO routed again and neighbours that the router moved while it did so.
 
 =============================================== =============================================================
 Function of the patch                           Spares
@@ -284,13 +334,13 @@ Function of the patch                           Spares
 Ceiling registers                               6 ``sdfstp_1`` of ``m``, on ``clk_core`` leaves, set by the core reset
 Load enables of the ceiling registers           6 ``mux2_1`` of ``m``
 Read-back of the ceiling                        6 ``buf_4`` of ``m``, then one ``buf_4`` a net at each stop
-Write data and load enable to ``m``             taps at ``s0`` and ``e``, then ``buf_4`` and ``buf_8`` at the stops
+Write data and load enable to ``m``             taps at ``s0`` and ``e``, then ``buf_4`` and ``buf_8`` at the five stops
 Taps of the matcher's input register            9 ``buf_4`` of ``m``
 Ceiling term and broadcast root                 ``and2b``, ``xnor2``, ``a21o``, ``and2``, ``nor4b_2`` and ``buf_8`` of ``m``
 Address decode, ID byte, THRESH read data       ``buf_4`` taps, ``nor4b``, ``nor3b``, ``nor4``, ``and2b``, ``or2``, ``a21o`` of ``r``
 =============================================== =============================================================
 
-The ECO record (``make eco-record``, ``build/eco/pnr/eco_record.rst``) names the spare of every function with its position, and the nets routed again. The ceiling term sits between ``u_matcher.hit_valid`` and the root of its broadcast tree, so every entry's compare sees it in the same cycle. At ss_100C_1v60 the flow reads 3.49 ns of setup slack through the root of the broadcast tree in the base and 0.63 ns in the ECO, and sign-off reads a worst setup slack of 1.420 ns in the base and 0.681 ns in the ECO.
+The ECO record (``make eco-record``, ``build/eco/pnr/eco_record.rst``) names the spare of every function with its position, and the nets routed again. The ceiling term sits between ``u_matcher.hit_valid`` and the root of its broadcast tree, so every entry's compare sees it in the same cycle. At ss_100C_1v60 the flow reads 4.41 ns of setup slack through the root of the broadcast tree in the base and 1.66 ns in the ECO, and sign-off reads a worst setup slack of +0.900 ns in the base and +0.887 ns in the ECO.
 
 SRAM timing estimate
 --------------------
@@ -298,20 +348,20 @@ SRAM timing estimate
 The SRAM macros have only a typical timing view, which sign-off derates by 10%, and no view covers 1.60 V and 100 C. The table gives, for each macro at ss_100C_1v60, the worst setup slack of the paths into its inputs and of the paths from its read data. The setup time of a port may grow by its input slack, and the typical clock-to-output by its read slack divided by the derate of 1.10, before a path fails. The figures come from ``make reports`` and ``make eco-reports`` (``scripts/sram_timing.tcl``) and are estimates. This is an analysis for the chip team and no sign-off check.
 
 =============================== ====================== ================== ================== ==============================
-Macro                           Worst input pin        Input slack,       Read slack,        Clock-to-output may grow by,
+Macro                           Worst input pin (base) Input slack,       Read slack,        Clock-to-output may grow by,
                                                        base / ECO         base / ECO         base / ECO
 =============================== ====================== ================== ================== ==============================
-``u_chainer.u_head0.u_macro``   ``addr1[6]``           1.845 / 1.830 ns   3.728 / 3.729 ns   3.389 / 3.390 ns
-``u_chainer.u_head1.u_macro``   ``addr1[5]``           2.182 / 2.175 ns   3.710 / 3.708 ns   3.373 / 3.371 ns
-``u_chainer.u_charge0.u_macro`` ``csb0``               6.099 / 6.088 ns   1.969 / 1.971 ns   1.790 / 1.791 ns
-``u_chainer.u_charge1.u_macro`` ``csb0``               6.450 / 6.439 ns   3.340 / 3.341 ns   3.036 / 3.037 ns
-``u_delay.u_line0.u_macro``     ``din0[26]``           2.278 / 2.260 ns   1.894 / 1.888 ns   1.722 / 1.717 ns
-``u_delay.u_line1.u_macro``     ``csb1``               2.006 / 1.929 ns   1.974 / 1.969 ns   1.795 / 1.790 ns
-``u_delay.u_line2.u_macro``     ``csb0``               2.858 / 2.851 ns   2.767 / 2.762 ns   2.516 / 2.511 ns
-``u_delay.u_line3.u_macro``     ``addr1[8]``           2.926 / 2.850 ns   2.526 / 2.520 ns   2.296 / 2.291 ns
+``u_chainer.u_head0.u_macro``   ``csb0``               1.049 / 1.042 ns   4.199 / 4.186 ns   3.817 / 3.806 ns
+``u_chainer.u_head1.u_macro``   ``addr1[0]``           1.375 / 1.362 ns   4.277 / 4.278 ns   3.888 / 3.889 ns
+``u_chainer.u_charge0.u_macro`` ``csb0``               5.432 / 5.404 ns   2.768 / 2.768 ns   2.516 / 2.516 ns
+``u_chainer.u_charge1.u_macro`` ``csb0``               6.195 / 6.167 ns   3.631 / 3.628 ns   3.301 / 3.298 ns
+``u_delay.u_line0.u_macro``     ``din0[9]``            2.798 / 2.792 ns   2.766 / 2.766 ns   2.514 / 2.514 ns
+``u_delay.u_line1.u_macro``     ``din0[11]``           1.737 / 1.729 ns   2.882 / 2.883 ns   2.620 / 2.621 ns
+``u_delay.u_line2.u_macro``     ``din0[1]``            3.391 / 3.386 ns   3.469 / 3.473 ns   3.154 / 3.157 ns
+``u_delay.u_line3.u_macro``     ``din0[11]``           3.262 / 3.254 ns   3.433 / 3.434 ns   3.121 / 3.122 ns
 =============================== ====================== ================== ================== ==============================
 
-The head RAMs' address inputs, which come from ``u_ingress.iss_channel``, have the least input margin (1.83 ns), and the ECO revision changes each margin by at most 0.08 ns. The smallest margin on read data is 1.72 ns of clock-to-output on ``u_delay.u_line0.u_macro``. Neither figure includes a derate of the macros' setup times, which the constraints do not derate.
+The head RAMs' inputs, which come from ``u_ingress.iss_channel``, have the least input margin (1.049 ns at ``u_chainer.u_head0.u_macro``'s ``csb0``, against 1.83 ns in release 1.1), and the ECO revision changes each margin by at most 0.03 ns. The smallest margin on read data is 2.514 ns of clock-to-output on ``u_delay.u_line0.u_macro``. Neither figure includes a derate of the macros' setup times, which the constraints do not derate.
 
 Estimates and open items
 ------------------------
