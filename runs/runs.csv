@@ -35,3 +35,6 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 09,base_judged,0.000,0.000,0.443,0.105,,0,568572,60971,flow at 7_final of 993dd3f (a392dba with packed arrays); root 4.536 ns; trial ECO setup +0.440 ns with root 1.637 ns; cell power 25.91 mW (sign-off --only power over the window); gates on the output queue's slots, which are port registers, so not taken
 09,base_judged,0.000,0.000,1.116,0.110,,0,575234,60157,flow at 7_final of 60074f9 (993dd3f with the output queue back on the free clock); root 4.175 ns; trial ECO setup +1.116 ns with root 1.468 ns; cell power 28.08 mW (sign-off --only power over the window); clock tree of 1374 buffers in 11 to 14 levels, 176 in single-fanout chains
 09,base_judged,0.000,0.000,0.811,0.107,,0,568334,59552,flow at 7_final of 0b6469a (60074f9 with the tree's skew bound at 0.40 ns); root 4.409 ns; trial ECO setup +0.806 ns with root 1.656 ns; cell power 26.09 mW (sign-off --only power over the window); tree of 1006 buffers in 9 to 11 levels; chosen base
+09,signoff,0.000,0.000,0.900,0.096,,0,568334,59552,clean clone of 0b6469a; base SIGNOFF PASS with --record; own checks, both proofs, flow power and spare report pass
+09,signoff_eco,0.000,0.000,0.887,0.096,,0,568334,59552,clean clone of 0b6469a; ECO SIGNOFF FAIL on electrical (slew 0.787 ns at 7 pins on the hop from stop s2 to s3); every other check passes; metal-only with no cell changed
+09,release,0.000,0.000,0.900,0.096,,0,568334,59552,signoff --release of the base in the clean clone on the recorded base rows; base SIGNOFF PASS at the release bars; ECO release not run
