@@ -10,7 +10,7 @@ The function, ports and registers are given in the Godwit-TRG interface, and the
 Views
 -----
 
-``make handoff`` writes the views of the base revision into ``build/handoff`` and ``make eco-handoff`` those of the ECO revision into ``build/eco/handoff``. Both build from a clean checkout, each from the routed database of its revision.
+``make handoff`` writes the views of the base revision into ``build/handoff`` and ``make eco-handoff`` those of the ECO revision into ``build/eco/handoff``. Both build from a clean checkout, each from the routed database of its revision. In run 09 both sets were written in the clean clone of 0b6469a after its sign-off.
 
 .. list-table::
    :header-rows: 1

@@ -225,6 +225,12 @@ and took 54 minutes 33 seconds (exit status 0)::
 The base rows that it compared are the ones committed with the record.
 The base files that it read were rewritten once while it ran, by the
 layout again of ``make release-equiv`` (above), with the same content.
+``make handoff eco-handoff reports eco-reports`` then wrote the views
+and reports of both revisions in the same clone in 92 seconds (exit status
+0), and the base reports equal those of the working build of the same
+commit, from which the integration notes and this record took their
+tables before the clean run ended.
+
 The ECO half was not run: with the slew item open, the release bars, which
 allow nothing open, cannot pass it, and a whole run would not have ended
 before this release's deadline.
