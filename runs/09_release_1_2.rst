@@ -35,14 +35,15 @@ What changed since run 08
   netlist against the release 1.1 RTL, gates read as enables), the
   layout tool's power analysis of the quiet test and the workload
   (``make flow-power``), and the spare-diode test with its fault case.
+- The tree builder's skew bound rose from 0.25 ns to 0.40 ns (below).
 - The clock-tree report lists every clock gate with its level, arrival
   and sinks.
 
 Bases judged
 ------------
 
-Every base was built by ``make final``, and the ECO script ran on it as a
-trial. Slacks are the flow's at ss_100C_1v60, the power is sign-off's
+Every base was built by ``make final``, and the ECO script ran on each
+but the first as a trial. Slacks are the flow's at ss_100C_1v60, the power is sign-off's
 ``power_mw`` less ``macro_power_mw`` over the window.
 
 .. list-table::
@@ -121,7 +122,7 @@ Clean sign-off
 --------------
 
 The clean clone was made from 0b6469a at 20:06 and ``make signoff
-SIGNOFF_ARGS=--record`` ran in it. It took 2 hours 31 minutes (9,044 s) at a peak of 11.2 GB in its largest process, and ended with exit status 2, because the ECO revision's sign-off failed; every other step passed. Its lines, with the
+SIGNOFF_ARGS=--record`` ran in it. It took 2 hours 31 minutes (9,044 s) at a peak of 11.2 GB in its largest process, and ended with exit status 2, because the ECO revision's sign-off failed; every other step passed. A selection of its lines, without the
 notes left out::
 
     PASS  lock         3 of 3 items passed, 2 s
