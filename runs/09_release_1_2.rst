@@ -166,6 +166,12 @@ the four-state tests of the RTL and of both final netlists, held the
 port-register skew and the utilization, and reproduced the first
 release's workload trace on both revisions.
 
+Sign-off times every clock gate's enable as the setup and hold checks of
+its ``sdlclkp`` cell, from ``GATE`` to ``CLK``: the arc tables of its
+timing runs (``timing/MODE/CORNER/sta.tsv``) list those checks for the
+``sdlclkp_1``, ``_2`` and ``_4`` cells in func and shift mode at both
+ss_100C_1v60 and ff_n40C_1v95, and its slack check passed in all four.
+
 The ECO revision failed sign-off's ``electrical`` check, and only it:
 
     fail slew/func/ss_100C_1v60: 7 pins over; worst spare_s3_024_buf_4/A 0.7869 ns (at most 0.75),
