@@ -153,7 +153,7 @@ Check                        Bad input and its failure
                              layout tool stops with ``STA-0800 ... the file has no scope``, and the
                              script also fails where a pin of the layout gets no activity
 ``run_bench.py``             With ``--bench-lines``, a run of an unknown test: ``CHECK bench-lines-fault
-  ``--bench-lines``          FAIL the testbench printed BENCH FAIL``
+                             FAIL the testbench printed BENCH FAIL``
 ``power_parts.py``           A sign-off folder without ``report.json``: ``power parts: FAIL, no file
                              .../report.json``
 ============================ ==========================================================================
