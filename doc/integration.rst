@@ -97,6 +97,8 @@ Worst static drop, ``VSS``       0.45% (8.10 mV) 0.45% (8.10 mV)
 
 The two SRAM lines are not a measurement. The allowance is the 8 mW a macro that the limits add for power and IR drop, and the view line is the kit's typical view, which charges the same energy on every edge of both clock pins whatever the chip select, so it does not fall when a macro is idle. The SRAM clocks are not gated, because the macro's own control already gates its internals by chip select.
 
+The block is held to 3% on each rail. The drop of the chip's grid up to the block's pins adds to it, so the chip must keep its own share within the rest of the budget.
+
 At a low rate the block draws less. The layout tool's own power analysis of the base layout (``make flow-power``, run 09) read a simulation dump of the final netlist at tt_025C_1v80, with the SRAMs' view alone and no allowance:
 
 ============================ ========== ================
@@ -123,14 +125,12 @@ Chainer slot, update and charge stages        3     213, 121, 32
 Chainer end queue entries                     8     35
 Delay-line pending words and home tags        16    37 and 10
 Delay-line replayed word                      1     47
-Matcher end points, one a entry               24    49
-Matcher clusters, one a entry                 24    46
+Matcher end points, one per entry             24    49
+Matcher clusters, one per entry               24    46
 Matcher pending allocation                    1     39
 Bragg check datapath (since release 1.0)      1     586
 Register file (since release 1.0)             8     3 to 32
 ============================================= ===== =====================
-
-The block is held to 3% on each rail. The drop of the chip's grid up to the block's pins adds to it, so the chip must keep its own share within the rest of the budget.
 
 Port timing
 -----------
