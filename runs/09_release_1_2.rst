@@ -204,7 +204,12 @@ driver limits. That script change was not kept. The mend belongs in the
 base layers: stops that follow the route around the macros at a pitch
 that keeps each hop within about 0.45 mm. It needs a new base layout and
 a whole sign-off of both revisions, which did not fit in this release's
-run, so the item stands in ``signoff/pending`` with its figure.
+run, so the item stands in ``signoff/pending`` with its figure. A
+metal-only detour remains untried: the failing bits are data 1, 2, 4 and
+5, and the grid islands south of the head RAMs (``g0_4``, ``g0_3``,
+``g1_3``, ``g2_3``, three buffers each, unused by the ECO) give a path of
+hops of 0.23 to 0.39 mm for three of them, with ``s2``'s free ``buf_8``
+for the fourth.
 
 In the clean run ``make release-equiv`` laid the base out again from
 stage 1, because its synthesis override made the 1.1 synthesis a newer
