@@ -455,6 +455,13 @@ same plant with the step skipped, and failed on the net's violation, as
 it must. On the base of dc66e25 the same test planted a violation of 129%
 on another net, which the step brought to 69% (99% without the diode).
 
+Landing check
+-------------
+
+``.ci/run``, which runs ``make ci``, passed with an empty ``HOME`` on a
+fresh clone of eece524 in 671 seconds (``ci exit 0``); the commits after
+it change documents and run records only.
+
 Not checked
 -----------
 
