@@ -150,17 +150,6 @@ for {set bit 0} {$bit < 6} {incr bit} {
     lappend wdata_source [pin_net [find_inst "u_cfg.held_wdata\[[expr {24 + $bit}]\]\$_DFFE_PP_"] Q]
 }
 
-# Carry a net through the repeater stops, from the stop nearest its source,
-# on a spare of the given type at each
-set stops {}
-foreach key [dict keys $spares] {
-    if {[regexp {^(s\d+)/} $key -> island] && [lsearch -exact $stops $island] < 0} {
-        lappend stops $island
-    }
-}
-set stops [lsort -dictionary $stops]
-puts "eco: repeater stops [join $stops {, }]"
-
 proc driver_point {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -181,21 +170,115 @@ proc tap {net function} {
     return $tapped
 }
 
-# Carry a tapped net through the repeater stops that lie closer to its
-# destination than the last buffer, on a spare of the given type at each
-proc carry {net cell function stops destination} {
-    set here [driver_point $net]
-    foreach island $stops {
-        set stop [lindex [dict get $::spares $island/$cell] 0]
-        if {[distance [location $stop] $destination] >= [distance $here $destination]} {
+# Reach of a spare buffer's hop, in um of Manhattan distance from the buffer
+# to the next. In run 09 the write data and read-back crossed the 0.72 mm
+# from repeater stop s2 to s3 on a buf_4 each: 750 to 826 um of routed wire
+# gave 0.67 to 0.79 ns of slew at ss, against the limit of 0.75 ns, and the
+# load enable's buf_8 gave 0.42 ns over 716 um. 600 um keeps a buf_4 near
+# 0.6 ns and 1000 um a buf_8 near the same.
+set hop_reach {buf_4 600 buf_8 1000}
+
+proc reach_of {inst} {
+    set master [[$inst getMaster] getName]
+    foreach {cell reach} $::hop_reach {
+        if {[string match *__$cell $master]} {
+            return [expr {$reach * $::dbu}]
+        }
+    }
+    return [expr {[dict get $::hop_reach buf_4] * $::dbu}]
+}
+
+# Carry a tapped net to a destination through free spare buffers of the
+# repeater stops and the grid islands, on the path of least wire in which
+# every hop, the last one to the destination included, stays within its
+# driver's reach. Each buffer on the way counts as 50 um of wire and a buf_8
+# as 250 um more, so that the strong buffers stay for the hops that need them.
+proc carry {net function destination} {
+    set nodes {}
+    dict for {key insts} $::spares {
+        lassign [split $key /] island type
+        if {$type ni {buf_4 buf_8} || ![regexp {^(s\d+|g\d+_\d+)$} $island]} {
             continue
         }
-        set repeater [take_spare $island $cell "$function, stop $island" $here]
-        set next [new_net eco_[string map {" " _ , ""} $function]_$island]
-        wire_gate $repeater [list A $net X $next]
-        set net $next
-        set here [location $repeater]
+        foreach inst $insts {
+            if {[lsearch -exact $::used $inst] < 0} {
+                lappend nodes [list $inst $island $type [location $inst] [reach_of $inst]]
+            }
+        }
     }
+    # Node 0 is the net's driver, the last node the destination
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "eco: net [$net getName] has no driver"
+    }
+    set nodes [linsert $nodes 0 [list $driver - - [location $driver] [reach_of $driver]]]
+    lappend nodes [list "" - - $destination 0]
+    set count [llength $nodes]
+    set target [expr {$count - 1}]
+    set cost [lrepeat $count inf]
+    set from [lrepeat $count -1]
+    set done [lrepeat $count 0]
+    lset cost 0 0
+    while 1 {
+        set best -1
+        set best_cost inf
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $done $i] && [lindex $cost $i] < $best_cost} {
+                set best $i
+                set best_cost [lindex $cost $i]
+            }
+        }
+        if {$best < 0 || $best == $target} {
+            break
+        }
+        lset done $best 1
+        lassign [lindex $nodes $best] - - - here reach
+        for {set i 1} {$i < $count} {incr i} {
+            if {[lindex $done $i]} {
+                continue
+            }
+            lassign [lindex $nodes $i] - - type there
+            set gap [distance $here $there]
+            if {$gap > $reach} {
+                continue
+            }
+            set step [expr {$gap + ($i == $target ? 0 : 50 * $::dbu) + ($type eq "buf_8" ? 250 * $::dbu : 0)}]
+            if {$best_cost + $step < [lindex $cost $i]} {
+                lset cost $i [expr {$best_cost + $step}]
+                lset from $i $best
+            }
+        }
+    }
+    if {[lindex $from $target] < 0} {
+        error "eco: no path of free spare buffers within reach for $function"
+    }
+    set path {}
+    for {set i [lindex $from $target]} {$i > 0} {set i [lindex $from $i]} {
+        set path [linsert $path 0 $i]
+    }
+    set hops {}
+    set here [location $driver]
+    set hop 0
+    foreach i $path {
+        lassign [lindex $nodes $i] inst island type there
+        set repeater [take_spare $island $type "$function, repeater $hop at $island" $there]
+        if {$repeater ne $inst} {
+            error "eco: took [$repeater getName] for [$inst getName] for $function"
+        }
+        set next [new_net eco_[string map {" " _ , ""} $function]_repeater$hop]
+        incr hop
+        wire_gate $repeater [list A $net X $next]
+        lappend hops "$island [expr {[distance $here $there] / $::dbu}] um"
+        set net $next
+        set here $there
+    }
+    lappend hops "end [expr {[distance $here $destination] / $::dbu}] um"
+    puts "eco: $function carried by [join $hops {, }]"
     return $net
 }
 
@@ -204,9 +287,9 @@ set term_point [location $hit_valid]
 set wdata_matcher {}
 for {set bit 0} {$bit < 6} {incr bit} {
     set function "write data $bit"
-    lappend wdata_matcher [carry [tap [lindex $wdata_source $bit] $function] buf_4 $function $stops $term_point]
+    lappend wdata_matcher [carry [tap [lindex $wdata_source $bit] $function] $function $term_point]
 }
-set load_matcher [carry [tap $load_source "load enable"] buf_8 "load enable" $stops $term_point]
+set load_matcher [carry [tap $load_source "load enable"] "load enable" $term_point]
 
 # Ceiling registers on spare flops of the matcher island, each loaded
 # through a spare mux from the write data, with a buffer for the read-back
@@ -224,7 +307,7 @@ for {set bit 0} {$bit < 6} {incr bit} {
     set back [take_spare m buf_4 "ceiling read-back $bit" [location $flop]]
     set back_net [new_net eco_ceiling_back$bit]
     wire_gate $back [list A $ceiling_net X $back_net]
-    lappend ceiling_back [carry $back_net buf_4 "read-back $bit" [lreverse $stops] $read_point]
+    lappend ceiling_back [carry $back_net "read-back $bit" $read_point]
 }
 puts "eco: ceiling registers on [join [lmap net $ceiling {$net getName}] {, }]"
 
