@@ -156,3 +156,37 @@ flow-power-workload: $(FLOW_POWER_DB) $(FLOW_POWER_SPEF)
 	$(call flow_power,workload,workload,-begin_time $(FLOW_POWER_FROM_NS)000 -end_time $(FLOW_POWER_TO_NS)000)
 
 .PHONY: flow-power flow-power-quiet flow-power-workload
+
+# Directed runs with the word gates of the age map, the home map and the
+# replayed word held open, on the RTL and on copies with sign-off's four
+# surviving mutants. The scrub test brings the homes case, which takes all
+# 512 homes, and way1_ages keeps muons open in way 1. Poppy starts every
+# register unknown, which shows the home map's lost reset.
+DIRECTED_SIM = $(CHECK_SIM_RTL) $(CHECK_TB) --top godwit_trg_tb --top gates_open tests/directed/gates_open.sv
+DIRECTED_RUNS = --run scrub --run stalls=way1_ages
+DIRECTED_MUTANTS = 3 8 93 101
+DIRECTED_MUTANT_DIR = $(BUILD)/mutants
+
+directed-rtl:
+	python3 scripts/directed_test.py --name $@ --work $(CHECK_DIR)/directed_rtl $(DIRECTED_RUNS) \
+	    -- $(DIRECTED_SIM)
+
+# One mutant: its RTL copy, and the directed runs expected to fail on it
+directed-mutant-%:
+	python3 scripts/make_mutant.py --mutant $* --out $(DIRECTED_MUTANT_DIR)/m$*
+	$(MAKE) --no-print-directory directed-run-mutant RTL_LIST=$(DIRECTED_MUTANT_DIR)/m$*/files.f \
+	    DIRECTED_NAME=$@ DIRECTED_WORK=$(CHECK_DIR)/directed_m$*
+
+directed-run-mutant:
+	python3 scripts/directed_test.py --name $(DIRECTED_NAME) --work $(DIRECTED_WORK) $(DIRECTED_RUNS) \
+	    --expect-fail 'the testbench printed BENCH FAIL' -- $(DIRECTED_SIM)
+
+directed-mutants:
+	@failed=""; \
+	for mutant in $(DIRECTED_MUTANTS); do \
+	    $(MAKE) --no-print-directory directed-mutant-$$mutant || failed="$$failed $$mutant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: not caught:$$failed"; exit 1; fi; \
+	echo "$@: every mutant caught"
+
+.PHONY: directed-rtl directed-mutants directed-run-mutant
