@@ -80,7 +80,7 @@ ci-flow: place check-floorplan early equiv
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
-ci: ci-signoff ci-flow formal spare-test mask-test power-window power-window-shifted
+ci: ci-signoff ci-flow formal spare-test mask-test power-window power-window-shifted directed-rtl directed-mutants
 
 # Full sign-off of both revisions, each followed by the project's own checks
 # on its layout, one run at a time: both proofs of the base netlist (against
