@@ -171,3 +171,92 @@ The clock-gate section of the clock-tree report fails where a gate drives
 no sink; no layout has given it that input, so that failure has not been
 seen. The power-by-part table's check that the parts add up to sign-off's
 totals has not been seen to fail either.
+
+Directed test of the surviving mutants
+--------------------------------------
+
+Sign-off's mutant run of release 1.2 left mutants 3, 8, 93 and 101
+uncaught by the locked testbench. The directed test catches all four
+without changing ``tb/``, ``tests/cases`` or ``tests/models``. You run it
+on the RTL with ``make directed-rtl``, on one mutant with ``make
+directed-mutant-N`` and on all four with ``make directed-mutants``. Both
+run in ``make ci``.
+
+The test runs the unchanged testbench with a second top,
+``tests/directed/gates_open.sv``, which holds open the clock gates of the
+32 age words, the 32 home words and the replayed word. Every register
+behind these gates holds through its own load multiplexer, so the records
+must not change. A wrong update that a gate hides until its word opens for
+another reason then acts in every cycle. Two runs make up the test. The
+``scrub`` test brings its own cases, ``scrub`` and ``homes``, and the
+``homes`` case takes all 512 homes. The directed case ``way1_ages``, which
+``tests/directed/make_cases.py`` writes with the reference model, puts a
+muon with its Michel electron into way 1 of channel 171 and another into
+way 1 of channel 40. Head 171.1 is position 343 of the age map.
+
+The testbench reads its cases from ``tests/cases`` under its working folder
+and names them after the test. ``scripts/directed_test.py`` therefore runs
+each test in a folder of its own under ``build/checks``, whose
+``tests/cases`` holds the case, and the directed case takes the place of
+the ``stalls`` test's one case. A run fails on ``BENCH FAIL``, on a failed
+assertion of the design, on a simulator error, on a time-out, and when the
+gates were not held open. A missing case file or simulator fails the
+check too.
+
+Each mutant copy comes from ``scripts/make_mutant.py``, which changes one
+line of a copy of the RTL in ``build/mutants``. Each copy acts on the one
+register or gate that sign-off's mutated netlist changes, and the mutant
+acts nowhere else.
+
+======= ============================== ================================================================
+Mutant  Line changed                   Change in the copy
+======= ============================== ================================================================
+3       ``home_allocator.sv:68``       The state of home 160 is not reset
+8       ``delay_line.sv:229``          ``rep_tick[10]`` loads 1 where the register would hold
+                                       (the hold input of its multiplexer)
+93      ``chainer.sv:680``             The age update of head 343 has ``age_apply`` inverted
+101     ``home_allocator.sv:39``       ``taken[386]`` ignores ``take_high[12]``
+======= ============================== ================================================================
+
+Results
+^^^^^^^
+
+============================ ====== ====== ====================================================================
+Target                       Result Time   First error of the failing runs
+============================ ====== ====== ====================================================================
+``directed-rtl``             pass   3 s    none, both runs passed
+``directed-mutant-3``        caught        ``scrub``: case did not finish: STATUS X, and 310 assertion failures
+                                           of ``state[take_home] == FREE``
+``directed-mutant-8``        caught        ``scrub`` and ``way1_ages``: missing Michel records, for example
+                                           michel ch 171 tick 80 hits 5
+``directed-mutant-93``       caught        ``way1_ages``: missing record michel ch 171 tick 80 hits 5
+``directed-mutant-101``      caught        ``scrub``: case ``homes`` did not finish, missing record michel ch 0
+                                           tick 90 hits 14
+``directed-mutants``         pass   22 s   all four failed as expected
+============================ ====== ====== ====================================================================
+
+Without the second top, the same copies ran the locked testbench's
+``scrub``, ``michel``, ``burst``, ``wrap``, ``quiet`` and ``stalls`` tests.
+The copies of mutants 8, 93 and 101 passed all six, as in sign-off's run.
+The copy of mutant 3 failed ``scrub`` and ``burst``, because the simulator
+starts every register unknown and home 160 stays unknown until it is taken.
+The registers, reset and workload tests were not run on the copies.
+
+Holding ``scan_en`` at 1 instead opens every gate, and the RTL then failed
+every test on the configuration read-back (``register 2 reads 00000000``).
+The register file's registers load on every edge of their gated clock, so
+their gates cannot be held open. Forcing the gates' ``test_enable`` pins
+forces the whole ``scan_en`` net, with the same failure, so the test forces
+the gates' enable pins.
+
+Not checked
+^^^^^^^^^^^
+
+- Mutant 3 is caught only because the simulator starts registers
+  unknown. A run that started every register at 0 would not see it, since
+  0 is the reset value ``FREE``.
+- Mutants 8, 93 and 101 are caught only with the gates held open.
+  ``way1_ages`` passes on the copy of mutant 93 with the gates as they are.
+- The test runs on the RTL only. In the netlist ``scan_en`` also switches
+  the scan flops, and the gates are cells whose enable pins the test does
+  not reach.
