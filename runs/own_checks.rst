@@ -204,9 +204,8 @@ gates were not held open. A missing case file or simulator fails the
 check too.
 
 Each mutant copy comes from ``scripts/make_mutant.py``, which changes one
-line of a copy of the RTL in ``build/mutants``. Each copy acts on the one
-register or gate that sign-off's mutated netlist changes, and the mutant
-acts nowhere else.
+line of a copy of the RTL in ``build/mutants``. Each copy changes the one
+register or gate that sign-off's mutated netlist changes.
 
 ======= ============================== ================================================================
 Mutant  Line changed                   Change in the copy
@@ -225,12 +224,12 @@ Results
 Target                       Result Time   First error of the failing runs
 ============================ ====== ====== ====================================================================
 ``directed-rtl``             pass   3 s    none, both runs passed
-``directed-mutant-3``        caught        ``scrub``: case did not finish: STATUS X, and 310 assertion failures
-                                           of ``state[take_home] == FREE``
-``directed-mutant-8``        caught        ``scrub`` and ``way1_ages``: missing Michel records, for example
+``directed-mutant-3``        caught        ``scrub`` did not finish (STATUS X), with 310 failed assertions
+                                           that a taken home is free
+``directed-mutant-8``        caught        ``scrub`` and ``way1_ages`` missed Michel records, among them
                                            michel ch 171 tick 80 hits 5
-``directed-mutant-93``       caught        ``way1_ages``: missing record michel ch 171 tick 80 hits 5
-``directed-mutant-101``      caught        ``scrub``: case ``homes`` did not finish, missing record michel ch 0
+``directed-mutant-93``       caught        ``way1_ages`` missed the record michel ch 171 tick 80 hits 5
+``directed-mutant-101``      caught        ``homes`` did not finish and missed the record michel ch 0
                                            tick 90 hits 14
 ``directed-mutants``         pass   22 s   all four failed as expected
 ============================ ====== ====== ====================================================================
@@ -239,15 +238,17 @@ Without the second top, the same copies ran the locked testbench's
 ``scrub``, ``michel``, ``burst``, ``wrap``, ``quiet`` and ``stalls`` tests.
 The copies of mutants 8, 93 and 101 passed all six, as in sign-off's run.
 The copy of mutant 3 failed ``scrub`` and ``burst``, because the simulator
-starts every register unknown and home 160 stays unknown until it is taken.
+starts every register unknown and the state of home 160 is never reset.
 The registers, reset and workload tests were not run on the copies.
 
-Holding ``scan_en`` at 1 instead opens every gate, and the RTL then failed
-every test on the configuration read-back (``register 2 reads 00000000``).
-The register file's registers load on every edge of their gated clock, so
-their gates cannot be held open. Forcing the gates' ``test_enable`` pins
-forces the whole ``scan_en`` net, with the same failure, so the test forces
-the gates' enable pins.
+Holding ``scan_en`` at 1 instead opens every gate. From the start of the
+run, every test then failed on the RTL with unknown stream controls after
+reset, and from 2,000 ns on, every test failed on the configuration
+read-back (``register 2 reads 00000000``). The register file's registers
+load on every edge of their gated clock, so their gates cannot be held
+open. Forcing the ``test_enable`` pins of the chosen gates failed like
+``scan_en`` from the start, probably because the pin and ``scan_en`` are
+one net in the simulation, so the test forces the gates' enable pins.
 
 Not checked
 ^^^^^^^^^^^
