@@ -20,17 +20,17 @@ godwit_trg_eco,bench_cycles,30611
 godwit_trg_eco,bench_hits_per_cycle,0.5
 godwit_trg_eco,bench_matcher_lookups_per_cycle,1
 godwit_trg_eco,cell_area_um2,568334
-godwit_trg_eco,cell_power_mw,26.132
+godwit_trg_eco,cell_power_mw,26.1324
 godwit_trg_eco,core_area_um2,5.54643e+06
 godwit_trg_eco,die_area_um2,5.64855e+06
 godwit_trg_eco,eco_cells_changed,0
 godwit_trg_eco,excepted_endpoints,920
 godwit_trg_eco,exceptions,9
-godwit_trg_eco,hold_slack_ns,0.095662
+godwit_trg_eco,hold_slack_ns,0.095515
 godwit_trg_eco,max_delays_ns,50
 godwit_trg_eco,period_ns,12
 godwit_trg_eco,power_mw,124.275
-godwit_trg_eco,setup_slack_ns,0.886655
+godwit_trg_eco,setup_slack_ns,0.88682
 godwit_trg_eco,synth_cells,43782
 godwit_trg_eco,timed_endpoints,38836
-godwit_trg_eco,wire_length_um,3.08689e+06
+godwit_trg_eco,wire_length_um,3.08614e+06
