@@ -206,4 +206,4 @@ The plan for power recovery was checked against the release 1.1 records, the SRA
      - The bench is locked, so a mutant on a redundant gate enable may survive, and a netlist proof may need a held reset with more than a hundred gates.
      - minor
      - A surviving mutant is proved equivalent or listed. A proof that needs a held reset says so.
-     - The mutant run and the equivalence records
+     - The mutant run, the directed test of the surviving mutants (``make directed-mutants``) and the equivalence records

@@ -5,12 +5,12 @@ Godwit-TRG is a hard block with one flat level, ``godwit_trg``, built in sky130h
 
 The die is 2904.44 um by 1944.80 um (5,648,555 um2) with the long edge north, and the core is 2884.20 um by 1923.04 um. The outline was sized for 45% utilization at the RTL freeze of the first release, and since release 1.2 it is frozen as the block's footprint in the chip, so later netlists do not change it. The hit streams and the candidate stream have their pins on the north edge, and the register port, clocks, resets and scan pins are on the west edge. Signals are routed on met1 to met4, and met5 carries only the power straps, whose ends on the west and east edges are the supply pins.
 
-The function, ports and registers are given in the Godwit-TRG interface, and the floorplan, clocking and scan are derived in the Godwit-TRG specification. The figures below come from release 1.2, run 09, unless another run is named.
+The function, ports and registers are given in the Godwit-TRG interface, and the floorplan, clocking and scan are derived in the Godwit-TRG specification. The figures below come from release 1.2, run 10, unless another run is named.
 
 Views
 -----
 
-``make handoff`` writes the views of the base revision into ``build/handoff`` and ``make eco-handoff`` those of the ECO revision into ``build/eco/handoff``. Both build from a clean checkout, each from the routed database of its revision. In run 09 both sets were written in the clean clone of 0b6469a after its sign-off.
+``make handoff`` writes the views of the base revision into ``build/handoff`` and ``make eco-handoff`` those of the ECO revision into ``build/eco/handoff``. Both build from a clean checkout, each from the routed database of its revision. In run 10 both sets were written in the clean clone of a04d0a0 after its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -82,13 +82,13 @@ The static IR drop is measured from these 138 feed points, on the activity of th
 Sign-off takes the power of the sustained workload over its streaming part, from the clock edge that takes the first hit to the edge that takes the last one (37,218 ns to 336,642 ns of the testbench's workload run, 24,952 cycles at 12.0 ns), so that idle cycles before and after do not lower the average.
 
 ================================ =============== ===============
-Figure (sign-off, run 09)        Base            ECO
+Figure (sign-off, run 10)        Base            ECO
 ================================ =============== ===============
-Power, sustained workload        124.23 mW       124.27 mW
+Power, sustained workload        124.23 mW       124.28 mW
 of which SRAM allowance (limits) 64.00 mW        64.00 mW
 of which SRAM view               34.14 mW        34.14 mW
 of which flops                   7.59 mW         7.59 mW
-of which clock tree              9.15 mW         9.16 mW
+of which clock tree              9.15 mW         9.17 mW
 of which logic                   9.35 mW         9.38 mW
 Standard cells                   26.09 mW        26.13 mW
 Worst static drop, ``VDD``       0.43% (7.83 mV) 0.43% (7.83 mV)
@@ -99,10 +99,10 @@ The two SRAM lines are not a measurement. The allowance is the 8 mW a macro that
 
 The block is held to 3% on each rail. The drop of the chip's grid up to the block's pins adds to it, so the chip must keep its own share within the rest of the budget.
 
-At a low rate the block draws less. The layout tool's own power analysis of the base layout (``make flow-power``, run 09) read a simulation dump of the final netlist at tt_025C_1v80, with the SRAMs' view alone and no allowance:
+At a low rate the block draws less. The layout tool's own power analysis of the base layout (``make flow-power``, run 10) read a simulation dump of the final netlist at tt_025C_1v80, with the SRAMs' view alone and no allowance:
 
 ============================ ========== ================
-Figure (layout tool, run 09) Quiet test Workload, window
+Figure (layout tool, run 10) Quiet test Workload, window
 ============================ ========== ================
 Flops                        6.38 mW    7.60 mW
 Clock tree                   8.66 mW    9.19 mW
@@ -302,31 +302,29 @@ The 100 um windows at the matcher's input register and at the register port hold
 
 Each grid island holds ``inv_2``, two ``buf_4``, ``buf_8``, ``nand2_1``, ``nor2_1``, ``xnor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``dlygate4sd3_1``, two ``diode_2`` and a flop. The planned islands also hold ``a21o``, ``and2``, ``and2b``, ``or2``, ``nor3b``, ``nor4``, ``nor4b``, ``buf_16`` and spares of both reset kinds, and every island holds ``diode_2`` cells for antenna repair and delay cells for hold.
 
-To use a spare gate, take the ``dont_touch`` mark off it, disconnect its inputs from the tie net, connect its pins, delete the wires of every net whose pins changed and route those nets again. A spare flop is already clocked by a leaf of its clock tree and stitched into a chain, with ``scan_en`` on its scan enable. Connect its D and its reset or set pin, and leave its scan pins, so that the chains keep their length. A flop whose register has an enable takes a spare ``mux2`` as its load enable, because its clock must stay on its leaf. Where a long net breaks the antenna rule, break it at a repeater stop or connect a spare ``diode_2``, since the router's own antenna repair adds cells. ``eco/eco.tcl`` does all of this for the ceiling ECO.
+To use a spare gate, take the ``dont_touch`` mark off it, disconnect its inputs from the tie net, connect its pins, delete the wires of every net whose pins changed and route those nets again. A spare flop is already clocked by a leaf of its clock tree and stitched into a chain, with ``scan_en`` on its scan enable. Connect its D and its reset or set pin, and leave its scan pins, so that the chains keep their length. A flop whose register has an enable takes a spare ``mux2`` as its load enable, because its clock must stay on its leaf. Carry a long net through spare buffers of the repeater stops and the grid islands, with each hop within 600 um (Manhattan) of a ``buf_4`` and 1000 um of a ``buf_8``, which keeps the slew near 0.6 ns at ss_100C_1v60 against the limit of 0.75 ns. The stops lie on the straight line from the held write data to ``m``, which crosses the head RAMs between ``s2`` and ``s3``, so a net that follows the stops alone has a hop of 0.72 mm there. Where a long net breaks the antenna rule, break it at a spare buffer or connect a spare ``diode_2``, since the router's own antenna repair adds cells. ``eco/eco.tcl`` does all of this for the ceiling ECO, and chooses each net's buffers on the path of least wire within those reaches.
 
 ECO revision
 ------------
 
 The ECO revision rejects hits whose integral exceeds 64 times the 6-bit ceiling in ``THRESH[29:24]``. Such a hit joins no cluster, live or on replay, but is still chained, fitted and replayed. The field resets to 63 and reads back, and ``ID`` reads 0x47545202. A host that writes 63 to the field, as it must for the base revision, keeps the ECO revision at its widest ceiling. On the sustained workload of the testbench this changes no record, because none of the 41 hits above 4,032 counts lies in the window of an end point.
 
-The ECO revision of release 1.2 is not signed off. Sign-off's electrical check finds seven pins on the hop from repeater stop ``s2`` to ``s3`` at up to 0.787 ns of slew at ss_100C_1v60, against 0.75 ns, because the stops of this base cross the head RAMs and leave a 0.71 mm hop for a spare ``buf_4``. Every other check of the ECO revision passes. The mend is a new stop plan in the base layers, and until then use the figures below as those of a revision under work.
-
-From release 1.1 the ECO is a metal-only change of the routed base layout. It reconnects 129 spare cells and routes 209 nets again, and no cell of the base is added, removed, resized or moved, fill and decap included. Macros, pins, outline, clock tree, scan chains and every front-end layer are those of the base. You order new masks only for the layers below, which the per-layer comparison of the two GDS files gives (``make eco-masks``, ``build/eco/pnr/masks.txt``).
+From release 1.1 the ECO is a metal-only change of the routed base layout. It reconnects 111 spare cells and routes 199 nets again, and no cell of the base is added, removed, resized or moved, fill and decap included. Macros, pins, outline, clock tree, scan chains and every front-end layer are those of the base. You order new masks only for the layers below, which the per-layer comparison of the two GDS files gives (``make eco-masks``, ``build/eco/pnr/masks.txt``).
 
 =================== ========= ============================
 Mask                GDS layer Changed area (XOR)
 =================== ========= ============================
-``mcon``            67/44     11.2 um2
-``met1``            68/20     1,884.7 um2
-``via``             68/44     37.3 um2
-``met2``            69/20     1,719.1 um2
-``via2``            69/44     33.7 um2
-``met3``            70/20     3,132.4 um2
-``via3``            70/44     15.1 um2
-``met4``            71/20     778.7 um2
+``mcon``            67/44     9.2 um2
+``met1``            68/20     1,651.9 um2
+``via``             68/44     24.0 um2
+``met2``            69/20     1,173.5 um2
+``via2``            69/44     23.6 um2
+``met3``            70/20     3,279.6 um2
+``via3``            70/44     13.6 um2
+``met4``            71/20     1,520.0 um2
 =================== ========= ============================
 
-``via4``, ``met5``, the pin and label layers and all 34 front-end layers, ``li1`` and ``licon1`` among them, are identical in both files. Sign-off's frozen check counts 369 nets whose wires differ from the base: the 209 that the ECO routed again and neighbours that the router moved while it did so.
+``via4``, ``met5``, the pin and label layers and all 34 front-end layers, ``li1`` and ``licon1`` among them, are identical in both files. Sign-off's frozen check finds the base layers, pins, pin order, outline and clock tree unchanged.
 
 =============================================== =============================================================
 Function of the patch                           Spares
@@ -340,7 +338,7 @@ Ceiling term and broadcast root                 ``and2b``, ``xnor2``, ``a21o``, 
 Address decode, ID byte, THRESH read data       ``buf_4`` taps, ``nor4b``, ``nor3b``, ``nor4``, ``and2b``, ``or2``, ``a21o`` of ``r``
 =============================================== =============================================================
 
-The ECO record (``make eco-record``, ``build/eco/pnr/eco_record.rst``) names the spare of every function with its position, and the nets routed again. The ceiling term sits between ``u_matcher.hit_valid`` and the root of its broadcast tree, so every entry's compare sees it in the same cycle. At ss_100C_1v60 the flow reads 4.41 ns of setup slack through the root of the broadcast tree in the base and 1.66 ns in the ECO, and sign-off reads a worst setup slack of +0.900 ns in the base and +0.887 ns in the ECO.
+The ECO record (``make eco-record``, ``build/eco/pnr/eco_record.rst``) names the spare of every function with its position, and the nets routed again. The ceiling term sits between ``u_matcher.hit_valid`` and the root of its broadcast tree, so every entry's compare sees it in the same cycle. At ss_100C_1v60 the flow reads 4.41 ns of setup slack through the root of the broadcast tree in the base and 1.65 ns in the ECO, and sign-off reads a worst setup slack of +0.900 ns in the base and +0.887 ns in the ECO.
 
 SRAM timing estimate
 --------------------
