@@ -15,7 +15,7 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 04,5_grt,0.000,0.000,0.929,0.114,1,,542448,57294,flow estimate; 1 gcell edge over its free tracks after incremental routing
 04,6_route,0.000,0.000,1.215,0.108,,0,542632,57345,flow extraction
 04,signoff,0.000,0.000,1.218,0.101,,0,542384,56924,whole signoff run before the chain ends moved to flops with reset; 29 passed; record not yet written
-04,signoff,0.000,0.000,1.222,0.078,,0,542632,57345,whole signoff run with the own checks; SIGNOFF PASS, 30 passed
+04,signoff,0.000,0.000,1.222,0.078,,0,542632,57345,"whole signoff run with the own checks; SIGNOFF PASS, 30 passed"
 05,eco,0.000,0.000,0.549,0.110,,0,543870,57479,flow extraction; ECO on the final run 04 base with slew repaired to 0.6 ns; 134 added 35 resized 60 moved
 05,signoff,0.000,0.000,0.422,0.079,,0,543918,57479,ECO level; 21 groups with --only pass; no whole run yet
 07,eco_trial,0.000,0.000,0.422,0.079,,0,543918,57479,whole ECO signoff run; 30 passed; record open for want of a row
@@ -32,9 +32,14 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 09,base_judged,0.000,0.000,1.270,0.080,,,,,first layout of db8d555 (maps and end points gated) before the root repair existed; root 2.654 ns; trial ECO not run; cell power 32.04 mW (sign-off --only power over the window); rejected on the root slack and the power; figures from the working notes since its build was lost with its machine
 09,base_judged,0.000,0.000,0.589,0.106,,0,558391,59232,flow at 7_final of dc66e25 (queue and tag gates; loop fields behind hold muxes); root 4.766 ns; trial ECO setup +0.584 ns with root 1.494 ns; cell power 29.57 mW (sign-off --only power over the window)
 09,base_judged,0.000,0.000,0.208,0.121,,0,578290,60829,flow at 7_final of a392dba (cluster fields gated per entry); root 4.379 ns; trial ECO setup +0.205 ns with root 1.546 ns; cell power 25.75 mW (sign-off --only power over the window)
-09,base_judged,0.000,0.000,0.443,0.105,,0,568572,60971,flow at 7_final of 993dd3f (a392dba with packed arrays); root 4.536 ns; trial ECO setup +0.440 ns with root 1.637 ns; cell power 25.91 mW (sign-off --only power over the window); gates on the output queue's slots, which are port registers, so not taken
-09,base_judged,0.000,0.000,1.116,0.110,,0,575234,60157,flow at 7_final of 60074f9 (993dd3f with the output queue back on the free clock); root 4.175 ns; trial ECO setup +1.116 ns with root 1.468 ns; cell power 28.08 mW (sign-off --only power over the window); clock tree of 1374 buffers in 11 to 14 levels, 176 in single-fanout chains
+09,base_judged,0.000,0.000,0.443,0.105,,0,568572,60971,"flow at 7_final of 993dd3f (a392dba with packed arrays); root 4.536 ns; trial ECO setup +0.440 ns with root 1.637 ns; cell power 25.91 mW (sign-off --only power over the window); gates on the output queue's slots, which are port registers, so not taken"
+09,base_judged,0.000,0.000,1.116,0.110,,0,575234,60157,"flow at 7_final of 60074f9 (993dd3f with the output queue back on the free clock); root 4.175 ns; trial ECO setup +1.116 ns with root 1.468 ns; cell power 28.08 mW (sign-off --only power over the window); clock tree of 1374 buffers in 11 to 14 levels, 176 in single-fanout chains"
 09,base_judged,0.000,0.000,0.811,0.107,,0,568334,59552,flow at 7_final of 0b6469a (60074f9 with the tree's skew bound at 0.40 ns); root 4.409 ns; trial ECO setup +0.806 ns with root 1.656 ns; cell power 26.09 mW (sign-off --only power over the window); tree of 1006 buffers in 9 to 11 levels; chosen base
-09,signoff,0.000,0.000,0.900,0.096,,0,568334,59552,clean clone of 0b6469a; base SIGNOFF PASS with --record; own checks, both proofs, flow power and spare report pass
+09,signoff,0.000,0.000,0.900,0.096,,0,568334,59552,"clean clone of 0b6469a; base SIGNOFF PASS with --record; own checks, both proofs, flow power and spare report pass"
 09,signoff_eco,0.000,0.000,0.887,0.096,,0,568334,59552,clean clone of 0b6469a; ECO SIGNOFF FAIL on electrical (slew 0.787 ns at 7 pins on the hop from stop s2 to s3); every other check passes; metal-only with no cell changed
 09,release,0.000,0.000,0.900,0.096,,0,568334,59552,signoff --release of the base in the clean clone on the recorded base rows; base SIGNOFF PASS at the release bars; ECO release not run
+10,eco_trial,0.000,0.000,0.887,0.096,,0,568334,59552,ECO script of a04d0a0 on run 09's base build; signoff --only electrical and slack PASS with worst slew 0.599 ns; whole ECO sign-off in the same build SIGNOFF PASS with 31 passed
+10,signoff,0.000,0.000,0.900,0.096,,0,568334,59552,clean clone of a04d0a0; base SIGNOFF PASS with --record; both proofs own checks flow power and spare report pass; DEF and netlist equal run 09's
+10,signoff_eco,0.000,0.000,0.887,0.096,,0,568334,59552,clean clone of a04d0a0; ECO SIGNOFF PASS with --record; metal-only with no cell changed; 111 spares and 199 nets; ECO proof own checks and diode test pass
+10,release,0.000,0.000,0.900,0.096,,0,568334,59552,signoff --release of the base in the clean clone on the rows of 8c2e2a0; SIGNOFF PASS at the release bars with 30 passed
+10,release_eco,0.000,0.000,0.887,0.096,,0,568334,59552,signoff --release of the ECO in the clean clone beside the base's; SIGNOFF PASS at the release bars with 31 passed
