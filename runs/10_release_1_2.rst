@@ -235,8 +235,9 @@ Landing check
 
 ``.ci/run``, which runs ``make ci``, passed with an empty ``HOME`` on a
 fresh clone of 0a1a3b1, which adds the directed test of the surviving
-mutants, in 632 seconds (``ci exit 0``). The commits after it change
-documents, run records and log excerpts only.
+mutants, in 632 seconds, and again on a fresh clone of 2026967, which
+holds this record, in 620 seconds (``ci exit 0`` both times). The commits
+after 2026967 change documents only.
 
 Not checked
 -----------
