@@ -3,19 +3,35 @@
 TOP := godwit_trg
 RTL_LIST ?= rtl/files.f
 RTL = $(shell grep -v '^\s*\(#\|$$\)' $(RTL_LIST))
+
+# Family of levels: the product, or the compact derivative, each in a build
+# folder of its own and with its settings read after the product's
+FAMILY ?= product
+ifeq ($(FAMILY),product)
 BUILD := build
+LEVEL := godwit_trg
+SETTINGS_FILES := flow/settings.tcl
+else ifeq ($(FAMILY),compact)
+BUILD := build/compact
+LEVEL := godwit_trg_compact
+SETTINGS_FILES := flow/settings.tcl flow/settings_compact.tcl
+else
+$(error FAMILY must be product or compact, not $(FAMILY))
+endif
+export FLOW_FAMILY := $(FAMILY)
+
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
 VIEW_DIR := $(BUILD)/views
 HANDOFF_DIR := $(BUILD)/handoff
-SIGNOFF_CONFIG := signoff/godwit_trg.toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 CELL_LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIBS := $(SRAM_MASTERS:%=$(VIEW_DIR)/%.lib)
 SRAM_LEFS := $(SRAM_MASTERS:%=$(VIEW_DIR)/%.lef)
 
-FLOW_COMMON = flow/settings.tcl flow/open.tcl flow/constraints.tcl flow/report.tcl flow/root_margin.tcl \
+FLOW_COMMON = $(SETTINGS_FILES) flow/open.tcl flow/constraints.tcl flow/report.tcl flow/root_margin.tcl \
     constraints/func.sdc constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS) $(LAYOUT_HOOK_FILES)
 
 include tools/tools.mk
@@ -24,12 +40,12 @@ include tools/tools.mk
 all: final
 
 # SRAM run-time views
-$(SRAM_LIBS) $(SRAM_LEFS) &: flow/macro_views.tcl flow/settings.tcl
+$(SRAM_LIBS) $(SRAM_LEFS) &: flow/macro_views.tcl $(SETTINGS_FILES)
 	tclsh flow/macro_views.tcl
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
-$(SYNTH_DIR)/$(TOP).v: $(RTL_LIST) $(RTL) tools/synth.tcl flow/settings.tcl constraints/func.sdc constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS)
+$(SYNTH_DIR)/$(TOP).v: $(RTL_LIST) $(RTL) tools/synth.tcl $(SETTINGS_FILES) constraints/func.sdc constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS)
 	@echo "synth: $(words $(RTL)) sources"
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
@@ -54,7 +70,7 @@ $(PNR_DIR)/7_final.odb $(PNR_DIR)/7_final.def $(PNR_DIR)/7_final.v $(PNR_DIR)/7_
 
 # GDS with the cell and SRAM layouts merged in
 $(PNR_DIR)/7_final.gds: $(PNR_DIR)/7_final.def flow/gds_merge.py $(SRAM_LEFS)
-	$(PYTHON_EXE) flow/gds_merge.py $(PNR_DIR)/7_final.def $@ > $(PNR_DIR)/gds_merge.log 2>&1 || { tail -5 $(PNR_DIR)/gds_merge.log; exit 1; }
+	$(PYTHON_EXE) flow/gds_merge.py $(PNR_DIR)/7_final.def $@ $(VIEW_DIR) > $(PNR_DIR)/gds_merge.log 2>&1 || { tail -5 $(PNR_DIR)/gds_merge.log; exit 1; }
 	@tail -1 $(PNR_DIR)/gds_merge.log
 
 floorplan: $(PNR_DIR)/2_floorplan.odb
@@ -67,14 +83,16 @@ final: $(PNR_DIR)/7_final.gds
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PNR_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def --netlist $(SYNTH_DIR)/$(TOP).v \
-	    --chains $(PNR_DIR)/scan_chains.txt --settings flow/settings.tcl --signoff $(SIGNOFF_CONFIG)
+	    --chains $(PNR_DIR)/scan_chains.txt $(addprefix --settings ,$(SETTINGS_FILES)) --signoff $(SIGNOFF_CONFIG)
 
 # Early sign-off of the placed design
 early: $(PNR_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def
 
-# Flow part of CI
+# Flow part of CI, with the derivative's placement, floorplan check and
+# early sign-off
 ci-flow: place check-floorplan early equiv
+	$(MAKE) --no-print-directory FAMILY=compact place check-floorplan early
 
 # Checks of every landing
 ci-signoff:
@@ -82,19 +100,29 @@ ci-signoff:
 
 ci: ci-signoff ci-flow formal spare-test mask-test power-window power-window-shifted directed-rtl directed-mutants
 
-# Full sign-off of both revisions, each followed by the project's own checks
-# on its layout, one run at a time: both proofs of the base netlist (against
-# this RTL, and against release 1.1's with gates read as enables), the spare
-# report, the layout tool's power analysis of the quiet test and the
-# workload, the ECO and its proof, and the spare-diode test on a copy of the
-# ECO layout with its fault case. Each step always runs, and the target fails
-# if any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Full sign-off of the four levels: each family's two revisions, the
+# derivative's in a log of its own beside the product's. Each family runs
+# sign-off of its base with --record as given, the proofs of its netlists,
+# the project's own checks, the layout tool's power analysis, the spare
+# report, the ECO and its proof, sign-off and record, and the spare-diode
+# test with its fault case. Every step always runs, and the target fails if
+# any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
+COMPACT_SIGNOFF_LOG := build/compact/signoff.log
 
-signoff: final
+signoff:
+	@mkdir -p build/compact
+	@echo "signoff: the compact family runs beside the product, its log in $(COMPACT_SIGNOFF_LOG)"
+	@$(MAKE) --no-print-directory signoff-family FAMILY=compact > $(COMPACT_SIGNOFF_LOG) 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory signoff-family FAMILY=product; status=$$?; \
+	wait $$compact || { status=1; echo "signoff: the compact family failed, see $(COMPACT_SIGNOFF_LOG)"; }; \
+	grep -E '^(SIGNOFF |signoff-family:)' $(COMPACT_SIGNOFF_LOG) | sed 's/^/compact: /'; \
+	exit $$status
+
+signoff-family: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory final-equiv || status=1; \
-	$(MAKE) --no-print-directory release-equiv || status=1; \
+	if [ $(FAMILY) = product ]; then $(MAKE) --no-print-directory release-equiv || status=1; fi; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory flow-power || status=1; \
 	$(MAKE) --no-print-directory spare-report || status=1; \
@@ -104,6 +132,7 @@ signoff: final
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory diode-test || status=1; \
 	$(MAKE) --no-print-directory diode-test-skip || status=1; \
+	echo "signoff-family: $(FAMILY) ended with status $$status"; \
 	exit $$status
 
 # Equivalence of the final base netlist with the RTL, in a folder of its own
@@ -125,7 +154,7 @@ $(RTL_1_1_DIR)/files.f:
 	git archive $(RTL_1_1_COMMIT) rtl | tar -x -C $(RTL_1_1_DIR)
 	sed 's|^rtl/|$(RTL_1_1_DIR)/rtl/|' $(RTL_1_1_DIR)/rtl/files.f > $@
 
-$(RTL_1_1_DIR)/synth/$(TOP).v: $(RTL_1_1_DIR)/files.f tools/synth.tcl flow/settings.tcl constraints/func.sdc \
+$(RTL_1_1_DIR)/synth/$(TOP).v: $(RTL_1_1_DIR)/files.f tools/synth.tcl $(SETTINGS_FILES) constraints/func.sdc \
     constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS)
 	$(call eco_synth,$(RTL_1_1_DIR)/synth,$(RTL_1_1_DIR)/files.f)
 
@@ -136,8 +165,20 @@ release-equiv: $(RTL_1_1_NETLIST) $(RTL_1_1_DIR)/synth/$(TOP).v
 	    EQUIV_NETLIST=$(RTL_1_1_NETLIST) EQUIV_DIR=$(shell readlink -f $(BUILD))/equiv_1_1 \
 	    EQUIV_CLOCK_GATES=as_enables EQUIV_BASE_STAGES=$(SYNTH_DIR)/stages EQUIV_RESET=4
 
-# Release bars of both revisions, after make signoff
+# Release bars of the four levels, after make signoff: the two families side
+# by side, each revision after the other, since four runs at once do not fit
+# the memory of the machine
+COMPACT_RELEASE_LOG := build/compact/release.log
+
 release:
+	@mkdir -p build/compact
+	@$(MAKE) --no-print-directory release-family FAMILY=compact > $(COMPACT_RELEASE_LOG) 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory release-family FAMILY=product; status=$$?; \
+	wait $$compact || { status=1; echo "release: the compact family failed, see $(COMPACT_RELEASE_LOG)"; }; \
+	grep -E '^SIGNOFF ' $(COMPACT_RELEASE_LOG) | sed 's/^/compact: /'; \
+	exit $$status
+
+release-family:
 	signoff run $(SIGNOFF_CONFIG) --release; status=$$?; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --release || status=1; \
 	exit $$status
@@ -148,7 +189,7 @@ HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef \
     $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP).%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP).%.spef) \
     $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP).%.sdc)
-HANDOFF_SCRIPTS := flow/handoff.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc \
+HANDOFF_SCRIPTS := flow/handoff.tcl $(SETTINGS_FILES) constraints/func.sdc constraints/shift.sdc \
     constraints/common.sdc $(SRAM_LIBS)
 HANDOFF_INPUTS := $(PNR_DIR)/7_final.odb $(HANDOFF_SCRIPTS)
 
@@ -177,9 +218,11 @@ $(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_INPUTS)
 	$(call run_handoff,HANDOFF_VIEW=sdc HANDOFF_MODE=$*,sdc_$*,$(HANDOFF_DIR),$(PNR_DIR)/7_final.odb)
 
 # Picture of the routed layout, kept in doc/ at 600 pixels high
-pictures: doc/layout.png
+PICTURE := doc/layout$(if $(filter compact,$(FAMILY)),_compact).png
 
-doc/layout.png: $(PNR_DIR)/7_final.def flow/picture.tcl
+pictures: $(PICTURE)
+
+$(PICTURE): $(PNR_DIR)/7_final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_HEIGHT=600 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(PNR_DIR)/picture_7_final.log 2>&1 || { tail -5 $(PNR_DIR)/picture_7_final.log; exit 1; }
 	@tail -1 $(PNR_DIR)/picture_7_final.log
@@ -187,7 +230,7 @@ doc/layout.png: $(PNR_DIR)/7_final.def flow/picture.tcl
 clean-layout:
 	rm -rf $(PNR_DIR) $(HANDOFF_DIR)
 
-.PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff release final-equiv release-equiv \
+.PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff signoff-family release release-family final-equiv release-equiv \
     handoff pictures clean-layout
 
 # Protocol models, outside CI

@@ -1,6 +1,7 @@
 # Spare-diode test of the ECO script
 
-set stage_input build/eco/pnr/godwit_trg.odb
+source flow/settings.tcl
+set stage_input $build_dir/eco/pnr/godwit_trg.odb
 source flow/open.tcl
 set_thread_count $::env(ECO_THREADS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -83,7 +84,7 @@ if {[llength $free_diodes] == 0} {
 
 # Rank the nets that the ECO routed again by the distance from the driver to
 # the farthest sink, where that sink is a logic gate
-set handle [open build/eco/pnr/eco.rerouted]
+set handle [open $build_dir/eco/pnr/eco.rerouted]
 set rerouted [split [string trim [read $handle]] "\n"]
 close $handle
 set candidates {}
@@ -235,7 +236,7 @@ set result [open $eco_dir/result.txt w]
 proc row {label text} {
     puts $::result [format "%-40s %s" $label $text]
 }
-puts $result "Spare-diode test on build/eco/pnr/godwit_trg.odb[expr {$fault eq {} ? {} : ", fault case $fault"}]"
+puts $result "Spare-diode test on $stage_input[expr {$fault eq {} ? {} : ", fault case $fault"}]"
 puts $result ""
 row "planted net" [expr {$victim eq "" ? "none" : $victim}]
 if {$victim ne ""} {

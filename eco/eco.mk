@@ -7,7 +7,7 @@ ECO_BASE_DIR := $(ECO_DIR)/base
 ECO_PNR_DIR := $(ECO_DIR)/pnr
 ECO_RTL_LIST := $(ECO_SRC)/files.f
 ECO_PATCHED := $(ECO_SRC)/patched
-ECO_SIGNOFF_CONFIG := signoff/godwit_trg_eco.toml
+ECO_SIGNOFF_CONFIG := signoff/$(LEVEL)_eco.toml
 ECO_THREADS ?= 6
 
 include tools/eco.mk
@@ -43,7 +43,7 @@ eco-trace: $(ECO_PATCHED)
 
 # Synthesis of the patched RTL, which gives the cones and the sign-off reference
 eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
-$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_RTL_SUM) tools/synth.tcl flow/settings.tcl constraints/func.sdc constraints/common.sdc \
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_RTL_SUM) tools/synth.tcl $(SETTINGS_FILES) constraints/func.sdc constraints/common.sdc \
     $(SRAM_LIBS) $(SRAM_LEFS) | $(ECO_PATCHED)
 	@echo "eco: synthesis of the patched RTL"
 	$(call eco_synth,$(ECO_SYNTH_DIR),$(ECO_RTL_LIST))
@@ -65,7 +65,7 @@ $(ECO_OUTPUTS) &: $(ECO_BASE_DIR)/7_final.def eco/eco.tcl eco/procs.tcl eco/diod
 	$(call eco_layout,eco/eco.tcl,$(ECO_PNR_DIR)/eco.log)
 
 $(ECO_PNR_DIR)/$(TOP).gds: $(ECO_PNR_DIR)/$(TOP).def flow/gds_merge.py $(SRAM_LEFS)
-	$(PYTHON_EXE) flow/gds_merge.py $< $@ > $(ECO_PNR_DIR)/gds_merge.log 2>&1 || { tail -5 $(ECO_PNR_DIR)/gds_merge.log; exit 1; }
+	$(PYTHON_EXE) flow/gds_merge.py $< $@ $(VIEW_DIR) > $(ECO_PNR_DIR)/gds_merge.log 2>&1 || { tail -5 $(ECO_PNR_DIR)/gds_merge.log; exit 1; }
 	@tail -1 $(ECO_PNR_DIR)/gds_merge.log
 
 # Equivalence of the ECO layout's netlist with the patched RTL

@@ -1,12 +1,13 @@
 # Godwit-TRG integral ceiling ECO on metal
 
-set stage_input build/eco/base/7_final.odb
+source flow/settings.tcl
+set stage_input $build_dir/eco/base/7_final.odb
 set ::clock_tree_built 1
 source flow/open.tcl
 set_thread_count $::env(ECO_THREADS)
 source flow/constraints.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set eco_dir build/eco/pnr
+set eco_dir $build_dir/eco/pnr
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -171,12 +172,8 @@ proc tap {net function} {
 }
 
 # Reach of a spare buffer's hop, in um of Manhattan distance from the buffer
-# to the next. In run 09 the write data and read-back crossed the 0.72 mm
-# from repeater stop s2 to s3 on a buf_4 each: 750 to 826 um of routed wire
-# gave 0.67 to 0.79 ns of slew at ss, against the limit of 0.75 ns, and the
-# load enable's buf_8 gave 0.42 ns over 716 um. 600 um keeps a buf_4 near
-# 0.6 ns and 1000 um a buf_8 near the same.
-set hop_reach {buf_4 600 buf_8 1000}
+# to the next, set for each level in the flow settings (eco_hop_reach)
+set hop_reach $eco_hop_reach
 
 proc reach_of {inst} {
     set master [[$inst getMaster] getName]

@@ -1,6 +1,7 @@
 # Stage 2, floorplan
 
-set stage_input build/pnr/1_synth.odb
+source flow/settings.tcl
+set stage_input $pnr_dir/1_synth.odb
 source flow/open.tcl
 source flow/constraints.tcl
 set block [ord::get_db_block]
@@ -100,9 +101,10 @@ foreach row [list $macro_row_a $macro_row_b] {
 set macro_rows_right [expr {$column_x - $macro_channel}]
 
 # Place the head RAMs as islands in the lower half of the logic band, with
-# two channels of chainer logic at their west, between them and below them
+# two channels of chainer logic at their west and between them, and
+# head_rise channels below them
 set band_y [expr {$row_top + $macro_channel}]
-set head_y [snap_up [expr {$band_y + $macro_channel}] $core_y $row_height]
+set head_y [snap_up [expr {$band_y + $head_rise * $macro_channel}] $core_y $row_height]
 set head_x [snap_up [expr {$core_x + $macro_edge + 2 * $macro_channel}] $core_x $site_width]
 foreach pattern $head_macros {
     set inst [find_macro $pattern]

@@ -1,6 +1,7 @@
 # Stage 3, placement
 
-set stage_input build/pnr/2_floorplan.odb
+source flow/settings.tcl
+set stage_input $pnr_dir/2_floorplan.odb
 source flow/open.tcl
 source flow/constraints.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -31,6 +32,9 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
+foreach blockage $window_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 check_placement
 estimate_parasitics -placement
 

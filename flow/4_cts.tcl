@@ -1,6 +1,7 @@
 # Stage 4, clock tree
 
-set stage_input build/pnr/3_place.odb
+source flow/settings.tcl
+set stage_input $pnr_dir/3_place.odb
 source flow/open.tcl
 source flow/constraints.tcl
 source flow/root_margin.tcl

@@ -1,6 +1,7 @@
 # Stage 5, global route
 
-set stage_input build/pnr/4_cts.odb
+source flow/settings.tcl
+set stage_input $pnr_dir/4_cts.odb
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/constraints.tcl

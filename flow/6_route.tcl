@@ -1,6 +1,7 @@
 # Stage 6, detailed route
 
-set stage_input build/pnr/5_grt.odb
+source flow/settings.tcl
+set stage_input $pnr_dir/5_grt.odb
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/constraints.tcl

@@ -1,6 +1,7 @@
 # Stage 7, fill and final views
 
-set stage_input build/pnr/6_route.odb
+source flow/settings.tcl
+set stage_input $pnr_dir/6_route.odb
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/constraints.tcl

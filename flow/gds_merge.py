@@ -6,6 +6,7 @@ import sys
 import klayout.db as db
 
 def_file, gds_out = sys.argv[1], sys.argv[2]
+view_dir = sys.argv[3] if len(sys.argv) > 3 else "build/views"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms/sky130hd")
 sram_dir = os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_sram_macros")
 masters = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
@@ -17,7 +18,7 @@ options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = [os.path.join(platform, "lef/sky130_fd_sc_hd.tlef"),
                     os.path.join(platform, "lef/sky130_fd_sc_hd_merged.lef")]
-config.lef_files += [os.path.abspath(f"build/views/{master}.lef") for master in masters]
+config.lef_files += [os.path.abspath(os.path.join(view_dir, f"{master}.lef")) for master in masters]
 
 # Take every cell and macro from its GDS, never from its LEF abstract
 libraries = []

@@ -56,6 +56,8 @@ set west_pin_layer met3
 set macro_row_a {*u_charge0.u_macro *u_line0.u_macro *u_line1.u_macro}
 set macro_row_b {*u_charge1.u_macro *u_line2.u_macro *u_line3.u_macro}
 set head_macros {*u_head0.u_macro *u_head1.u_macro}
+# Height of the head RAMs above the floor of the logic band, in channels
+set head_rise 1
 set macro_halo 5.0
 
 # Pin order, west to east on the north edge and north to south on the west
@@ -152,3 +154,31 @@ set spare_stop_pitch 400.0
 set spare_tie_fanout 12
 # Islands fill every second row, with a free site between cells
 set spare_row_length 40.0
+# Grid points whose island would touch a macro or the channel blockage are
+# left out. With a shift, such a point moves east or west by up to this many
+# um to free ground first; 0 leaves it out at once.
+set spare_grid_shift 0.0
+# Partial placement blockages, each a square of the given side in um at an
+# island's anchor with a maximum density in percent: {island side percent ...}
+set spare_window_blockages {}
+
+# ECO
+# Reach of a spare buffer's hop, in um of Manhattan distance from the buffer
+# to the next. In run 09 the write data and read-back crossed the 0.72 mm
+# from repeater stop s2 to s3 on a buf_4 each: 750 to 826 um of routed wire
+# gave 0.67 to 0.79 ns of slew at ss, against the limit of 0.75 ns, and the
+# load enable's buf_8 gave 0.42 ns over 716 um. 600 um keeps a buf_4 near
+# 0.6 ns and 1000 um a buf_8 near the same.
+set eco_hop_reach {buf_4 600 buf_8 1000}
+
+# Family of levels
+# The product's settings stand above. A derivative's settings file, named by
+# the make variable FAMILY, is read after them and sets what differs,
+# its build folder first.
+if {[info exists ::env(FLOW_FAMILY)] && $::env(FLOW_FAMILY) ne "product"} {
+    set family_settings flow/settings_$::env(FLOW_FAMILY).tcl
+    if {![file exists $family_settings]} {
+        error "settings: no settings file $family_settings for the family $::env(FLOW_FAMILY)"
+    }
+    source $family_settings
+}

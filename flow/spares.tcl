@@ -188,6 +188,26 @@ proc overlaps {x0 y0 x1 y1 {boxes keep_out}} {
     return 0
 }
 
+# Move a grid point east or west to the nearest ground clear of the macros,
+# in steps of 10 um up to spare_grid_shift; none if there is no such ground
+proc free_grid_x {x y reach} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set core [[ord::get_db_block] getCoreArea]
+    set step [expr {round(10 * $dbu)}]
+    set limit [expr {round($::spare_grid_shift * $dbu)}]
+    for {set shift 0} {$shift <= $limit} {incr shift $step} {
+        foreach candidate [lsort -unique [list [expr {$x + $shift}] [expr {$x - $shift}]]] {
+            if {$candidate - $reach < [$core xMin] || $candidate + $reach > [$core xMax]} {
+                continue
+            }
+            if {![overlaps [expr {$candidate - $reach}] [expr {$y - $reach}] [expr {$candidate + $reach}] [expr {$y + $reach}] macro_keep_out]} {
+                return $candidate
+            }
+        }
+    }
+    return ""
+}
+
 # Grid islands, away from the macros, the channel blockage and the other islands
 set core [$block getCoreArea]
 set grid_step [expr {round($spare_grid_pitch * $dbu)}]
@@ -198,7 +218,8 @@ for {set i 0} {[$core xMin] + ($i + 0.5) * $grid_step < [$core xMax]} {incr i} {
         set x [expr {round([$core xMin] + ($i + 0.5) * $grid_step)}]
         set y [expr {round([$core yMin] + ($j + 0.5) * $grid_step)}]
         set reach [expr {round(20 * $dbu)}]
-        if {[overlaps [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}] macro_keep_out]} {
+        set x [free_grid_x $x $y $reach]
+        if {$x eq ""} {
             continue
         }
         set near 0
@@ -422,13 +443,31 @@ foreach island $islands {
 close $report
 global_connect
 
-set logic_cells 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![regexp {tapvpwrvgnd|__fill_|__decap_} [$master getName]] &&
-        ![string match spare_* [$inst getName]]} {
-        incr logic_cells
-    }
+# Cap the density around the matcher's input register and the register port.
+# The matcher's window leaves out the input register's own region, whose
+# members must stay inside it beside the island. The blockages steer the
+# placement up to legalization only, because the placement check fails on
+# the fixed taps beneath them.
+set window_blockages {}
+set window_anchors [dict create matcher $anchor_matcher]
+if {[llength $spare_window_blockages]} {
+    dict set window_anchors port [centroid {{^u_regs\.}}]
 }
-puts [format "spares: %d cells in %d islands, %.2f%% of %d logic cells" $spare_total [llength $islands] \
-    [expr {100.0 * $spare_total / $logic_cells}] $logic_cells]
+foreach {anchor side percent} $spare_window_blockages {
+    lassign [dict get $window_anchors $anchor] x y
+    set outer [expr {$side / 2}]
+    set boxes [list [list [expr {$x - $outer}] [expr {$y - $outer}] [expr {$x + $outer}] [expr {$y + $outer}]]]
+    if {$anchor eq "matcher"} {
+        set inner [expr {$spare_input_region / 2}]
+        set boxes [list \
+            [list [expr {$x - $outer}] [expr {$y - $outer}] [expr {$x + $outer}] [expr {$y - $inner}]] \
+            [list [expr {$x - $outer}] [expr {$y + $inner}] [expr {$x + $outer}] [expr {$y + $outer}]] \
+            [list [expr {$x - $outer}] [expr {$y - $inner}] [expr {$x - $inner}] [expr {$y + $inner}]] \
+            [list [expr {$x + $inner}] [expr {$y - $inner}] [expr {$x + $outer}] [expr {$y + $inner}]]]
+    }
+    foreach box $boxes {
+        lappend window_blockages [create_blockage -region $box -max_density $percent]
+    }
+    puts [format "spares: %.0f um window at the %s anchor %.1f %.1f held to %.0f%% by %d blockages" \
+        $side $anchor $x $y $percent [llength $boxes]]
+}

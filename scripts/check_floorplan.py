@@ -18,14 +18,16 @@ def check(condition, message):
         failures.append(message)
 
 
-def read_settings(path):
+def read_settings(paths):
+    # Read the product's settings, then a derivative's over them
     settings = {}
-    text = open(path).read()
-    for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)", text, re.M):
-        value = match.group(2)
-        if value.startswith("{"):
-            value = value[1:-1].split()
-        settings[match.group(1)] = value
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)", text, re.M):
+            value = match.group(2)
+            if value.startswith("{"):
+                value = value[1:-1].split()
+            settings[match.group(1)] = value
     return settings
 
 
@@ -142,7 +144,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True, help="settings file, repeatable, later ones override")
     parser.add_argument("--chains")
     parser.add_argument("--signoff")
     arguments = parser.parse_args()

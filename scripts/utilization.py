@@ -12,11 +12,13 @@ PHYSICAL = re.compile(r"__(fill|decap)_\d+$")
 TAP = re.compile(r"__tapvpwrvgnd_\d+$")
 
 
-def read_settings(path):
+def read_settings(paths):
+    # Read the product's settings, then a derivative's over them
     settings = {}
-    for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)", open(path).read(), re.M):
-        value = match.group(2)
-        settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else value
+    for path in paths:
+        for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)", open(path).read(), re.M):
+            value = match.group(2)
+            settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else value
     return settings
 
 
@@ -103,14 +105,15 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized netlist")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--final", required=True, help="DEF of the final stage")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="settings file, repeatable, later ones override")
     parser.add_argument("--drop-rows", type=float, default=0.0, help="fault case: leave out this share of the rows")
     checklib.add_arguments(parser)
     arguments = parser.parse_args()
     name = arguments.name or NAME
     expect = arguments.expect_fail
 
-    missing = checklib.require([arguments.synth, arguments.floorplan, arguments.final, arguments.settings])
+    arguments.settings = arguments.settings or ["flow/settings.tcl"]
+    missing = checklib.require([arguments.synth, arguments.floorplan, arguments.final] + arguments.settings)
     if missing:
         return checklib.finish(name, missing, expect)
     settings = read_settings(arguments.settings)

@@ -1,0 +1,27 @@
+# Godwit-TRG compact derivative settings
+
+# Build folder
+set build_dir build/compact
+set pnr_dir build/compact/pnr
+set view_dir build/compact/views
+set handoff_dir build/compact/handoff
+
+# Floorplan
+# A 3:2 core sized for 60% of release 1.2's synthesized cells and macros
+# (412,959 and 2,088,659 um2), on the site and row grid, frozen at the first
+# floorplan of the derivative.
+set core_utilization 0.60
+set core_width 2501.02
+set core_height 1667.36
+
+# The 95 west pins must fit the 592 um between the top pin and the floor of
+# the logic band.
+set west_pin_pitch 6.0
+
+# Spare cells
+# The grid column at 2,250 um touches the channel blockage of the macro rows,
+# so its points move east into the strip beside the rows.
+set spare_grid_shift 150.0
+# The register port and the matcher's input register sit in a band twice as
+# full as the product's, where the port's window already reached 57.9%.
+set spare_window_blockages {matcher 100.0 45.0 port 100.0 45.0}
