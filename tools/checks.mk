@@ -65,11 +65,11 @@ port-skew-shifted:
 # Frozen core, starting and final utilization
 utilization:
 	python3 scripts/utilization.py --synth $(CHECK_SYNTH) --floorplan $(CHECK_FLOORPLAN) \
-	    --final $(CHECK_DEF)
+	    --final $(CHECK_DEF) $(addprefix --settings ,$(SETTINGS_FILES))
 
 utilization-small-core:
 	python3 scripts/utilization.py --synth $(CHECK_SYNTH) --floorplan $(CHECK_FLOORPLAN) \
-	    --final $(CHECK_DEF) --drop-rows 0.1 --name $@ --expect-fail '^floorplan core'
+	    --final $(CHECK_DEF) $(addprefix --settings ,$(SETTINGS_FILES)) --drop-rows 0.1 --name $@ --expect-fail '^floorplan core'
 
 # Workload trace against the first release
 trace-match: trace-match-rtl trace-match-netlist
@@ -86,11 +86,11 @@ trace-match-moved:
 	python3 scripts/trace_match.py --name $@ --trace $(CHECK_TRACE) --work $(CHECK_DIR)/trace_moved \
 	    --change-record 10 --expect-fail '^record 10:' -- $(CHECK_SIM_RTL) $(CHECK_WORKLOAD)
 
-# Power window of the workload in both sign-off configurations, from the
+# Power window of the workload in every sign-off configuration, from the
 # RTL run with the window monitor as a second top
 POWER_WORKLOAD = --top godwit_trg_tb $(CHECK_TB) +test=workload +trace_check +period_ns=12.0 \
     --top power_window_monitor tests/power/power_window_monitor.sv
-POWER_CONFIGS = --config $(SIGNOFF_CONFIG) --config $(ECO_SIGNOFF_CONFIG)
+POWER_CONFIGS = $(addprefix --config signoff/,godwit_trg.toml godwit_trg_eco.toml godwit_trg_compact.toml godwit_trg_compact_eco.toml)
 
 power-window:
 	python3 scripts/power_window.py --check $(POWER_CONFIGS) --work $(CHECK_DIR)/power_window \
