@@ -132,8 +132,16 @@ signoff-family: final
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory diode-test || status=1; \
 	$(MAKE) --no-print-directory diode-test-skip || status=1; \
+	if [ $(FAMILY) = product ]; then $(MAKE) --no-print-directory release-1-2-sums || status=1; fi; \
 	echo "signoff-family: $(FAMILY) ended with status $$status"; \
 	exit $$status
+
+# The product's base and ECO layouts and netlists must stay those of release
+# 1.2. runs/release_1_2_layouts.sha256 is the output of sha256sum on the four
+# files of run 10, a clean build of the release 1.2 sources.
+release-1-2-sums: $(PNR_DIR)/7_final.def $(PNR_DIR)/7_final.v $(BUILD)/eco/pnr/$(TOP).def $(BUILD)/eco/pnr/$(TOP).v
+	@test $(FAMILY) = product || { echo "release-1-2-sums: the product's layouts only"; exit 1; }
+	sha256sum --strict -c runs/release_1_2_layouts.sha256
 
 # Equivalence of the final base netlist with the RTL, in a folder of its own
 final-equiv: $(PNR_DIR)/7_final.v
@@ -230,7 +238,7 @@ $(PICTURE): $(PNR_DIR)/7_final.def flow/picture.tcl
 clean-layout:
 	rm -rf $(PNR_DIR) $(HANDOFF_DIR)
 
-.PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff signoff-family release release-family final-equiv release-equiv \
+.PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff signoff-family release release-family release-1-2-sums final-equiv release-equiv \
     handoff pictures clean-layout
 
 # Protocol models, outside CI

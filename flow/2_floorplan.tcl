@@ -101,8 +101,8 @@ foreach row [list $macro_row_a $macro_row_b] {
 set macro_rows_right [expr {$column_x - $macro_channel}]
 
 # Place the head RAMs as islands in the lower half of the logic band, with
-# two channels of chainer logic at their west and between them, and
-# head_rise channels below them
+# two channels of chainer logic at their west, head_gap channels between
+# them and head_rise channels below them
 set band_y [expr {$row_top + $macro_channel}]
 set head_y [snap_up [expr {$band_y + $head_rise * $macro_channel}] $core_y $row_height]
 set head_x [snap_up [expr {$core_x + $macro_edge + 2 * $macro_channel}] $core_x $site_width]
@@ -110,7 +110,7 @@ foreach pattern $head_macros {
     set inst [find_macro $pattern]
     lassign [macro_size $inst] width height
     place_at $inst $head_x $head_y
-    set head_x [snap_up [expr {$head_x + $width + 2 * $macro_channel}] $core_x $site_width]
+    set head_x [snap_up [expr {$head_x + $width + $head_gap * $macro_channel}] $core_x $site_width]
 }
 
 # Keep cells out of the macro rows' channels, where routes to the macro pins run.

@@ -9,6 +9,12 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Cap the cell density where global routing of an earlier cut overflowed
+set density_caps {}
+foreach {x0 y0 x1 y1 percent} $place_density_caps {
+    lappend density_caps [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $percent]
+}
+
 # Place once for wire length, lock the spare islands beside the registers
 # that they serve, then stitch the chains by location
 global_placement -density $place_density -skip_io
@@ -32,7 +38,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
-foreach blockage $window_blockages {
+foreach blockage [concat $window_blockages $density_caps] {
     odb::dbBlockage_destroy $blockage
 }
 check_placement

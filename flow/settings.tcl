@@ -58,6 +58,8 @@ set macro_row_b {*u_charge1.u_macro *u_line2.u_macro *u_line3.u_macro}
 set head_macros {*u_head0.u_macro *u_head1.u_macro}
 # Height of the head RAMs above the floor of the logic band, in channels
 set head_rise 1
+# Channels between the two head RAMs
+set head_gap 2
 set macro_halo 5.0
 
 # Pin order, west to east on the north edge and north to south on the west
@@ -88,6 +90,9 @@ set strap_met5_pitch 56.0
 # the placement, and the register port and the matcher's input register must
 # stay below 60%.
 set place_density 0.55
+# Partial placement blockages over congested ground, {x0 y0 x1 y1 percent ...}
+# in um of the die, held up to legalization like the spare windows
+set place_density_caps {}
 
 # Clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
