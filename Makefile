@@ -98,7 +98,7 @@ ci-flow: place check-floorplan early equiv
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
-ci: ci-signoff ci-flow formal spare-test mask-test power-window power-window-shifted directed-rtl directed-mutants
+ci: ci-signoff ci-flow formal spare-test mask-test congestion-test power-window power-window-shifted directed-rtl directed-mutants
 
 # Full sign-off of the four levels: each family's two revisions, the
 # derivative's in a log of its own beside the product's. Each family runs
@@ -235,11 +235,34 @@ $(PICTURE): $(PNR_DIR)/7_final.def flow/picture.tcl
 	    openroad -exit -no_init flow/picture.tcl > $(PNR_DIR)/picture_7_final.log 2>&1 || { tail -5 $(PNR_DIR)/picture_7_final.log; exit 1; }
 	@tail -1 $(PNR_DIR)/picture_7_final.log
 
+# Congestion map of the global route by layer, from its guides, with the
+# corridor above the head RAMs, the gap between them and the floor of the
+# logic band below them, in um of the die
+ifeq ($(FAMILY),product)
+CONGESTION_REGIONS := corridor=210,1524,1330,1934 gap=690,1126,850,1524 floor=210,966,1330,1126
+else
+CONGESTION_REGIONS := corridor=210,1524,1330,1678 gap=690,1126,850,1524 floor=210,966,1330,1126
+endif
+CONGESTION_PICTURE := doc/congestion$(if $(filter compact,$(FAMILY)),_compact).png
+CONGESTION_REPORT := $(BUILD)/reports/congestion.txt
+
+congestion: $(CONGESTION_REPORT)
+
+$(CONGESTION_REPORT) $(CONGESTION_PICTURE) &: $(PNR_DIR)/5_grt.odb $(PNR_DIR)/3_place.def scripts/congestion_map.py $(SRAM_LEFS)
+	@mkdir -p $(dir $(CONGESTION_REPORT))
+	python3 scripts/congestion_map.py --guide $(PNR_DIR)/5_grt.guide --def $(PNR_DIR)/3_place.def \
+	    $(addprefix --lef ,$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)) \
+	    --adjust "met1=0.45,met2=0.35,met3=0.10,met4=0.10" $(addprefix --region ,$(CONGESTION_REGIONS)) \
+	    --out $(CONGESTION_REPORT) --png $(CONGESTION_PICTURE)
+
+congestion-test:
+	sh tests/congestion/run.sh $(BUILD)/tests/congestion
+
 clean-layout:
 	rm -rf $(PNR_DIR) $(HANDOFF_DIR)
 
 .PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff signoff-family release release-family release-1-2-sums final-equiv release-equiv \
-    handoff pictures clean-layout
+    handoff pictures congestion congestion-test clean-layout
 
 # Protocol models, outside CI
 model:
