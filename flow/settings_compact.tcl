@@ -25,3 +25,9 @@ set spare_grid_shift 150.0
 # The register port and the matcher's input register sit in a band twice as
 # full as the product's, where the port's window already reached 57.9%.
 set spare_window_blockages {matcher 100.0 45.0 port 100.0 45.0}
+
+# Placement
+# At the product's 0.55 the band filled to the target everywhere, and global
+# routing overflowed on the floor under the head RAMs and in the gap between
+# them. At 0.50 the cells also take the east strip and the corridor's edges.
+set place_density 0.50
