@@ -1,7 +1,7 @@
 Godwit-TRG design review
 ========================
 
-The plan of Godwit-TRG was checked for faults before its RTL was written. Each fault below was shown with a failing case and fixed in the plan. The last column names the testbench run (``+test=NAME``) or the sign-off step that covers it. Runs of the register port and the matcher's replay are backed by the protocol models in the Godwit-TRG specification, section Protocol models.
+The plan of Godwit-TRG was checked for faults before its RTL was written, and each later release plan before its work began. Each fault below was shown with a failing case and fixed in the plan. The last column names the testbench run (``+test=NAME``) or the sign-off step that covers it. Runs of the register port and the matcher's replay are backed by the protocol models in the Godwit-TRG specification, section Protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +207,43 @@ The plan for power recovery was checked against the release 1.1 records, the SRA
      - minor
      - A surviving mutant is proved equivalent or listed. A proof that needs a held reset says so.
      - The mutant run, the directed test of the surviving mutants (``make directed-mutants``) and the equivalence records
+   * - 34
+     - The derivative would overwrite the product's build. Every stage script, the ECO scripts, the picture and both sign-off configurations named fixed paths under ``build/pnr`` and ``build/eco``, and the floorplan checks read ``flow/settings.tcl`` by pattern, so a ``make signoff`` that also built the derivative would judge the compact layout as the product. Run 10 said the base was byte for byte run 09's but kept no checksum to compare with.
+     - serious
+     - The make variable ``FAMILY`` chooses the build folder (``build`` or ``build/compact``) and a derivative's settings file, ``flow/settings_compact.tcl``, read after the product's. Every stage, the ECO scripts, the checks, the pictures and the configurations follow it. The sha256 of the product's base and ECO DEF and final netlists from run 10 are committed in ``runs/release_1_2_layouts.sha256`` and compared by ``make release-1-2-sums``.
+     - ``make release-1-2-sums`` in the product's sign-off, and sign-off of all four levels from one checkout (run 11)
+   * - 35
+     - Four levels do not fit a session in series. Run 10 took 2 h 13 min for two levels and about 48 min for each release run, so four in series would take 5 to 6 hours before any rerun.
+     - serious
+     - ``make signoff`` and ``make release`` run the two families side by side, and together must end within about 4 hours on this machine kind, with the peak memory recorded.
+     - The run time and peak memory in the run 11 record
+   * - 36
+     - A compact base could be accepted on setup alone. Run 09 accepted a base whose metal-only ECO then failed slew, and the buffer reaches of 600 and 1000 um were fitted to the product's routing, where a band at twice the density lengthens each hop.
+     - serious
+     - A compact base is accepted only after its trial ECO passes sign-off's timing (slew included) and antenna checks, and the reaches are set for each level from its trial (``eco_hop_reach``).
+     - The run table's trial-ECO sign-off figures for every compact base judged, and the compact ECO's sign-off
+   * - 37
+     - The routing corridor shrinks where the buses start. With the head RAMs where the product puts them, 155 um remain above them against 410 um, and the cut across their span falls from 555 to 300 um. The east strip (251 um) cannot take a head RAM (480 um and its channels), and the hit pins move west while the heads stay.
+     - serious
+     - Global-route overflow and a congestion map by layer judge each cut against the product's, in the corridor above the head RAMs, the gap between them and the floor below them. Remedies are chosen from the map and the data flow, and each choice is recorded.
+     - ``make congestion``, the congestion pictures and the run 11 record's table of cuts
+   * - 38
+     - The west pins do not fit the shorter band: 95 pins at the product's 6.80 um pitch need 639 um, and the band offers 592 um, so the floorplan stage stops.
+     - minor
+     - The derivative's west pitch is 6.0 um.
+     - ``make check-floorplan FAMILY=compact``
+   * - 39
+     - Nothing held the 100 um density windows below 60%, and ``u_regs`` was already at 57.9% in the product's sparse band.
+     - minor
+     - Partial placement blockages hold the windows at the matcher's input register and at the register port to 45% up to legalization. The matcher's window leaves out the input register's own region.
+     - The derivative's spare report, whose 100 um windows must be below 60%
+   * - 40
+     - The spare grid thins out. The channel blockage reaches the grid column at the east strip, which then gets no island, and the spares fall to about 1.2% of the cells.
+     - minor
+     - A grid point that would touch a macro or the channel blockage moves east or west by up to 150 um to free ground, which puts a column of islands into the east strip.
+     - The derivative's spare report
+   * - 41
+     - Arithmetic. The macro rows take 2,249 um (40 + 3 x 683.1 + 2 x 80), not 2,209, and the draft limits gave an outline off the site and row grid and a cell comment of 37,000.
+     - minor
+     - The core is 2,501.02 x 1,667.36 um on the site and row grid, and the die 2,521.26 x 1,689.12 um (4,258,711 um2 against the goal of 4,260,000).
+     - ``make check-floorplan FAMILY=compact`` and the die-area goal

@@ -117,6 +117,8 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set antenna_margin 30
+# Extraction rules of the repair on routed wires
+set route_repair_rules $platform_dir/rcx_patterns.rules
 
 # Scan
 # Chains 0 to 6 hold the clk_core flops and chain 7 the clk_cfg flops. No

@@ -31,3 +31,14 @@ set spare_window_blockages {matcher 100.0 45.0 port 100.0 45.0}
 # routing overflowed on the floor under the head RAMs and in the gap between
 # them. At 0.50 the cells also take the east strip and the corridor's edges.
 set place_density 0.50
+
+# Routing
+# A net that detoured through the macro channels read 0.55 ns of slew with
+# the flow's rules, 0.72 ns with the kit's maximum rules and 0.80 ns at
+# sign-off, so the repair on routed wires extracts with the kit's rules.
+set route_repair_rules $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+
+# ECO
+# In the first trial ECO, buf_4 hops of 584 to 599 um reached 0.75 to
+# 0.84 ns of slew at sign-off in this denser band.
+set eco_hop_reach {buf_4 450 buf_8 800}
