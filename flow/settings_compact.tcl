@@ -42,3 +42,9 @@ set route_repair_rules $rc_rules_dir/rules.openrcx.sky130A.max.calibre
 # In the first trial ECO, buf_4 hops of 584 to 599 um reached 0.75 to
 # 0.84 ns of slew at sign-off in this denser band.
 set eco_hop_reach {buf_4 450 buf_8 800}
+
+# Spare grid
+# At the product's 300 um the grid gave 19 islands and 1.23% of the cells,
+# since the band has few points clear of the fixed islands; 230 um gives
+# about 1.5%.
+set spare_grid_pitch 230.0
