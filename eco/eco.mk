@@ -26,6 +26,9 @@ $(ECO_PATCHED): eco/rtl.patch eco/tests.patch $(ECO_TRACE) $(RTL_LIST) $(RTL) \
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < eco/rtl.patch
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < eco/tests.patch
 	cp $(ECO_TRACE) $(ECO_SRC)/tests/cases/workload_trace.hex
+	# Point the patched testbench at this family's copy of the cases
+	sed -i 's|"build/eco/src/tests/cases/"|"$(ECO_SRC)/tests/cases/"|' $(ECO_SRC)/tb/godwit_trg_tb.sv
+	grep -q '"$(ECO_SRC)/tests/cases/"' $(ECO_SRC)/tb/godwit_trg_tb.sv
 	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $(ECO_RTL_LIST)
 	touch $@
 
