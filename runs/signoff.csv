@@ -16,6 +16,41 @@ godwit_trg,setup_slack_ns,0.900324
 godwit_trg,synth_cells,43911
 godwit_trg,timed_endpoints,38812
 godwit_trg,wire_length_um,3.0569e+06
+godwit_trg_compact,bench_cycles,30611
+godwit_trg_compact,bench_hits_per_cycle,0.5
+godwit_trg_compact,bench_matcher_lookups_per_cycle,1
+godwit_trg_compact,cell_area_um2,577028
+godwit_trg_compact,cell_power_mw,26.3774
+godwit_trg_compact,core_area_um2,4.1701e+06
+godwit_trg_compact,die_area_um2,4.25871e+06
+godwit_trg_compact,excepted_endpoints,896
+godwit_trg_compact,exceptions,9
+godwit_trg_compact,hold_slack_ns,0.094334
+godwit_trg_compact,max_delays_ns,50
+godwit_trg_compact,period_ns,12
+godwit_trg_compact,power_mw,124.52
+godwit_trg_compact,setup_slack_ns,0.994222
+godwit_trg_compact,synth_cells,43911
+godwit_trg_compact,timed_endpoints,38818
+godwit_trg_compact,wire_length_um,3.2603e+06
+godwit_trg_compact_eco,bench_cycles,30611
+godwit_trg_compact_eco,bench_hits_per_cycle,0.5
+godwit_trg_compact_eco,bench_matcher_lookups_per_cycle,1
+godwit_trg_compact_eco,cell_area_um2,577028
+godwit_trg_compact_eco,cell_power_mw,26.4266
+godwit_trg_compact_eco,core_area_um2,4.1701e+06
+godwit_trg_compact_eco,die_area_um2,4.25871e+06
+godwit_trg_compact_eco,eco_cells_changed,0
+godwit_trg_compact_eco,excepted_endpoints,920
+godwit_trg_compact_eco,exceptions,9
+godwit_trg_compact_eco,hold_slack_ns,0.094385
+godwit_trg_compact_eco,max_delays_ns,50
+godwit_trg_compact_eco,period_ns,12
+godwit_trg_compact_eco,power_mw,124.569
+godwit_trg_compact_eco,setup_slack_ns,0.967198
+godwit_trg_compact_eco,synth_cells,43782
+godwit_trg_compact_eco,timed_endpoints,38842
+godwit_trg_compact_eco,wire_length_um,3.29293e+06
 godwit_trg_eco,bench_cycles,30611
 godwit_trg_eco,bench_hits_per_cycle,0.5
 godwit_trg_eco,bench_matcher_lookups_per_cycle,1
