@@ -43,3 +43,18 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 10,signoff_eco,0.000,0.000,0.887,0.096,,0,568334,59552,clean clone of a04d0a0; ECO SIGNOFF PASS with --record; metal-only with no cell changed; 111 spares and 199 nets; ECO proof own checks and diode test pass
 10,release,0.000,0.000,0.900,0.096,,0,568334,59552,signoff --release of the base in the clean clone on the rows of 8c2e2a0; SIGNOFF PASS at the release bars with 30 passed
 10,release_eco,0.000,0.000,0.887,0.096,,0,568334,59552,signoff --release of the ECO in the clean clone beside the base's; SIGNOFF PASS at the release bars with 31 passed
+11,compact_grt,0.000,0.000,0.108,0.102,1977,,570801,60240,compact cut 1 of 989fc81 (product arrangement at density 0.55); 891 gcell edges over adjusted capacity by 1082 tracks; 18 edges over all tracks after repair; not routed
+11,compact_grt,0.000,0.000,0.644,0.101,9508,,576915,60135,compact cut A (head RAMs on the band floor); 2305 edges by 6382 tracks; 3852 edges over all tracks; rejected
+11,compact_grt,0.000,0.000,0.212,0.121,7726,,577207,61226,compact cut J (three channels between the head RAMs); 4363 edges by 6894 tracks; 994 edges over all tracks; rejected
+11,compact_grt,0.000,0.000,0.722,0.106,1672,,580598,61204,compact cut H (floor and gap held to 40%); 951 edges by 1190 tracks; 3 edges over all tracks; routed with 0 DRC
+11,compact_grt,0.000,0.000,0.907,0.098,2242,,570696,60742,compact cut I (density 0.50) of b7b33eb; 1277 edges by 1452 tracks; 2 edges over all tracks; routed with 0 DRC
+11,compact_grt,0.000,0.000,0.438,0.102,2014,,578934,61290,compact cut H and I together; 1003 edges by 1730 tracks; 42 edges over all tracks; rejected
+11,compact_judged,0.000,0.000,0.638,0.100,,0,580773,61264,cut H base; root 4.272 ns (flow); trial ECO signoff --only timing and antenna FAIL: setup -0.744 ns and slew 0.801 ns at 28 pins; rejected
+11,compact_judged,0.000,0.000,0.762,0.089,,0,571653,60999,cut I base; root 4.661 ns (flow); base slew 0.800 ns on a net detoured through the macro channels; trial ECO FAIL on slew 0.845 ns at 11 pins on buf_4 hops of 584 to 599 um; rejected
+11,compact_judged,0.000,0.000,0.759,0.089,,0,,,cut I with route repair on the kit's maximum rules and hops of 450 and 800 um (6030ab6); trial ECO setup +0.730 ns; base and ECO PASS timing and antenna; spares 1.23% of the cells
+11,compact_judged,0.000,0.000,0.575,0.093,,0,569440,60672,spare grid at 250 um; root 4.150 ns (flow); 1.40% spares; trial ECO FAIL on slew 1.105 ns where the THRESH enable's o21ai_0 drives the tap; rejected
+11,compact_judged,0.000,0.000,0.994,0.094,,0,577028,60951,spare grid at 230 um (3bda279); root 4.505 ns (flow); 1.58% spares; base and trial ECO PASS timing and antenna (ECO setup +0.967 ns); chosen
+12,signoff,0.000,0.000,0.900,0.096,,0,568334,59552,clean clone of 93446fb; make signoff --record exit 0 in 135 min; base SIGNOFF PASS; DEF and netlist equal release 1.2's checksums
+12,signoff_eco,0.000,0.000,0.887,0.096,,0,568334,59552,clean clone of 93446fb; ECO SIGNOFF PASS; DEF and netlist equal release 1.2's checksums
+12,signoff_compact,0.000,0.000,0.994,0.094,2138,0,577028,60951,clean clone of 93446fb; compact base SIGNOFF PASS with --record; 3 gcell edges over all tracks after repair; root 4.505 ns; 948 spares; cells 26.38 mW
+12,signoff_compact_eco,0.000,0.000,0.967,0.094,,0,577028,60951,clean clone of 93446fb; compact ECO SIGNOFF PASS with --record; metal-only with no cell changed; 139 spares and 225 nets; root 1.894 ns; cells 26.43 mW
