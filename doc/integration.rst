@@ -1,7 +1,7 @@
 Godwit-TRG integration notes
 ============================
 
-Godwit-TRG is a hard block with one flat level, ``godwit_trg``, built in sky130hd with eight SRAM macros of the kit. It is delivered in two revisions. The base revision is the frozen RTL of the first release with the clock gates of release 1.2, which change no register's next state, and its base layers hold spare cells. The ECO revision adds the integral ceiling of ``THRESH[29:24]`` by a metal-only change of the routed base layout, made from those spare cells. Both have the same outline, pins, macros, supply straps, clock tree and front-end layers, so you can place either one in the same spot of the chip, and the ECO needs new metal and via masks only.
+Godwit-TRG is a hard block with one flat level, ``godwit_trg``, built in sky130hd with eight SRAM macros of the kit. From release 1.3 it comes in two outlines, the product's and a compact derivative's, which is described in its own section below. Everything else here is the product's. It is delivered in two revisions. The base revision is the frozen RTL of the first release with the clock gates of release 1.2, which change no register's next state, and its base layers hold spare cells. The ECO revision adds the integral ceiling of ``THRESH[29:24]`` by a metal-only change of the routed base layout, made from those spare cells. Both have the same outline, pins, macros, supply straps, clock tree and front-end layers, so you can place either one in the same spot of the chip, and the ECO needs new metal and via masks only.
 
 The die is 2904.44 um by 1944.80 um (5,648,555 um2) with the long edge north, and the core is 2884.20 um by 1923.04 um. The outline was sized for 45% utilization at the RTL freeze of the first release, and since release 1.2 it is frozen as the block's footprint in the chip, so later netlists do not change it. The hit streams and the candidate stream have their pins on the north edge, and the register port, clocks, resets and scan pins are on the west edge. Signals are routed on met1 to met4, and met5 carries only the power straps, whose ends on the west and east edges are the supply pins.
 
@@ -360,6 +360,61 @@ Macro                           Worst input pin (base) Input slack,       Read s
 =============================== ====================== ================== ================== ==============================
 
 The head RAMs' inputs, which come from ``u_ingress.iss_channel``, have the least input margin (1.049 ns at ``u_chainer.u_head0.u_macro``'s ``csb0``, against 1.83 ns in release 1.1), and the ECO revision changes each margin by at most 0.03 ns. The smallest margin on read data is 2.514 ns of clock-to-output on ``u_delay.u_line0.u_macro``. Neither figure includes a derate of the macros' setup times, which the constraints do not derate.
+
+Compact derivative
+------------------
+
+From release 1.3 the block also comes as a compact derivative, for a chip with less room for the trigger processor. Its levels are ``godwit_trg_compact``, the base revision with spare cells, and ``godwit_trg_compact_eco``, the ceiling ECO made metal-only on the derivative's routed base. The top module is ``godwit_trg`` in both, with the same ports, function, registers, constraints and targets as the product, so the interface, port timing, register port, resets and scan above apply unchanged. Only the outline, the pin positions, the supply pins and the layout differ. The derivative's floorplan is derived in the Godwit-TRG specification, section Compact derivative.
+
+The die is 2,521.26 um by 1,689.12 um (4,258,711 um2, 75% of the product's), with the long edge north, and the core is 2,501.02 um by 1,667.36 um at (10.12, 10.88) um. Like the product's, the outline is frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 8 10 24
+
+   * - Edge
+     - Ports, in order
+     - Layer
+     - Pitch
+     - Position (die)
+   * - north
+     - ``hit0_data[0]`` to ``[47]``, ``hit0_valid``, ``hit0_ready``, ``hit1_data[0]`` to ``[47]``, ``hit1_valid``, ``hit1_ready``
+     - met2
+     - 3.68 um
+     - x = 578.45 to 942.77 um, west to east
+   * - north
+     - ``cand_data[0]`` to ``[63]``, ``cand_valid``, ``cand_ready``
+     - met2
+     - 3.68 um
+     - x = 1,891.29 to 2,130.49 um, west to east
+   * - west
+     - The product's west ports in the product's order
+     - met3
+     - 6.0 um
+     - y = 1,638.24 down to 1,074.24 um, north to south
+
+The north pins lie at y = 1,688.12 um and the west pins at x = 1.00 um. ``clk_cfg`` enters at y = 1,200.24 um and ``clk_core`` at y = 1,188.24 um.
+
+The supply pins are the product's met5 straps, 3.2 um wide with ``VDD`` and ``VSS`` alternating every 28 um, cut to the derivative's width: 30 ``VDD`` straps at y = 24.88 + 56 k um and 30 ``VSS`` straps at y = 52.88 + 56 k um, each reaching the west and east die edges. As for the product, you must connect the chip's met5 straps to both ends of every strap, at x = 1.0 and 2,520.26 um, which is where sign-off feeds the supplies.
+
+The derivative's figures from sign-off (run 12), with the same power window and SRAM allowance as the product's:
+
+================================ =============== ===============
+Figure (sign-off, run 12)        Base            ECO
+================================ =============== ===============
+Power, sustained workload        124.52 mW       124.57 mW
+of which flops                   7.57 mW         7.57 mW
+of which clock tree              9.17 mW         9.19 mW
+of which logic                   9.64 mW         9.67 mW
+Standard cells                   26.38 mW        26.43 mW
+Worst static drop, ``VDD``       0.39% (7.00 mV) 0.39% (7.00 mV)
+Worst static drop, ``VSS``       0.40% (7.25 mV) 0.40% (7.25 mV)
+Port-register skew               0.118 ns        0.141 ns
+================================ =============== ===============
+
+The worst drop lies at ``u_chainer.u_head1.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``. The tree of ``clk_core`` holds 1,011 buffers and the same 166 clock gates in 9 to 11 levels, with 3.727 to 4.200 ns of insertion delay at ss_100C_1v60 and 0.473 ns of skew among its 8,230 sinks. The layout tool's own analysis (``make FAMILY=compact flow-power``) reads 18.87 mW in the standard cells on the quiet test and 25.69 mW on the workload's window.
+
+``make FAMILY=compact handoff`` writes the views of the derivative's base revision into ``build/compact/handoff`` and ``make FAMILY=compact eco-handoff`` those of its ECO revision into ``build/compact/eco/handoff``, with the same file names as the product's. The scan chain order is in ``build/compact/pnr/scan_chains.txt`` and ``build/compact/eco/pnr/scan_chains.txt``.
 
 Estimates and open items
 ------------------------

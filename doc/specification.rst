@@ -445,6 +445,37 @@ Every island holds ``diode_2`` cells for antenna repair and ``dlygate4sd3`` cell
 
 The ECO revision reconnects spare cells on the routed base, deletes the wires of every net whose pins change and routes those nets again. A metal-only change cannot resize the broadcast tree. The metal-only ECO of release 1.1 took 2.86 ns through the root of the broadcast tree (``u_matcher.hit_valid``), so from release 1.2 the base keeps at least 3.4 ns of setup slack at ss_100C_1v60 through it: the clock-tree and global-route stages repair the paths through the root to 3.6 ns, and a base layout is accepted only once the ECO script has closed setup on it in the flow.
 
+Compact derivative
+^^^^^^^^^^^^^^^^^^
+
+From release 1.3 the block also comes as a compact derivative, for a chip with less room for the trigger processor. It has the same RTL, macros, pin edges and order, constraints, workload and targets, and its two levels are ``godwit_trg_compact`` (the base revision) and ``godwit_trg_compact_eco`` (the ceiling ECO, metal-only on the derivative's routed base). The flow builds it with ``FAMILY=compact`` in ``build/compact``, and ``flow/settings_compact.tcl``, read after the product's settings, holds what differs.
+
+The core is again a 3:2 rectangle with its long edge north, sized for 60% of release 1.2's synthesized cells and macros:
+
+  (412,959 + 2,088,656) um2 / 0.60 = 4.17 mm2.
+
+On the site and row grid this gives a core of 2,501.02 um by 1,667.36 um, and with the margins of 10.12 and 10.88 um a die of 2,521.26 um by 1,689.12 um (4,258,711 um2, 75% of the product's). The outline is frozen like the product's, and the floorplan check holds it.
+
+::
+
+   north edge, 2,521 um:     hit0  hit1             cand
+   +---------------------------------------------------------+
+   | u_cfg  ingress, port registers    matcher, output,      |
+   |    [HEAD0]   [HEAD1]              Bragg, delay control  |  logic band, 632 um
+   |---------------------------------------------+-----------|
+   | [CHG1]        [LINE2]        [LINE3]        |  east     |  row B
+   | [CHG0]        [LINE0]        [LINE1]        |  strip    |  row A
+   +---------------------------------------------+-----------+
+   west edge: register port, clocks, resets, test and scan
+
+The macro rows and the head RAMs keep the product's positions, so the rows end at x = 2,259.52 um and leave an east strip of 251 um, and the logic band runs from y = 1,046 um to the core's top at y = 1,678.24 um. Above the head RAMs 155 um remain for the ingress, the port registers and the wide buses, against 410 um in the product. Placing the head RAMs on the band floor moved the band's east-west traffic into the 80 um channel above row B, which then overflowed, so the heads stay where the product puts them. The placement density is 0.50, below the product's 0.55, so that the cells also take the corridor's edges and the east strip and leave tracks free on the floor under the head RAMs and between them.
+
+The north pins keep their 3.68 um pitch and their centres at 30% and 80% of the core width: the hit streams from x = 578.45 to 942.77 um and the candidate stream from x = 1,891.29 to 2,130.49 um. The 95 west pins take a 6.0 um pitch, from y = 1,638.24 um down to y = 1,074.24 um, because at the product's 6.80 um they would reach below the band. ``clk_core`` enters at y = 1,188.24 um and ``clk_cfg`` at y = 1,200.24 um. The power grid is the product's, with 30 VDD and 30 VSS met5 straps fed at both ends on the west and east die edges.
+
+The spare islands are made as in the product, at the same anchors. The grid has a pitch of 230 um, since at 300 um the band leaves few points clear of the fixed islands and the spares came to 1.23% of the cells. A grid point whose island would touch a macro row or its channel blockage moves east or west by up to 150 um to free ground, which puts a column of islands into the east strip. Partial placement blockages hold the 100 um windows at the matcher's input register and at the register port to 45% up to legalization. The window at the matcher leaves out the input register's 60 um region.
+
+The repair on routed wires extracts with the kit's maximum rules, because a net that detoured through the macro channels read 0.55 ns of slew with the flow's rules and 0.80 ns at sign-off. The ECO script's hops reach at most 450 um from a ``buf_4`` and 800 um from a ``buf_8``, set from the derivative's first trial ECO, where ``buf_4`` hops of 584 to 599 um reached up to 0.84 ns.
+
 Clocking and reset
 ------------------
 
