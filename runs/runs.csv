@@ -51,7 +51,7 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 11,compact_grt,0.000,0.000,0.438,0.102,2014,,578934,61290,compact cut H and I together; 1003 edges by 1730 tracks; 42 edges over all tracks; rejected
 11,compact_judged,0.000,0.000,0.638,0.100,,0,580773,61264,cut H base; root 4.272 ns (flow); trial ECO signoff --only timing and antenna FAIL: setup -0.744 ns and slew 0.801 ns at 28 pins; rejected
 11,compact_judged,0.000,0.000,0.762,0.089,,0,571653,60999,cut I base; root 4.661 ns (flow); base slew 0.800 ns on a net detoured through the macro channels; trial ECO FAIL on slew 0.845 ns at 11 pins on buf_4 hops of 584 to 599 um; rejected
-11,compact_judged,0.000,0.000,0.759,0.089,,0,,,cut I with route repair on the kit's maximum rules and hops of 450 and 800 um (6030ab6); trial ECO setup +0.730 ns; base and ECO PASS timing and antenna; spares 1.23% of the cells
+11,compact_judged,0.000,0.000,0.759,0.089,,0,,,cut I with route repair on the kit's maximum rules and hops of 450 and 800 um (6030ab6); root 4.661 ns (flow); trial ECO setup +0.730 ns; base and ECO PASS timing and antenna; spares 1.23% of the cells
 11,compact_judged,0.000,0.000,0.575,0.093,,0,569440,60672,spare grid at 250 um; root 4.150 ns (flow); 1.40% spares; trial ECO FAIL on slew 1.105 ns where the THRESH enable's o21ai_0 drives the tap; rejected
 11,compact_judged,0.000,0.000,0.994,0.094,,0,577028,60951,spare grid at 230 um (3bda279); root 4.505 ns (flow); 1.58% spares; base and trial ECO PASS timing and antenna (ECO setup +0.967 ns); chosen
 12,signoff,0.000,0.000,0.900,0.096,,0,568334,59552,clean clone of 93446fb; make signoff --record exit 0 in 135 min; base SIGNOFF PASS; DEF and netlist equal release 1.2's checksums
