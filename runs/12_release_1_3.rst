@@ -11,8 +11,13 @@ Run 12 is the clean sign-off of release 1.3: a fresh clone of 93446fb beside the
    machine memory in use at the start: 10.5 GB
    peak machine memory in use: 38.8 GB (sampled every 5 s)
 
+   command: make release
+   exit status: 0
+   run time: 110.9 min
+   machine memory in use at the start: 0.7 GB
+   peak machine memory in use: 33.8 GB (sampled every 5 s)
 
-``make signoff`` built and signed off the two families side by side, the derivative's steps in ``build/compact/signoff.log``. During its first 34 minutes, while both families were synthesized, laid out and began their sign-off, the ECO sign-off of the stopped first pass (run 11) was still running its DRC deck on the same machine, so the memory figure counts that run too and is an upper bound. ``make release`` then ran the release bars of the two families side by side, each family's base and ECO in turn.
+``make signoff`` built and signed off the two families side by side, the derivative's steps in ``build/compact/signoff.log``. During its first 34 minutes, while both families were synthesized, laid out and began their sign-off, the ECO sign-off of the stopped first pass (run 11) was still running its DRC deck on the same machine, so the memory figure counts that run too and is an upper bound. ``make release`` then ran the release bars of the two families side by side, each family's base and ECO in turn, with the record compared on every level. Together the two commands took 246 minutes, six minutes over the plan's four hours. The release's two rounds of about 55 minutes each are most of that. Two release runs at once peaked at 33.8 GB, so four at once would not fit the machine's 47 GB.
 
 Verdicts
 --------
@@ -26,7 +31,10 @@ Verdicts
    signoff-family: compact ended with status 0
    signoff-family: product ended with status 0
 
-   make release: running in the same clone when this record was written
+   SIGNOFF PASS godwit_trg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS godwit_trg_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS godwit_trg_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS godwit_trg_compact_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Beside sign-off, each family ran the proofs of its final netlists with the equivalence checker (and the product's base against the release 1.1 RTL), the project's own checks on both layouts (scan shift through all eight chains, four-state runs, port-register skew, utilization, workload trace), the layout tool's power analysis, the spare report, the ECO record with the mask comparison, and the spare-diode test with its fault case. All passed. The product's sign-off ended with the comparison of its layouts against release 1.2:
 

@@ -58,3 +58,7 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 12,signoff_eco,0.000,0.000,0.887,0.096,,0,568334,59552,clean clone of 93446fb; ECO SIGNOFF PASS; DEF and netlist equal release 1.2's checksums
 12,signoff_compact,0.000,0.000,0.994,0.094,2138,0,577028,60951,clean clone of 93446fb; compact base SIGNOFF PASS with --record; 3 gcell edges over all tracks after repair; root 4.505 ns; 948 spares; cells 26.38 mW
 12,signoff_compact_eco,0.000,0.000,0.967,0.094,,0,577028,60951,clean clone of 93446fb; compact ECO SIGNOFF PASS with --record; metal-only with no cell changed; 139 spares and 225 nets; root 1.894 ns; cells 26.43 mW
+12,release,0.000,0.000,0.900,0.096,,0,568334,59552,make release in the clean clone of 93446fb (exit 0 in 111 min with the other three); base SIGNOFF PASS at the release bars with 30 passed and the record compared
+12,release_eco,0.000,0.000,0.887,0.096,,0,568334,59552,make release in the clean clone of 93446fb; ECO SIGNOFF PASS at the release bars with 31 passed
+12,release_compact,0.000,0.000,0.994,0.094,,0,577028,60951,make release in the clean clone of 93446fb; compact base SIGNOFF PASS at the release bars with 30 passed
+12,release_compact_eco,0.000,0.000,0.967,0.094,,0,577028,60951,make release in the clean clone of 93446fb; compact ECO SIGNOFF PASS at the release bars with 31 passed
