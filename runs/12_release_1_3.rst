@@ -179,3 +179,4 @@ Not checked
 - The hand-off views of the four levels were written after ``make release`` in the same clone by ``make handoff eco-handoff`` and ``make FAMILY=compact handoff eco-handoff`` (exit 0, eleven files in each of the four folders), not in a clone of their own.
 - Sign-off's ``nets_rerouted`` counts every net whose wires differ (560 for the derivative, 258 for the product), the ECO script's count only the nets it routed again (225 and 199).
 - The derivative's open items are listed in run 11: the weak driver of the THRESH gate's enable, which a metal-only ECO cannot resize, and the hop reaches set from one trial each.
+- The landing check, ``.ci/run`` with an empty HOME, passed on a fresh clone of 23cb62f in 13 min 35 s, with the derivative's placement, floorplan check and early sign-off beside the product's. The commits after it change run records and documents only.
