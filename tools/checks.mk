@@ -11,6 +11,8 @@ CHECK_FLOORPLAN = $(PNR_DIR)/2_floorplan.def
 CHECK_TB = tb/godwit_trg_tb.sv
 CHECK_XCHECK_TB = tests/xcheck/xcheck_tb.sv
 CHECK_TRACE = tests/cases/workload_trace.hex
+# Core clock period of every simulation: the family's
+CHECK_PERIOD ?= $(if $(filter fast,$(FAMILY)),10.0,12.0)
 
 # Simulation with the kit's functional cell models and the SRAM models
 CHECK_MODEL_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -23,10 +25,12 @@ CHECK_SIM_RTL = $(CHECK_SIM) -f $(RTL_LIST) $(CHECK_SRAMS)
 # Timing sessions for the port registers, one corner each
 CHECK_TIMING = openroad -exit -no_init -threads $(CHECK_THREADS) scripts/port_skew.tcl
 
-CHECK_WORKLOAD = --top godwit_trg_tb $(CHECK_TB) +test=workload +trace_check +trace_print +period_ns=12.0
+CHECK_WORKLOAD = --top godwit_trg_tb $(CHECK_TB) +test=workload +trace_check +trace_print +period_ns=$(CHECK_PERIOD)
 
-OWN_CHECKS = scan-shift xcheck-rtl xcheck-netlist port-skew utilization trace-match-rtl trace-match-netlist
-OWN_FAULTS = scan-shift-cut xcheck-forced port-skew-shifted utilization-small-core trace-match-moved
+OWN_CHECKS = scan-shift xcheck-rtl xcheck-netlist port-skew utilization trace-match-rtl trace-match-netlist \
+    $(if $(filter fast,$(FAMILY)),phase-runs-rtl phase-runs-netlist)
+OWN_FAULTS = scan-shift-cut xcheck-forced port-skew-shifted utilization-small-core trace-match-moved \
+    $(if $(filter fast,$(FAMILY)),phase-runs-other-design)
 
 # Scan shift through every chain of the final netlist
 scan-shift:
@@ -43,15 +47,15 @@ xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
 	python3 scripts/run_bench.py --name $@ --work $(CHECK_DIR)/xcheck_rtl \
-	    -- $(CHECK_SIM_RTL) $(CHECK_XCHECK_TB) --top xcheck_tb
+	    -- $(CHECK_SIM_RTL) $(CHECK_XCHECK_TB) --top xcheck_tb +period_ns=$(CHECK_PERIOD)
 
 xcheck-netlist:
 	python3 scripts/run_bench.py --name $@ --work $(CHECK_DIR)/xcheck_netlist --netlist $(CHECK_NETLIST) \
-	    -- $(CHECK_SIM_NETLIST) $(CHECK_XCHECK_TB) --top xcheck_tb
+	    -- $(CHECK_SIM_NETLIST) $(CHECK_XCHECK_TB) --top xcheck_tb +period_ns=$(CHECK_PERIOD)
 
 xcheck-forced:
 	python3 scripts/run_bench.py --name $@ --work $(CHECK_DIR)/xcheck_forced --expect-fail 'first cand_valid' \
-	    -- $(CHECK_SIM_RTL) $(CHECK_XCHECK_TB) --top xcheck_tb +force_x=cand_valid
+	    -- $(CHECK_SIM_RTL) $(CHECK_XCHECK_TB) --top xcheck_tb +period_ns=$(CHECK_PERIOD) +force_x=cand_valid
 
 # Clock arrival at the port registers of the routed layout
 port-skew:
@@ -86,11 +90,52 @@ trace-match-moved:
 	python3 scripts/trace_match.py --name $@ --trace $(CHECK_TRACE) --work $(CHECK_DIR)/trace_moved \
 	    --change-record 10 --expect-fail '^record 10:' -- $(CHECK_SIM_RTL) $(CHECK_WORKLOAD)
 
+# Register and reset tests at two more phases of clk_cfg. At 10.0 ns every
+# clk_cfg edge of the testbench's own phase (37.3 ns) falls 2.3 ns after a
+# clk_core edge; these phases put it 5.83 ns after one and 0.43 ns before the
+# next. Each test runs at each phase on the RTL and on the final netlist.
+# The hundredths keep the testbench's jittered resets, which it times from
+# clk_cfg in steps of 0.1 ns, off the clk_core edges: at 40.8 ns a core reset
+# fell on a clk_core edge to the picosecond, where the testbench's check of
+# the outputs in reset races the reset itself.
+PHASE_TESTS = registers reset_core reset_cfg reset_both
+PHASE_CFG_NS = 40.83 44.57
+
+# Run the tests at the phases: name, folder, netlist option, simulator command
+define phase_runs
+	@failed=""; \
+	for phase in $(PHASE_CFG_NS); do for test in $(PHASE_TESTS); do \
+	    python3 scripts/run_bench.py --bench-lines --name $(1)-$$test-$$phase --work $(2)/$$test-$$phase $(3) \
+	        -- $(4) --top godwit_trg_tb $(CHECK_TB) +test=$$test +period_ns=$(CHECK_PERIOD) +cfg_phase_ns=$$phase \
+	        || failed="$$failed $$test@$$phase"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "CHECK $(1) FAIL:$$failed"; exit 1; fi; \
+	echo "CHECK $(1) PASS: $(words $(PHASE_TESTS)) tests at $(words $(PHASE_CFG_NS)) phases"
+endef
+
+phase-runs: phase-runs-rtl phase-runs-netlist
+
+phase-runs-rtl:
+	$(call phase_runs,$@,$(CHECK_DIR)/phase_rtl,,$(CHECK_SIM_RTL))
+
+phase-runs-netlist:
+	$(call phase_runs,$@,$(CHECK_DIR)/phase_netlist,--netlist $(CHECK_NETLIST),$(CHECK_SIM_NETLIST))
+
+# Fault case: the same runs on the ECO revision's RTL, whose identity and
+# THRESH read-back differ from what this testbench expects, must fail
+phase-runs-other-design: $(ECO_PATCHED)
+	@if $(MAKE) --no-print-directory phase-runs-rtl RTL_LIST=$(ECO_RTL_LIST) CHECK_DIR=$(CHECK_DIR)/phase_other \
+	    PHASE_TESTS=registers; then echo "CHECK $@ FAIL: the runs passed on another design"; exit 1; fi
+	@echo "CHECK $@ PASS: the runs failed on the ECO revision's RTL"
+
+.PHONY: phase-runs phase-runs-rtl phase-runs-netlist phase-runs-other-design
+
 # Power window of the workload in every sign-off configuration, from the
 # RTL run with the window monitor as a second top
-POWER_WORKLOAD = --top godwit_trg_tb $(CHECK_TB) +test=workload +trace_check +period_ns=12.0 \
+POWER_WORKLOAD = --top godwit_trg_tb $(CHECK_TB) +test=workload +trace_check +period_ns=$(CHECK_PERIOD) \
     --top power_window_monitor tests/power/power_window_monitor.sv
-POWER_CONFIGS = $(addprefix --config signoff/,godwit_trg.toml godwit_trg_eco.toml godwit_trg_compact.toml godwit_trg_compact_eco.toml)
+POWER_CONFIGS = $(addprefix --config signoff/,$(if $(filter fast,$(FAMILY)),godwit_trg_fast.toml godwit_trg_fast_eco.toml,\
+    godwit_trg.toml godwit_trg_eco.toml godwit_trg_compact.toml godwit_trg_compact_eco.toml))
 
 power-window:
 	python3 scripts/power_window.py --check $(POWER_CONFIGS) --work $(CHECK_DIR)/power_window \
@@ -135,7 +180,7 @@ define flow_power
 	@mkdir -p $(FLOW_POWER_DIR)/$(1)
 	@rm -f $(FLOW_POWER_DIR)/$(1)/power.txt
 	python3 scripts/run_bench.py --bench-lines --name flow-power-$(1) --work $(FLOW_POWER_DIR)/$(1) --netlist $(CHECK_NETLIST) \
-	    -- $(CHECK_SIM_NETLIST) --top godwit_trg_tb $(CHECK_TB) +test=$(2) +period_ns=12.0 \
+	    -- $(CHECK_SIM_NETLIST) --top godwit_trg_tb $(CHECK_TB) +test=$(2) +period_ns=$(CHECK_PERIOD) \
 	    -vcd $(FLOW_POWER_DIR)/$(1)/dump.vcd
 	POWER_THREADS=$(CHECK_THREADS) POWER_DB=$(FLOW_POWER_DB) POWER_SPEF=$(FLOW_POWER_SPEF) \
 	    POWER_VCD=$(FLOW_POWER_DIR)/$(1)/dump.vcd POWER_SCOPE=godwit_trg_tb/dut POWER_NAME=$(1) \

@@ -38,6 +38,12 @@ set_tie_cells -high "$tie_cell HI" -low "$tie_cell LO" -per_port
 
 # Build for the functional mode
 read_sdc -read_dir /opt/signoff $sdc_func
+# A family may build against more setup uncertainty on clk_core than its
+# constraints give, as room for the wires that synthesis does not see
+if {[info exists synth_setup_margin]} {
+    set_clock_uncertainty -setup [expr {0.36 + $synth_setup_margin}] [get_clocks clk_core]
+    puts "synth: clk_core built with [expr {0.36 + $synth_setup_margin}] ns of setup uncertainty"
+}
 synthesize -effort high -stages $out_dir/stages
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
