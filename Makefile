@@ -1,12 +1,14 @@
 # Godwit-TRG build
 
 TOP := godwit_trg
-RTL_LIST ?= rtl/files.f
-RTL = $(shell grep -v '^\s*\(#\|$$\)' $(RTL_LIST))
 
-# Family of levels: the product, or the compact derivative, each in a build
-# folder of its own and with its settings read after the product's
+# Family of levels: the product, the compact derivative or the 100 MHz speed
+# grade, each in a build folder of its own and with its settings read after
+# the product's. The speed grade reads its own source list, with its own
+# copies of the units that it restructures, and its own constraints.
 FAMILY ?= product
+FAMILY_RTL_LIST := rtl/files.f
+SDC_DIR := constraints
 ifeq ($(FAMILY),product)
 BUILD := build
 LEVEL := godwit_trg
@@ -15,10 +17,21 @@ else ifeq ($(FAMILY),compact)
 BUILD := build/compact
 LEVEL := godwit_trg_compact
 SETTINGS_FILES := flow/settings.tcl flow/settings_compact.tcl
+else ifeq ($(FAMILY),fast)
+BUILD := build/fast
+LEVEL := godwit_trg_fast
+SETTINGS_FILES := flow/settings.tcl flow/settings_fast.tcl
+FAMILY_RTL_LIST := rtl/fast/files.f
+SDC_DIR := constraints/fast
 else
-$(error FAMILY must be product or compact, not $(FAMILY))
+$(error FAMILY must be product, compact or fast, not $(FAMILY))
 endif
 export FLOW_FAMILY := $(FAMILY)
+
+RTL_LIST ?= $(FAMILY_RTL_LIST)
+RTL = $(shell grep -v '^\s*\(#\|$$\)' $(RTL_LIST))
+SDC_FUNC := $(SDC_DIR)/func.sdc $(SDC_DIR)/common.sdc
+SDC_ALL := $(SDC_FUNC) $(SDC_DIR)/shift.sdc
 
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
@@ -32,7 +45,7 @@ SRAM_LIBS := $(SRAM_MASTERS:%=$(VIEW_DIR)/%.lib)
 SRAM_LEFS := $(SRAM_MASTERS:%=$(VIEW_DIR)/%.lef)
 
 FLOW_COMMON = $(SETTINGS_FILES) flow/open.tcl flow/constraints.tcl flow/report.tcl flow/root_margin.tcl \
-    constraints/func.sdc constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS) $(LAYOUT_HOOK_FILES)
+    $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS) $(LAYOUT_HOOK_FILES)
 
 include tools/tools.mk
 -include tools/checks.mk
@@ -45,7 +58,7 @@ $(SRAM_LIBS) $(SRAM_LEFS) &: flow/macro_views.tcl $(SETTINGS_FILES)
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
-$(SYNTH_DIR)/$(TOP).v: $(RTL_LIST) $(RTL) tools/synth.tcl $(SETTINGS_FILES) constraints/func.sdc constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS)
+$(SYNTH_DIR)/$(TOP).v: $(RTL_LIST) $(RTL) tools/synth.tcl $(SETTINGS_FILES) $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 	@echo "synth: $(words $(RTL)) sources"
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
@@ -162,8 +175,8 @@ $(RTL_1_1_DIR)/files.f:
 	git archive $(RTL_1_1_COMMIT) rtl | tar -x -C $(RTL_1_1_DIR)
 	sed 's|^rtl/|$(RTL_1_1_DIR)/rtl/|' $(RTL_1_1_DIR)/rtl/files.f > $@
 
-$(RTL_1_1_DIR)/synth/$(TOP).v: $(RTL_1_1_DIR)/files.f tools/synth.tcl $(SETTINGS_FILES) constraints/func.sdc \
-    constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS)
+$(RTL_1_1_DIR)/synth/$(TOP).v: $(RTL_1_1_DIR)/files.f tools/synth.tcl $(SETTINGS_FILES) $(SDC_FUNC) \
+    $(SRAM_LIBS) $(SRAM_LEFS)
 	$(call eco_synth,$(RTL_1_1_DIR)/synth,$(RTL_1_1_DIR)/files.f)
 
 # The netlist is taken as it stands (-o): with SYNTH_DIR pointing at release
@@ -197,8 +210,7 @@ HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef \
     $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP).%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP).%.spef) \
     $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP).%.sdc)
-HANDOFF_SCRIPTS := flow/handoff.tcl $(SETTINGS_FILES) constraints/func.sdc constraints/shift.sdc \
-    constraints/common.sdc $(SRAM_LIBS)
+HANDOFF_SCRIPTS := flow/handoff.tcl $(SETTINGS_FILES) $(SDC_ALL) $(SRAM_LIBS)
 HANDOFF_INPUTS := $(PNR_DIR)/7_final.odb $(HANDOFF_SCRIPTS)
 
 # Write one view: environment, log name, folder and database
@@ -224,6 +236,29 @@ $(HANDOFF_DIR)/$(TOP).%.lib $(HANDOFF_DIR)/$(TOP).%.spef: $(HANDOFF_INPUTS)
 	$(call run_handoff,HANDOFF_VIEW=lib HANDOFF_CORNER=$*,lib_$*,$(HANDOFF_DIR),$(PNR_DIR)/7_final.odb)
 $(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_INPUTS)
 	$(call run_handoff,HANDOFF_VIEW=sdc HANDOFF_MODE=$*,sdc_$*,$(HANDOFF_DIR),$(PNR_DIR)/7_final.odb)
+
+# Slack of the path classes of the speed grade's plan, at placement, global
+# route and the final layout, and on the ECO layout
+PATH_CLASS_DIR := $(BUILD)/reports
+PATH_CLASS_STAGES := 3_place 5_grt 7_final
+
+define run_path_classes
+	@mkdir -p $(PATH_CLASS_DIR)
+	CLASS_STAGE=$(1) CLASS_DB=$(2) CLASS_SPEF=$(3) CLASS_REPORT=$(4).txt CLASS_PATHS=$(4).rpt \
+	    $(LAYOUT_RUN) flow/path_classes.tcl > $(4).log 2>&1 || { rm -f $(4).txt; tail -20 $(4).log; exit 1; }
+	@if grep -E '$(LAYOUT_UNMATCHED)' $(4).log; then rm -f $(4).txt; echo "path-classes: constraints that match nothing"; exit 1; fi
+	@cat $(4).txt
+endef
+
+path-classes: $(PATH_CLASS_STAGES:%=$(PATH_CLASS_DIR)/path_classes_%.txt)
+
+$(PATH_CLASS_DIR)/path_classes_%.txt: $(PNR_DIR)/%.odb flow/path_classes.tcl $(FLOW_COMMON)
+	$(call run_path_classes,$*,$<,$(if $(filter 7_final,$*),$(PNR_DIR)/7_final.spef),$(PATH_CLASS_DIR)/path_classes_$*)
+
+eco-path-classes: $(PATH_CLASS_DIR)/path_classes_eco.txt
+
+$(PATH_CLASS_DIR)/path_classes_eco.txt: $(BUILD)/eco/pnr/$(TOP).odb flow/path_classes.tcl $(FLOW_COMMON)
+	$(call run_path_classes,7_final,$<,$(BUILD)/eco/pnr/$(TOP).spef,$(PATH_CLASS_DIR)/path_classes_eco)
 
 # Picture of the routed layout, kept in doc/ at 600 pixels high
 PICTURE := doc/layout$(if $(filter compact,$(FAMILY)),_compact).png
@@ -261,6 +296,8 @@ congestion-test:
 clean-layout:
 	rm -rf $(PNR_DIR) $(HANDOFF_DIR)
 
+
+.PHONY: path-classes eco-path-classes
 .PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff signoff-family release release-family release-1-2-sums final-equiv release-equiv \
     handoff pictures congestion congestion-test clean-layout
 

@@ -17,12 +17,18 @@ eco-rtl: $(ECO_PATCHED)
 # The workload trace of the ECO revision replaces the first release's in the copy
 ECO_TRACE := eco/workload_trace.hex
 
+ECO_FAMILY_UNITS := $(if $(filter fast,$(FAMILY)),$(wildcard rtl/fast/*.sv))
+
 $(ECO_PATCHED): eco/rtl.patch eco/tests.patch $(ECO_TRACE) $(RTL_LIST) $(RTL) \
     $(wildcard tb/*.sv model/*.py tests/cases/* tests/xcheck/* tests/models/*)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model tests $(ECO_SRC)/
 	rm -rf $(ECO_SRC)/model/__pycache__
+	# The speed grade's own copies of the units it restructures take the
+	# product's places, so that the same patch applies to them
+	$(if $(ECO_FAMILY_UNITS),cp $(ECO_FAMILY_UNITS) $(ECO_SRC)/rtl/)
+	rm -rf $(ECO_SRC)/rtl/fast
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < eco/rtl.patch
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < eco/tests.patch
 	cp $(ECO_TRACE) $(ECO_SRC)/tests/cases/workload_trace.hex
@@ -46,7 +52,7 @@ eco-trace: $(ECO_PATCHED)
 
 # Synthesis of the patched RTL, which gives the cones and the sign-off reference
 eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
-$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_RTL_SUM) tools/synth.tcl $(SETTINGS_FILES) constraints/func.sdc constraints/common.sdc \
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_RTL_SUM) tools/synth.tcl $(SETTINGS_FILES) $(SDC_FUNC) \
     $(SRAM_LIBS) $(SRAM_LEFS) | $(ECO_PATCHED)
 	@echo "eco: synthesis of the patched RTL"
 	$(call eco_synth,$(ECO_SYNTH_DIR),$(ECO_RTL_LIST))

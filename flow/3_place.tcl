@@ -35,7 +35,9 @@ global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 
 # Repair slew, load and fanout, scan_en among them
+if {$scan_en_held} { free_scan_en }
 repair_design -slew_margin 10 -cap_margin 10
+hold_scan_en
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 foreach blockage [concat $window_blockages $density_caps] {

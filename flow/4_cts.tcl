@@ -22,10 +22,14 @@ estimate_parasitics -placement
 report_clock_skew > $pnr_dir/4_cts.skew
 
 # Repair slew and load on the tree's new loads, then setup and hold
+if {$scan_en_held} { free_scan_en }
 repair_design -slew_margin 10 -cap_margin 10
+hold_scan_en
 repair_timing -setup -setup_margin $setup_margin
 repair_root_margin
+if {$scan_en_held} { free_scan_en }
 repair_timing -hold -hold_margin $hold_margin
+hold_scan_en
 detailed_placement
 check_placement
 estimate_parasitics -placement

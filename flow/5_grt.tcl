@@ -16,10 +16,14 @@ global_route -congestion_iterations 100 -congestion_report_file $pnr_dir/5_grt.c
 estimate_parasitics -global_routing
 
 # Repair on the routed estimate
+if {$scan_en_held} { free_scan_en }
 repair_design -slew_margin 10 -cap_margin 10
+hold_scan_en
 repair_timing -setup -setup_margin $setup_margin
 repair_root_margin
+if {$scan_en_held} { free_scan_en }
 repair_timing -hold -hold_margin $hold_margin
+hold_scan_en
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement

@@ -5,7 +5,7 @@ ECO_REPORT_DIR ?= $(ECO_DIR)/reports
 REPORT_THREADS ?= 4
 REPORT_CORNERS := $(HANDOFF_CORNERS)
 REPORT_SRAM_CORNER := ss_100C_1v60
-REPORT_INPUTS := $(SETTINGS_FILES) constraints/func.sdc constraints/common.sdc $(SRAM_LIBS)
+REPORT_INPUTS := $(SETTINGS_FILES) $(SDC_FUNC) $(SRAM_LIBS)
 REPORT_CLOCKS := clk_core clk_cfg
 REPORT_SRAMS := u_chainer.u_head0.u_macro u_chainer.u_head1.u_macro u_chainer.u_charge0.u_macro \
     u_chainer.u_charge1.u_macro u_delay.u_line0.u_macro u_delay.u_line1.u_macro u_delay.u_line2.u_macro \

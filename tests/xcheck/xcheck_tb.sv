@@ -6,7 +6,8 @@ module xcheck_tb;
 
   localparam int MAX_WORDS = 4096;
   localparam int MAX_CONFIG = 64;
-  localparam real CORE_PERIOD = 12.0;
+  // Core clock period, +period_ns=N for the family's clock
+  real core_period = 12.0;
   localparam real CFG_PERIOD = 100.0;
   localparam real CFG_PHASE = 37.3;
   localparam real RESET_NS = 400.0;
@@ -62,7 +63,10 @@ module xcheck_tb;
   );
 
   // Clocks
-  always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
 
   initial begin
     #(CFG_PHASE);
@@ -301,7 +305,7 @@ module xcheck_tb;
     $display("xcheck: both resets asserted, sampling from %0.1f ns", $realtime);
     #(RESET_NS);
     rst_cfg_n = 1'b1;
-    #(CORE_PERIOD * 3.5);
+    #(core_period * 3.5);
     rst_core_n = 1'b1;
 
     // Configure and run the whole case

@@ -1,0 +1,35 @@
+# Godwit-TRG 100 MHz speed grade settings
+#
+# The product's outline, pins, pin order, macro positions and power grid stand
+# as the product's settings give them. What differs is set here, each with
+# its reason.
+
+# Build folder
+set build_dir build/fast
+set pnr_dir build/fast/pnr
+set view_dir build/fast/views
+set handoff_dir build/fast/handoff
+
+# Design
+# The speed grade reads its own copies of the matcher and its entry, and its
+# own constraints with clk_core at 10.0 ns.
+set rtl_list rtl/fast/files.f
+set sdc_func constraints/fast/func.sdc
+set sdc_shift constraints/fast/shift.sdc
+
+# Synthesis
+# Synthesis sees no wire. At 12.0 ns the product's arithmetic came out as
+# ripple carries that lost 1 to 2 ns to placement and routing, so synthesis
+# builds against this much more setup uncertainty than the constraints give,
+# and maps the sums and compares for speed.
+set synth_setup_margin 2.0
+
+# Timing
+# Hold scan_en at 0 in func, as sign-off does, so that setup repair does not
+# size the scan-enable tree for the clock gates' test enables, which sign-off
+# times only in shift.
+set scan_en_held 1
+
+# Slack kept through the root of the matcher's broadcast tree for the
+# metal-only ECO, at the speed grade's period
+set core_period 10.0
