@@ -2,7 +2,7 @@
  "top": "godwit_trg",
  "files": [
   "rtl/sync_2ff.sv",
-  "rtl/reset_sync.sv",
+  "rtl/fast/reset_sync.sv",
   "rtl/clock_gate.sv",
   "rtl/sram_256x32.sv",
   "rtl/sram_512x32.sv",

@@ -10,6 +10,11 @@ estimate_parasitics -placement
 
 # Build the trees of both clocks. Skew is bounded, because the port budgets
 # count from the mean arrival and allow 500 ps of spread at the port registers.
+if {[llength $cts_leaf_gates] > 0} {
+    set leaf_gates [get_cells $cts_leaf_gates]
+    puts "cts: [llength $leaf_gates] clock gates built as leaves"
+    set_cts_config -leaf_gates $leaf_gates
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
 set_placement_padding -masters $tie_cell -left 1 -right 1

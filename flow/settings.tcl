@@ -103,6 +103,9 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 # 11 levels, with 23, and the port registers stay within 90 ps of the mean.
 set cts_max_skew 0.40
 set cts_max_sink_slew 0.20
+# Clock gates that the tree builds as leaves, beside their registers, by
+# instance name
+set cts_leaf_gates {}
 set hold_margin 0.10
 set setup_margin 0.0
 # scan_en is left free through the flow (0), or held at 0 in func as sign-off

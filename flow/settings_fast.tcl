@@ -33,3 +33,10 @@ set scan_en_held 1
 # Slack kept through the root of the matcher's broadcast tree for the
 # metal-only ECO, at the speed grade's period
 set core_period 10.0
+
+# Clock tree
+# The matcher entries' gates take the broadcast root's enables. Built as
+# plain sinks they were clocked 1.4 ns before the hit valid register that
+# launches the root path. In a trial of the tree alone on the first
+# placement, the root path gained 0.7 ns before repair with them as leaves.
+set cts_leaf_gates {u_matcher.g_entry*.u_entry.u_gate*.u_cell}

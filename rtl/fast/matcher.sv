@@ -142,7 +142,9 @@ module matcher #(
     // Entries
     logic [NUM_ENTRIES-1:0] match;
     logic [NUM_ENTRIES-1:0] candidate;
-    logic [NUM_ENTRIES-1:0] grant;
+    // Kept as a net, so that synthesis does not fold the valid back into the
+    // resolve
+    (* keep *) logic [NUM_ENTRIES-1:0] grant;
     logic [NUM_ENTRIES-1:0] win;
     logic [NUM_ENTRIES-1:0] allocate;
     logic [NUM_ENTRIES-1:0] newly_expired;
