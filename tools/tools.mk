@@ -56,3 +56,38 @@ versions:
 	@$(SIMULATOR) --version
 
 .PHONY: equiv versions
+
+# The speed grade's RTL against the product's, register for register: both
+# references hold the same registers by name, width, kind and reset value,
+# and the speed grade's synthesized netlist, which make equiv proves equal to
+# its own RTL, is proved equal to the product's RTL. The fault case compares
+# the product's registers with the ECO revision's, which add the ceiling.
+PRODUCT_RTL_LIST := rtl/files.f
+PRODUCT_RTL_DIR = $(shell readlink -f $(BUILD))/product_rtl
+REF_LIBS = $(addprefix --lib ,$(CELL_LIB_SLOW) $(SRAM_LIBS))
+
+define write_ref
+	$(SYNTHESIS) ref --top $(TOP) $(REF_LIBS) -o $(1) --findings $(1).findings \
+	    $$(grep -v -e '^ *#' -e '^ *$$' $(2)) > $(1).log 2>&1 || { tail -5 $(1).log; exit 1; }
+endef
+
+product-rtl-equiv: $(SYNTH_DIR)/$(TOP).v $(SRAM_LIBS)
+	@test $(FAMILY) = fast || { echo "product-rtl-equiv: the speed grade's RTL only"; exit 1; }
+	rm -rf $(PRODUCT_RTL_DIR)
+	mkdir -p $(PRODUCT_RTL_DIR)
+	$(call write_ref,$(PRODUCT_RTL_DIR)/product.v,$(PRODUCT_RTL_LIST))
+	$(call write_ref,$(PRODUCT_RTL_DIR)/family.v,$(RTL_LIST))
+	python3 scripts/register_names.py --name product-registers $(PRODUCT_RTL_DIR)/product.v $(PRODUCT_RTL_DIR)/family.v
+	$(MAKE) --no-print-directory -o $(SYNTH_DIR)/$(TOP).v equiv RTL_LIST=$(PRODUCT_RTL_LIST) \
+	    EQUIV_NETLIST=$(SYNTH_DIR)/$(TOP).v EQUIV_DIR=$(PRODUCT_RTL_DIR)/equiv
+
+product-registers-other-design: $(SRAM_LIBS)
+	$(MAKE) --no-print-directory eco-rtl
+	@mkdir -p $(PRODUCT_RTL_DIR)_fault
+	$(call write_ref,$(PRODUCT_RTL_DIR)_fault/product.v,$(PRODUCT_RTL_LIST))
+	$(call write_ref,$(PRODUCT_RTL_DIR)_fault/eco.v,$(ECO_RTL_LIST))
+	@if python3 scripts/register_names.py --name product-registers-other-design $(PRODUCT_RTL_DIR)_fault/product.v \
+	    $(PRODUCT_RTL_DIR)_fault/eco.v; then echo "product-registers-other-design: FAIL, the ECO's registers passed"; exit 1; fi
+	@echo "product-registers-other-design: PASS, the comparison failed on the ECO revision's registers"
+
+.PHONY: product-rtl-equiv product-registers-other-design
