@@ -102,40 +102,48 @@ check-floorplan: $(PNR_DIR)/3_place.def
 early: $(PNR_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def
 
-# Flow part of CI, with the derivative's placement, floorplan check and
-# early sign-off
+# Flow part of CI, with the derivative's and the speed grade's placement,
+# floorplan check and early sign-off side by side, and the proofs of the
+# speed grade's placed netlist and of its RTL against the product's
 ci-flow: place check-floorplan early equiv
-	$(MAKE) --no-print-directory FAMILY=compact place check-floorplan early
+	@mkdir -p build/compact build/fast
+	@$(MAKE) --no-print-directory FAMILY=fast place check-floorplan early equiv product-rtl-equiv \
+	    > build/fast/ci_flow.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory FAMILY=compact place check-floorplan early; status=$$?; \
+	wait $$fast || { status=1; echo "ci-flow: the speed grade failed"; }; \
+	grep -E '^(SIGNOFF |equiv: |CHECK |check_floorplan)' build/fast/ci_flow.log | sed 's/^/fast: /'; \
+	exit $$status
 
 # Checks of every landing
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
-ci: ci-signoff ci-flow formal spare-test mask-test congestion-test power-window power-window-shifted directed-rtl directed-mutants
+ci: ci-signoff ci-flow formal spare-test mask-test congestion-test power-window power-window-shifted directed-rtl directed-mutants \
+    power-window-fast
 
-# Full sign-off of the four levels: each family's two revisions, the
-# derivative's in a log of its own beside the product's. Each family runs
-# sign-off of its base with --record as given, the proofs of its netlists,
-# the project's own checks, the layout tool's power analysis, the spare
-# report, the ECO and its proof, sign-off and record, and the spare-diode
-# test with its fault case. Every step always runs, and the target fails if
-# any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The speed grade's power windows, from its workload at 10.0 ns
+power-window-fast:
+	$(MAKE) --no-print-directory FAMILY=fast power-window
+
+# Full sign-off of the levels of a list of families (FAMILIES, all three by
+# default), at most two families at once, each in a log of its own
+# (build/signoff.log for the product, build/NAME/signoff.log for the others).
+# Each family runs sign-off of its base with SIGNOFF_ARGS, the proofs of its
+# netlists, the project's own checks, the layout tool's power analysis, the
+# spare report, the ECO and its proof, sign-off and record, and the
+# spare-diode test with its fault case. Every step always runs, and the target
+# fails if any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-COMPACT_SIGNOFF_LOG := build/compact/signoff.log
+FAMILIES ?= product compact fast
 
 signoff:
-	@mkdir -p build/compact
-	@echo "signoff: the compact family runs beside the product, its log in $(COMPACT_SIGNOFF_LOG)"
-	@$(MAKE) --no-print-directory signoff-family FAMILY=compact > $(COMPACT_SIGNOFF_LOG) 2>&1 & compact=$$!; \
-	$(MAKE) --no-print-directory signoff-family FAMILY=product; status=$$?; \
-	wait $$compact || { status=1; echo "signoff: the compact family failed, see $(COMPACT_SIGNOFF_LOG)"; }; \
-	grep -E '^(SIGNOFF |signoff-family:)' $(COMPACT_SIGNOFF_LOG) | sed 's/^/compact: /'; \
-	exit $$status
+	sh scripts/families.sh signoff-family signoff "$(FAMILIES)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 
 signoff-family: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory final-equiv || status=1; \
 	if [ $(FAMILY) = product ]; then $(MAKE) --no-print-directory release-equiv || status=1; fi; \
+	if [ $(FAMILY) = fast ]; then $(MAKE) --no-print-directory product-rtl-equiv || status=1; fi; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory flow-power || status=1; \
 	$(MAKE) --no-print-directory spare-report || status=1; \
@@ -186,23 +194,45 @@ release-equiv: $(RTL_1_1_NETLIST) $(RTL_1_1_DIR)/synth/$(TOP).v
 	    EQUIV_NETLIST=$(RTL_1_1_NETLIST) EQUIV_DIR=$(shell readlink -f $(BUILD))/equiv_1_1 \
 	    EQUIV_CLOCK_GATES=as_enables EQUIV_BASE_STAGES=$(SYNTH_DIR)/stages EQUIV_RESET=4
 
-# Release bars of the four levels, after make signoff: the two families side
-# by side, each revision after the other, since four runs at once do not fit
-# the memory of the machine
-COMPACT_RELEASE_LOG := build/compact/release.log
-
+# Release bars of the levels of a list of families, after make signoff: with
+# one family its base and ECO side by side, with more each family's base and
+# then its ECO, two families at once, since more runs at once do not fit the
+# memory of the machine
 release:
-	@mkdir -p build/compact
-	@$(MAKE) --no-print-directory release-family FAMILY=compact > $(COMPACT_RELEASE_LOG) 2>&1 & compact=$$!; \
-	$(MAKE) --no-print-directory release-family FAMILY=product; status=$$?; \
-	wait $$compact || { status=1; echo "release: the compact family failed, see $(COMPACT_RELEASE_LOG)"; }; \
-	grep -E '^SIGNOFF ' $(COMPACT_RELEASE_LOG) | sed 's/^/compact: /'; \
-	exit $$status
+	sh scripts/families.sh release-family release "$(FAMILIES)" \
+	    RELEASE_SIDE_BY_SIDE=$(if $(word 2,$(FAMILIES)),0,1)
+
+RELEASE_SIDE_BY_SIDE ?= 0
 
 release-family:
-	signoff run $(SIGNOFF_CONFIG) --release; status=$$?; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --release || status=1; \
+	@if [ $(RELEASE_SIDE_BY_SIDE) = 1 ]; then \
+	    signoff run $(ECO_SIGNOFF_CONFIG) --release > $(BUILD)/release_eco.log 2>&1 & eco=$$!; \
+	    signoff run $(SIGNOFF_CONFIG) --release; status=$$?; \
+	    wait $$eco || status=1; cat $(BUILD)/release_eco.log; \
+	else \
+	    signoff run $(SIGNOFF_CONFIG) --release; status=$$?; \
+	    signoff run $(ECO_SIGNOFF_CONFIG) --release || status=1; \
+	fi; \
+	echo "release-family: $(FAMILY) ended with status $$status"; \
 	exit $$status
+
+# The four released levels, rebuilt from this checkout and compared with the
+# sums of their releases: the product's and the derivative's base and ECO DEF
+# files and final netlists, and their constraints, sign-off configurations,
+# design files and limits (runs/released_levels.sha256). The families are
+# laid out one after the other, beside a sign-off that may be running.
+RELEASED_SUMS := runs/released_levels.sha256
+
+released-levels:
+	@status=0; \
+	for family in product compact; do \
+	    $(MAKE) --no-print-directory released-layouts FAMILY=$$family || status=1; \
+	done; \
+	sha256sum --strict -c $(RELEASED_SUMS) || status=1; \
+	echo "released-levels: ended with status $$status"; \
+	exit $$status
+
+released-layouts: $(PNR_DIR)/7_final.def $(PNR_DIR)/7_final.v $(BUILD)/eco/pnr/$(TOP).def $(BUILD)/eco/pnr/$(TOP).v
 
 # Hand-off views, each corner's timing model and parasitics in a session of its own
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -297,8 +327,8 @@ clean-layout:
 	rm -rf $(PNR_DIR) $(HANDOFF_DIR)
 
 
-.PHONY: path-classes eco-path-classes
-.PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff signoff-family release release-family release-1-2-sums final-equiv release-equiv \
+.PHONY: path-classes eco-path-classes power-window-fast
+.PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff signoff-family release release-family release-1-2-sums released-levels released-layouts final-equiv release-equiv \
     handoff pictures congestion congestion-test clean-layout
 
 # Protocol models, outside CI

@@ -65,8 +65,8 @@ workload = "test=workload,trace_check"
 # the first hit to the edge that takes the last one. The tick markers that
 # close each stream are not hits and come after it. Both times are written by
 # scripts/power_window.py (make power-window-write).
-from_ns = 37218
-to_ns = 336642
+from_ns = 31215
+to_ns = 280735
 sources.VDD = [
     ["met5", 1.0, 24.88], ["met5", 2903.44, 24.88],
     ["met5", 1.0, 80.88], ["met5", 2903.44, 80.88],
