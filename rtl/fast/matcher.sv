@@ -142,10 +142,11 @@ module matcher #(
     // Entries
     logic [NUM_ENTRIES-1:0] match;
     logic [NUM_ENTRIES-1:0] candidate;
-    // Kept as a net, so that synthesis does not fold the valid back into the
-    // resolve
+    // Kept as nets, so that synthesis neither folds the valid back into the
+    // resolve nor into every register of the entries: the hit valid then
+    // drives one gate an entry, and each entry's win its own registers
     (* keep *) logic [NUM_ENTRIES-1:0] grant;
-    logic [NUM_ENTRIES-1:0] win;
+    (* keep *) logic [NUM_ENTRIES-1:0] win;
     logic [NUM_ENTRIES-1:0] allocate;
     logic [NUM_ENTRIES-1:0] newly_expired;
     logic [NUM_ENTRIES-1:0] release_entry;
