@@ -26,6 +26,28 @@ proc find_inst {name} {
             return $inst
         }
     }
+    # The suffix after a register's name tells the kind of flop that
+    # synthesis mapped, which may differ between families, such as a reset
+    # read as active high in one and active low in another. Take the one
+    # register of that name with any such suffix.
+    if {[regexp {^(.*)\$_[A-Z0-9_]+$} $name -> register]} {
+        set found {}
+        foreach form [lsort -unique [list $register [escaped $register]]] {
+            foreach inst [[ord::get_db_block] getInsts] {
+                if {[regexp {^(.*)\$_[A-Z0-9_]+$} [$inst getName] -> other] && $other eq $form} {
+                    lappend found $inst
+                }
+            }
+        }
+        if {[llength $found] == 1} {
+            set inst [lindex $found 0]
+            puts "eco: $name taken as [$inst getName]"
+            return $inst
+        }
+        if {[llength $found] > 1} {
+            error "eco: [llength $found] instances of the register $register in the base layout"
+        }
+    }
     error "eco: no instance $name in the base layout"
 }
 
@@ -561,9 +583,9 @@ set stage_name eco_after
 source flow/report.tcl
 
 # Report the paths that the term joins
-set term_starts [get_pins -quiet [list {u_matcher.hit_valid$_DFF_PP0_/CLK} {u_matcher.hit_remainder$_DFF_P_/CLK}]]
+set term_starts [get_pins -quiet [list [$hit_valid getName]/CLK [[find_inst {u_matcher.hit_remainder$_DFF_P_}] getName]/CLK]]
 foreach bit {0 1 2 3 4 5 6 7} {
-    lappend term_starts [get_pins "u_matcher.hit_charge\\\[$bit\\\]\$_DFF_P_/CLK"]
+    lappend term_starts [get_pins [escaped [[find_inst "u_matcher.hit_charge\[$bit\]\$_DFF_P_"] getName]]/CLK]
 }
 foreach name [lmap row [lrange $usage 0 end] {lindex $row 1}] {
     if {[string match *sdfstp* $name]} {

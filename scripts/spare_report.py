@@ -10,7 +10,8 @@ import sys
 TARGET = 60.0
 GATING_SIDE = 100.0
 SIDES = (100.0, 50.0)
-MATCHER_REGISTER = "u_matcher.hit_valid$_DFF_PP0_"
+# The matcher's input register, whatever kind of flop synthesis mapped it to
+MATCHER_REGISTER = re.compile(r"^u_matcher\.hit_valid\$_DFF_\w+_$")
 REGISTER_PORT = re.compile(r"^u_regs\.")
 READ_DATA = re.compile(r"^u_regs\.held_rdata\[\d+\]")
 TIE_CELL = "conb_1"
@@ -365,11 +366,13 @@ def main():
             raise InputError(f"no placed instance matches {label}")
         return (statistics.median(x for x, _ in centres), statistics.median(y for _, y in centres)), len(centres)
 
-    if MATCHER_REGISTER not in boxes:
-        raise InputError(f"no placed instance {MATCHER_REGISTER}")
+    matcher_register = [name for name in boxes if MATCHER_REGISTER.match(name)]
+    if len(matcher_register) != 1:
+        raise InputError(f"{len(matcher_register)} placed instances of the register u_matcher.hit_valid")
+    matcher_register = matcher_register[0]
     port_centre, port_count = median_centre(REGISTER_PORT, "u_regs.*")
     read_centre, read_count = median_centre(READ_DATA, "u_regs.held_rdata[*]")
-    windows = [("matcher input register", f"{MATCHER_REGISTER}, cell centre", centre(MATCHER_REGISTER)),
+    windows = [("matcher input register", f"{matcher_register}, cell centre", centre(matcher_register)),
                ("register port", f"median of {port_count} u_regs.* instances", port_centre),
                ("read-data registers", f"median of {read_count} u_regs.held_rdata[*] instances", read_centre)]
 
