@@ -367,7 +367,9 @@ def main():
         return (statistics.median(x for x, _ in centres), statistics.median(y for _, y in centres)), len(centres)
 
     matcher_register = [name for name in boxes if MATCHER_REGISTER.match(name)]
-    if len(matcher_register) != 1:
+    if not matcher_register:
+        raise InputError("no placed instance u_matcher.hit_valid$_DFF_*_")
+    if len(matcher_register) > 1:
         raise InputError(f"{len(matcher_register)} placed instances of the register u_matcher.hit_valid")
     matcher_register = matcher_register[0]
     port_centre, port_count = median_centre(REGISTER_PORT, "u_regs.*")
