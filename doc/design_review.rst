@@ -247,3 +247,48 @@ The plan for power recovery was checked against the release 1.1 records, the SRA
      - minor
      - The core is 2,501.02 x 1,667.36 um on the site and row grid, and the die 2,521.26 x 1,689.12 um (4,258,711 um2 against the goal of 4,260,000).
      - ``make check-floorplan FAMILY=compact`` and the die-area goal
+
+Release 1.4 review
+------------------
+
+The plan for the 100 MHz speed grade was checked against the requirements, the locked limits and testbench, the released project and the stage reports of a rebuild of the product before its work began. The findings continue the numbering above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - The replay ring no longer covers the reset values' window. With 2 MHz sampling a tick is 20.8 slots at 12.0 ns (49.1 ticks of lookback) but 25 slots at 10.0 ns (40.9 ticks). The reset values (tick window 24, gap 8, markers every 4 ticks) need 47.4 ticks, so a Michel hit more than about 17.5 ticks before its end point leaves the ring before its entry exists. The testbench sends the same ticks in the same cycles, a 2.4 MHz detector at 10.0 ns, so its trace cannot show this.
+     - serious
+     - The speed grade's lookback rule is tick_window + 2 gap + marker spacing <= 37, a tick window of at most 17 at the default gap and marker spacing. The registers and reset values stay the product's.
+     - The Godwit-TRG specification, section Speed grade, Lookback, and the integration notes' speed grade section
+   * - 43
+     - Faster arithmetic does not reach the path that the ECO margin is measured on. The root path runs from ``u_matcher.hit_valid`` through match gating, resolve and enable fan-out (6.57 ns of gates, no adder), so mapping adders for speed leaves it at about 2.41 ns at 10.0 ns, and a trial ECO that costs release 1.2's 2.76 ns ends near -0.35 ns.
+     - serious
+     - The speed grade's own matcher resolves the lowest entry from the candidate flags and lets the broadcast valid enable the winner after the resolve, with the grants and wins kept as nets, so that the hit valid drives one gate an entry. Its RTL is proved equal to the product's register for register. A base is accepted only after its trial ECO passes sign-off's timing and antenna checks.
+     - The root slack beside each base's trial-ECO sign-off figures in the run 13 record, ``make product-rtl-equiv`` and the speed grade's ECO sign-off
+   * - 44
+     - Run time. ``make release`` runs each family's base and then its ECO (110.9 min in run 12), so the speed grade's sign-off and release in series come to about 246 min before the released levels are rebuilt. The product's SDC holds 12.0 ns and its crossing bounds as numbers, and the checksums covered only DEF files and netlists, so editing that SDC for the speed grade would change the product's sign-off input while the checksums still passed.
+     - serious
+     - ``make signoff`` and ``make release`` take a list of families, at most two at once, and one family's two release bars run side by side. The released levels are rebuilt beside the speed grade's sign-off (``make released-levels``). The speed grade reads its own constraints, and ``runs/released_levels.sha256`` also covers the released levels' constraints, sign-off configurations, design files and limits.
+     - The release 1.4 record's run time, peak memory and checksum comparison (run 14)
+   * - 45
+     - The path table quoted placement-stage paths. At the final stage the matcher's worst path is the tick-window subtraction to ``cluster_tick_max``, not the charge adder, and the chainer's is a ripple of six full-adder cells.
+     - minor
+     - The plan quotes the final-stage reports. ``make path-classes`` reports each class at placement, global route and the final layout.
+     - The path-class tables of the run 13 record, against the product's
+   * - 46
+     - The draft cut the other ports' budget from 6.0 to 5.0 ns as half the period, while the chip's reset and test drivers do not get faster. The flow also timed ``scan_en`` to the gate enables in func, which sign-off holds at 0 there, so repair would size that tree for nothing.
+     - minor
+     - The limits keep 6.0 ns on the other ports. The speed grade's flow holds ``scan_en`` at 0 in func and frees it only for the repair of slew and hold (``scan_en_held``).
+     - The speed grade's sign-off of port budgets, and its flow logs
+   * - 47
+     - At 10.0 ns, 100 ns is a whole number of core cycles, so with one ``cfg_phase`` every ``clk_cfg`` edge falls 2.3 ns after a ``clk_core`` edge, and every register access sees one alignment only.
+     - minor
+     - The register and reset tests also run at two other ``+cfg_phase_ns`` values at 10.0 ns, on the RTL and on the final netlists of both revisions.
+     - ``make phase-runs-rtl`` and ``phase-runs-netlist`` in the speed grade's own checks, with the fault case ``phase-runs-other-design``

@@ -619,6 +619,40 @@ Scan
 
 Every flop is a scan flop. Synthesis uses only the flops ``dfrtp``, ``dfstp`` and ``dfxtp``, and the floorplan stage swaps each for its scan twin, with its scan enable on ``scan_en``. There are eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold the ``clk_core`` flops and are balanced to within one flop, and chain 7 holds the ``clk_cfg`` flops. The placement stage stitches them after a first placement. It cuts the ``clk_core`` flops into seven bands of equal count from north to south, and each chain runs east through the upper half of its band and back west through the lower half, so it starts and ends near the scan pins on the west edge. Chain 7 is ordered nearest flop first, starting from the west edge. No chain ends on a synchronizer flop, so that a value captured from the other domain passes one more flop before it reaches ``scan_out``. In the RTL ``scan_in`` is unused and ``scan_out`` is tied low until the chains are stitched.
 
+Speed grade
+-----------
+
+From release 1.4 the block also comes as a speed grade at 100 MHz, for a module nearer the beam or one run with lower hit thresholds, which sees more hits per chip than the product takes at one hit every two cycles (41.7 million a second at 83.3 MHz). At 10.0 ns it takes 50 million. Its levels are ``godwit_trg_fast`` (the base revision with spare cells) and ``godwit_trg_fast_eco`` (the ceiling ECO, metal-only on the speed grade's routed base). It keeps the product's outline, pins, pin order, macro positions and power grid, so it drops into the product's place on a chip. The flow builds it with ``FAMILY=fast`` in ``build/fast``, and ``flow/settings_fast.tcl``, read after the product's settings, holds what differs, each setting with its reason.
+
+Clock and port budgets
+^^^^^^^^^^^^^^^^^^^^^^
+
+``clk_core`` runs at 10.0 ns in func, with the product's uncertainties, corners and derates. ``clk_cfg``, the register port's 50 ns, scan shift at 20 MHz and the throughput per cycle are the product's. The port budgets outside the block stay in nanoseconds, because the hit finders' output delay, the wire across the chip to the link formatter and the chip's reset and test drivers do not get faster with the block's clock: 4.8 ns on the hit streams, 5.4 ns on the candidate stream and 6.0 ns on the resets, ``test_mode``, ``scan_en`` and ``scan_in``. The block therefore keeps 5.2 ns for the hit streams, 4.6 ns for the candidate stream and 4.0 ns for the other ports. The crossings of the register port are bounded at 8.0 ns, under one ``clk_core`` period with the product's 2.0 ns to spare. The speed grade reads its own constraint files in ``constraints/fast``, so that the product's, which hold 12.0 ns and its crossing bound as numbers, stay the released levels' sign-off input.
+
+Lookback
+^^^^^^^^
+
+The ring holds the same 1,024 slots, but a slot lasts 20 ns. With the TPC sampled at 2 MHz a tick is 25 slots, the ring reaches back 1,023 / 25 = 40.9 ticks, and the fixed part of 84 slots in the table of section Latency and windows is 3.4 ticks. A Michel hit at most ``MATCH.tick_window`` ticks before its end point joins when
+
+  tick_window + 2 gap + marker spacing + 3.4 <= 40.9 ticks,
+
+so keep tick_window + 2 gap + marker spacing at or below 37 ticks, against 45 in the product. The reset values exceed it: a tick window of 24 and a gap of 8 with a marker every 4 ticks need 47.4 ticks. At the default gap and marker spacing the host must program a tick window of at most 17. The registers and their reset values stay the product's. The testbench sends the same ticks in the same cycles at either clock, which at 10.0 ns is a 2.4 MHz detector, so its trace cannot show this rule.
+
+Units of its own
+^^^^^^^^^^^^^^^^
+
+The speed grade reads its own copies of three units, in ``rtl/fast``, and the product's sources stay as they are. Each copy is the product's unit cycle for cycle, and keeps every register of it by name, width, kind, reset value and clock. ``make product-rtl-equiv`` compares the registers of both RTL references and proves the speed grade's synthesized netlist equal to the product's RTL, beside the usual proofs of its netlists against its own RTL.
+
+============================ ==============================================================================================================
+Unit                         Change
+============================ ==============================================================================================================
+``matcher``                  The lowest entry is resolved from the entries' candidate flags, their match without the broadcast valid, and the valid then enables the winner: lowest(valid and c) = valid and lowest(c). The grants and wins are kept as nets, so that the hit valid drives one gate an entry.
+``matcher_entry``            Gives its candidate flag beside its match. The extent compares take the offset's difference to the lower and upper extent in one sum each from the registers, beside the offset's own, instead of comparing after the offset's clamp.
+``reset_sync``               The scan bypass is one kit mux (``sky130_fd_sc_hd__mux2_1``), so that ``test_mode`` at 0 blocks the reset pin's path to the reset loads in func, and the pin's 6.0 ns budget does not reach the clock-gate enables.
+============================ ==============================================================================================================
+
+The extent compares are exact. With the offset within 256 ticks it lies in [-256, 255], so the offset minus the lower extent lies in [-511, 511] and the upper extent minus the offset in [-255, 767], both within a 14-bit difference, whose sign is then that of the compare. A larger offset is clamped to -256, below every lower extent but -256 and above no upper one, or to 256, above every upper extent under 256 and below no lower one.
+
 Protocol models
 ---------------
 

@@ -35,8 +35,15 @@ set scan_en_held 1
 set core_period 10.0
 
 # Clock tree
-# The matcher entries' gates take the broadcast root's enables. Built as
-# plain sinks they were clocked 1.4 ns before the hit valid register that
-# launches the root path. In a trial of the tree alone on the first
-# placement, the root path gained 0.7 ns before repair with them as leaves.
-set cts_leaf_gates {u_matcher.g_entry*.u_entry.u_gate*.u_cell}
+# The matcher entries' gates take the broadcast root's enables, and built as
+# plain sinks they are clocked about 1.4 ns before the hit valid register
+# that launches the root path. Built as tree leaves (cts_leaf_gates) the root
+# path gained 0.7 ns before repair, but the tree then left each of those
+# gates driving its 46 to 49 registers alone, 1.7 ns of slew at sign-off, so
+# they stay plain sinks, as in the product.
+
+# Repair
+# Sign-off read the reset synchronizer's paths to the clock-gate enables
+# 0.13 ns worse than the flow's final report, so setup repair keeps 0.15 ns
+# in hand.
+set setup_margin 0.15
