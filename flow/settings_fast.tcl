@@ -47,3 +47,12 @@ set core_period 10.0
 # 0.13 ns worse than the flow's final report, so setup repair keeps 0.15 ns
 # in hand.
 set setup_margin 0.15
+
+# Spare cells
+# At the product's 300 um grid the speed grade's placement gave 862 spares,
+# 1.40% of its 61,436 logic cells; 280 um gives about 1.5%.
+set spare_grid_pitch 280.0
+# The register port's 100 um window came to 58.6% at 300 um, against the
+# limit of 60%, so a partial blockage holds it to 45% up to legalization, as
+# in the compact derivative.
+set spare_window_blockages {port 100.0 45.0}
