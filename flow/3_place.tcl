@@ -15,6 +15,9 @@ foreach {x0 y0 x1 y1 percent} $place_density_caps {
     lappend density_caps [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $percent]
 }
 
+# Give the registers that the ECO script taps their drive
+source flow/eco_taps.tcl
+
 # Place once for wire length, lock the spare islands beside the registers
 # that they serve, then stitch the chains by location
 global_placement -density $place_density -skip_io

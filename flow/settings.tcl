@@ -176,6 +176,13 @@ set spare_grid_shift 0.0
 set spare_window_blockages {}
 
 # ECO
+# Registers whose outputs the ECO script taps, by patterns of their instance
+# names, and the drive that each is given before placement (flow/eco_taps.tcl)
+set eco_tap_registers {}
+# Registers whose data pin the ECO script splits with a spare gate, whose
+# data-pin drivers get the same drive
+set eco_split_registers {}
+set eco_tap_drive 4
 # Reach of a spare buffer's hop, in um of Manhattan distance from the buffer
 # to the next. In run 09 the write data and read-back crossed the 0.72 mm
 # from repeater stop s2 to s3 on a buf_4 each: 750 to 826 um of routed wire

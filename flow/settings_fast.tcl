@@ -56,3 +56,23 @@ set spare_grid_pitch 280.0
 # limit of 60%, so a partial blockage holds it to 45% up to legalization, as
 # in the compact derivative.
 set spare_window_blockages {port 100.0 45.0}
+
+# ECO taps
+# In the speed grade's placement the register port's held address and data
+# sit 150 to 250 um from the nearest spare buffers, and in the first trial
+# ECO the taps on the address drove 0.86 to 0.92 ns of slew from their
+# sdfxtp_1 flops, against 0.75 ns. The registers that the ECO script taps
+# therefore get a drive of 4 before placement.
+set eco_tap_registers {
+    {^u_cfg\.held_address\[}
+    {^u_cfg\.held_wdata\[2[4-9]\]}
+    {^u_matcher\.hit_charge\[}
+    {^u_matcher\.hit_remainder\$}
+}
+# The ECO script splits the data pins of eight read-data registers with a
+# spare gate of the read island. In the same trial the read multiplexer of
+# bit 27 drove 0.81 ns of slew into the gate 95 um away, so the drivers of
+# those data pins get the same drive.
+set eco_split_registers {
+    {^u_regs\.held_rdata\[(0|1|2[4-9])\]}
+}
