@@ -76,3 +76,8 @@ set eco_tap_registers {
 set eco_split_registers {
     {^u_regs\.held_rdata\[(0|1|2[4-9])\]}
 }
+
+# ECO hop reaches
+# The product's 600 um for a buf_4 and 1000 um for a buf_8 stand: on the
+# accepted base the trial ECO's hops reached up to 599 and 997 um and passed
+# sign-off's slew limit.
