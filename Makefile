@@ -291,7 +291,8 @@ $(PATH_CLASS_DIR)/path_classes_eco.txt: $(BUILD)/eco/pnr/$(TOP).odb flow/path_cl
 	$(call run_path_classes,7_final,$<,$(BUILD)/eco/pnr/$(TOP).spef,$(PATH_CLASS_DIR)/path_classes_eco)
 
 # Picture of the routed layout, kept in doc/ at 600 pixels high
-PICTURE := doc/layout$(if $(filter compact,$(FAMILY)),_compact).png
+FAMILY_SUFFIX := $(if $(filter product,$(FAMILY)),,_$(FAMILY))
+PICTURE := doc/layout$(FAMILY_SUFFIX).png
 
 pictures: $(PICTURE)
 
@@ -303,12 +304,12 @@ $(PICTURE): $(PNR_DIR)/7_final.def flow/picture.tcl
 # Congestion map of the global route by layer, from its guides, with the
 # corridor above the head RAMs, the gap between them and the floor of the
 # logic band below them, in um of the die
-ifeq ($(FAMILY),product)
+ifneq ($(FAMILY),compact)
 CONGESTION_REGIONS := corridor=210,1524,1330,1934 gap=690,1126,850,1524 floor=210,966,1330,1126
 else
 CONGESTION_REGIONS := corridor=210,1524,1330,1678 gap=690,1126,850,1524 floor=210,966,1330,1126
 endif
-CONGESTION_PICTURE := doc/congestion$(if $(filter compact,$(FAMILY)),_compact).png
+CONGESTION_PICTURE := doc/congestion$(FAMILY_SUFFIX).png
 CONGESTION_REPORT := $(BUILD)/reports/congestion.txt
 
 congestion: $(CONGESTION_REPORT)
