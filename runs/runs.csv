@@ -62,3 +62,9 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 12,release_eco,0.000,0.000,0.887,0.096,,0,568334,59552,make release in the clean clone of 93446fb; ECO SIGNOFF PASS at the release bars with 31 passed
 12,release_compact,0.000,0.000,0.994,0.094,,0,577028,60951,make release in the clean clone of 93446fb; compact base SIGNOFF PASS at the release bars with 30 passed
 12,release_compact_eco,0.000,0.000,0.967,0.094,,0,577028,60951,make release in the clean clone of 93446fb; compact ECO SIGNOFF PASS at the release bars with 31 passed
+13,fast_cts,-0.698,-52.689,-0.698,0.101,,,589906,65070,speed grade trial 13.1 (synthesis at 10.0 ns with 2.0 ns of margin and the resolve before the valid); reset pin paths to the gate enables miss; root 3.310 ns; stopped
+13,fast_cts,-1.163,-115.458,-1.163,0.010,,,577299,62934,trial 13.2 of 6855cd5 (extent compares in one sum); matcher loop +0.500 ns at placement against +0.057; root 3.011 ns; stopped
+13,fast_judged,0.000,0.000,0.117,0.090,,0,573286,62486,trial 13.3 of bef4a5e (reset bypass mux; grants kept; matcher gates as tree leaves); root 4.616 ns (flow); base FAIL slew 1.735 ns at 2328 clock pins and setup -0.016 ns; trial ECO root 1.860 ns; rejected
+13,fast_judged,0.000,0.000,0.842,0.096,,0,570974,62298,trial 13.5 of 3d9407f (wins kept; gates plain sinks; setup margin 0.15 ns); root 4.829 ns (flow); base PASS timing and antenna; trial ECO FAIL slew 0.922 ns at 35 pins on the address taps; 862 spares 1.40%; rejected
+13,fast_grt,0.000,0.000,0.671,0.101,234,,570665,62146,trial 13.7 of 35ab6bb (spare grid 280 um; port window blockage; tapped registers at drive 4); 234 edges over adjusted capacity by 275 tracks; 6 edges over all tracks
+13,fast_judged,0.000,0.000,0.682,0.106,,0,571056,62260,trial 13.7 of 35ab6bb; root 4.892 ns (flow); base PASS timing and antenna (setup +0.688 ns hold +0.093 ns); trial ECO PASS (setup +0.462 ns hold +0.093 ns; root 1.785 ns); 916 spares 1.49%; chosen
