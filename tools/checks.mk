@@ -11,8 +11,10 @@ CHECK_FLOORPLAN = $(PNR_DIR)/2_floorplan.def
 CHECK_TB = tb/godwit_trg_tb.sv
 CHECK_XCHECK_TB = tests/xcheck/xcheck_tb.sv
 CHECK_TRACE = tests/cases/workload_trace.hex
-# Core clock period of every simulation: the family's
+# Core clock period of every simulation, and the design description with
+# the clocks' periods: the family's
 CHECK_PERIOD ?= $(if $(filter fast,$(FAMILY)),10.0,12.0)
+CHECK_DESIGN ?= $(if $(filter fast,$(FAMILY)),designs/godwit_trg_fast.json,design.json)
 
 # Simulation with the kit's functional cell models and the SRAM models
 CHECK_MODEL_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -59,11 +61,11 @@ xcheck-forced:
 
 # Clock arrival at the port registers of the routed layout
 port-skew:
-	python3 scripts/port_skew.py --def $(CHECK_DEF) --spef $(CHECK_SPEF) --work $(CHECK_DIR)/skew \
+	python3 scripts/port_skew.py --def $(CHECK_DEF) --spef $(CHECK_SPEF) --design $(CHECK_DESIGN) --work $(CHECK_DIR)/skew \
 	    -- $(CHECK_TIMING)
 
 port-skew-shifted:
-	python3 scripts/port_skew.py --def $(CHECK_DEF) --spef $(CHECK_SPEF) --work $(CHECK_DIR)/skew_shifted \
+	python3 scripts/port_skew.py --def $(CHECK_DEF) --spef $(CHECK_SPEF) --design $(CHECK_DESIGN) --work $(CHECK_DIR)/skew_shifted \
 	    --corners tt_025C_1v80 --move-clock-pin --name $@ --expect-fail 'lies -[0-9]+ ps from the mean arrival of clk_core, outside' -- $(CHECK_TIMING)
 
 # Frozen core, starting and final utilization
