@@ -191,14 +191,14 @@ Core reset distribution
 
 The reset of ``clk_core`` leaves the synchronizer at its bypass mux, and the flow's repair buffers it to its 2,365 loads (2,159 ``RESET_B`` and 42 ``SET_B`` pins, and the clock-gate enables and other logic). Counted on the final netlists from the mux:
 
-================================= ====================== =======================
-Figure                            Product (run 12)       Speed grade (13.7)
-================================= ====================== =======================
-Driver                            ``mux2i_1`` (inverting) ``mux2_4`` (the kit mux)
-Buffers and inverters             290                    328
-Levels to the loads               5 to 29                1 to 21, most 10 to 18
-Recovery slack of the class       +2.842 ns at 12.0 ns   +2.036 ns at 10.0 ns
-================================= ====================== =======================
+================================= ======================== ========================
+Figure                            Product (run 12)         Speed grade (13.7)
+================================= ======================== ========================
+Driver                            ``mux2i_1`` (inverting)  ``mux2_4`` (the kit mux)
+Buffers and inverters             290                      328
+Levels to the loads               5 to 29                  1 to 21, most 10 to 18
+Recovery slack of the class       +2.842 ns at 12.0 ns     +2.036 ns at 10.0 ns
+================================= ======================== ========================
 
 The distribution is the repair's buffer tree from the synchronizer, not a tree planned level by level; it is eight levels shallower than the product's, and its recovery keeps 2.0 ns. A planned, balanced reset tree was not built, and is listed below.
 
