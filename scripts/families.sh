@@ -32,20 +32,21 @@ log_of() {
 status=0
 running=""
 # Wait for the oldest running family and report it
+# (its own names, so that the caller's loop variable stands)
 reap() {
     set -- $running
-    family=${1%%:*}
-    pid=${1#*:}
+    reaped=${1%%:*}
+    reaped_pid=${1#*:}
     shift
     running="$*"
-    if wait "$pid"; then result=passed; else result=failed; status=1; fi
-    grep -E "^(SIGNOFF |[a-z-]+: .*(status|ended|failed|PASS|FAIL))" "$(log_of "$family")" | sed "s/^/$family: /"
-    echo "families: $family $target $result, log in $(log_of "$family")"
+    if wait "$reaped_pid"; then result=passed; else result=failed; status=1; fi
+    grep -E "^(SIGNOFF |[a-z-]+: .*(status|ended|failed|PASS|FAIL))" "$(log_of "$reaped")" | sed "s/^/$reaped: /"
+    echo "families: $reaped $target $result, log in $(log_of "$reaped")"
 }
 
 for family in $families; do
-    set -- $running
-    if [ $# -ge 2 ]; then
+    # Count the running families without touching the make arguments in $@
+    if [ $(echo $running | wc -w) -ge 2 ]; then
         reap
     fi
     log=$(log_of "$family")
