@@ -68,3 +68,7 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 13,fast_judged,0.000,0.000,0.842,0.096,,0,570974,62298,trial 13.5 of 3d9407f (wins kept; gates plain sinks; setup margin 0.15 ns); root 4.829 ns (flow); base PASS timing and antenna; trial ECO FAIL slew 0.922 ns at 35 pins on the address taps; 862 spares 1.40%; rejected
 13,fast_grt,0.000,0.000,0.671,0.101,234,,570665,62146,trial 13.7 of 35ab6bb (spare grid 280 um; port window blockage; tapped registers at drive 4); 234 edges over adjusted capacity by 275 tracks; 6 edges over all tracks
 13,fast_judged,0.000,0.000,0.682,0.106,,0,571056,62260,trial 13.7 of 35ab6bb; root 4.892 ns (flow); base PASS timing and antenna (setup +0.688 ns hold +0.093 ns); trial ECO PASS (setup +0.462 ns hold +0.093 ns; root 1.785 ns); 916 spares 1.49%; chosen
+14,signoff_fast,0.000,0.000,0.688,0.093,,0,571056,62260,clean clone of e4c479e; make signoff FAMILIES=fast --record with make released-levels beside it exit 0 in 145.3 min peak 20.1 GB; base SIGNOFF PASS 29 passed; root 4.892 ns (flow); cells 31.91 mW; 916 spares
+14,signoff_fast_eco,0.000,0.000,0.462,0.093,,0,571056,62260,clean clone of e4c479e; ECO SIGNOFF PASS 30 passed; metal-only with no cell changed; 115 spares and 201 nets; root 1.785 ns (flow); cells 31.96 mW
+14,released_levels,,,,,,,,,clean clone of e4c479e; make released-levels beside the speed grade's sign-off exit 0 in 19 min; the four released levels' layouts netlists constraints configurations design files and limits equal runs/released_levels.sha256 (20 files)
+14,release_fast,0.000,0.000,0.688,0.093,,0,571056,62260,make release FAMILIES=fast in the clean clone of e4c479e; base SIGNOFF PASS at the release bars with 30 passed and the record compared

@@ -69,3 +69,38 @@ godwit_trg_eco,setup_slack_ns,0.88682
 godwit_trg_eco,synth_cells,43782
 godwit_trg_eco,timed_endpoints,38836
 godwit_trg_eco,wire_length_um,3.08614e+06
+godwit_trg_fast,bench_cycles,30674
+godwit_trg_fast,bench_hits_per_cycle,0.5
+godwit_trg_fast,bench_matcher_lookups_per_cycle,1
+godwit_trg_fast,cell_area_um2,571056
+godwit_trg_fast,cell_power_mw,31.9056
+godwit_trg_fast,core_area_um2,5.54643e+06
+godwit_trg_fast,die_area_um2,5.64855e+06
+godwit_trg_fast,excepted_endpoints,896
+godwit_trg_fast,exceptions,9
+godwit_trg_fast,hold_slack_ns,0.092622
+godwit_trg_fast,max_delays_ns,48
+godwit_trg_fast,period_ns,10
+godwit_trg_fast,power_mw,149.65
+godwit_trg_fast,setup_slack_ns,0.688452
+godwit_trg_fast,synth_cells,47565
+godwit_trg_fast,timed_endpoints,38814
+godwit_trg_fast,wire_length_um,3.04908e+06
+godwit_trg_fast_eco,bench_cycles,30674
+godwit_trg_fast_eco,bench_hits_per_cycle,0.5
+godwit_trg_fast_eco,bench_matcher_lookups_per_cycle,1
+godwit_trg_fast_eco,cell_area_um2,571056
+godwit_trg_fast_eco,cell_power_mw,31.9561
+godwit_trg_fast_eco,core_area_um2,5.54643e+06
+godwit_trg_fast_eco,die_area_um2,5.64855e+06
+godwit_trg_fast_eco,eco_cells_changed,0
+godwit_trg_fast_eco,excepted_endpoints,920
+godwit_trg_fast_eco,exceptions,9
+godwit_trg_fast_eco,hold_slack_ns,0.092622
+godwit_trg_fast_eco,max_delays_ns,48
+godwit_trg_fast_eco,period_ns,10
+godwit_trg_fast_eco,power_mw,149.701
+godwit_trg_fast_eco,setup_slack_ns,0.462326
+godwit_trg_fast_eco,synth_cells,47090
+godwit_trg_fast_eco,timed_endpoints,38838
+godwit_trg_fast_eco,wire_length_um,3.08088e+06
