@@ -1,7 +1,7 @@
 Godwit-TRG integration notes
 ============================
 
-Godwit-TRG is a hard block with one flat level, ``godwit_trg``, built in sky130hd with eight SRAM macros of the kit. From release 1.3 it comes in two outlines, the product's and a compact derivative's, which is described in its own section below. Everything else here is the product's. It is delivered in two revisions. The base revision is the frozen RTL of the first release with the clock gates of release 1.2, which change no register's next state, and its base layers hold spare cells. The ECO revision adds the integral ceiling of ``THRESH[29:24]`` by a metal-only change of the routed base layout, made from those spare cells. Both have the same outline, pins, macros, supply straps, clock tree and front-end layers, so you can place either one in the same spot of the chip, and the ECO needs new metal and via masks only.
+Godwit-TRG is a hard block with one flat level, ``godwit_trg``, built in sky130hd with eight SRAM macros of the kit. From release 1.3 it comes in two outlines, the product's and a compact derivative's, and from release 1.4 also as a speed grade at 100 MHz on the product's outline; each is described in its own section below. Everything else here is the product's. It is delivered in two revisions. The base revision is the frozen RTL of the first release with the clock gates of release 1.2, which change no register's next state, and its base layers hold spare cells. The ECO revision adds the integral ceiling of ``THRESH[29:24]`` by a metal-only change of the routed base layout, made from those spare cells. Both have the same outline, pins, macros, supply straps, clock tree and front-end layers, so you can place either one in the same spot of the chip, and the ECO needs new metal and via masks only.
 
 The die is 2904.44 um by 1944.80 um (5,648,555 um2) with the long edge north, and the core is 2884.20 um by 1923.04 um. The outline was sized for 45% utilization at the RTL freeze of the first release, and since release 1.2 it is frozen as the block's footprint in the chip, so later netlists do not change it. The hit streams and the candidate stream have their pins on the north edge, and the register port, clocks, resets and scan pins are on the west edge. Signals are routed on met1 to met4, and met5 carries only the power straps, whose ends on the west and east edges are the supply pins.
 
@@ -415,6 +415,79 @@ Port-register skew               0.118 ns        0.141 ns
 The worst drop lies at ``u_chainer.u_head1.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``. The tree of ``clk_core`` holds 1,011 buffers and the same 166 clock gates in 9 to 11 levels, with 3.727 to 4.200 ns of insertion delay at ss_100C_1v60 and 0.473 ns of skew among its 8,230 sinks. The layout tool's own analysis (``make FAMILY=compact flow-power``) reads 18.87 mW in the standard cells on the quiet test and 25.69 mW on the workload's window.
 
 ``make FAMILY=compact handoff`` writes the views of the derivative's base revision into ``build/compact/handoff`` and ``make FAMILY=compact eco-handoff`` those of its ECO revision into ``build/compact/eco/handoff``, with the same file names as the product's. The scan chain order is in ``build/compact/pnr/scan_chains.txt`` and ``build/compact/eco/pnr/scan_chains.txt``.
+
+Speed grade
+-----------
+
+From release 1.4 the block also comes as a speed grade at 100 MHz. Its levels are ``godwit_trg_fast``, the base revision with spare cells, and ``godwit_trg_fast_eco``, the ceiling ECO made metal-only on the speed grade's routed base. It has the product's outline, pins, pin order, supply pins and macro positions, so it takes the product's place on a chip, and the same ports, function, registers, reset values, register port, resets and scan. What differs is the core clock, the port timing that follows from it, the lookback rule and the layout. The speed grade is derived in the Godwit-TRG specification, section Speed grade.
+
+Clock and port timing
+^^^^^^^^^^^^^^^^^^^^^
+
+``clk_core`` runs at 10.0 ns (100 MHz), with 0.36 ns of setup and 0.05 ns of hold uncertainty, the same derates and the same corners. ``clk_cfg`` stays at 100 ns and scan shift at 50 ns. The outside budgets stay in nanoseconds, so the block keeps less of the cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 14
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside
+   * - ``hit0_*``, ``hit1_*``
+     - clk_core
+     - 4.8 ns
+     - 5.2 ns
+   * - ``cand_*``
+     - clk_core
+     - 5.4 ns
+     - 4.6 ns
+   * - ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[6]``
+     - clk_core
+     - 6.0 ns
+     - 4.0 ns
+   * - the register port, ``rst_cfg_n``, ``scan_in[7]``, shift mode
+     - as the product
+     - as the product
+     - as the product
+
+The budgets count from the mean arrival of ``clk_core`` at the port registers, as for the product. The crossings of the register port are bounded at 8.0 ns.
+
+Lookback
+^^^^^^^^
+
+At 10.0 ns the replay ring of 1,024 slots reaches back 40.9 ticks of a 2 MHz TPC, against 49.1 at 12.0 ns. Keep ``MATCH.tick_window`` + 2 ``CHAIN.gap`` + the tick-marker spacing of the hit finders at or below 37 ticks (the Godwit-TRG specification, section Speed grade). The reset values exceed it: a tick window of 24 and a gap of 8 with a marker every 4 ticks need 47.4 ticks, so a Michel hit more than about 17 ticks before its end point would leave the ring before its entry exists. At the default gap and marker spacing, program a tick window of at most 17 before the run starts.
+
+Figures
+^^^^^^^
+
+The speed grade's figures from sign-off (run 14), with the power window of its workload at 10.0 ns (31,215 ns to 280,735 ns of the testbench's workload run, 24,952 cycles) and every SRAM at 9.6 mW:
+
+================================ =============== ===============
+Figure (sign-off, run 14)        Base            ECO
+================================ =============== ===============
+Setup, func, ss_100C_1v60        +0.688 ns       +0.462 ns
+Hold, func and shift             +0.093 ns (ff)  +0.093 ns (ff)
+Scan shift, ss_100C_1v60         +12.572 ns      +12.560 ns
+Port-register skew               0.131 ns        0.128 ns
+Power, sustained workload        149.65 mW       149.70 mW
+of which flops                   9.11 mW         9.11 mW
+of which clock tree              11.46 mW        11.48 mW
+of which logic                   11.34 mW        11.37 mW
+Standard cells                   31.91 mW        31.96 mW
+Worst static drop, ``VDD``       0.52% (9.41 mV) 0.52% (9.41 mV)
+Worst static drop, ``VSS``       0.54% (9.66 mV) 0.54% (9.66 mV)
+================================ =============== ===============
+
+The standard cells are held to 38.4 mW on the sustained workload, the product's energy per hit at 20% more hits a second. The worst drop lies at ``u_delay.u_line0.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``, as in the product. The layout tool's own analysis of the base (``make FAMILY=fast flow-power``) reads 23.41 mW in the standard cells on the quiet test and 30.94 mW on the workload's window. Every figure that touches an SRAM rests on the typical-only views and is an estimate.
+
+The tree of ``clk_core`` holds 1,034 buffers and the same 166 clock gates in 9 to 12 levels, with 3.944 to 4.338 ns of insertion delay at ss_100C_1v60 and 0.394 ns of skew among its 8,228 sinks (the product's: 1,006 buffers in 9 to 11 levels, 3.925 to 4.417 ns and 0.492 ns). Its worst slew is 0.234 ns at a sink and 0.487 ns at any pin of the tree. The ECO revision keeps every cell of it, and its insertion delays differ from the base by at most 11 ps (``make FAMILY=fast reports eco-reports``, run 14).
+
+Views
+^^^^^
+
+``make FAMILY=fast handoff`` writes the views of the speed grade's base revision into ``build/fast/handoff`` and ``make FAMILY=fast eco-handoff`` those of its ECO revision into ``build/fast/eco/handoff``, with the same file names as the product's, each timing model and SPEF in a session of its own. The timing models carry the speed grade's constraints at 10.0 ns. The scan chain order is in ``build/fast/pnr/scan_chains.txt`` and ``build/fast/eco/pnr/scan_chains.txt``. In run 14 both sets were written in the clean clone after the release bars.
+
 
 Estimates and open items
 ------------------------

@@ -72,3 +72,4 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 14,signoff_fast_eco,0.000,0.000,0.462,0.093,,0,571056,62260,clean clone of e4c479e; ECO SIGNOFF PASS 30 passed; metal-only with no cell changed; 115 spares and 201 nets; root 1.785 ns (flow); cells 31.96 mW
 14,released_levels,,,,,,,,,clean clone of e4c479e; make released-levels beside the speed grade's sign-off exit 0 in 19 min; the four released levels' layouts netlists constraints configurations design files and limits equal runs/released_levels.sha256 (20 files)
 14,release_fast,0.000,0.000,0.688,0.093,,0,571056,62260,make release FAMILIES=fast in the clean clone of e4c479e; base SIGNOFF PASS at the release bars with 30 passed and the record compared
+14,release_fast_eco,0.000,0.000,0.462,0.093,,0,571056,62260,make release FAMILIES=fast in the clean clone of e4c479e (exit 0 in 116.9 min peak 21.1 GB with the bars one after the other); ECO SIGNOFF PASS at the release bars with 31 passed and the record compared
