@@ -73,18 +73,26 @@ module core_regs (
         .q     (cfg_running)
     );
 
-    // Serve a request in its first cycle, and hold done until the request falls
+    // Serve a request in its first cycle, and hold done until the request falls.
+    // The access also loads the held read data through a clock gate, and that
+    // register has no reset. Its enable is therefore formed from flops that the
+    // core reset clears to a value that blocks it: waiting is done_level's
+    // complement, but is cleared by the reset. A reset that reaches these flops
+    // in any order can only close the gate.
     logic access;
     logic write_access;
+    logic waiting;
 
-    assign access = request && !done_level && cfg_running;
+    assign access = request && waiting && cfg_running;
     assign write_access = access && held_write;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             done_level <= 1'b0;
+            waiting <= 1'b0;
         end else begin
             done_level <= request && cfg_running;
+            waiting <= !(request && cfg_running);
         end
     end
 
