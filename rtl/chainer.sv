@@ -683,6 +683,31 @@ module chainer (
         end
     end
 
+    // Heads that were already stale at the last age step, which the scrubber
+    // ends first. A head leaves this map when it opens, moves or closes, so it
+    // needs no reset either.
+    logic [511:0] head_early;
+
+    for (genvar word = 0; word < 16; word++) begin : g_early_word
+        logic word_clk;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (dest_high[word] || source_high[word] || close_high[word] || age_apply || in_reset),
+            .test_enable (scan_en),
+            .gated_clk   (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            for (int index = 0; index < 32; index++) begin
+                if ((dest_high[word] & dest_low[index]) | (source_high[word] & source_low[index]) | (close_high[word] & close_low[index]))
+                    head_early[word * 32 + index] <= 1'b0;
+                else if (age_apply & head_stale[word * 32 + index])
+                    head_early[word * 32 + index] <= 1'b1;
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             segments_open <= 1'b0;
@@ -705,7 +730,7 @@ module chainer (
     );
 
     // End stale heads through the queue
-    logic        queue_room;
+    logic        queue_spare;
     logic [34:0] close_entry;
     logic [34:0] queue_head;
 
@@ -714,10 +739,12 @@ module chainer (
         .rst_n         (rst_n),
         .slot_start    (slot_start),
         .head_stale    (head_stale),
-        .queue_room    (queue_room),
+        .head_early    (head_early),
+        .queue_spare   (queue_spare),
         .lower_read    (lower_read),
         .center_read   (center_read),
         .upper_read    (upper_read),
+        .upper_next    (upper_read_ok),
         .head_write    (head_write),
         .write_channel (update_channel),
         .port0_data    (port0_data),
@@ -734,11 +761,10 @@ module chainer (
         .read_port0    (scrub_read_port0),
         .read_port1    (scrub_read_port1),
         .close         (close),
+        .close_position (close_position),
         .close_entry   (close_entry),
         .hold_request  (hold_request)
     );
-
-    assign close_position = scrub_target;
 
     end_queue u_queue (
         .clk        (clk),
@@ -746,7 +772,7 @@ module chainer (
         .scan_en    (scan_en),
         .push       (close),
         .push_data  (close_entry),
-        .room       (queue_room),
+        .spare      (queue_spare),
         .head_valid (end_valid),
         .head_data  (queue_head),
         .pop        (end_ready)

@@ -6,7 +6,7 @@ module end_queue (
     input  logic        scan_en,
     input  logic        push,
     input  logic [34:0] push_data,
-    output logic        room,
+    output logic        spare,
     output logic        head_valid,
     output logic [34:0] head_data,
     input  logic        pop
@@ -17,10 +17,13 @@ module end_queue (
     logic [2:0]  read_pointer;
     logic [3:0]  count;
     logic        taken;
+    logic        room;
 
     assign taken = pop & head_valid;
     assign head_valid = count != 4'd0;
     assign room = ~count[3];
+    // Room for the three heads that the scrubber can have in flight
+    assign spare = count <= 4'd5;
     assign head_data = entries[read_pointer];
 
     // One clock gate an entry, opened by a push into it
