@@ -35,7 +35,7 @@ Port                  Direction Description
 ``hit1_ready``        out       Stream 1 word accepted when ``hit1_valid`` is also high
 ===================== ========= ========================================================
 
-A word is transferred on a rising edge of ``clk_core`` at which both ``valid`` and ``ready`` are high. Once ``valid`` is high it must stay high, with the word unchanged, until the transfer. ``ready`` comes from a register and does not depend on ``valid`` in the same cycle. ``ready`` is low while ``rst_core_n`` is asserted, for two cycles after it is released, and while a stream is disabled in ``CTRL``. It falls one ``clk_core`` cycle after a write of ``CTRL`` that disables its stream takes effect, and rises one cycle after a write that enables it, if its buffer has room. Words that a stream has already accepted when it is disabled stay in the block and are merged after the stream is enabled again.
+A word is transferred on a rising edge of ``clk_core`` at which both ``valid`` and ``ready`` are high. Once ``valid`` is high it must stay high, with the word unchanged, until the transfer. ``ready`` comes from a register and does not depend on ``valid`` in the same cycle. ``ready`` is low while ``rst_core_n`` is asserted and while a stream is disabled in ``CTRL``. It rises at the third rising edge of ``clk_core`` after the release of ``rst_core_n``, so the first word can be transferred at the fourth. It falls one ``clk_core`` cycle after a write of ``CTRL`` that disables its stream takes effect, and rises one cycle after a write that enables it, if its buffer has room. Words that a stream has already accepted when it is disabled stay in the block and are merged after the stream is enabled again.
 
 Every stream must be in tick order, and a hit finder must send a tick marker at least every 16 ticks while it has no hits. A word with ``flags[4]`` set is a tick marker. It carries no hit and only says that the stream has no earlier hit to send. Ticks wrap at 2^14 and are compared as differences modulo 2^14.
 
