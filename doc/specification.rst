@@ -30,7 +30,7 @@ Slots
 
 The merged stream runs in slots of two ``clk_core`` cycles. In every slot the ingress issues exactly one word to the chainer, the matcher and the delay line: a hit, or a tick-only word when no hit can be issued. Each slot has a ring address, the slot number modulo 1,024. The chainer takes one hit per slot. The matcher makes one comparison per cycle. It compares the live word of slot n in the second cycle of slot n, and the replayed word of slot n, issued 1,024 slots earlier, in the first cycle of slot n+1.
 
-The live tick is the tick of the word of the current slot. It never moves backwards.
+The live tick is the tick of the word of the current slot. A stream that is enabled again can hold words older than the live tick. They are issued first with their own ticks, so the live tick steps back, and ageing resumes once it passes the age base again.
 
 Ingress
 -------
@@ -108,7 +108,7 @@ two steps or more, less than three             The base advances by two steps, a
 three steps or more                            The base is set to the live tick, and every open head becomes stale.
 ============================================== ==============================================================
 
-Ages saturate at 3, and a head of age 3 is stale. The head that the slot's own hit updates or opens has age 0 afterwards. After every slot the base lies less than one step behind the live tick, so a head becomes stale more than two steps, and at most three steps, after its last hit, which is between one and one and a half gaps. A stale head could not be extended anyway, because its tick difference is already beyond the gap.
+Ages saturate at 3, and a head of age 3 is stale. The head that the slot's own hit updates or opens has age 0 afterwards. Unless the live tick has stepped back, the base lies less than one step behind it after every slot, so a head becomes stale more than two steps, and at most three steps, after its last hit, which is between one and one and a half gaps. A stale head could not be extended anyway, because its tick difference is already beyond the gap.
 
 After a core reset the live tick and the base are 0 until the first word is merged. Because the base follows the live tick while no segment is open, the first ticks may have any value.
 
