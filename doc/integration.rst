@@ -242,7 +242,7 @@ The host must follow these rules:
 Resets
 ------
 
-``rst_core_n`` and ``rst_cfg_n`` are active low, asserted asynchronously and released inside the block on their own clocks. Hold each for at least 400 ns, which is four ``clk_cfg`` periods and 33 ``clk_core`` periods, and keep both clocks running while either reset is asserted. Each reset reaches the other domain's side of the register port through a synchronizer, which clears on that domain's clock edges. You may assert the resets alone or together, in any order. The outcome of a reset during a register access is given in the Godwit-TRG interface, section Resets.
+``rst_core_n`` and ``rst_cfg_n`` are active low, asserted asynchronously and released inside the block on their own clocks. Hold each for at least 400 ns, which is four ``clk_cfg`` periods and 33 ``clk_core`` periods, and keep both clocks running while either reset is asserted. ``clk_cfg`` may stop between register accesses while neither reset is asserted, because the data path does not use it. Each reset reaches the other domain's side of the register port through a synchronizer, which clears on that domain's clock edges. You may assert the resets alone or together, in any order. The outcome of a reset during a register access is given in the Godwit-TRG interface, section Resets.
 
 After ``rst_core_n`` is released, ``hit0_ready`` and ``hit1_ready`` rise as given in the Godwit-TRG interface, section Hit streams, and replay starts after 1,024 slots (2,048 cycles). Set ``CTRL.flush`` at the end of a run to end every open segment and let every end point leave.
 
