@@ -406,7 +406,7 @@ The met5 straps cross the macros and connect to their met4 rings. They run to th
 Clock tree
 ^^^^^^^^^^
 
-Both clocks enter on the west edge within the logic band, ``clk_core`` at y = 1384.14 um and ``clk_cfg`` at y = 1397.74 um, at the height of the head RAMs. The clock tree uses ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` cells with a ``clkbuf_16`` root, is routed on met3 and met4, and aims at 0.25 ns of skew and 0.20 ns of slew at the sinks. The SRAM clock pins are sinks of the ``clk_core`` tree like the flops. At sign-off, run 07 measured 0.250 ns of skew on ``clk_core`` and 0.086 ns of spread at its port registers in func mode at the slow corner.
+Both clocks enter on the west edge within the logic band, ``clk_core`` at y = 1384.14 um and ``clk_cfg`` at y = 1397.74 um, at the height of the head RAMs. The clock tree uses ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` cells with a ``clkbuf_16`` root, is routed on met3 and met4, and is built against 0.40 ns of skew and 0.20 ns of slew at the sinks. The SRAM clock pins are sinks of the ``clk_core`` tree like the flops. The Godwit-TRG integration notes, section Clock trees, give the measured skew.
 
 Spare cells
 ^^^^^^^^^^^
