@@ -209,7 +209,7 @@ Only a domain's own reset clears its flops asynchronously. ``rst_cfg_n`` reaches
 Resets
 ------
 
-``rst_core_n`` clears the whole data path: open segments, the age map, the end queue, the end-point table, the output FIFO, the register file and the counters. SRAM contents are kept but are never used without a valid flag, and replay restarts only after 1,024 slots. ``rst_cfg_n`` clears the host side of the register port and the core side of its handshake, and nothing else. Each reset must last at least 400 ns. Release is synchronized to the reset's own clock by two flops. ``test_mode`` bypasses the reset synchronizers so that the reset pins control the flops directly during scan.
+``rst_core_n`` clears the data path: the head-valid map (the open map, so no segment is open), the end queue, the end-point table, the output FIFO, the register file and the counters. Ages have no reset, because a head's age is cleared when the head opens. SRAM contents are kept but are never used without a valid flag, and replay restarts only after 1,024 slots. ``rst_cfg_n`` clears the host side of the register port and the core side of its handshake, and nothing else. Each reset must last at least 400 ns. Release is synchronized to the reset's own clock by two flops. ``test_mode`` bypasses the reset synchronizers so that the reset pins control the flops directly during scan.
 
 Unit interfaces
 ---------------
