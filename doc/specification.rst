@@ -531,7 +531,7 @@ Reset synchronizers
 Clock gates
 ^^^^^^^^^^^
 
-Every clock gate is a ``sky130_fd_sc_hd__sdlclkp_2`` in the ``clock_gate`` wrapper (instance ``u_cell``), with its test enable on ``scan_en`` so that every gated flop shifts. Synthesis infers no gate. Every gate added in release 1.2, and every gate of a configuration register, is open while its domain is in reset. The two gates of the first release on flops without a reset, the Bragg check datapath and the held read data, open only for their own loads, since those flops are loaded before they are read. No gate stands on a port register, a synchronizer, a crossing register or an SRAM clock pin.
+Every clock gate is a ``sky130_fd_sc_hd__sdlclkp_2`` in the ``clock_gate`` wrapper (instance ``u_cell``), with its test enable on ``scan_en`` so that every gated flop shifts. Synthesis infers no gate. Every gate added in release 1.2, and every gate of a configuration register, is open while its domain is in reset. The two gates of the first release on flops without a reset, the Bragg check datapath and the held read data, open only for their own loads, since those flops are loaded before they are read. No gate stands on a port register, a synchronizer or an SRAM clock pin. The only gated crossing register is the held read data. Its enable is the core's access to the register port, formed from the outputs of the request and cfg-reset synchronizers and from a flop ``waiting`` that holds the complement of ``done_level`` but resets to 0. The core reset clears all three to values that close the gate, so in whatever order it reaches them it can only close the gate and never loads the held read data.
 
 Design change after the freeze. Release 1.2 adds the gates from the chainer's maps down in the table below to a design whose RTL was frozen for the first release. The reason is the power of the standard cells: on the sustained workload release 1.1 drew 52.6 mW in them (flops 27.2 mW, clock tree 17.1 mW, logic 8.3 mW), and 5,056 flops that hold their value in most cycles were clocked in every cycle behind a hold multiplexer. Release 1.2 holds the standard cells to at most 32 mW. The function does not change: every gated register keeps its load condition in the RTL, so that its next state equals release 1.1's with the gate read as an enable, and the interface is the same. The SRAM clocks stay ungated, since the macro's own control already gates its internals by chip select.
 
