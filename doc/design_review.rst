@@ -195,7 +195,7 @@ The plan for power recovery was checked against the release 1.1 records, the SRA
    * - 31
      - Inferred gates had no rules, and could gate port registers, synchronizers or crossing registers, or leave the test enable open.
      - minor
-     - No gate is inferred. Every gate is an instance of ``clock_gate`` with ``scan_en`` on its test enable, and none stands on a port register, synchronizer or crossing register. The output queue's slots, which the candidate port's ready reaches and the port-register check lists, stay on the free clock.
+     - No gate is inferred. Every gate is an instance of ``clock_gate`` with ``scan_en`` on its test enable, and none stands on a port register or synchronizer. The only gated crossing register is the held read data (the Godwit-TRG specification, section Clock gates). The output queue's slots, which the candidate port's ready reaches and the port-register check lists, stay on the free clock.
      - The scan shift check through all eight chains, the port-register skew check and sign-off's crossing check
    * - 32
      - The floorplan check recomputed the outline from the cells. With fewer cells the 45% outline would shrink below the frozen one, and the check's half-point tolerance would fail.
