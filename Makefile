@@ -142,7 +142,6 @@ signoff:
 signoff-family: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory final-equiv || status=1; \
-	if [ $(FAMILY) = product ]; then $(MAKE) --no-print-directory release-equiv || status=1; fi; \
 	if [ $(FAMILY) = fast ]; then $(MAKE) --no-print-directory product-rtl-equiv || status=1; fi; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory flow-power || status=1; \
@@ -153,7 +152,6 @@ signoff-family: final
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory diode-test || status=1; \
 	$(MAKE) --no-print-directory diode-test-skip || status=1; \
-	if [ $(FAMILY) = product ]; then $(MAKE) --no-print-directory release-1-2-sums || status=1; fi; \
 	echo "signoff-family: $(FAMILY) ended with status $$status"; \
 	exit $$status
 

@@ -112,7 +112,7 @@ Ages saturate at 3, and a head of age 3 is stale. The head that the slot's own h
 
 After a core reset the live tick and the base are 0 until the first word is merged. Because the base follows the live tick while no segment is open, the first ticks may have any value.
 
-The scrubber ends stale heads. It picks them from the age map, lowest channel and way first, reads each once on a free port cycle of its head RAM, closes it and puts it into the end queue. An end read and its queue write take four to five cycles, so the scrubber ends at least one head every five slots, and a read waits only while the slot's own hit takes all four port cycles of that head RAM. If an end read has waited 16 slots, the chainer asks the ingress to hold one slot. While the end queue (eight entries) is full the scrubber waits, and the stale head stays open until it can be queued. While ``CTRL.flush`` is set, every open head counts as stale.
+The scrubber ends stale heads, one in every slot. It takes first the heads that were already stale at the last age step, then the others, each group lowest channel and way first, so heads are ended in the order in which they became stale. A head taken at the end of slot n is read once in slot n+1 on a free port cycle of its head RAM, and it is closed and put into the end queue at the start of slot n+3. Three heads are therefore in flight, and the pick passes over them. If the hit of slot n+1 takes all four port cycles of that head RAM, the chainer asks the ingress to hold slot n+2, which then carries no hit, and the head is read in its first cycle and closed one slot later. The scrubber reads only while the end queue (eight entries) holds at most five, so that every head in flight finds room, and a stale head stays open until then. A head that an update reaches while it is in flight is not closed, and it is taken again if it is still stale. While ``CTRL.flush`` is set, every open head counts as stale.
 
 Bragg check
 -----------
@@ -181,23 +181,24 @@ Latency and windows
 
 A hit that precedes its end point can only join on replay, so the end point's entry must be created no later than 1,023 slots after the hit was issued. The slowest way from a segment's last hit to its entry is:
 
-======================================================== ======================================
-Step                                                     Worst case
-======================================================== ======================================
-ageing to stale                                          three age steps, at most 2 gap ticks
-live tick behind the quieter stream's tick markers       the marker spacing, at most 16 ticks
-age map update and scrubber pick                         4 slots
-waiting for a free port, then the held slot              17 slots
-end read and close                                       2 slots
-end queue, eight segments ahead, one fit every 12 cycles 48 slots
-fit, release and allocation (cycle 23, then replay)      13 slots
-======================================================== ======================================
+========================================================= ======================================
+Step                                                      Worst case
+========================================================= ======================================
+ageing to stale                                           three age steps
+stale heads ended ahead of it, one a slot                 one age step
+live tick behind the quieter stream's tick markers        the marker spacing, at most 16 ticks
+age map update and scrubber pick                          2 slots
+held slot, if the slot's hit takes every port cycle       1 slot
+end read and close                                        2 slots
+end queue, eight fits ahead, one every 12 cycles         48 slots
+fit, release and allocation (cycle 23, then replay)       13 slots
+========================================================= ======================================
 
-The live tick can lag the drift time by the marker spacing of a stream that has no hits, because the merge waits for that stream's next marker before it issues later ticks.
+Every head that the scrubber ends ahead of a segment became stale at the same age step or earlier, so its last hit came at most one age step after the segment's own, and no two of them had their last hit in the same slot. Since the scrubber ends one head a slot, its wait adds at most one age step to the three of ageing. Four age steps are 2 gap ticks for an even gap and 2 gap + 2 for an odd one. The live tick can lag the drift time by the marker spacing of a stream that has no hits, because the merge waits for that stream's next marker before it issues later ticks.
 
-With the TPC sampled at 2 MHz, one tick lasts 0.5 us, which is 20.8 slots of 24 ns. The fixed part is 84 slots, or about 4.0 ticks. A Michel hit at most ``MATCH.tick_window`` ticks before its end point joins when tick_window + 2 gap + marker spacing + 4.0 <= 1,023 / 20.8 = 49.1 ticks. With the reset values (gap 8, tick window 24) and hit finders that send a marker every 4 ticks the sum is 48.0 ticks. Keep tick_window + 2 gap + marker spacing at or below 45, where the marker spacing is the longest time in ticks between the tick markers of a hit finder that has no hits.
+With the TPC sampled at 2 MHz, one tick lasts 0.5 us, which is 20.8 slots of 24 ns. The fixed part is 66 slots, or about 3.2 ticks. A Michel hit at most ``MATCH.tick_window`` ticks before its end point joins when tick_window + 4 age steps + marker spacing + 3.2 <= 1,023 / 20.8 = 49.1 ticks. With the reset values (gap 8, tick window 24) and hit finders that send a marker every 4 ticks the sum is 47.2 ticks. Keep tick_window + 4 age steps + marker spacing at or below 45, where the marker spacing is the longest time in ticks between the tick markers of a hit finder that has no hits.
 
-The table assumes that at most eight ended segments are ahead of the one in question and that no template write falls in between. It also assumes that the ingress keeps pace with the drift time. A burst that holds the streams back spreads its ticks over more slots, and hits of such a burst can leave the ring before their end point's entry exists.
+The table assumes that at most eight segments of eight or more hits are ended ahead of the one in question, since each takes a fit of 12 cycles, and that no template write falls in between. It also assumes that the ingress keeps pace with the drift time. A burst that holds the streams back spreads its ticks over more slots, and hits of such a burst can leave the ring before their end point's entry exists. A head ahead that waits for a held slot adds one slot, as such a burst does. That needs a hit whose three neighbouring heads in that head's way are open, two slots after an update of the same way, so it happens only in dense showers, where every hit joins a head in place and no segment opens.
 
 Register port
 -------------
@@ -632,11 +633,11 @@ Clock and port budgets
 Lookback
 ^^^^^^^^
 
-The ring holds the same 1,024 slots, but a slot lasts 20 ns. With the TPC sampled at 2 MHz a tick is 25 slots, the ring reaches back 1,023 / 25 = 40.9 ticks, and the fixed part of 84 slots in the table of section Latency and windows is 3.4 ticks. A Michel hit at most ``MATCH.tick_window`` ticks before its end point joins when
+The ring holds the same 1,024 slots, but a slot lasts 20 ns. With the TPC sampled at 2 MHz a tick is 25 slots, the ring reaches back 1,023 / 25 = 40.9 ticks, and the fixed part of 66 slots in the table of section Latency and windows is 2.6 ticks. A Michel hit at most ``MATCH.tick_window`` ticks before its end point joins when
 
-  tick_window + 2 gap + marker spacing + 3.4 <= 40.9 ticks,
+  tick_window + 4 age steps + marker spacing + 2.6 <= 40.9 ticks,
 
-so keep tick_window + 2 gap + marker spacing at or below 37 ticks, against 45 in the product. The reset values exceed it: a tick window of 24 and a gap of 8 with a marker every 4 ticks need 47.4 ticks. At the default gap and marker spacing the host must program a tick window of at most 17. The registers and their reset values stay the product's. The testbench sends the same ticks in the same cycles at either clock, which at 10.0 ns is a 2.4 MHz detector, so its trace cannot show this rule.
+so keep tick_window + 4 age steps + marker spacing at or below 38 ticks, against 45 in the product. The reset values exceed it: a tick window of 24 and a gap of 8 (four steps of 4 ticks) with a marker every 4 ticks need 46.6 ticks. At the default gap and marker spacing the host must program a tick window of at most 18. The registers and their reset values stay the product's. The testbench sends the same ticks in the same cycles at either clock, which at 10.0 ns is a 2.4 MHz detector, so its trace cannot show this rule.
 
 Units of its own
 ^^^^^^^^^^^^^^^^
