@@ -731,7 +731,8 @@ module chainer (
 
     // End stale heads through the queue
     logic        queue_spare;
-    logic [34:0] close_entry;
+    logic        push;
+    logic [34:0] push_entry;
     logic [34:0] queue_head;
 
     chainer_scrubber u_scrubber (
@@ -761,17 +762,19 @@ module chainer (
         .read_port0    (scrub_read_port0),
         .read_port1    (scrub_read_port1),
         .close         (close),
-        .close_position (close_position),
-        .close_entry   (close_entry),
+        .push          (push),
+        .push_entry    (push_entry),
         .hold_request  (hold_request)
     );
+
+    assign close_position = scrub_target;
 
     end_queue u_queue (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
-        .push       (close),
-        .push_data  (close_entry),
+        .push       (push),
+        .push_data  (push_entry),
         .spare      (queue_spare),
         .head_valid (end_valid),
         .head_data  (queue_head),

@@ -27,56 +27,40 @@ module chainer_scrubber (
     output logic            read_port0,
     output logic            read_port1,
     output logic            close,
-    output logic [8:0]      close_position,
-    output logic [34:0]     close_entry,
+    output logic            push,
+    output logic [34:0]     push_entry,
     output logic            hold_request
 );
 
-    // Three stages, one slot each: the target is read in its slot (T), its
-    // data arrive in the next (P), and it is closed at the start of the slot
-    // after that (H). A new target is taken at the end of every slot in which
-    // the last one was read, so one head can be ended in every slot.
-    logic       t_valid;
-    logic       t_dirty;
-    logic       t_go;
-    logic       t_done;
-    logic       t_port1;
-    logic       t_late;
-    logic       p_valid;
-    logic [8:0] p_position;
-    logic       p_dirty;
-    logic       p_port1;
-    logic       p_late;
-    logic       h_valid;
-    logic [8:0] h_position;
-    logic       h_dirty;
+    // A target is taken at the end of a slot, closed at the start of the next
+    // and read in that slot, or in the first cycle of a held slot after it.
+    // Its RAM word stays until a head opens there, which is written two slots
+    // after the close at the earliest.
+    logic t_valid;
+    logic t_dirty;
+    logic t_closed;
+    logic t_go;
+    logic t_done;
 
-    // Positions that the pick must not return: the targets in flight, and the
-    // pick itself when it is taken at the end of this cycle. A target closed
-    // at a slot start has left the map by the next cycle.
-    logic         pick_valid;
-    logic         taking;
-    logic [8:0]   pick;
-    logic [15:0]  group_t;
-    logic [31:0]  index_t;
-    logic [15:0]  group_p;
-    logic [31:0]  index_p;
+    // Take a new target once the last one is read
+    logic pick_valid;
+    logic [8:0] pick;
+    logic taking;
+
+    assign taking = ~slot_start & pick_valid & queue_spare & (~t_valid | t_go);
+
+    // Keep the pick that is being taken out of the next pick, since the map
+    // shows it until its close
     logic [15:0]  group_k;
     logic [31:0]  index_k;
-    logic [511:0] in_flight;
+    logic [511:0] taken;
 
-    assign group_t = t_valid ? (16'd1 << target[8:5]) : 16'd0;
-    assign index_t = 32'd1 << target[4:0];
-    assign group_p = p_valid ? (16'd1 << p_position[8:5]) : 16'd0;
-    assign index_p = 32'd1 << p_position[4:0];
-    assign taking = ~slot_start & (~t_valid | t_go);
-    assign group_k = (pick_valid & taking) ? (16'd1 << pick[8:5]) : 16'd0;
+    assign group_k = taking ? (16'd1 << pick[8:5]) : 16'd0;
     assign index_k = 32'd1 << pick[4:0];
 
     always_comb begin
         for (int index = 0; index < 512; index++)
-            in_flight[index] = (group_t[index / 32] & index_t[index % 32]) | (group_p[index / 32] & index_p[index % 32])
-                             | (group_k[index / 32] & index_k[index % 32]);
+            taken[index] = group_k[index / 32] & index_k[index % 32];
     end
 
     // Find the lowest stale head in two stages, taking first the heads that were
@@ -97,7 +81,7 @@ module chainer_scrubber (
     logic                any_group;
     logic [3:0]          group_any;
 
-    assign request_any = head_stale & ~in_flight;
+    assign request_any = head_stale & ~taken;
     assign request_early = request_any & head_early;
 
     for (genvar group = 0; group < 16; group++) begin : g_group
@@ -144,6 +128,19 @@ module chainer_scrubber (
         pick <= any_early ? {group_early, index_early_q[group_early]} : {group_any, index_any_q[group_any]};
     end
 
+    // The pick was stale and open when its map was read, two cycles before it is taken. Any
+    // update that reaches it from then on, in flight then or applied at its close, cancels the
+    // close, so that neither a fresh head nor a word that the read would miss is ended.
+    logic touch;
+    logic pick_touched;
+    logic closing;
+
+    assign touch = (update_act & (update_dest == target)) | (update_moved & (update_source == target));
+    assign pick_touched = (update_act & (update_dest == pick)) | (update_moved & (update_source == pick))
+                        | (previous_act & (previous_dest == pick)) | (previous_moved & (previous_source == pick));
+    assign closing = slot_start & t_valid & ~t_closed & ~t_dirty & ~touch;
+    assign close = closing;
+
     // Free port cycles of the target's RAM. In the first cycle the slot's hit
     // has already decided its reads of c-1 and c, and its read of c+1 and the
     // head write of the second cycle, so the whole slot is known then.
@@ -153,7 +150,6 @@ module chainer_scrubber (
     logic       grant1;
     logic       late_free;
     logic       slot_free;
-    logic       issue;
 
     assign target_way = target[0];
     assign target_channel = target[8:1];
@@ -173,102 +169,79 @@ module chainer_scrubber (
                      | ~upper_next[target_way] & (update_dest[8:1] != target_channel);
     assign slot_free = grant0 | grant1 | late_free;
 
-    // Decide in the first cycle whether the target is read in this slot, which
-    // needs room in the end queue for the heads in flight, and read it once
-    logic go;
+    // Read the closed target once
+    logic readable;
 
-    assign go = slot_start ? (t_valid & queue_spare & slot_free) : t_go;
-    assign read_port0 = go & ~t_done & grant0;
-    assign read_port1 = go & ~t_done & ~grant0 & grant1;
-    assign issue = read_port0 | read_port1;
+    assign readable = t_valid & ~t_done & (closing | t_closed);
+    assign read_port0 = readable & grant0;
+    assign read_port1 = readable & ~grant0 & grant1;
 
     // A slot that the first cycle found free has a port for the target
-    assert property (@(posedge clk) disable iff (!rst_n) (~slot_start & t_go & ~t_done) |-> issue);
-
-    // The pick was stale and open when its map was read, two cycles before it is taken. Any
-    // update that reaches a target from then on, in flight then or applied later, cancels its
-    // close, so that neither a fresh head nor a word that the read missed is ended.
-    logic touch_t;
-    logic touch_p;
-    logic touch_h;
-    logic pick_touched;
-
-    assign touch_t = (update_act & (update_dest == target)) | (update_moved & (update_source == target));
-    assign touch_p = (update_act & (update_dest == p_position)) | (update_moved & (update_source == p_position));
-    assign touch_h = (update_act & (update_dest == h_position)) | (update_moved & (update_source == h_position));
-    assign pick_touched = (update_act & (update_dest == pick)) | (update_moved & (update_source == pick))
-                        | (previous_act & (previous_dest == pick)) | (previous_moved & (previous_source == pick));
-
-    // The read data arrive two cycles after the read: in the first cycle of the
-    // next slot for a read in a first cycle, else in its second cycle
-    logic [26:0] head;
-    logic        data_due;
-
-    assign data_due = p_valid & (slot_start ^ p_late);
-
-    always_ff @(posedge clk) begin
-        if (data_due)
-            head <= p_port1 ? port1_data[p_position[0]][26:0] : port0_data[p_position[0]][26:0];
-    end
-
-    // Close at the slot start, unless the target changed
-    assign close = h_valid & slot_start & ~h_dirty & ~touch_h;
-    assign close_position = h_position;
-    assign close_entry = {head[26:18], h_position[8:1], head[13:0], head[17], head[16:14]};
+    assert property (@(posedge clk) disable iff (!rst_n) (~slot_start & t_go & ~t_done) |-> (read_port0 | read_port1));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             t_valid <= 1'b0;
             target <= 9'd0;
             t_dirty <= 1'b0;
+            t_closed <= 1'b0;
             t_go <= 1'b0;
             t_done <= 1'b0;
-            t_port1 <= 1'b0;
-            t_late <= 1'b0;
-            p_valid <= 1'b0;
-            p_position <= 9'd0;
-            p_dirty <= 1'b0;
-            p_port1 <= 1'b0;
-            p_late <= 1'b0;
-            h_valid <= 1'b0;
-            h_position <= 9'd0;
-            h_dirty <= 1'b0;
             hold_request <= 1'b0;
         end else begin
-            // A target that no port of this slot can read holds the next slot,
-            // which carries no hit, so that it is read then
-            hold_request <= slot_start & t_valid & queue_spare & ~slot_free;
-            if (issue) begin
+            // A target that no port of its slot can read holds the next slot,
+            // which carries no hit, so that it is read in its first cycle
+            hold_request <= closing & ~slot_free;
+            if (read_port0 | read_port1)
                 t_done <= 1'b1;
-                t_port1 <= read_port1;
-                t_late <= ~slot_start;
-            end
             if (slot_start) begin
-                t_go <= go;
-                t_dirty <= t_dirty | touch_t;
-                p_dirty <= p_dirty | touch_p;
-                h_dirty <= h_dirty | touch_h;
-            end else begin
-                // End of the slot: each stage moves on
-                h_valid <= p_valid;
-                h_position <= p_position;
-                h_dirty <= p_dirty;
-                p_valid <= t_valid & t_go;
-                p_position <= target;
-                p_dirty <= t_dirty;
-                p_port1 <= issue ? read_port1 : t_port1;
-                p_late <= issue | t_late;
-                if (taking) begin
-                    t_valid <= pick_valid;
-                    target <= pick;
-                    t_dirty <= pick_touched;
-                    t_go <= 1'b0;
-                    t_done <= 1'b0;
-                    t_port1 <= 1'b0;
-                    t_late <= 1'b0;
-                end
+                t_go <= t_closed | (closing & slot_free);
+                if (closing)
+                    t_closed <= 1'b1;
+                else if (~t_closed)
+                    t_valid <= 1'b0;
+            end else if (taking) begin
+                t_valid <= 1'b1;
+                target <= pick;
+                t_dirty <= pick_touched;
+                t_closed <= 1'b0;
+                t_go <= 1'b0;
+                t_done <= 1'b0;
+            end else if (t_go) begin
+                t_valid <= 1'b0;
+                t_go <= 1'b0;
             end
         end
     end
+
+    // The read data arrive two cycles after the read, and go straight into the end queue
+    logic       read_valid;
+    logic [8:0] read_position;
+    logic       read_port;
+    logic       data_valid;
+    logic [8:0] data_position;
+    logic       data_port;
+    logic [31:0] data;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_valid <= 1'b0;
+            data_valid <= 1'b0;
+        end else begin
+            read_valid <= read_port0 | read_port1;
+            data_valid <= read_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_position <= target;
+        read_port <= read_port1;
+        data_position <= read_position;
+        data_port <= read_port;
+    end
+
+    assign data = data_port ? port1_data[data_position[0]] : port0_data[data_position[0]];
+    assign push = data_valid;
+    assign push_entry = {data[26:18], data_position[8:1], data[13:0], data[17], data[16:14]};
 
 endmodule

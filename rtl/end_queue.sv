@@ -22,7 +22,7 @@ module end_queue (
     assign taken = pop & head_valid;
     assign head_valid = count != 4'd0;
     assign room = ~count[3];
-    // Room for the three heads that the scrubber can have in flight
+    // Room for the heads that the scrubber has in flight when it takes one more
     assign spare = count <= 4'd5;
     assign head_data = entries[read_pointer];
 
