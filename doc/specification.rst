@@ -112,7 +112,7 @@ Ages saturate at 3, and a head of age 3 is stale. The head that the slot's own h
 
 After a core reset the live tick and the base are 0 until the first word is merged. Because the base follows the live tick while no segment is open, the first ticks may have any value.
 
-The scrubber ends stale heads, one in every slot. It takes first the heads that were already stale at the last age step, then the others, each group lowest channel and way first, so heads are ended in the order in which they became stale. A head taken at the end of slot n is read once in slot n+1 on a free port cycle of its head RAM, and it is closed and put into the end queue at the start of slot n+3. Three heads are therefore in flight, and the pick passes over them. If the hit of slot n+1 takes all four port cycles of that head RAM, the chainer asks the ingress to hold slot n+2, which then carries no hit, and the head is read in its first cycle and closed one slot later. The scrubber reads only while the end queue (eight entries) holds at most five, so that every head in flight finds room, and a stale head stays open until then. A head that an update reaches while it is in flight is not closed, and it is taken again if it is still stale. While ``CTRL.flush`` is set, every open head counts as stale.
+The scrubber ends stale heads, one in every slot. It takes first the heads that were already stale at the last age step, then the others, each group lowest channel and way first, so heads are ended in the order in which they became stale. A head taken at the end of slot n is closed at the start of slot n+1 and read once in that slot on a free port cycle of its head RAM, and its entry goes into the end queue two cycles after the read. The RAM word of a closed head stays until a head opens at its position, which is written two slots after the close at the earliest, so the read always finds it. If the hit of slot n+1 takes all four port cycles of that head RAM, the chainer asks the ingress to hold slot n+2, which then carries no hit, and the head is read in its first cycle. The next pick passes over the head that is being taken, since the map shows it until its close. The scrubber takes a head only while the end queue (eight entries) holds at most five, so that every entry in flight finds room, and a stale head stays open until then. A head that an update reaches between its pick and its close is not closed, and it is taken again if it is still stale. While ``CTRL.flush`` is set, every open head counts as stale.
 
 Bragg check
 -----------
@@ -188,9 +188,9 @@ ageing to stale                                           three age steps
 stale heads ended ahead of it, one a slot                 one age step
 live tick behind the quieter stream's tick markers        the marker spacing, at most 16 ticks
 age map update and scrubber pick                          2 slots
+close, end read and queue write                           2 slots
 held slot, if the slot's hit takes every port cycle       1 slot
-end read and close                                        2 slots
-end queue, eight fits ahead, one every 12 cycles         48 slots
+end queue, eight fits ahead, one every 12 cycles          48 slots
 fit, release and allocation (cycle 23, then replay)       13 slots
 ========================================================= ======================================
 
