@@ -18,14 +18,19 @@ MUTANTS = {
           "taken[home] = (home == 386 ? 1'b1 : take_high[home / 32]) & take_low[home % 32];"),
 }
 
+# Fault cases of the project's own tests, by name
+MUTANTS["never_hold"] = ("rtl/chainer_scrubber.sv", 194, "hold_request <= closing & ~slot_free;",
+                         "hold_request <= 1'b0;")
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of the RTL with one mutant in it")
-    parser.add_argument("--mutant", type=int, required=True, choices=sorted(MUTANTS))
+    parser.add_argument("--mutant", required=True, choices=[str(name) for name in MUTANTS])
     parser.add_argument("--out", required=True, help="folder of the copy")
     parser.add_argument("--files", default="rtl/files.f", help="source list of the RTL")
     arguments = parser.parse_args()
-    path, line_number, old, new = MUTANTS[arguments.mutant]
+    mutant = next(name for name in MUTANTS if str(name) == arguments.mutant)
+    path, line_number, old, new = MUTANTS[mutant]
 
     # Copy every source of the list
     sources = [line.strip() for line in open(arguments.files) if line.strip() and not line.startswith("#")]
