@@ -237,3 +237,20 @@ directed-mutants:
 	echo "$@: every mutant caught"
 
 .PHONY: directed-rtl directed-mutants directed-run-mutant
+
+# Chainer unit test of the scrubber's hold, on the RTL and on a copy whose
+# scrubber never asks for a hold, which must lose stale segments
+CHAINER_HOLD_SIM = $(CHECK_SIM_RTL) tests/chainer/chainer_hold_tb.sv --top chainer_hold_tb
+
+chainer-hold:
+	python3 scripts/run_bench.py --name $@ --work $(CHECK_DIR)/chainer_hold --timeout 300 \
+	    -- $(CHAINER_HOLD_SIM)
+
+chainer-hold-never: RTL_LIST = $(DIRECTED_MUTANT_DIR)/never_hold/files.f
+chainer-hold-never:
+	python3 scripts/make_mutant.py --mutant never_hold --out $(DIRECTED_MUTANT_DIR)/never_hold
+	python3 scripts/run_bench.py --name $@ --work $(CHECK_DIR)/chainer_hold_never --timeout 300 --show '^(chainer_hold|RESULT)' \
+	    --expect-fail '^[1-9][0-9]* segments never ended, [1-9][0-9]* closed heads read late, 0 held slots' \
+	    -- $(CHAINER_HOLD_SIM)
+
+.PHONY: chainer-hold chainer-hold-never
