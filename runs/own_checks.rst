@@ -261,3 +261,74 @@ Not checked
 - The test runs on the RTL only. In the netlist ``scan_en`` also switches
   the scan flops, and the gates are cells whose enable pins the test does
   not reach.
+
+Chainer hold test
+-----------------
+
+No locked case raises ``hold_request``, so the scrubber's hold path is
+tested on ``chainer`` alone. In ``tests/chainer/chainer_hold_tb.sv`` the
+testbench takes the place of the ingress and the Bragg check. It issues
+one word a slot, makes the slot after any cycle with ``hold_request`` a
+tick-only word with the last live tick, pops every end entry at once and
+never releases a home, since the test takes 71 of the 512. You run it with
+``make chainer-hold`` and its fault case with ``make chainer-hold-never``.
+Both run in ``make ci``.
+
+The test sets a gap of 8, a low cut of 4 and a high cut of 40. It opens 40
+one-hit segments in way 0 on the even channels 10 to 88, and a dense block
+of 11 segments on channels 100 to 110, all at tick 100. The block's even
+channels open with the high-charge bit and its odd channels with a charge
+below the low cut, so no opening hit joins a neighbour. For 45 rounds the
+block then takes one hit a slot, one tick a round, in the channel order
+100, 102 to 110, 101, 103 to 109, and every hit joins in place in way 0.
+Hits two slots apart are then at least two channels apart, so the head
+write of the second cycle never covers the c-1, c or c+1 that the later
+hit reads, and nine hits of each round take all four port cycles of way 0.
+Between rounds 15 and 34 a second batch of 20 one-hit segments opens on
+channels 130 to 187. Tick-only words then advance the tick until every
+head is stale.
+
+A run fails if any of these occurs:
+
+- ``hold_request`` is never raised, or is unknown.
+- A segment ends twice or never, ends on a channel where none was opened,
+  or ends with another last tick, pointer, full bit or home than its own.
+- A segment ends less than two age steps after its last hit, or a segment
+  of the dense block ends before its last hit has been issued.
+- A hit is tagged with no home or with a home other than its segment's,
+  or a tick-only slot is tagged with a home.
+- A head that the scrubber closes (``u_scrubber.close``) is not read on
+  ``read_port0`` or ``read_port1`` within two cycles, that is by the first
+  cycle of the slot after its close. A concurrent assertion of the
+  testbench checks this.
+- The end queue holds an entry or a segment is open at the end, a
+  design assertion fails, or the simulator exits non-zero.
+
+The fault case writes a copy of the RTL to ``build/mutants/never_hold``
+with ``scripts/make_mutant.py --mutant never_hold``, in which line 194 of
+``chainer_scrubber.sv`` loads ``hold_request`` with 0. It passes only if
+the test fails with segments never ended, closed heads read late and no
+held slot.
+
+Results
+^^^^^^^
+
+======================== ====== ====== ==============================================================
+Target                   Result Time   Figures
+======================== ====== ====== ==============================================================
+``chainer-hold``         pass   1 s    857 slots, 36 held slots, 71 closes, all 71 segments ended once
+``chainer-hold-never``   pass   1 s    failed as expected: 35 of 71 segments never ended, 41 closed
+                                       heads read late, 0 held slots
+======================== ====== ====== ==============================================================
+
+On the copy the scrubber's own assertion that a slot found free in its
+first cycle has a port for the target fails as well, 151 times.
+
+Not checked
+^^^^^^^^^^^
+
+- Every stale head lies in way 0, so a hold for a head of way 1 is not
+  exercised.
+- The end queue is never full, because every entry is popped at once, and
+  ``cfg_flush`` stays 0.
+- The test runs on the RTL only.
