@@ -11,13 +11,19 @@ RING = 1024
 HOMES = 512
 NUM_ENTRIES = 24
 QUEUE = 8
+QUEUE_SPARE = 5
 
-# End path in slots: fits start six apart and reach the matcher twelve
-# later, and the scrubber ends one head every five at most
+# End path in slots. The scrubber can take a head at the end of the third
+# slot after the word that makes it stale and takes one head a slot. It reads
+# each in the next slot while the end queue holds at most five, and closes it
+# at the start of the third slot after taking it. Fits start six apart and
+# reach the matcher twelve later.
+PICK_SLOTS = 3
+CLOSE_SLOTS = 3
 FIT_SLOTS = 6
 FIT_LATENCY = 12
-SCRUB_BASE = 5
 SLOT_MARGIN = 2
+CLOSE_MARGIN = 2 * CLOSE_SLOTS + SLOT_MARGIN
 
 # register addresses
 CTRL, CHAIN, MATCH, THRESH, TMPL0, TMPL1, CUT = range(1, 8)
@@ -112,7 +118,10 @@ class Segment:
     release_max: int = None
     closed: bool = False
     picked: bool = False
+    sim_take: int = None
     sim_close: int = None
+    fit_after: object = None
+    fit_slack: int = None
     sim_create: int = None
     passed: bool = False
     end_point: object = None
@@ -277,57 +286,186 @@ class Model:
     def scrub_until(self, slot):
         """Run the scrubber and the end queue up to this slot.
 
-        Stale heads are taken lowest position first, one every SCRUB_BASE
-        slots, from the slot where each is stale at the latest. The end
-        queue holds eight segments, and fits start FIT_SLOTS apart.
+        A head can be taken PICK_SLOTS after the word that makes it stale at
+        the latest, and that word counts as its age step. The scrubber takes
+        one head at the end of every slot in which its last target was read,
+        first those that went stale at an earlier age step than the latest,
+        then the lowest position. A target is read in the next slot once the
+        end queue holds at most QUEUE_SPARE segments, and enters the queue
+        when it closes, CLOSE_SLOTS after it was taken. Fits start FIT_SLOTS
+        apart. A read that the scrubber must move to a held slot is left to
+        the margins.
         """
         while True:
             time = self.scrub_time
-            while self.arrivals and self.arrivals[0][0] <= time:
-                _, position, ident, version = heapq.heappop(self.arrivals)
-                seg = self.segments[ident]
-                if seg.last_slot == version and not seg.picked:
-                    heapq.heappush(self.pending, (position, ident, version))
-            while self.pending and self.segments[self.pending[0][1]].last_slot != self.pending[0][2]:
-                heapq.heappop(self.pending)
-            if not self.pending:
+            self.admit(time)
+            ident = self.next_pending()
+            if ident is None:
                 if not self.arrivals or self.arrivals[0][0] > slot:
                     return
                 self.scrub_time = max(self.scrub_time, self.arrivals[0][0])
                 continue
             if time > slot:
                 return
-            _, ident, _ = heapq.heappop(self.pending)
+            heapq.heappop(self.early if self.early else self.latest)
             seg = self.segments[ident]
             seg.picked = True
+            seg.sim_take = time
             # wait for room in the end queue
-            self.queue = [t for t in self.queue if t > time]
-            while len(self.queue) >= QUEUE:
-                time = self.queue[0]
-                self.queue = [t for t in self.queue if t > time]
-            done = time + SCRUB_BASE
-            seg.sim_close = done
-            head = max([done] + self.queue[-1:])
+            self.queue = [entry for entry in self.queue if entry[1] > time]
+            read = time + 1
+            while sum(1 for close, leave in self.queue if close < read < leave) > QUEUE_SPARE:
+                read += 1
+            seg.sim_close = read + CLOSE_SLOTS - 1
+            bisect.insort(self.closes, seg.sim_close)
+            head = max([seg.sim_close] + [leave for _, leave in self.queue[-1:]])
             if seg.long:
                 start = max(head, self.last_fit + FIT_SLOTS)
+                if start > head:
+                    seg.fit_after = self.last_fit_segment
                 self.last_fit = start
+                self.last_fit_segment = seg
                 seg.sim_create = start + FIT_LATENCY
-                self.queue.append(start)
+                self.queue.append((seg.sim_close, start))
             else:
-                self.queue.append(head + 1)
-            self.scrub_time = time + SCRUB_BASE
+                self.queue.append((seg.sim_close, head + 1))
+            self.scrub_time = read
 
-    def close_margin(self, seg):
-        """Slots by which heads that age earlier than assumed can delay this one."""
+    def admit(self, time):
+        """Move the heads that can be taken by this slot into the pick.
+
+        Every age step turns the heads that wait in the pick early, and so
+        does a head that goes stale at a later step than the last one seen.
+        """
+        while True:
+            word = self.events[self.age_word] if self.age_word < len(self.events) else None
+            if word is not None and word.slot + PICK_SLOTS <= time and (
+                    not self.arrivals or word.slot + PICK_SLOTS <= self.arrivals[0][0]):
+                self.age_word += 1
+                if self.age_step_at(word):
+                    self.turn_early(word.slot)
+                continue
+            if not self.arrivals or self.arrivals[0][0] > time:
+                return
+            _, step, position, ident, version = heapq.heappop(self.arrivals)
+            seg = self.segments[ident]
+            if seg.last_slot != version or seg.picked:
+                continue
+            self.turn_early(step)
+            heapq.heappush(self.latest if step == self.latest_step else self.early,
+                           (position, ident, version))
+
+    def age_step_at(self, word):
+        """Follow the age base through one word, and tell whether the heads age there.
+
+        A head counts as open from the slot after its first hit until its
+        simulated close.
+        """
+        step = self.cfg.age_step
+        opened = bisect.bisect_left(self.open_slots, word.slot)
+        closed = bisect.bisect_right(self.closes, word.slot + 1)
+        distance = (word.tick - self.age_base) % TICK_MOD
+        if opened <= closed:
+            self.age_base = word.tick
+            return False
+        if distance >= TICK_MOD // 2:
+            return False
+        if distance >= 3 * step:
+            self.age_base = word.tick
+            return True
+        if distance >= 2 * step:
+            self.age_base += 2 * step
+        elif distance >= step:
+            self.age_base += step
+        else:
+            return False
+        return True
+
+    def turn_early(self, step):
+        """Start an age step: the heads that wait so far are early."""
+        if step <= self.latest_step:
+            return
+        for entry in self.latest:
+            heapq.heappush(self.early, entry)
+        self.latest = []
+        self.latest_step = step
+
+    def next_pending(self):
+        """Head that the scrubber takes next, or None."""
+        for pick in (self.early, self.latest):
+            while pick and (self.segments[pick[0][1]].last_slot != pick[0][2]
+                            or self.segments[pick[0][1]].picked):
+                heapq.heappop(pick)
+            if pick:
+                return pick[0][1]
+        return None
+
+    def close_margin(self, seg, fits=False):
+        """Slots by which other heads and held slots can delay this one.
+
+        Every head that could be taken first but was not in the simulation
+        costs a slot, if it can be stale before this head's latest close: one
+        with a lower position, and one that may have gone stale at an earlier
+        age step, but the latter only while this head still belongs to the
+        latest step. So does every slot that the scrubber may hold. For the
+        fit, such a head of eight hits or more costs a whole fit. The latest
+        close depends on the margin, so the count is repeated until it
+        settles.
+        """
+        margin = CLOSE_MARGIN
         low = bisect.bisect_left(self.by_stale, (seg.stale_min - 4 * RING, -1))
-        high = bisect.bisect_right(self.by_stale, (seg.sim_close, 1 << 30))
-        early = 0
-        for _, ident in self.by_stale[low:high]:
-            other = self.segments[ident]
-            if other is not seg and other.position < seg.position and other.stale_max is not None \
-                    and other.stale_max >= seg.sim_close - SCRUB_BASE:
-                early += 1
-        return SCRUB_BASE * (2 + early) + SLOT_MARGIN
+        while True:
+            end = seg.sim_close + margin
+            high = bisect.bisect_right(self.by_stale, (end - PICK_SLOTS, 1 << 30))
+            lower = 0
+            older = []
+            for _, ident in self.by_stale[low:high]:
+                other = self.segments[ident]
+                if other is seg or (other.picked and other.sim_take < seg.sim_take):
+                    continue
+                cost = FIT_SLOTS if fits and other.long else 1
+                if other.position < seg.position:
+                    lower += cost
+                elif other.stale_min < seg.stale_max:
+                    older.append(cost)
+            older = sorted(older, reverse=True)[:self.latest_span(seg)]
+            wider = CLOSE_MARGIN + lower + sum(older) + self.held_between(seg.stale_min, end)
+            if wider <= margin:
+                return margin
+            margin = wider
+
+    def fit_margin(self, seg):
+        """Slots by which this segment's fit can start later than simulated.
+
+        A fit that waited for the one before it can start as late as that one
+        allows.
+        """
+        chain = []
+        while seg is not None and seg.fit_slack is None:
+            chain.append(seg)
+            seg = seg.fit_after
+        slack = 0 if seg is None else seg.fit_slack
+        for seg in reversed(chain):
+            slack = max(self.close_margin(seg, fits=True), slack if seg.fit_after else 0)
+            seg.fit_slack = slack
+        return slack
+
+    def latest_span(self, seg):
+        """Slots in which a head can belong to the latest age step.
+
+        The age base lies less than one step behind the live tick, so the
+        heads age again at the latest when the live tick has moved one step
+        past the word that makes this head stale at the latest.
+        """
+        tick = self.events[seg.stale_max_order].tick + self.cfg.age_step
+        after = bisect.bisect_left(self.live_ticks, tick)
+        if after >= len(self.events):
+            return 1 << 30
+        return self.events[after].slot - seg.stale_min + 1
+
+    def held_between(self, first, last):
+        """Slots from first to last in which the scrubber may hold the ingress."""
+        return bisect.bisect_right(self.held, last) - bisect.bisect_left(self.held, first)
 
     def cooled(self, release):
         """Earliest and latest slot at which a home released then is free again."""
@@ -345,13 +483,12 @@ class Model:
             create = seg.close_max + QUEUE * FIT_SLOTS + FIT_LATENCY
         else:
             if not seg.picked:
-                self.scrub_until(seg.stale_max)
+                self.scrub_until(seg.stale_max + PICK_SLOTS)
             while not seg.picked:
-                self.scrub_until(self.scrub_time + SCRUB_BASE)
-            margin = self.close_margin(seg)
+                self.scrub_until(self.scrub_time + 1)
             seg.close_min = seg.stale_min + 1
-            seg.close_max = seg.sim_close + margin
-            create = (seg.sim_create or seg.sim_close + FIT_LATENCY) + margin
+            seg.close_max = seg.sim_close + self.close_margin(seg)
+            create = (seg.sim_create or seg.sim_close + FIT_LATENCY) + self.fit_margin(seg)
         seg.closed = True
         if self.ways[seg.channel][seg.way] is seg:
             self.ways[seg.channel][seg.way] = None
@@ -390,7 +527,7 @@ class Model:
             return "free"
         if seg.stale_min is None or slot <= seg.stale_min:
             return "open"
-        if seg.stale_max is not None and slot > seg.stale_max + SCRUB_BASE:
+        if seg.stale_max is not None and slot > seg.stale_max + PICK_SLOTS:
             self.scrub_until(slot)
             if seg.picked and slot > seg.sim_close + self.close_margin(seg) + 1:
                 self.close(seg)
@@ -414,16 +551,25 @@ class Model:
         self.ways = [[None, None] for _ in range(CHANNELS)]
         self.by_stale = []
         self.arrivals = []
-        self.pending = []
+        self.early = []
+        self.latest = []
+        self.latest_step = -1
+        self.age_word = 0
+        self.age_base = 0
+        self.open_slots = []
+        self.closes = []
+        self.held = []
         self.queue = []
         self.scrub_time = 0
         self.last_fit = -FIT_SLOTS
+        self.last_fit_segment = None
         self.free_early = []
         self.free_late = []
         self.maybe_freed = 0
         self.surely_freed = 0
         self.opened = 0
         ending = []
+        updates = []
         order = [(0, 0), (0, 1), (-1, 0), (-1, 1), (1, 0), (1, 1)]
         for word in self.hits:
             slot = word.slot
@@ -433,7 +579,7 @@ class Model:
                 if seg.closed or version != seg.last_slot:
                     continue
                 if not seg.picked:
-                    heapq.heappush(ending, (self.scrub_time + SCRUB_BASE, seg.ident, seg, version))
+                    heapq.heappush(ending, (max(slot, self.scrub_time), seg.ident, seg, version))
                     continue
                 bound = seg.sim_close + self.close_margin(seg)
                 if bound < slot:
@@ -441,6 +587,15 @@ class Model:
                 else:
                     heapq.heappush(ending, (bound, seg.ident, seg, version))
             c, t, q = word.channel, word.tick, word.charge
+            # A hit that reads c-1, c and c+1 of one way, in a slot whose head
+            # write goes to that way too, leaves a target there no port, and the
+            # scrubber then holds a slot. The model counts every such slot in
+            # which a stale head of that way may wait.
+            written = {way for when, way in updates[-3:] if slot - 3 <= when < slot}
+            if 0 < c < CHANNELS - 1 and any(all(self.open_at(n, w) for n in (c - 1, c, c + 1))
+                                            and any(self.open_at(n, w, slot) for n in range(CHANNELS))
+                                            for w in written):
+                self.held.append(slot)
             selected = None
             for offset, way in order:
                 cc = c + offset
@@ -486,11 +641,13 @@ class Model:
                     continue
                 selected = Segment(len(self.segments), c, way, t, slot, slot)
                 self.segments.append(selected)
+                self.open_slots.append(slot)
                 self.ways[c][way] = selected
                 self.opened += 1
             seg = selected
             seg.last_tick = t
             seg.last_slot = slot
+            updates.append((slot, seg.way))
             seg.charges.append(q)
             seg.hits.append(word)
             if q >= cfg.high:
@@ -499,7 +656,8 @@ class Model:
             self.restale(seg)
             if seg.stale_max is not None:
                 heapq.heappush(ending, (seg.stale_max, seg.ident, seg, seg.last_slot))
-                heapq.heappush(self.arrivals, (seg.stale_max, seg.position, seg.ident, seg.last_slot))
+                heapq.heappush(self.arrivals, (seg.stale_max + PICK_SLOTS, seg.stale_max, seg.position,
+                                               seg.ident, seg.last_slot))
         # the end of the stimulus
         self.scrub_until(1 << 40)
         remaining = [s for s in self.segments if not s.closed]
@@ -510,6 +668,13 @@ class Model:
                 self.close(seg, flushed=True)
             else:
                 self.close(seg)
+
+    def open_at(self, channel, way, stale_by=None):
+        """A head may be open at this place, and stale by this slot if one is given."""
+        seg = self.ways[channel][way]
+        if seg is None or seg.closed:
+            return False
+        return stale_by is None or (seg.stale_min is not None and seg.stale_min + PICK_SLOTS <= stale_by)
 
     def free_way(self, channel, slot, word):
         states = [self.way_state(self.ways[channel][w], slot) for w in (0, 1)]
@@ -598,6 +763,8 @@ class Model:
             cmin, cmax = ep.create_min, ep.create_max
             if cmin < s + SLOT_MARGIN:
                 choice.append("live")
+            # a held slot between the hit and the entry puts them a slot further apart
+            cmax += self.held_between(s, cmax)
             if cmax >= s - SLOT_MARGIN and cmin <= s + RING - 1 + SLOT_MARGIN:
                 choice.append("replay")
             if cmax > s + RING - 1 - SLOT_MARGIN:
