@@ -207,10 +207,12 @@ flow-power-workload: $(FLOW_POWER_DB) $(FLOW_POWER_SPEF)
 # Directed runs with the word gates of the age map, the home map and the
 # replayed word held open, on the RTL and on copies with sign-off's four
 # surviving mutants. The scrub test brings the homes case, which takes all
-# 512 homes, and way1_ages keeps muons open in way 1. Poppy starts every
-# register unknown, which shows the home map's lost reset.
+# 512 homes, way1_ages keeps muons open in way 1, and backlog ends a
+# stopping track behind bursts of one-hit segments, one word in every slot.
+# Poppy starts every register unknown, which shows the home map's lost
+# reset.
 DIRECTED_SIM = $(CHECK_SIM_RTL) $(CHECK_TB) --top godwit_trg_tb --top gates_open tests/directed/gates_open.sv
-DIRECTED_RUNS = --run scrub --run stalls=way1_ages
+DIRECTED_RUNS = --run scrub --run stalls=way1_ages --run stalls=backlog
 DIRECTED_MUTANTS = 3 8 93 101
 DIRECTED_MUTANT_DIR = $(BUILD)/mutants
 
