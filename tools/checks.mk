@@ -256,3 +256,19 @@ chainer-hold-never:
 	    -- $(CHAINER_HOLD_SIM)
 
 .PHONY: chainer-hold chainer-hold-never
+
+# Held read data across a core reset that reaches one flop of its gate's
+# enable before the others, with the register port's own testbench. The
+# flop waiting is forced only where the RTL's register file has it. The
+# fault case forces the gate open across the reset, which must fail.
+READ_RESET_SIM = $(CHECK_SIM_RTL) tests/directed/read_reset_tb.sv --top read_reset_tb +period_ns=$(CHECK_PERIOD) \
+    $(if $(shell grep -ls 'logic *waiting;' $(filter %/core_regs.sv,$(RTL))),-DWAITING_FLOP)
+
+read-reset:
+	python3 scripts/run_bench.py --bench-lines --name $@ --work $(CHECK_DIR)/read_reset -- $(READ_RESET_SIM)
+
+read-reset-open-gate:
+	python3 scripts/run_bench.py --bench-lines --name $@ --work $(CHECK_DIR)/read_reset_open_gate \
+	    --expect-fail 'the testbench printed BENCH FAIL' -- $(READ_RESET_SIM) +open_gate
+
+.PHONY: read-reset read-reset-open-gate
