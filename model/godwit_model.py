@@ -14,12 +14,13 @@ QUEUE = 8
 QUEUE_SPARE = 5
 
 # End path in slots. The scrubber can take a head at the end of the third
-# slot after the word that makes it stale and takes one head a slot. It reads
-# each in the next slot while the end queue holds at most five, and closes it
-# at the start of the third slot after taking it. Fits start six apart and
-# reach the matcher twelve later.
+# slot after the word that makes it stale and takes one head a slot while the
+# end queue holds at most five. It closes the head at the start of the next
+# slot and reads it then, and the head enters the queue in the slot after.
+# The model counts the head open until it enters the queue. Fits start six
+# apart and reach the matcher twelve later.
 PICK_SLOTS = 3
-CLOSE_SLOTS = 3
+CLOSE_SLOTS = 2
 FIT_SLOTS = 6
 FIT_LATENCY = 12
 SLOT_MARGIN = 2
@@ -292,7 +293,7 @@ class Model:
         first those that went stale at an earlier age step than the latest,
         then the lowest position. A target is read in the next slot once the
         end queue holds at most QUEUE_SPARE segments, and enters the queue
-        when it closes, CLOSE_SLOTS after it was taken. Fits start FIT_SLOTS
+        CLOSE_SLOTS after it was taken. Fits start FIT_SLOTS
         apart. A read that the scrubber must move to a held slot is left to
         the margins.
         """
