@@ -3,10 +3,11 @@
 # A tap adds a spare buffer's input and the wire to it to a net of the base,
 # and a split puts a spare gate between a register's data pin and the net's
 # driver; a metal-only ECO can resize neither driver. Each register that
-# eco_tap_registers names by a pattern of its instance name, and the driver of
-# the data pin of each register that eco_split_registers names, is therefore
-# given a drive of at least eco_tap_drive before placement, within its own
-# cell kind. The product's lists are empty.
+# eco_tap_registers names by a pattern of its instance name, the driver of
+# the data pin of each register that eco_split_registers names, and the
+# driver of the enable of each clock gate that eco_tap_gates names, is
+# therefore given a drive of at least eco_tap_drive before placement, within
+# its own cell kind. The product's lists are empty.
 
 # Give an instance the drive, where its kind has that size: name, instance
 proc strengthen {name inst} {
@@ -69,9 +70,35 @@ proc strengthen_eco_taps {} {
             incr drivers [strengthen "the driver of $name" $driver]
         }
     }
-    puts "eco taps: $resized registers and $drivers data-pin drivers given a drive of $::eco_tap_drive"
+    set enables 0
+    foreach pattern $::eco_tap_gates {
+        foreach entry [matching_insts $pattern] {
+            lassign $entry name inst
+            set net [[$inst findITerm GATE] getNet]
+            if {$net eq "NULL"} {
+                error "eco taps: the enable pin of $name is not connected"
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                error "eco taps: the enable net of $name has no driver"
+            }
+            incr enables [strengthen "the enable driver of $name" $driver]
+        }
+    }
+    puts "eco taps: $resized registers, $drivers data-pin drivers and $enables gate-enable drivers given a drive of $::eco_tap_drive"
 }
 
-if {[llength $eco_tap_registers] + [llength $eco_split_registers] > 0} {
+# Clock gates whose enable net the ECO script taps, by a pattern of the gate
+# cell's instance name; the product's list is empty
+if {![info exists eco_tap_gates]} {
+    set eco_tap_gates {}
+}
+
+if {[llength $eco_tap_registers] + [llength $eco_split_registers] + [llength $eco_tap_gates] > 0} {
     strengthen_eco_taps
 }

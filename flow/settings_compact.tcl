@@ -45,6 +45,8 @@ set eco_hop_reach {buf_4 450 buf_8 800}
 
 # Spare grid
 # At the product's 300 um the grid gave 19 islands and 1.23% of the cells,
-# since the band has few points clear of the fixed islands; 230 um gives
-# about 1.5%.
-set spare_grid_pitch 230.0
+# since the band has few points clear of the fixed islands. At 230 um the
+# ECO found no chain of spare buffers within reach for its fifth read-back
+# bit, once the other twelve chains had taken theirs across the band, so
+# the grid is 200 um.
+set spare_grid_pitch 200.0

@@ -77,6 +77,15 @@ set eco_split_registers {
     {^u_regs\.held_rdata\[(0|1|2[4-9])\]}
 }
 
+# The ECO script takes the ceiling registers' load enable from the THRESH
+# clock gate's enable net. On the base of the repaired RTL its o21ai_1
+# driver drove that tap with 1.28 ns of slew, at the end of the core reset's
+# buffer tree, and the trial ECO missed setup at the ceiling registers by
+# 0.042 ns, so that driver gets the same drive.
+set eco_tap_gates {
+    {^u_regs\.u_gate_thresh\.u_cell$}
+}
+
 # ECO hop reaches
 # The product's 600 um for a buf_4 and 1000 um for a buf_8 stand: on the
 # accepted base the trial ECO's hops reached up to 599 and 997 um and passed
