@@ -564,6 +564,10 @@ Design change after the freeze. Release 1.2 adds the gates from the chainer's ma
      - 32
      - 32
      - Any head of the word is opened, the age step of the live tick, or reset
+   * - Chainer early map, a word of 32 heads (``u_chainer.g_early_word[0:15].u_gate``)
+     - 16
+     - 32
+     - Any head of the word is opened or closed, as destination or source of a chain step or by a close, the age step of the live tick, or reset
    * - Chainer home map, a word of 16 homes (``u_chainer.u_homes.g_word[0:31].u_gate``)
      - 32
      - 32
@@ -609,11 +613,11 @@ Design change after the freeze. Release 1.2 adds the gates from the chainer's ma
      - 39
      - An allocation is pending, or reset
    * - All
-     - 166
-     - 6,712 of 8,245 flops
+     - 182
+     - 7,224 of 8,843 flops
      -
 
-The register counts are those of the synthesized netlist. The matcher entry's state stays on the free clock behind its hold multiplexer. The output queue's slots stay on the free clock as well, because the candidate port's ready reaches them, which makes them port registers. The clock-tree report of the layout lists every gate with the sinks behind it.
+The register counts are those of the synthesized netlist. The early map and its gates came with the scrubber that ends one head a slot, after release 1.4. The matcher entry's state stays on the free clock behind its hold multiplexer. The output queue's slots stay on the free clock as well, because the candidate port's ready reaches them, which makes them port registers. The clock-tree report of the layout lists every gate with the sinks behind it.
 
 Scan
 ^^^^
