@@ -45,8 +45,15 @@ set eco_hop_reach {buf_4 450 buf_8 800}
 
 # Spare grid
 # At the product's 300 um the grid gave 19 islands and 1.23% of the cells,
-# since the band has few points clear of the fixed islands. At 230 um the
-# ECO found no chain of spare buffers within reach for its fifth read-back
-# bit, once the other twelve chains had taken theirs across the band, so
-# the grid is 200 um.
-set spare_grid_pitch 200.0
+# since the band has few points clear of the fixed islands; 230 um gives
+# about 1.5%.
+set spare_grid_pitch 230.0
+
+# Repeater stops
+# On the base of the repaired RTL the ECO's thirteen chains between the
+# register port and the matcher all leave the matcher through the stop
+# nearest it, and with a stop's twelve buf_4 the chain of the sixth
+# read-back bit found no free buffer within reach, at a grid of 230 um as at
+# 200 um. Each stop of the derivative holds four more buf_4 and two more
+# buf_8.
+dict set spare_extra stop {dlygate4sd3_1 2 diode_2 4 buf_4 4 buf_8 2}
