@@ -21,6 +21,20 @@ MUTANTS = {
 # Fault cases of the project's own tests, by name
 MUTANTS["never_hold"] = ("rtl/chainer_scrubber.sv", 194, "hold_request <= closing & ~slot_free;",
                          "hold_request <= 1'b0;")
+MUTANTS["two_steps_lost"] = ("rtl/chainer.sv", 603, "age_by_two <= any_open & past_two & ~past_three;",
+                             "age_by_two <= 1'b0;")
+
+# Survivors 8, 24, 97 and 103 of sign-off's mutant run on the repaired RTL,
+# named, since that draw's numbers clash with those above. Mutant 103 holds a
+# register's output at 1, which changes every line that reads it, so it is
+# given as a list of edits.
+MUTANTS["close_stuck"] = ("rtl/chainer_scrubber.sv", 199, "if (closing)", "if (1'b1)")
+MUTANTS["early_cleared"] = ("rtl/chainer.sv", 703, "(dest_high[word] & dest_low[index])", "1'b1")
+MUTANTS["upper_read_forced"] = ("rtl/chainer.sv", 222,
+                                "iss_hit & has_upper & upper_open[way] & ~upper_written & ~upper_moved",
+                                "1'b1")
+MUTANTS["go_stuck"] = [("rtl/chainer_scrubber.sv", 50, "(~t_valid | t_go)", "(~t_valid | 1'b1)"),
+                       ("rtl/chainer_scrubber.sv", 210, "end else if (t_go) begin", "end else if (1'b1) begin")]
 
 
 def main():
@@ -30,33 +44,35 @@ def main():
     parser.add_argument("--files", default="rtl/files.f", help="source list of the RTL")
     arguments = parser.parse_args()
     mutant = next(name for name in MUTANTS if str(name) == arguments.mutant)
-    path, line_number, old, new = MUTANTS[mutant]
+    edits = MUTANTS[mutant] if isinstance(MUTANTS[mutant], list) else [MUTANTS[mutant]]
 
     # Copy every source of the list
     sources = [line.strip() for line in open(arguments.files) if line.strip() and not line.startswith("#")]
-    if path not in sources:
-        print(f"mutant {arguments.mutant}: FAIL, {path} is not in {arguments.files}")
-        return 1
+    for path, _, _, _ in edits:
+        if path not in sources:
+            print(f"mutant {arguments.mutant}: FAIL, {path} is not in {arguments.files}")
+            return 1
     shutil.rmtree(arguments.out, ignore_errors=True)
     for source in sources:
         os.makedirs(os.path.join(arguments.out, os.path.dirname(source)), exist_ok=True)
         shutil.copyfile(source, os.path.join(arguments.out, source))
 
-    # Change the one line, which must hold the text exactly once
-    target = os.path.join(arguments.out, path)
-    lines = open(target).readlines()
-    line = lines[line_number - 1]
-    if line.count(old) != 1:
-        print(f"mutant {arguments.mutant}: FAIL, line {line_number} of {path} does not hold '{old}' once")
-        return 1
-    lines[line_number - 1] = line.replace(old, new)
-    open(target, "w").writelines(lines)
+    # Change each line, which must hold its text exactly once
+    for path, line_number, old, new in edits:
+        target = os.path.join(arguments.out, path)
+        lines = open(target).readlines()
+        line = lines[line_number - 1]
+        if line.count(old) != 1:
+            print(f"mutant {arguments.mutant}: FAIL, line {line_number} of {path} does not hold '{old}' once")
+            return 1
+        lines[line_number - 1] = line.replace(old, new)
+        open(target, "w").writelines(lines)
+        print(f"mutant {arguments.mutant}: {path}:{line_number} now reads: {lines[line_number - 1].strip()}")
 
     # List the copy's sources
     with open(os.path.join(arguments.out, "files.f"), "w") as listing:
         for source in sources:
             listing.write(os.path.join(arguments.out, source) + "\n")
-    print(f"mutant {arguments.mutant}: {path}:{line_number} now reads: {lines[line_number - 1].strip()}")
     return 0
 
 
