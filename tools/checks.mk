@@ -255,7 +255,57 @@ chainer-hold-never:
 	    --expect-fail '^[1-9][0-9]* segments never ended, [1-9][0-9]* closed heads read late, 0 held slots' \
 	    -- $(CHAINER_HOLD_SIM)
 
-.PHONY: chainer-hold chainer-hold-never
+# Fault case: the copy with the scrubber's t_go held at 1 takes its next
+# target before a held read, which must leave closed heads unread and
+# their segments never ended
+chainer-hold-go-stuck: RTL_LIST = $(DIRECTED_MUTANT_DIR)/go_stuck/files.f
+chainer-hold-go-stuck:
+	python3 scripts/make_mutant.py --mutant go_stuck --out $(DIRECTED_MUTANT_DIR)/go_stuck
+	python3 scripts/run_bench.py --name $@ --work $(CHECK_DIR)/chainer_hold_go_stuck --timeout 300 --show '^(chainer_hold|RESULT)' \
+	    --expect-fail '^[1-9][0-9]* segments never ended, [1-9][0-9]* closed heads read late' \
+	    -- $(CHAINER_HOLD_SIM)
+
+.PHONY: chainer-hold chainer-hold-never chainer-hold-go-stuck
+
+# Chainer unit test of the scrubber's drops, order and holds and of the age
+# steps, on the RTL and on mutant copies, each of which must fail on the
+# check that is written for it
+CHAINER_SCRUB_SIM = $(CHECK_SIM_RTL) tests/chainer/chainer_scrub_tb.sv --top chainer_scrub_tb
+CHAINER_SCRUB_FAULTS = chainer-scrub-close-stuck chainer-scrub-early-cleared chainer-scrub-upper-read \
+    chainer-scrub-two-steps-lost
+
+SCRUB_FAULT_close_stuck = [1-9][0-9]* segments ended twice, [1-9][0-9]* hits joined an ended segment
+SCRUB_FAULT_early_cleared = [1-9][0-9]* ends out of staleness order
+SCRUB_FAULT_upper_read_forced = [1-9][0-9]* holds without a c\+1 read
+SCRUB_FAULT_two_steps_lost = [1-9][0-9]* segments stale too long
+
+chainer-scrub:
+	python3 scripts/run_bench.py --name $@ --work $(CHECK_DIR)/chainer_scrub --timeout 120 -- $(CHAINER_SCRUB_SIM)
+
+# Write a mutant copy and run the test on it: mutant
+define chainer_scrub_fault
+	python3 scripts/make_mutant.py --mutant $(1) --out $(DIRECTED_MUTANT_DIR)/$(1)
+	python3 scripts/run_bench.py --name $@ --work $(CHECK_DIR)/chainer_scrub_$(1) --timeout 120 \
+	    --show '^(chainer_scrub|RESULT)' --expect-fail '$(SCRUB_FAULT_$(1))' -- $(CHAINER_SCRUB_SIM)
+endef
+
+chainer-scrub-close-stuck: RTL_LIST = $(DIRECTED_MUTANT_DIR)/close_stuck/files.f
+chainer-scrub-close-stuck:
+	$(call chainer_scrub_fault,close_stuck)
+
+chainer-scrub-early-cleared: RTL_LIST = $(DIRECTED_MUTANT_DIR)/early_cleared/files.f
+chainer-scrub-early-cleared:
+	$(call chainer_scrub_fault,early_cleared)
+
+chainer-scrub-upper-read: RTL_LIST = $(DIRECTED_MUTANT_DIR)/upper_read_forced/files.f
+chainer-scrub-upper-read:
+	$(call chainer_scrub_fault,upper_read_forced)
+
+chainer-scrub-two-steps-lost: RTL_LIST = $(DIRECTED_MUTANT_DIR)/two_steps_lost/files.f
+chainer-scrub-two-steps-lost:
+	$(call chainer_scrub_fault,two_steps_lost)
+
+.PHONY: chainer-scrub $(CHAINER_SCRUB_FAULTS)
 
 # Held read data across a core reset that reaches one flop of its gate's
 # enable before the others, with the register port's own testbench. The
