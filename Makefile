@@ -119,7 +119,8 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 ci: ci-signoff ci-flow formal spare-test mask-test congestion-test power-window power-window-shifted directed-rtl directed-mutants \
-    power-window-fast chainer-hold chainer-hold-never read-reset read-reset-open-gate
+    power-window-fast chainer-hold chainer-hold-never chainer-hold-go-stuck chainer-scrub chainer-scrub-close-stuck \
+    chainer-scrub-early-cleared chainer-scrub-upper-read chainer-scrub-two-steps-lost read-reset read-reset-open-gate
 
 # The speed grade's power windows, from its workload at 10.0 ns
 power-window-fast:
