@@ -332,3 +332,154 @@ Not checked
 - The end queue is never full, because every entry is popped at once, and
   ``cfg_flush`` stays 0.
 - The test runs on the RTL only.
+
+Chainer scrub test
+------------------
+
+Sign-off's mutant run on the repaired RTL, with the workload trace renewed
+in a scratch copy, left mutants 8, 24, 97, 103 and 115 uncaught by the
+locked testbench. Four of them change the scrubber or the early map in
+ways that the locked cases never show, and ``tests/chainer/chainer_scrub_tb.sv``
+is written to show them. It drives ``chainer`` alone, like the chainer hold
+test, and honours ``hold_request`` in the same way. You run it with ``make
+chainer-scrub``, and its fault cases with the targets in the table below.
+All of them run in ``make ci``.
+
+The testbench keeps a model of every segment by its home. No home is
+released, so each home names one segment for the whole run. The model
+takes each hit's home tag and ages the open segments by the specification's
+age table, decided from the tick of the tagged slot. The tag arrives at the
+same edge at which the chainer applies that slot's age step, so the model
+knows at which step each head became stale. An end entry popped in a slot
+was picked from the map of three slots before at the latest, and the
+checks allow one slot more.
+
+========== =================================================================== ===================================
+Phase      Stimulus                                                            Check that it is written for
+========== =================================================================== ===================================
+flush      ``cfg_flush`` set, 16 one-hit segments, then 75 hits that join      No segment ends twice, and no hit
+           three heads in turn on channels 200, 204 and 208                    joins a segment after its end
+order      40 one-hit segments on channels 130 to 208, and one on channel 10   A head stale at an earlier step is
+           an age step later, after which the tick stands still for 70 slots   ended before one stale later
+ports      40 one-hit segments made stale at once, then pairs on channels      No slot is held after a hit with
+           100 to 113 and 48 hits that join the odd channels in place          nothing to read on c+1
+ageing     H1 at age 1 and H0 at age 0 when the tick jumps by 10 ticks, two    Each head ends after its step in
+           and a half steps, and then by 1 tick every 20 or 30 slots           the model, and not long after
+========== =================================================================== ===================================
+
+A run fails if any of these occurs:
+
+- A home ends twice, a hit joins a home that has ended, or a home ends
+  that no hit opened.
+- An end entry's channel, tick, pointer or full bit is not that of the
+  segment's last hit.
+- A head ends while a head that was stale at an earlier step still waits,
+  and no later step can have reached the pick. A head of the same step on
+  a lower channel must also end first.
+- A slot is held after a tick-only word, or after a hit on channel c where
+  no hit has ever been issued on c+1.
+- A head ends before the model's step that makes it stale has reached the
+  pick, or is not ended within two slots for each head that waits with it
+  and twelve slots more.
+- A hit is chained nowhere or a tick-only slot carries a home, a segment
+  never ends, the simulator exits non-zero or the plan is not issued.
+
+The checks of staleness and order are skipped for eight slots after
+``cfg_flush`` was last set, because the flush makes every open head stale.
+On the RTL, a one-off run with a probe of the scrubber's registers, which
+is not kept, counted 72 picks dropped in the flush phase, 36 each of the
+heads on channels 200 and 204. In the order phase the head on channel 10
+ended after all 40 heads of the batch above it.
+
+Mutant copies
+^^^^^^^^^^^^^
+
+``scripts/make_mutant.py`` names the survivors, because the numbers of
+this draw clash with those of the release 1.2 draw. Mutant 103 holds a
+register's output at 1, so its copy changes both lines that read it.
+
+======= ===================== =============================== ==============================================
+Mutant  Name                  Line changed                    Change in the copy
+======= ===================== =============================== ==============================================
+8       ``close_stuck``       ``chainer_scrubber.sv:199``     ``if (closing)`` reads ``if (1'b1)``, so a
+                                                              dropped target is marked closed, read and ended
+24      ``early_cleared``     ``chainer.sv:703``              Every early bit of a word is cleared when its
+                                                              gate opens, so heads end lowest first
+97      ``upper_read_forced`` ``chainer.sv:222``              The c+1 read of the second cycle is issued in
+                                                              every slot
+103     ``go_stuck``          ``chainer_scrubber.sv:50, 210`` ``t_go`` is read as 1, so a target is dropped
+                                                              without its held read
+none    ``two_steps_lost``    ``chainer.sv:603``              ``age_by_two`` loads 0, so a jump of two steps
+                                                              ages no head
+======= ===================== =============================== ==============================================
+
+The last copy is a fault case of the ageing phase, which no survivor
+reaches. Mutant 103 already fails the chainer hold test, whose held slots
+are what it breaks. The scrub test holds no slot on the RTL and passes on
+that copy, so mutant 103 is registered with the hold test.
+
+Results
+^^^^^^^
+
+================================ ====== ====== ============================================================
+Target                           Result Time   Figures
+================================ ====== ====== ============================================================
+``chainer-scrub``                pass   1 s    514 slots, 9 age steps, 110 segments ended once, 0 held slots
+``chainer-scrub-close-stuck``    pass   1 s    failed as expected: 37 segments ended twice, 22 hits joined
+                                               an ended segment
+``chainer-scrub-early-cleared``  pass   1 s    failed as expected: 1 ends out of staleness order
+``chainer-scrub-upper-read``     pass   1 s    failed as expected: 35 holds without a c+1 read
+``chainer-scrub-two-steps-lost`` pass   1 s    failed as expected: 2 segments stale too long
+``chainer-hold-go-stuck``        pass   1 s    failed as expected: 20 of 71 segments never ended, 20 closed
+                                               heads read late
+================================ ====== ====== ============================================================
+
+The first error of each failing copy::
+
+    close_stuck:       home 0 on channel 10 ended 2 times
+    early_cleared:     home 59 on channel 10, stale at step 4, ended before home 23 on channel 138, stale at step 3
+    upper_read_forced: slot 325 held, its hit on channel 101 had no head to read on c+1
+    two_steps_lost:    home 108 on channel 50, stale at step 8, not ended by slot 434
+    go_stuck:          head of channel 48, way 0, closed by the scrubber, was not read by the first cycle of the next slot
+
+Each fault case passes only if the test fails with its own count above
+zero. A run that crashes or stops before its ``RESULT`` line fails the
+case. With the testbench file missing, ``chainer-scrub-close-stuck``
+failed with ``got: exit status 1``.
+
+On the copy of mutant 8, the chainer hold test's own checks pass, and only
+the scrubber's assertion at ``chainer_scrubber.sv:180`` fails. The copies
+of mutants 24 and 97 pass the chainer hold test.
+
+Mutant 115
+^^^^^^^^^^
+
+Mutant 115 inverts the hold path of ``age_by_two`` at ``chainer.sv:601``,
+the line ``end else if (!slot_start & l_valid) begin``. It is the mutant
+that run 06 numbers 112 and the release 1.2 draw numbers 117, and it is
+equivalent, so no test is added for it. The register is loaded in every
+second cycle of a slot once ``l_valid`` is set, and it is read only through
+``age_apply`` and under it, in first cycles. The mutant holds the
+complement only in second cycles. ``make formal-age-by-two`` still passes
+on the current RTL (``successful proof by k-induction``), since its copy
+of the registers still matches ``ingress.sv`` and ``chainer.sv``, and a copy of
+the RTL with the inverted hold path passed the scrub test, ageing phase
+included. A copy that inverts the loaded value instead fails the locked
+testbench's ``michel`` test and the scrub test, so that reading is not the
+surviving mutant.
+
+Not checked
+^^^^^^^^^^^
+
+- Every head lies in way 0 and no hit moves a head, so way 1 and moved
+  heads are not exercised, and the order within a step is checked by
+  channel only.
+- An update reaches a picked head only under ``cfg_flush``. A word older
+  than the live tick that joins a stale head is not issued.
+- The end queue is never full, because every entry is popped at once.
+- The order check holds only while no later age step can have reached
+  the pick, so a backlog that spans two steps is checked in part.
+- The lateness bound is loose by some slots. The ageing phase holds the
+  tick for 20 to 30 slots after each change, so a step that comes one
+  tick late is still seen.
+- The test runs on the RTL only.
