@@ -158,9 +158,11 @@ set spare_extra {
 }
 # Side of the square region that holds the matcher's input register
 set spare_input_region 60.0
-# Grid islands alternate one spare flop of each reset kind
+# Grid islands alternate one spare flop of each reset kind. At 300 um the
+# repaired RTL's layout held 865 spares, 1.32% of its 65,312 logic cells;
+# 265 um gives about 1.5%.
 set spare_grid_flops {sdfrtp_1 sdfstp_1}
-set spare_grid_pitch 300.0
+set spare_grid_pitch 265.0
 # Repeater stops every 0.4 mm between the register port and the matcher
 set spare_stop_pitch 400.0
 # A tie cell serves at most this many inputs
@@ -172,8 +174,11 @@ set spare_row_length 40.0
 # um to free ground first; 0 leaves it out at once.
 set spare_grid_shift 0.0
 # Partial placement blockages, each a square of the given side in um at an
-# island's anchor with a maximum density in percent: {island side percent ...}
-set spare_window_blockages {}
+# anchor (matcher, port or read) with a maximum density in percent:
+# {anchor side percent ...}. The repaired RTL's layout filled the register
+# port's 100 um window to 60.5%, against the limit of 60%, so it is held to
+# 45% up to legalization, as in the derivative and the speed grade.
+set spare_window_blockages {port 100.0 45.0}
 
 # ECO
 # Registers whose outputs the ECO script taps, by patterns of their instance

@@ -49,13 +49,13 @@ set core_period 10.0
 set setup_margin 0.15
 
 # Spare cells
-# At the product's 300 um grid the speed grade's placement gave 862 spares,
-# 1.40% of its 61,436 logic cells; 280 um gives about 1.5%.
-set spare_grid_pitch 280.0
-# The register port's 100 um window came to 58.6% at 300 um, against the
-# limit of 60%, so a partial blockage holds it to 45% up to legalization, as
-# in the compact derivative.
-set spare_window_blockages {port 100.0 45.0}
+# At 280 um the repaired RTL's layout held 846 spares, 1.22% of its 69,178
+# logic cells; 250 um gives about 1.5%.
+set spare_grid_pitch 250.0
+# The register port's 100 um window came to 58.6% at 300 um, and the
+# read-data registers' to 64.3% on the repaired RTL's layout, against the
+# limit of 60%, so partial blockages hold both to 45% up to legalization.
+set spare_window_blockages {port 100.0 45.0 read 100.0 45.0}
 
 # ECO taps
 # In the speed grade's placement the register port's held address and data

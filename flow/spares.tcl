@@ -443,7 +443,8 @@ foreach island $islands {
 close $report
 global_connect
 
-# Cap the density around the matcher's input register and the register port.
+# Cap the density around the matcher's input register, the register port and
+# the read-data registers.
 # The matcher's window leaves out the input register's own region, whose
 # members must stay inside it beside the island. The blockages steer the
 # placement up to legalization only, because the placement check fails on
@@ -452,6 +453,7 @@ set window_blockages {}
 set window_anchors [dict create matcher $anchor_matcher]
 if {[llength $spare_window_blockages]} {
     dict set window_anchors port [centroid {{^u_regs\.}}]
+    dict set window_anchors read $anchor_read
 }
 foreach {anchor side percent} $spare_window_blockages {
     lassign [dict get $window_anchors $anchor] x y
