@@ -20,4 +20,41 @@ proc repair_root_margin {} {
     set paths [find_timing_paths -through $net -path_delay max -corner $::slow_corner]
     puts [format "root margin: %.3f ns after repair" [get_property [lindex $paths 0] slack]]
     unset_path_exceptions -through $net
+    repair_enable_margins
+}
+
+# ECO margin through the clock-gate enables that the ECO taps
+#
+# The ECO takes the ceiling registers' load enable from the THRESH gate's
+# enable net and carries it through three spare buffers and a spare mux,
+# about 2.6 ns at ss. The core reset's release reaches that net through the
+# repair's buffer tree, so the base keeps eco_enable_margin of slack through
+# it, in the same way as through the broadcast root.
+proc repair_enable_margins {} {
+    if {![info exists ::eco_tap_gates] || [llength $::eco_tap_gates] == 0} {
+        return
+    }
+    set limit [expr {$::core_period - $::eco_enable_margin}]
+    foreach pattern $::eco_tap_gates {
+        set nets {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[regexp -- $pattern [$inst getName]]} {
+                lappend nets [[[$inst findITerm GATE] getNet] getName]
+            }
+        }
+        if {[llength $nets] == 0} {
+            error "enable margin: no clock gate matches $pattern"
+        }
+        foreach name $nets {
+            set net [get_nets $name]
+            set_max_delay $limit -through $net
+            set paths [find_timing_paths -through $net -path_delay max -corner $::slow_corner]
+            puts [format "enable margin: %.3f ns through $name against a limit of %.2f ns" \
+                [get_property [lindex $paths 0] slack] $limit]
+            repair_timing -setup -setup_margin 0.0
+            set paths [find_timing_paths -through $net -path_delay max -corner $::slow_corner]
+            puts [format "enable margin: %.3f ns through $name after repair" [get_property [lindex $paths 0] slack]]
+            unset_path_exceptions -through $net
+        }
+    }
 }

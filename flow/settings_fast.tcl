@@ -85,6 +85,12 @@ set eco_split_registers {
 set eco_tap_gates {
     {^u_regs\.u_gate_thresh\.u_cell$}
 }
+# Timing-driven placement sized that driver down again, and on the next base
+# the core reset's release reached the net at 10.9 ns, so that the trial ECO
+# missed setup at the ceiling registers by 1.07 ns. The tree and global-route
+# stages therefore keep 3.4 ns of slack through the net, as through the
+# broadcast root.
+set eco_enable_margin 3.4
 
 # ECO hop reaches
 # The product's 600 um for a buf_4 and 1000 um for a buf_8 stand: on the
