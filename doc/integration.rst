@@ -113,13 +113,14 @@ SRAM view                    34.14 mW   34.14 mW
 
 The quiet test is the testbench's run of tick markers, idle and disabled streams, flushes and ageing cases (``+test=quiet``, 69,853 cycles), in which few hits arrive. Its standard cells draw 19.01 mW, of which the free-running part of the clock tree and the ungated flops are most. The same analysis of the workload over sign-off's window reads 25.35 mW, against sign-off's 26.09 mW. Add 8 mW a macro for the SRAMs, as the limits do, at any rate.
 
-The clocks of 6,712 of the 8,245 flops are gated. Each gate is a ``sky130_fd_sc_hd__sdlclkp`` cell in front of one group of registers, with ``scan_en`` on its test enable, so that every flop shifts in scan mode. The specification's clock-gate table gives each group, its register count and its enable; the clock-tree report (``make reports``) lists every gate with its sinks.
+The clocks of 7,224 of the 8,843 flops are gated. Each gate is a ``sky130_fd_sc_hd__sdlclkp`` cell in front of one group of registers, with ``scan_en`` on its test enable, so that every flop shifts in scan mode. The specification's clock-gate table gives each group, its register count and its enable; the clock-tree report (``make reports``) lists every gate with its sinks.
 
 ============================================= ===== =====================
 Group                                         Gates Registers a gate
 ============================================= ===== =====================
 Chainer open map, words of 32 heads           16    32
 Chainer age map, words of 16 heads            32    32
+Chainer early map, words of 32 heads          16    32
 Chainer home map, words of 16 homes           32    32
 Chainer slot, update and charge stages        3     213, 121, 32
 Chainer end queue entries                     8     35
