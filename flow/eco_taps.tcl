@@ -10,12 +10,15 @@
 # its own cell kind. The product's lists are empty.
 
 # Give an instance the drive, where its kind has that size: name, instance
-proc strengthen {name inst} {
+proc strengthen {name inst {keep 0}} {
     set master [[$inst getMaster] getName]
     if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> kind drive]} {
         error "eco taps: $name is a $master, whose drive has no size"
     }
     if {$drive >= $::eco_tap_drive} {
+        if {$keep} {
+            $inst setDoNotTouch 1
+        }
         return 0
     }
     set stronger [[ord::get_db] findMaster ${kind}_$::eco_tap_drive]
@@ -23,6 +26,12 @@ proc strengthen {name inst} {
         error "eco taps: no ${kind}_$::eco_tap_drive for $name"
     }
     $inst swapMaster $stronger
+    # Keep a logic driver's drive, since timing-driven placement and repair
+    # size such cells down again. A register is left free, because the tree
+    # builder stops at a flop marked dont_touch.
+    if {$keep} {
+        $inst setDoNotTouch 1
+    }
     return 1
 }
 
@@ -67,7 +76,7 @@ proc strengthen_eco_taps {} {
             if {$driver eq ""} {
                 error "eco taps: the data net of $name has no driver"
             }
-            incr drivers [strengthen "the driver of $name" $driver]
+            incr drivers [strengthen "the driver of $name" $driver 1]
         }
     }
     set enables 0
@@ -87,7 +96,7 @@ proc strengthen_eco_taps {} {
             if {$driver eq ""} {
                 error "eco taps: the enable net of $name has no driver"
             }
-            incr enables [strengthen "the enable driver of $name" $driver]
+            incr enables [strengthen "the enable driver of $name" $driver 1]
         }
     }
     puts "eco taps: $resized registers, $drivers data-pin drivers and $enables gate-enable drivers given a drive of $::eco_tap_drive"
