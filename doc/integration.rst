@@ -81,37 +81,39 @@ The static IR drop is measured from these 138 feed points, on the activity of th
 
 Sign-off takes the power of the sustained workload over its streaming part, from the clock edge that takes the first hit to the edge that takes the last one (37,218 ns to 336,642 ns of the testbench's workload run, 24,952 cycles at 12.0 ns), so that idle cycles before and after do not lower the average.
 
+The figures below are run 15's. Sign-off's power and drop checks take the workload's run with its trace check, which the first release's locked trace fails since the scrubber's repair (see the README), so they ran in a copy whose locked trace was renewed from the repaired RTL, on this layout, and cover the base revision only:
+
 ================================ =============== ===============
-Figure (sign-off, run 10)        Base            ECO
+Figure (sign-off, run 15)        Base            ECO
 ================================ =============== ===============
-Power, sustained workload        124.23 mW       124.28 mW
-of which SRAM allowance (limits) 64.00 mW        64.00 mW
-of which SRAM view               34.14 mW        34.14 mW
-of which flops                   7.59 mW         7.59 mW
-of which clock tree              9.15 mW         9.17 mW
-of which logic                   9.35 mW         9.38 mW
-Standard cells                   26.09 mW        26.13 mW
-Worst static drop, ``VDD``       0.43% (7.83 mV) 0.43% (7.83 mV)
-Worst static drop, ``VSS``       0.45% (8.10 mV) 0.45% (8.10 mV)
+Power, sustained workload        126.13 mW       not measured
+of which SRAM allowance (limits) 64.00 mW
+of which SRAM view               34.14 mW
+of which flops                   7.96 mW
+of which clock tree              10.27 mW
+of which logic                   9.76 mW
+Standard cells                   27.98 mW
+Worst static drop, ``VDD``       0.44% (7.86 mV)
+Worst static drop, ``VSS``       0.45% (8.12 mV)
 ================================ =============== ===============
 
 The two SRAM lines are not a measurement. The allowance is the 8 mW a macro that the limits add for power and IR drop, and the view line is the kit's typical view, which charges the same energy on every edge of both clock pins whatever the chip select, so it does not fall when a macro is idle. The SRAM clocks are not gated, because the macro's own control already gates its internals by chip select.
 
 The block is held to 3% on each rail. The drop of the chip's grid up to the block's pins adds to it, so the chip must keep its own share within the rest of the budget.
 
-At a low rate the block draws less. The layout tool's own power analysis of the base layout (``make flow-power``, run 10) read a simulation dump of the final netlist at tt_025C_1v80, with the SRAMs' view alone and no allowance:
+At a low rate the block draws less. The layout tool's own power analysis of the base layout (``make flow-power``, run 15) read a simulation dump of the final netlist at tt_025C_1v80, with the SRAMs' view alone and no allowance:
 
 ============================ ========== ================
-Figure (layout tool, run 10) Quiet test Workload, window
+Figure (layout tool, run 15) Quiet test Workload, window
 ============================ ========== ================
-Flops                        6.38 mW    7.60 mW
-Clock tree                   8.66 mW    9.19 mW
-Logic                        3.98 mW    8.56 mW
-Standard cells               19.01 mW   25.35 mW
+Flops                        6.69 mW    7.97 mW
+Clock tree                   9.62 mW    10.30 mW
+Logic                        4.15 mW    8.96 mW
+Standard cells               20.46 mW   27.23 mW
 SRAM view                    34.14 mW   34.14 mW
 ============================ ========== ================
 
-The quiet test is the testbench's run of tick markers, idle and disabled streams, flushes and ageing cases (``+test=quiet``, 69,853 cycles), in which few hits arrive. Its standard cells draw 19.01 mW, of which the free-running part of the clock tree and the ungated flops are most. The same analysis of the workload over sign-off's window reads 25.35 mW, against sign-off's 26.09 mW. Add 8 mW a macro for the SRAMs, as the limits do, at any rate.
+The quiet test is the testbench's run of tick markers, idle and disabled streams, flushes and ageing cases (``+test=quiet``), in which few hits arrive. Its standard cells draw 20.46 mW, of which the free-running part of the clock tree and the ungated flops are most. The same analysis of the workload over sign-off's window reads 27.23 mW, against sign-off's 27.98 mW. Add 8 mW a macro for the SRAMs, as the limits do, at any rate.
 
 The clocks of 7,224 of the 8,843 flops are gated. Each gate is a ``sky130_fd_sc_hd__sdlclkp`` cell in front of one group of registers, with ``scan_en`` on its test enable, so that every flop shifts in scan mode. The specification's clock-gate table gives each group, its register count and its enable; the clock-tree report (``make reports``) lists every gate with its sinks.
 
@@ -203,31 +205,31 @@ What the neighbours must meet:
 - The hit finders abut the block. They must launch ``hit*_data`` and ``hit*_valid`` from a register and bring them to the pins within 4.8 ns of the ``clk_core`` edge, and must capture ``hit*_ready`` with at most 4.8 ns from the pin.
 - The link formatter lies across the chip. It has 5.4 ns on each side of the candidate stream, wire included.
 - The minimum delays are 0 ns, so each side meets hold on its own.
-- The budgets count from the mean arrival of ``clk_core`` at the block's port registers, so any skew between that arrival and the clock at your registers comes out of your side. The ``clk_core`` port registers lie within 0.104 ns (base) and 0.104 ns (ECO) of their mean arrival at ss_100C_1v60 in func mode. None of them has a clock gate.
+- The budgets count from the mean arrival of ``clk_core`` at the block's port registers, so any skew between that arrival and the clock at your registers comes out of your side. The ``clk_core`` port registers lie within 0.098 ns (base) and 0.090 ns (ECO) of the mean arrival of the block's flops at ss_100C_1v60 in func mode (run 15, ``make port-skew``). None of them has a clock gate.
 - Every port has a buffer next to its pin. A wire load beyond 10 fF (25 fF on the candidate stream) must be counted in your side of the budget.
 
 Clock trees
 -----------
 
-Each clock has its own tree from its pin. The insertion delay is the arrival of the rising edge at the flop and SRAM clock pins, counted from the pin, with the 5% derate of late paths. The skew is the latest minus the earliest of these arrivals. The figures are read from the final layout of each revision by ``make reports`` and ``make eco-reports`` (``scripts/clock_trees.tcl``), one corner a session, with the SPEF of the hand-off views.
+Each clock has its own tree from its pin. The insertion delay is the arrival of the rising edge at the flop and SRAM clock pins, counted from the pin, with the 5% derate of late paths. The skew is the latest minus the earliest of these arrivals. The figures are run 15's, read from the final layout of each revision by ``make reports`` and ``make eco-reports`` (``scripts/clock_trees.tcl``), one corner a session, with the SPEF of the hand-off views.
 
 ============ ============== ========== ====== =================== ======== =========
 Clock        Corner         Revision   Sinks  Insertion min / max Skew     Sink slew
 ============ ============== ========== ====== =================== ======== =========
-``clk_core`` ss_100C_1v60   base       8,227  3.925 / 4.417 ns    0.492 ns 0.192 ns
-``clk_core`` ss_100C_1v60   ECO        8,227  3.927 / 4.417 ns    0.490 ns 0.192 ns
-``clk_core`` ff_n40C_1v95   base       8,227  1.415 / 1.600 ns    0.185 ns 0.083 ns
-``clk_core`` ff_n40C_1v95   ECO        8,227  1.415 / 1.600 ns    0.185 ns 0.083 ns
-``clk_cfg``  ss_100C_1v60   base       83     1.169 / 1.185 ns    0.016 ns 0.144 ns
-``clk_cfg``  ss_100C_1v60   ECO        83     1.173 / 1.191 ns    0.018 ns 0.146 ns
-``clk_cfg``  ff_n40C_1v95   base       83     0.439 / 0.444 ns    0.005 ns 0.063 ns
+``clk_core`` ss_100C_1v60   base       8,827  5.125 / 5.651 ns    0.526 ns 0.187 ns
+``clk_core`` ss_100C_1v60   ECO        8,827  5.126 / 5.651 ns    0.526 ns 0.187 ns
+``clk_core`` ff_n40C_1v95   base       8,827  1.860 / 2.045 ns    0.185 ns 0.083 ns
+``clk_core`` ff_n40C_1v95   ECO        8,827  1.860 / 2.045 ns    0.185 ns 0.083 ns
+``clk_cfg``  ss_100C_1v60   base       83     1.063 / 1.076 ns    0.013 ns 0.133 ns
+``clk_cfg``  ss_100C_1v60   ECO        83     1.064 / 1.077 ns    0.013 ns 0.133 ns
+``clk_cfg``  ff_n40C_1v95   base       83     0.410 / 0.416 ns    0.006 ns 0.064 ns
 ============ ============== ========== ====== =================== ======== =========
 
-The sinks include the 45 spare flops on ``clk_core`` and the 4 on ``clk_cfg``, which the tree builder clocks like the other flops. The ECO revision keeps every cell of both trees and its sinks, and the ceiling registers are spare flops that were sinks already. On the extracted wires its insertion delays differ from the base by at most 4 ps on ``clk_core`` and 6 ps on ``clk_cfg``. The tree of ``clk_core`` holds 1,006 buffers and 166 clock gates in 9 to 11 levels, and its worst slew at any pin is 0.468 ns at ss_100C_1v60, against the limit of 0.75 ns. The tree of ``clk_cfg`` holds 11 buffers in 3 levels.
+The sinks include the 47 spare flops on ``clk_core`` and the 4 on ``clk_cfg``, which the tree builder clocks like the other flops. The ECO revision keeps every cell of both trees and its sinks, and the ceiling registers are spare flops that were sinks already. On the extracted wires its insertion delays differ from the base by at most 2 ps. The tree of ``clk_core`` holds 1,232 buffers and 182 clock gates in 12 to 15 levels, and its worst slew at any pin is 0.450 ns at ss_100C_1v60 (0.456 ns in the ECO revision), against the limit of 0.75 ns. The tree of ``clk_cfg`` holds 7 buffers in 3 levels.
 
-Since release 1.2, 6,712 of the 8,227 sinks of ``clk_core`` sit behind a clock gate. The gates stand 5 to 9 cells from the pin, most at 6 or 7, a median of 16 um from the centroid of their flops, and the clock-tree report lists each with its level, its arrival and its sinks. Against release 1.1 the tree has 438 more buffers, since each gate's group gets its own leaves, and 0.2 ns more insertion delay at its mean at ss, since the gate is one more stage; its deepest branches are three cells shorter. Its power on the sustained workload fell from 17.25 mW to 9.15 mW.
+Since release 1.2 the flops of most registers sit behind a clock gate, 7,224 of the 8,843 flops of the synthesized netlist, and the clock-tree report lists each gate with its level, its arrival and its sinks.
 
-Among flops alone the skew of ``clk_core`` is 0.338 ns at ss_100C_1v60. The tree builder holds the gated and free branches within 0.40 ns of each other, and the port registers within 90 ps of the mean arrival (see Port timing). The setup skew that ``report_clock_skew`` gives (2.397 ns) pairs a flop with the clock pin of a clock gate near the root, so it measures the gate's enable check and not the tree.
+Among flops alone the skew of ``clk_core`` is 0.526 ns at ss_100C_1v60, above the 0.40 ns that the tree is built against; setup and hold are met with it at every corner. The port registers' spread is given in Port timing. The setup skew that ``report_clock_skew`` gives (2.423 ns) pairs a flop with the clock pin of a clock gate near the root, so it measures the gate's enable check and not the tree.
 
 Register port
 -------------
@@ -255,17 +257,17 @@ There are eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
 ======= ====== ====== ===========
 Chain   Base   ECO    Clock
 ======= ====== ====== ===========
-0       1,173  1,173  ``clk_core``
-1       1,173  1,173  ``clk_core``
-2       1,173  1,173  ``clk_core``
-3       1,173  1,173  ``clk_core``
-4       1,173  1,173  ``clk_core``
-5       1,173  1,173  ``clk_core``
-6       1,174  1,174  ``clk_core``
+0       1,258  1,258  ``clk_core``
+1       1,259  1,259  ``clk_core``
+2       1,259  1,259  ``clk_core``
+3       1,258  1,258  ``clk_core``
+4       1,259  1,259  ``clk_core``
+5       1,259  1,259  ``clk_core``
+6       1,259  1,259  ``clk_core``
 7       83     83     ``clk_cfg``
 ======= ====== ====== ===========
 
-The chains hold the spare flops too, 46 on ``clk_core`` and 4 on ``clk_cfg``, and none ends on one. The ECO keeps every chain as it is, because its ceiling registers are spare flops that were stitched in the base.
+The chains hold the spare flops too, 47 on ``clk_core`` and 4 on ``clk_cfg``, and none ends on one. The ECO keeps every chain as it is, because its ceiling registers are spare flops that were stitched in the base.
 
 ====== ================================= ================================================ ==========================================
 Mode   ``scan_en``, ``test_mode``         Clocks                                           Use
@@ -279,27 +281,26 @@ In shift mode ``test_mode`` bypasses the reset synchronizers, so the reset pins 
 Spare cells
 -----------
 
-The base layers hold 788 spare cells and 112 tie cells in 38 islands, 1.53% of the 58,652 logic cells of the final base layout. They let you make the ceiling ECO, or a late fix of its size, on the metal and via masks alone. Every spare is named ``spare_ISLAND_NNN_CELL`` (for example ``spare_m_012_a21o_1``) and every tie cell ``spare_ISLAND_tieN``, and all are placed ``FIXED`` in the DEF. ``make spare-report`` lists each spare with its cell and position from the final DEF (``build/reports/spares.txt``), and checks that every island of a planned function holds at least twice the cells that the trial netlist of the ceiling ECO needs there (``eco/trial_netlist.v``).
+The base layers hold 784 spare cells and 113 tie cells in 39 islands, 1.35% of the 66,246 logic cells of run 15's final base layout. They let you make the ceiling ECO, or a late fix of its size, on the metal and via masks alone. Every spare is named ``spare_ISLAND_NNN_CELL`` (for example ``spare_m_012_a21o_1``) and every tie cell ``spare_ISLAND_tieN``, and all are placed ``FIXED`` in the DEF. ``make spare-report`` lists each spare with its cell and position from the final DEF (``build/reports/spares.txt``), and checks that every island of a planned function holds at least twice the cells that the trial netlist of the ceiling ECO needs there (``eco/trial_netlist.v``).
 
 ========= ============== ===== ===== ===================================================================
 Island    Centre (um)    Cells Ties  Use
 ========= ============== ===== ===== ===================================================================
-``m``     1478.4, 1098.9 132   23    Ceiling registers (12 ``sdfstp``), term, broadcast root driver, taps of
+``m``     1430.6, 1297.4 132   23    Ceiling registers (12 ``sdfstp``), term, broadcast root driver, taps of
                                      the matcher's input register, which a 60 um region keeps beside it
-``r``     372.1, 1583.0  68    13    Address taps and decode, ID byte and ceiling read-back into the read data
-``e``     604.4, 1678.2  9     1     Tap of the THRESH clock gate's enable
-``s0``    75.4, 1653.8   32    3     Repeater stop at the held write data
-``s1``    362.5, 1539.5  32    3     Repeater stop
-``s2``    645.8, 1534.1  32    3     Repeater stop
-``s3``    935.6, 1109.8  32    3     Repeater stop
-``s4``    1218.1, 1112.5 32    3     Repeater stop, 0.27 mm before ``m``
-``c``     156.9, 1653.8  13    2     Two spare flops of each reset kind on ``clk_cfg``, beside ``u_cfg``
+``r``     473.8, 1569.4  68    13    Address taps and decode, ID byte and ceiling read-back into the read data
+``e``     772.8, 1588.5  9     1     Tap of the THRESH clock gate's enable
+``s0``    156.9, 1651.0  32    3     Repeater stop at the held write data
+``s1``    460.5, 1547.7  32    3     Repeater stop
+``s2``    785.2, 1477.0  32    3     Repeater stop
+``s3``    1095.3, 1536.8 32    3     Repeater stop, the last before ``m``
+``c``     201.9, 1642.9  13    2     Two spare flops of each reset kind on ``clk_cfg``, beside ``u_cfg``
 ``gI_J``  see below      14    2     One spare flop on ``clk_core`` each, ``sdfrtp`` and ``sdfstp`` in turn
 ========= ============== ===== ===== ===================================================================
 
-The centre is the median of the lower-left corners of an island's cells, in um. The 29 grid islands lie at a 300 um pitch over the standard-cell area outside the macro rows, their channels and the head RAMs, where a site is free: ``g0_3`` (155, 1061), ``g0_4`` (155, 1360), ``g1_3`` (455, 1061), ``g2_3`` (755, 1061), ``g3_3`` (1058, 1061), ``g3_5`` (1056, 1662), ``g4_4`` (1357, 1360), ``g4_5`` (1355, 1662), ``g5_3`` (1657, 1061), ``g5_4`` (1661, 1360), ``g5_5`` (1655, 1662), ``g6_3`` (1957, 1061), ``g6_4`` (1957, 1360), ``g6_5`` (1955, 1662), ``g7_3`` (2255, 1061), ``g7_4`` (2255, 1360), ``g7_5`` (2257, 1662), ``g8_0`` (2556, 161), ``g8_1`` (2556, 460), ``g8_2`` (2558, 762), ``g8_3`` (2555, 1061), ``g8_4`` (2556, 1360), ``g8_5`` (2557, 1662), ``g9_0`` (2855, 161), ``g9_1`` (2855, 460), ``g9_2`` (2855, 762), ``g9_3`` (2855, 1061), ``g9_4`` (2855, 1360), ``g9_5`` (2856, 1662). The matcher's input register lies further south than in release 1.1, so its island ``m`` moved with it and the path of stops from the held write data gained a fifth stop.
+The centre is the median of the lower-left corners of an island's cells, in um. The 31 grid islands lie at a 265 um pitch over the standard-cell area outside the macro rows, their channels and the head RAMs, where a site is free: ``g0_4`` (139, 1202), ``g0_5`` (143, 1469), ``g1_6`` (404, 1733), ``g2_6`` (668, 1733), ``g3_6`` (933, 1733), ``g4_6`` (1199, 1733), ``g5_5`` (1467, 1469), ``g5_6`` (1463, 1733), ``g6_4`` (1728, 1202), ``g6_5`` (1728, 1469), ``g6_6`` (1729, 1733), ``g7_4`` (1995, 1202), ``g7_5`` (1995, 1469), ``g7_6`` (1993, 1733), ``g8_4`` (2257, 1202), ``g8_5`` (2259, 1469), ``g8_6`` (2258, 1733), ``g9_0`` (2524, 144), ``g9_1`` (2522, 408), ``g9_2`` (2523, 675), ``g9_3`` (2524, 938), ``g9_4`` (2524, 1202), ``g9_5`` (2524, 1469), ``g9_6`` (2525, 1733), ``g10_0`` (2787, 144), ``g10_1`` (2788, 408), ``g10_2`` (2788, 675), ``g10_3`` (2788, 938), ``g10_4`` (2792, 1202), ``g10_5`` (2792, 1469), ``g10_6`` (2787, 1733).
 
-The 100 um windows at the matcher's input register and at the register port hold 47.5% and 57.9% of their area in cells, below the 60% target, and the window at the read-data registers 31.8%.
+The 100 um windows at the matcher's input register, at the register port and at the read-data registers hold 28.5%, 41.2% and 35.4% of their area in cells, below the 60% target. A partial placement blockage holds the register port's window to 45% up to legalization.
 
 Each grid island holds ``inv_2``, two ``buf_4``, ``buf_8``, ``nand2_1``, ``nor2_1``, ``xnor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``dlygate4sd3_1``, two ``diode_2`` and a flop. The planned islands also hold ``a21o``, ``and2``, ``and2b``, ``or2``, ``nor3b``, ``nor4``, ``nor4b``, ``buf_16`` and spares of both reset kinds, and every island holds ``diode_2`` cells for antenna repair and delay cells for hold.
 
@@ -310,19 +311,19 @@ ECO revision
 
 The ECO revision rejects hits whose integral exceeds 64 times the 6-bit ceiling in ``THRESH[29:24]``. Such a hit joins no cluster, live or on replay, but is still chained, fitted and replayed. The field resets to 63 and reads back, and ``ID`` reads 0x47545202. A host that writes 63 to the field, as it must for the base revision, keeps the ECO revision at its widest ceiling. On the sustained workload of the testbench this changes no record, because none of the 41 hits above 4,032 counts lies in the window of an end point.
 
-From release 1.1 the ECO is a metal-only change of the routed base layout. It reconnects 111 spare cells and routes 199 nets again, and no cell of the base is added, removed, resized or moved, fill and decap included. Macros, pins, outline, clock tree, scan chains and every front-end layer are those of the base. You order new masks only for the layers below, which the per-layer comparison of the two GDS files gives (``make eco-masks``, ``build/eco/pnr/masks.txt``).
+From release 1.1 the ECO is a metal-only change of the routed base layout. On run 15's base it reconnects 109 spare cells and routes 185 nets again, and no cell of the base is added, removed, resized or moved, fill and decap included. Macros, pins, outline, clock tree, scan chains and every front-end layer are those of the base. You order new masks only for the layers below, which the per-layer comparison of the two GDS files gives (``make eco-masks``, ``build/eco/pnr/masks.txt``).
 
 =================== ========= ============================
 Mask                GDS layer Changed area (XOR)
 =================== ========= ============================
-``mcon``            67/44     9.2 um2
-``met1``            68/20     1,651.9 um2
-``via``             68/44     24.0 um2
-``met2``            69/20     1,173.5 um2
-``via2``            69/44     23.6 um2
-``met3``            70/20     3,279.6 um2
-``via3``            70/44     13.6 um2
-``met4``            71/20     1,520.0 um2
+``mcon``            67/44     13.7 um2
+``met1``            68/20     1,867.6 um2
+``via``             68/44     41.3 um2
+``met2``            69/20     1,564.1 um2
+``via2``            69/44     39.4 um2
+``met3``            70/20     3,219.6 um2
+``via3``            70/44     24.9 um2
+``met4``            71/20     1,278.5 um2
 =================== ========= ============================
 
 ``via4``, ``met5``, the pin and label layers and all 34 front-end layers, ``li1`` and ``licon1`` among them, are identical in both files. Sign-off's frozen check finds the base layers, pins, pin order, outline and clock tree unchanged.
@@ -332,8 +333,8 @@ Function of the patch                           Spares
 =============================================== =============================================================
 Ceiling registers                               6 ``sdfstp_1`` of ``m``, on ``clk_core`` leaves, set by the core reset
 Load enables of the ceiling registers           6 ``mux2_1`` of ``m``
-Read-back of the ceiling                        6 ``buf_4`` of ``m``, then one ``buf_4`` a net at each stop
-Write data and load enable to ``m``             taps at ``s0`` and ``e``, then ``buf_4`` and ``buf_8`` at the five stops
+Read-back of the ceiling                        6 ``buf_4`` of ``m``, then spare buffers of ``s3``, ``s2`` and ``g5_5``
+Write data and load enable to ``m``             taps at ``s0`` and ``e``, then ``buf_4`` and ``buf_8`` at the four stops
 Taps of the matcher's input register            9 ``buf_4`` of ``m``
 Ceiling term and broadcast root                 ``and2b``, ``xnor2``, ``a21o``, ``and2``, ``nor4b_2`` and ``buf_8`` of ``m``
 Address decode, ID byte, THRESH read data       ``buf_4`` taps, ``nor4b``, ``nor3b``, ``nor4``, ``and2b``, ``or2``, ``a21o`` of ``r``
@@ -350,17 +351,17 @@ The SRAM macros have only a typical timing view, which sign-off derates by 10%, 
 Macro                           Worst input pin (base) Input slack,       Read slack,        Clock-to-output may grow by,
                                                        base / ECO         base / ECO         base / ECO
 =============================== ====================== ================== ================== ==============================
-``u_chainer.u_head0.u_macro``   ``csb0``               1.049 / 1.042 ns   4.199 / 4.186 ns   3.817 / 3.806 ns
-``u_chainer.u_head1.u_macro``   ``addr1[0]``           1.375 / 1.362 ns   4.277 / 4.278 ns   3.888 / 3.889 ns
-``u_chainer.u_charge0.u_macro`` ``csb0``               5.432 / 5.404 ns   2.768 / 2.768 ns   2.516 / 2.516 ns
-``u_chainer.u_charge1.u_macro`` ``csb0``               6.195 / 6.167 ns   3.631 / 3.628 ns   3.301 / 3.298 ns
-``u_delay.u_line0.u_macro``     ``din0[9]``            2.798 / 2.792 ns   2.766 / 2.766 ns   2.514 / 2.514 ns
-``u_delay.u_line1.u_macro``     ``din0[11]``           1.737 / 1.729 ns   2.882 / 2.883 ns   2.620 / 2.621 ns
-``u_delay.u_line2.u_macro``     ``din0[1]``            3.391 / 3.386 ns   3.469 / 3.473 ns   3.154 / 3.157 ns
-``u_delay.u_line3.u_macro``     ``din0[11]``           3.262 / 3.254 ns   3.433 / 3.434 ns   3.121 / 3.122 ns
+``u_chainer.u_head0.u_macro``   ``addr0[0]``           1.083 / 1.078 ns   3.330 / 3.338 ns   3.027 / 3.034 ns
+``u_chainer.u_head1.u_macro``   ``csb0``               0.960 / 0.950 ns   2.781 / 2.787 ns   2.528 / 2.533 ns
+``u_chainer.u_charge0.u_macro`` ``csb0``               6.436 / 6.416 ns   2.659 / 2.661 ns   2.417 / 2.419 ns
+``u_chainer.u_charge1.u_macro`` ``csb0``               6.554 / 6.534 ns   3.707 / 3.709 ns   3.370 / 3.371 ns
+``u_delay.u_line0.u_macro``     ``din0[11]``           1.825 / 1.802 ns   2.490 / 2.490 ns   2.263 / 2.263 ns
+``u_delay.u_line1.u_macro``     ``din0[0]``            1.040 / 1.021 ns   2.678 / 2.677 ns   2.434 / 2.434 ns
+``u_delay.u_line2.u_macro``     ``din0[11]``           2.693 / 2.670 ns   3.347 / 3.347 ns   3.043 / 3.043 ns
+``u_delay.u_line3.u_macro``     ``din0[0]``            2.080 / 2.061 ns   3.172 / 3.172 ns   2.884 / 2.884 ns
 =============================== ====================== ================== ================== ==============================
 
-The head RAMs' inputs, which come from ``u_ingress.iss_channel``, have the least input margin (1.049 ns at ``u_chainer.u_head0.u_macro``'s ``csb0``, against 1.83 ns in release 1.1), and the ECO revision changes each margin by at most 0.03 ns. The smallest margin on read data is 2.514 ns of clock-to-output on ``u_delay.u_line0.u_macro``. Neither figure includes a derate of the macros' setup times, which the constraints do not derate.
+The head RAMs' inputs have the least input margin (0.960 ns at ``u_chainer.u_head1.u_macro``'s ``csb0``, and 1.040 ns at the delay line's ``u_delay.u_line1.u_macro``), and the ECO revision changes each margin by at most 0.03 ns. The smallest margin on read data is 2.263 ns of clock-to-output on ``u_delay.u_line0.u_macro``. Neither figure includes a derate of the macros' setup times, which the constraints do not derate. The figures are run 15's.
 
 Compact derivative
 ------------------
@@ -398,22 +399,22 @@ The north pins lie at y = 1,688.12 um and the west pins at x = 1.00 um. ``clk_cf
 
 The supply pins are the product's met5 straps, 3.2 um wide with ``VDD`` and ``VSS`` alternating every 28 um, cut to the derivative's width: 30 ``VDD`` straps at y = 24.88 + 56 k um and 30 ``VSS`` straps at y = 52.88 + 56 k um, each reaching the west and east die edges. As for the product, you must connect the chip's met5 straps to both ends of every strap, at x = 1.0 and 2,520.26 um, which is where sign-off feeds the supplies.
 
-The derivative's figures from sign-off (run 12), with the same power window and SRAM allowance as the product's:
+The derivative's figures of run 15, with the same power window and SRAM allowance as the product's. The power and drop come from sign-off's analysis in a copy whose locked workload trace was renewed from the repaired RTL, since this checkout's trace check fails (see the README), and cover the base revision only:
 
 ================================ =============== ===============
-Figure (sign-off, run 12)        Base            ECO
+Figure (run 15)                  Base            ECO
 ================================ =============== ===============
-Power, sustained workload        124.52 mW       124.57 mW
-of which flops                   7.57 mW         7.57 mW
-of which clock tree              9.17 mW         9.19 mW
-of which logic                   9.64 mW         9.67 mW
-Standard cells                   26.38 mW        26.43 mW
-Worst static drop, ``VDD``       0.39% (7.00 mV) 0.39% (7.00 mV)
-Worst static drop, ``VSS``       0.40% (7.25 mV) 0.40% (7.25 mV)
-Port-register skew               0.118 ns        0.141 ns
+Power, sustained workload        126.92 mW       not measured
+of which flops                   7.94 mW
+of which clock tree              10.64 mW
+of which logic                   10.20 mW
+Standard cells                   28.78 mW
+Worst static drop, ``VDD``       0.39% (7.07 mV)
+Worst static drop, ``VSS``       0.41% (7.31 mV)
+Port-register skew (sign-off)    0.331 ns        0.346 ns
 ================================ =============== ===============
 
-The worst drop lies at ``u_chainer.u_head1.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``. The tree of ``clk_core`` holds 1,011 buffers and the same 166 clock gates in 9 to 11 levels, with 3.727 to 4.200 ns of insertion delay at ss_100C_1v60 and 0.473 ns of skew among its 8,230 sinks. The layout tool's own analysis (``make FAMILY=compact flow-power``) reads 18.87 mW in the standard cells on the quiet test and 25.69 mW on the workload's window.
+The worst drop lies at ``u_chainer.u_head1.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``. The tree of ``clk_core`` holds 1,416 buffers and the same 182 clock gates in 10 to 13 levels, with 4.402 to 4.901 ns of insertion delay at ss_100C_1v60 and 0.498 ns of skew among its 8,828 sinks. The layout tool's own analysis (``make FAMILY=compact flow-power``) reads 21.07 mW in the standard cells on the quiet test and 28.07 mW over the workload's window at tt_025C_1v80. Each repeater stop of the derivative holds six more spare buffers than the product's, because all of its ECO's chains leave the matcher through the stop nearest it.
 
 ``make FAMILY=compact handoff`` writes the views of the derivative's base revision into ``build/compact/handoff`` and ``make FAMILY=compact eco-handoff`` those of its ECO revision into ``build/compact/eco/handoff``, with the same file names as the product's. The scan chain order is in ``build/compact/pnr/scan_chains.txt`` and ``build/compact/eco/pnr/scan_chains.txt``.
 

@@ -73,3 +73,15 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 14,released_levels,,,,,,,,,clean clone of e4c479e; make released-levels beside the speed grade's sign-off exit 0 in 19 min; the four released levels' layouts netlists constraints configurations design files and limits equal runs/released_levels.sha256 (20 files)
 14,release_fast,0.000,0.000,0.688,0.093,,0,571056,62260,make release FAMILIES=fast in the clean clone of e4c479e; base SIGNOFF PASS at the release bars with 30 passed and the record compared
 14,release_fast_eco,0.000,0.000,0.462,0.093,,0,571056,62260,make release FAMILIES=fast in the clean clone of e4c479e (exit 0 in 116.9 min peak 21.1 GB with the bars one after the other); ECO SIGNOFF PASS at the release bars with 31 passed and the record compared
+15,product_final,0.000,0.000,0.866,0.109,,,634783,70118,trial 15.1 (1a98386) first scrubber; flow estimate at ss; trial ECO +0.214 root 1.482
+15,fast_final,0.000,0.000,0.168,0.110,,,642273,71460,trial 15.1 (1a98386) first scrubber at 10.0 ns; flow estimate at ss
+15,compact_grt,,,,,8464,,,,trial 15.1 (1a98386) first scrubber; global route failed with 8464 congested gcell edges (GRT-0116); rejected
+15,product_final,0.000,0.000,0.388,0.113,,0,614747,66177,trial 15.2 (f1049e7) scrubber closes before it reads; register-port window 60.5%; rejected
+15,compact_final,0.000,0.000,0.555,0.104,,0,628046,68773,trial 15.2 (f1049e7); trial ECO found no chain of spares for read-back 4; rejected
+15,fast_final,0.000,0.000,0.624,0.124,,0,637338,71449,trial 15.2 (f1049e7); trial ECO -0.042 at the ceiling registers; rejected
+15,compact_final,0.000,0.000,0.385,0.105,,0,625051,68102,trial 15.3 (436290c) six more buffers in each repeater stop; trial ECO +0.358 root 1.367 126 spares 222 nets; chosen
+15,fast_final,0.000,0.000,0.286,0.096,,0,624705,70024,trial 15.4 (36662e9) THRESH enable driver strengthened; read-data window 64.3%; rejected
+15,product_final,0.000,0.000,0.723,0.106,,0,619922,67143,trial 15.5 (0debfce) port-window blockage and 265 um spare grid; trial ECO +0.410 root 1.356 109 spares 185 nets; chosen
+15,fast_final,0.000,0.000,0.628,0.096,,0,632400,70148,trial 15.5 (0debfce) read-data window blockage and 250 um spare grid; trial ECO -1.074 at the ceiling registers; rejected
+15,fast_final,0.000,0.000,0.854,0.122,,0,631474,70139,trial 15.6 (97ffed8) 3.4 ns enable margin through the THRESH enable net; trial ECO +0.854 root 1.654 99 spares 178 nets; base SIGNOFF OPEN; ECO sign-off failed slew 0.789 ns at the read-data split; rejected
+15,fast_final,0.000,0.000,0.531,0.108,,0,633454,70142,trial 15.7 (9921fd7) strengthened logic drivers kept dont_touch; trial ECO +0.522 root 1.931 100 spares 177 nets; chosen
