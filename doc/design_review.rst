@@ -292,3 +292,28 @@ The plan for the 100 MHz speed grade was checked against the requirements, the l
      - minor
      - The register and reset tests also run at two other ``+cfg_phase_ns`` values at 10.0 ns, on the RTL and on the final netlists of both revisions.
      - ``make phase-runs-rtl`` and ``phase-runs-netlist`` in the speed grade's own checks, with the fault case ``phase-runs-other-design``
+
+Repairs after release 1.4
+-------------------------
+
+Two defects of units that every level shares were found in the released RTL after release 1.4. The findings continue the numbering above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 48
+     - The scrubber ended one stale head every four slots, lowest channel and way first, and a segment can open in every slot. Behind bursts of one-hit segments on lower channels an end point's entry came about 1,370 slots after its last hit, after its Michel hits had left the replay ring, and the latency table's four slots for the pick and its eight ended segments ahead did not hold.
+     - serious
+     - The scrubber ends one head a slot, the heads of an earlier age step first and then the lowest position, closes each target at the slot start after its pick and reads it in that slot, and holds the ingress for one slot when the target's head RAM has no free port cycle. The latency table and the window rule give the resulting bound.
+     - The backlog case of ``make directed-rtl``, ``make chainer-hold``, ``make chainer-scrub`` and their fault cases; the run 15 record
+   * - 49
+     - The gate that loads the held read data, a register without reset that the host reads after a core reset, was enabled by ``request && !done_level && cfg_running``. A core reset that reached ``done_level`` first pulsed the enable, so the register could take a word while the register file was being cleared.
+     - serious
+     - The enable is ``request && waiting && cfg_running``, with ``waiting`` a flop that the core reset clears, so that a reset in any order can only close the gate.
+     - ``make read-reset`` and its fault case ``read-reset-open-gate``
