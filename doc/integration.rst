@@ -463,32 +463,32 @@ At 10.0 ns the replay ring of 1,024 slots reaches back 40.9 ticks of a 2 MHz TPC
 Figures
 ^^^^^^^
 
-The speed grade's figures from sign-off (run 14), with the power window of its workload at 10.0 ns (31,215 ns to 280,735 ns of the testbench's workload run, 24,952 cycles) and every SRAM at 9.6 mW:
+The speed grade's figures of run 15, with the power window of its workload at 10.0 ns (31,215 ns to 280,735 ns of the testbench's workload run, 24,952 cycles) and every SRAM at 9.6 mW. As for the product, the power and drop come from sign-off's analysis in a copy whose locked trace was renewed from the repaired RTL, and cover the base revision only:
 
 ================================ =============== ===============
-Figure (sign-off, run 14)        Base            ECO
+Figure (run 15)                  Base            ECO
 ================================ =============== ===============
-Setup, func, ss_100C_1v60        +0.688 ns       +0.462 ns
-Hold, func and shift             +0.093 ns (ff)  +0.093 ns (ff)
-Scan shift, ss_100C_1v60         +12.572 ns      +12.560 ns
-Port-register skew               0.131 ns        0.128 ns
-Power, sustained workload        149.65 mW       149.70 mW
-of which flops                   9.11 mW         9.11 mW
-of which clock tree              11.46 mW        11.48 mW
-of which logic                   11.34 mW        11.37 mW
-Standard cells                   31.91 mW        31.96 mW
-Worst static drop, ``VDD``       0.52% (9.41 mV) 0.52% (9.41 mV)
-Worst static drop, ``VSS``       0.54% (9.66 mV) 0.54% (9.66 mV)
+Setup, func, ss_100C_1v60        +0.530 ns       +0.526 ns       
+Hold, func and shift             +0.097 ns (ff)  +0.097 ns (ff)  
+Scan shift, ss_100C_1v60         +12.689 ns      +12.679 ns      
+Port-register skew (sign-off)    0.357 ns        0.360 ns        
+Power, sustained workload        151.67 mW       not measured
+of which flops                   9.64 mW
+of which clock tree              12.18 mW
+of which logic                   12.11 mW
+Standard cells                   33.93 mW
+Worst static drop, ``VDD``       0.52% (9.41 mV)
+Worst static drop, ``VSS``       0.54% (9.71 mV)
 ================================ =============== ===============
 
-The standard cells are held to 38.4 mW on the sustained workload, the product's energy per hit at 20% more hits a second. The worst drop lies at ``u_delay.u_line0.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``, as in the product. The layout tool's own analysis of the base (``make FAMILY=fast flow-power``) reads 23.41 mW in the standard cells on the quiet test and 30.94 mW on the workload's window. Every figure that touches an SRAM rests on the typical-only views and is an estimate.
+The standard cells are held to 38.4 mW on the sustained workload, the product's energy per hit at 20% more hits a second. The worst drop lies at ``u_delay.u_line0.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``, as in the product. The layout tool's own analysis of the base (``make FAMILY=fast flow-power``) reads 24.85 mW in the standard cells on the quiet test and 32.86 mW on the workload's window. Every figure that touches an SRAM rests on the typical-only views and is an estimate.
 
-The tree of ``clk_core`` holds 1,034 buffers and the same 166 clock gates in 9 to 12 levels, with 3.944 to 4.338 ns of insertion delay at ss_100C_1v60 and 0.394 ns of skew among its 8,228 sinks (the product's: 1,006 buffers in 9 to 11 levels, 3.925 to 4.417 ns and 0.492 ns). Its worst slew is 0.234 ns at a sink and 0.487 ns at any pin of the tree. The ECO revision keeps every cell of it, and its insertion delays differ from the base by at most 11 ps (``make FAMILY=fast reports eco-reports``, run 14).
+The tree of ``clk_core`` holds 1,306 buffers and the same 182 clock gates in 9 to 12 levels, with 3.943 to 4.523 ns of insertion delay at ss_100C_1v60 and 0.580 ns of skew among its 8,837 sinks (the product's: 1,232 buffers in 12 to 15 levels, 5.125 to 5.651 ns and 0.526 ns). Its worst slew is 0.281 ns at a sink and 0.419 ns at any pin of the tree. The ECO revision keeps every cell of it, and its insertion delays differ from the base by at most 12 ps (``make FAMILY=fast reports eco-reports``, run 15).
 
 Views
 ^^^^^
 
-``make FAMILY=fast handoff`` writes the views of the speed grade's base revision into ``build/fast/handoff`` and ``make FAMILY=fast eco-handoff`` those of its ECO revision into ``build/fast/eco/handoff``, with the same file names as the product's, each timing model and SPEF in a session of its own. The timing models carry the speed grade's constraints at 10.0 ns. The scan chain order is in ``build/fast/pnr/scan_chains.txt`` and ``build/fast/eco/pnr/scan_chains.txt``. In run 14 both sets were written in the clean clone after the release bars.
+``make FAMILY=fast handoff`` writes the views of the speed grade's base revision into ``build/fast/handoff`` and ``make FAMILY=fast eco-handoff`` those of its ECO revision into ``build/fast/eco/handoff``, with the same file names as the product's, each timing model and SPEF in a session of its own. The timing models carry the speed grade's constraints at 10.0 ns. The scan chain order is in ``build/fast/pnr/scan_chains.txt`` and ``build/fast/eco/pnr/scan_chains.txt``.
 
 
 Estimates and open items

@@ -661,9 +661,9 @@ The extent compares are exact. With the offset within 256 ticks it lies in [-256
 Synthesis and layout
 ^^^^^^^^^^^^^^^^^^^^
 
-Synthesis reads the speed grade's constraints and builds ``clk_core`` against 2.0 ns more setup uncertainty, as room for the wires that it does not see, so that the sums and compares are mapped for speed: the worst Bragg sum now ends in a carry network of about 2.1 ns behind its compressor, where the product's rippled through seven full adders. The speed grade has 47,565 synthesized cells against the product's 43,911. Its layout keeps the product's floorplan and differs in these settings: the flow holds ``scan_en`` at 0 in func as sign-off does and frees it only for the repair of slew and hold, setup repair keeps 0.15 ns in hand, the registers that the ECO script taps and the drivers of the read-data pins that it splits get a drive of 4 before placement, the spare grid has a pitch of 280 um, and a partial blockage holds the register port's 100 um window to 45% up to legalization. The clock tree is built as the product's; building the matcher entries' gates as leaves gained 0.7 ns on the root path but left those gates driving their registers alone, with 1.7 ns of slew. Run 13 records each trial and the path classes at every stage.
+Synthesis reads the speed grade's constraints and builds ``clk_core`` against 2.0 ns more setup uncertainty, as room for the wires that it does not see, so that the sums and compares are mapped for speed: the worst Bragg sum now ends in a carry network of about 2.1 ns behind its compressor, where the product's rippled through seven full adders. The speed grade has 52,684 synthesized cells against the product's 48,231. Its layout keeps the product's floorplan and differs in these settings: the flow holds ``scan_en`` at 0 in func as sign-off does and frees it only for the repair of slew and hold, setup repair keeps 0.15 ns in hand, the registers that the ECO script taps, the drivers of the read-data pins that it splits and the driver of the THRESH gate's enable get a drive of 4 before placement, the logic drivers among them kept by a dont_touch mark, the tree and global-route stages keep 3.4 ns of slack through that enable net, the spare grid has a pitch of 250 um, and partial blockages hold the register port's and the read-data registers' 100 um windows to 45% up to legalization. The clock tree is built as the product's; building the matcher entries' gates as leaves gained 0.7 ns on the root path but left those gates driving their registers alone, with 1.7 ns of slew. Run 13 records each trial and the path classes at every stage.
 
-At 10.0 ns the base keeps +0.69 ns of setup and 4.89 ns through the broadcast root, and the ECO +0.46 ns and 1.79 ns (run 14). The standard cells draw 31.9 mW on the sustained workload, within the 38.4 mW of the product's energy per hit.
+At 10.0 ns the base keeps +0.53 ns of setup and 4.65 ns through the broadcast root, and the ECO +0.53 ns and 1.93 ns (run 15). The standard cells draw 33.9 mW on the sustained workload, within the 38.4 mW of the product's energy per hit.
 
 Protocol models
 ---------------

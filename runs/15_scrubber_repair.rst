@@ -1,5 +1,5 @@
 Run 15: the scrubber and held read data repairs, every level laid out again
-==========================================================================
+===========================================================================
 
 Two defects of RTL units that every level shares were repaired, and the six levels (the product, the compact derivative and the speed grade, each base with its ECO made again on it) were laid out again from the repaired RTL and signed off. The layouts, sign-off and own checks below ran in one checkout on this machine (15 cores, 47 GB), with the build folder empty at the start of the work.
 
@@ -20,22 +20,32 @@ The gate that loads ``held_rdata``, a register without reset that the host reads
 Tests
 -----
 
-=========================== ======================================================================== =================== ==============
-Test                        What it checks                                                           RTL of 32f8517      Repaired RTL
-=========================== ======================================================================== =================== ==============
-``make directed-rtl``,      The backlog stimulus (four bursts of one-hit segments on the lower      fails: record of    passes
-backlog run                 channels, a stopping track on channel 250, Michel hits at e - 24 and    channel 250 with 0
-                            e + 2), solved by the model; the record must hold 2 cluster hits,       cluster hits
-                            charge 3, extents 6 and 26
-``make read-reset``         A core reset 110 to 170 ns after a read's access, reaching done_level,  fails: 3 of 12 runs passes, 15 runs
-                            either synchronizer or ``waiting`` first by 3 ns across a clock edge;   (done_level first)
-                            the host must receive the access cycle's value
-``make chainer-hold``       The chainer alone, whose way-0 head RAM a dense block of in-place joins  not run             passes: 36 held
-                            starves while 60 one-hit segments go stale; every segment must end                           slots, 71 of 71
-                            once, and each closed head must be read by the next slot's first cycle                      segments
-=========================== ======================================================================== =================== ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
 
-Each test has a fault case that CI runs and that must fail: the directed runs on sign-off's four surviving mutants of the first release, ``read-reset-open-gate`` with the gate forced open across the reset (15 of 15 runs fail), and ``chainer-hold-never`` on a copy whose scrubber never holds (35 of 71 segments never ended). The reference model now ends one head a slot in the same order, and the directed cases' upper bounds moved by one to seven cycles. No locked case raises ``hold_request``, so the hold path rests on the chainer test alone.
+   * - Test
+     - What it checks
+     - RTL of 32f8517
+     - Repaired RTL
+   * - ``make directed-rtl``, backlog run
+     - The backlog stimulus (four bursts of one-hit segments on the lower channels, a stopping track on channel 250, Michel hits at e - 24 and e + 2), solved by the model; the record must hold 2 cluster hits, charge 3, extents 6 and 26
+     - fails: the record of channel 250 has no cluster hit
+     - passes
+   * - ``make read-reset``
+     - A core reset 110 to 170 ns after a read's access, reaching ``done_level``, either synchronizer or ``waiting`` first by 3 ns across a clock edge; the host must receive the access cycle's value
+     - fails: 3 of 12 runs (``done_level`` first)
+     - passes, 15 runs
+   * - ``make chainer-hold``
+     - The chainer alone, whose way-0 head RAM a dense block of in-place joins starves while 60 one-hit segments go stale; every segment must end once, and each closed head must be read by the next slot's first cycle
+     - not run
+     - passes: 36 held slots, 71 of 71 segments
+   * - ``make chainer-scrub``
+     - The chainer alone under flush, with a backlog of two age steps, with c+1 reads absent, and with a two-step jump of the live tick; order, single ends and exact ageing are checked
+     - not run
+     - passes
+
+Each test has a fault case that CI runs and that must fail: the directed runs on sign-off's four surviving mutants of the first release, ``read-reset-open-gate`` with the gate forced open across the reset (15 of 15 runs fail), ``chainer-hold-never`` on a copy whose scrubber never holds (35 of 71 segments never ended), and the four ``chainer-scrub-*`` copies with sign-off's surviving mutants of the repaired scrubber and the early map. The reference model now ends one head a slot in the same order, and the directed cases' upper bounds moved by one to seven cycles. No locked case raises ``hold_request``, so the hold path rests on the chainer tests alone.
 
 The first release's workload trace
 ----------------------------------
@@ -139,6 +149,46 @@ Every trial below ran the flow from synthesis in this checkout; the figures are 
      - the tree and global-route stages keep 3.4 ns of slack through the THRESH enable net (the enable margin read +0.70 ns after the tree's repair and +1.20 ns after global route's, against its 6.6 ns limit)
      - +0.854, 4.56
      - +0.854, root 1.65, 99 spares, 178 nets
+     - base SIGNOFF OPEN (only the trace items); the ECO's sign-off failed slew at the read-data split (0.789 ns at ``spare_r_004_and2b_1/B``, against 0.75 ns), where placement had sized the strengthened driver down to ``a211o_1``, and it also failed the items that read the ECO's patched sources and synthesis, which the run had started before building; rejected
+   * - 15.7, speed grade (9921fd7)
+     - the strengthened logic drivers marked dont_touch
+     - +0.531, 4.65
+     - +0.522, root 1.93, 100 spares, 177 nets; the flow read 0.69 ns of slew at the D pin of ``u_regs.held_rdata[1]``, under sign-off's 0.75 ns
      - chosen
 
-The chosen layouts are those of 15.3 (derivative), 15.5 (product) and 15.6 (speed grade). Each family's spare report passed, with the density windows below 60%: the product's matcher input, register port and read-data windows at 28.5%, 41.2% and 35.4%, the derivative's at 41.8%, 47.8% and 41.5%, and the speed grade's at 33.4%, 56.3% and 58.3%.
+The chosen layouts are those of 15.3 (derivative), 15.5 (product) and 15.7 (speed grade). Each family's spare report passed, with the density windows below 60%: the product's matcher input, register port and read-data windows at 28.5%, 41.2% and 35.4%, the derivative's at 41.8%, 47.8% and 41.5%, and the speed grade's at 40.1%, 55.4% and 55.3%.
+
+Sign-off
+--------
+
+Each level was signed off with ``--record`` in this checkout, base and ECO side by side, on the chosen layouts. The verdicts:
+
+.. code-block:: text
+
+   SIGNOFF OPEN godwit_trg: 22 passed; open: bench, coverage, mutants, gatesim, power, ir, goals
+   SIGNOFF OPEN godwit_trg_eco: 23 passed; open: bench, coverage, mutants, gatesim, power, ir, goals
+   SIGNOFF FAIL godwit_trg_compact: 22 passed; failed: goals; open: bench, coverage, mutants, gatesim, power, ir
+   SIGNOFF OPEN godwit_trg_compact_eco: 23 passed; open: bench, coverage, mutants, gatesim, power, ir, goals
+   SIGNOFF OPEN godwit_trg_fast: 22 passed; open: bench, coverage, mutants, gatesim, power, ir, goals
+   SIGNOFF OPEN godwit_trg_fast_eco: 23 passed; open: bench, coverage, mutants, gatesim, power, ir, goals
+
+Every check that does not run the workload passed on every level: function and size checks that need no workload run, equivalence and the RTL check, structure, crossings, frozen base layers (ECO), placement, macros, grid, routing, antenna, DRC, LVS, corners, parasitics, slack, clocks, electrical, SDC, constrained paths and exceptions. The open items are the rows of ``tb/pending``, all of which follow from the first release's locked workload trace. The derivative's base run read the open list before the rows of the three goals that read the workload's figures were added, so its verdict is SIGNOFF FAIL on those goals, with its other failing items open; its run was not repeated.
+
+The project's own checks passed on every level but the two trace comparisons, which fail on the locked trace for the same reason: scan shift through every chain, the four-state runs of the RTL and the final netlist, the port-register skew, the utilization, the speed grade's register and reset runs at two more ``clk_cfg`` phases and its RTL against the product's, the layout tool's power analysis, the spare report, the ECO record and mask comparison (every front-end layer identical), the equivalence checker's proofs of every final netlist against its RTL, and the spare-diode test with its fault case.
+
+Figures outside this checkout's sign-off
+----------------------------------------
+
+Sign-off's coverage, mutant, power and drop analyses need the workload's run with its trace check to pass. They ran in a scratch clone of the repaired RTL whose ``tests/cases/workload_trace.hex`` was written anew by ``tests/cases/make_trace.sh``, with its build folders pointing at this checkout's layouts, which the reports name by checksum:
+
+.. code-block:: text
+
+   coverage      lines 100 % (865 of 865), branches 99.525 % (419 of 421)
+   mutants       all 90 % (27 of 30 caught), control 80 % (16 of 20 caught)
+   survivors     2 (home map reset), 8 (scrubber close), 24 (early map clear),
+                 97 (c+1 read), 101 (home take), 103 (scrubber go), 115 (age_by_two hold path)
+   power         product base 126.13 mW (standard cells 27.98 mW), drop 0.44 % / 0.45 %
+                 derivative base 126.92 mW (28.78 mW), drop 0.39 % / 0.41 %
+                 speed grade base 151.67 mW (33.93 mW), drop 0.52 % / 0.54 %
+
+Survivors 8, 24, 97 and 103 are caught by ``make chainer-scrub`` and ``make chainer-hold`` on copies of the RTL, 2 and 101 by the directed runs (the first release's survivors 3 and 101), and 115 is the hold path of ``age_by_two``, which ``make formal`` proves equivalent. These figures are not sign-off's of this checkout, and the ECO revisions' power and drop were not measured.
