@@ -133,11 +133,8 @@ phase-runs-other-design: $(ECO_PATCHED)
 .PHONY: phase-runs phase-runs-rtl phase-runs-netlist phase-runs-other-design
 
 # Power window of the workload in every sign-off configuration, from the
-# RTL run with the window monitor as a second top. The run leaves out the
-# trace comparison, which the first release's locked trace fails since the
-# scrubber's repair moved every record; the window is the span of the
-# accepted hits, which the repair does not move.
-POWER_WORKLOAD = --top godwit_trg_tb $(CHECK_TB) +test=workload +period_ns=$(CHECK_PERIOD) \
+# RTL run with the window monitor as a second top
+POWER_WORKLOAD = --top godwit_trg_tb $(CHECK_TB) +test=workload +trace_check +period_ns=$(CHECK_PERIOD) \
     --top power_window_monitor tests/power/power_window_monitor.sv
 POWER_CONFIGS = $(addprefix --config signoff/,$(if $(filter fast,$(FAMILY)),godwit_trg_fast.toml godwit_trg_fast_eco.toml,\
     godwit_trg.toml godwit_trg_eco.toml godwit_trg_compact.toml godwit_trg_compact_eco.toml))
