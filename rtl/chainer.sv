@@ -177,6 +177,7 @@ module chainer (
     logic [1:0] lower_read;
     logic [1:0] center_read;
     logic [1:0] upper_read_ok;
+    logic [1:0] upper_if_closed;
     logic [5:0] stage_a_open;
 
     assign lower_channel = iss_channel - 8'd1;
@@ -220,6 +221,12 @@ module chainer (
 
         // The c+1 read in the second cycle skips the word written then
         assign upper_read_ok[way] = iss_hit & has_upper & upper_open[way] & ~upper_written & ~upper_moved & ~upper_closed;
+
+        // The same read as the scrubber sees it when it asks whether its
+        // target, if closed now, finds a port: the close itself waits for
+        // that answer
+        assign upper_if_closed[way] = iss_hit & has_upper & upper_open[way] & ~upper_written & ~upper_moved
+                                    & (close_position != upper_position);
 
         // Open state after this slot start's map update
         assign stage_a_open[CENTER0 + way] = (center_open[way] | center_written) & ~center_moved & ~(close & (close_position == center_position));
@@ -708,6 +715,30 @@ module chainer (
         end
     end
 
+    // Heads of eight or more hits, bit 17 of each open head's word, which the
+    // scrubber takes first when its target waits for a port. The bit is
+    // written with the word whenever a head opens or takes a hit, so the map
+    // needs no reset either.
+    logic [511:0] head_full;
+
+    for (genvar word = 0; word < 16; word++) begin : g_full_word
+        logic word_clk;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (dest_high[word] || in_reset),
+            .test_enable (scan_en),
+            .gated_clk   (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            for (int index = 0; index < 32; index++) begin
+                if (dest_high[word] & dest_low[index])
+                    head_full[word * 32 + index] <= update_head[17];
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             segments_open <= 1'b0;
@@ -741,11 +772,12 @@ module chainer (
         .slot_start    (slot_start),
         .head_stale    (head_stale),
         .head_early    (head_early),
+        .head_full     (head_full),
         .queue_spare   (queue_spare),
         .lower_read    (lower_read),
         .center_read   (center_read),
         .upper_read    (upper_read),
-        .upper_next    (upper_read_ok),
+        .upper_next    (upper_if_closed),
         .head_write    (head_write),
         .write_channel (update_channel),
         .port0_data    (port0_data),

@@ -6,6 +6,7 @@ module chainer_scrubber (
     input  logic            slot_start,
     input  logic [511:0]    head_stale,
     input  logic [511:0]    head_early,
+    input  logic [511:0]    head_full,
     input  logic            queue_spare,
     input  logic [1:0]      lower_read,
     input  logic [1:0]      center_read,
@@ -32,8 +33,10 @@ module chainer_scrubber (
     output logic            hold_request
 );
 
-    // A target is taken at the end of a slot, closed at the start of the next
-    // and read in that slot, or in the first cycle of a held slot after it.
+    // A target is taken at the end of a slot. At each slot start after that
+    // it is closed if a port of its RAM is free in the slot, or else if no
+    // slot has been held in the last 16, and it is then read in that slot, or
+    // in the first cycle of the held slot after it. Until then it waits, open.
     // Its RAM word stays until a head opens there, which is written two slots
     // after the close at the earliest.
     logic t_valid;
@@ -41,22 +44,41 @@ module chainer_scrubber (
     logic t_closed;
     logic t_go;
     logic t_done;
+    logic t_recent;
+    logic t_full;
 
-    // Take a new target once the last one is read
-    logic pick_valid;
+    // Take a new target once the last one is read. A target that waits gives
+    // way once to the lowest stale head of eight or more hits (the full pick),
+    // so that an end point waits for no head of fewer hits behind a held slot.
+    // A target taken from the full pick is marked and gives way no more.
+    // While a full pick exists, only a marked target or the full pick itself
+    // may take a held slot.
+    // The picks show the map of two cycles before, which still holds a target
+    // that this slot start closed or dropped, so that one is not taken again.
+    logic       pick_valid;
     logic [8:0] pick;
-    logic taking;
+    logic       full_valid;
+    logic [8:0] full_pick;
+    logic       waiting;
+    logic       taking;
+    logic       preempting;
+    logic       taking_any;
+    logic [8:0] taking_position;
 
-    assign taking = ~slot_start & pick_valid & queue_spare & (~t_valid | t_go);
+    assign waiting = t_valid & ~t_closed;
+    assign taking = ~slot_start & pick_valid & queue_spare & (~t_valid | t_go) & ~(t_recent & (pick == target));
+    assign preempting = ~slot_start & full_valid & queue_spare & waiting & ~t_full & (full_pick != target);
+    assign taking_any = taking | preempting;
+    assign taking_position = preempting ? full_pick : pick;
 
-    // Keep the pick that is being taken out of the next pick, since the map
+    // Keep the pick that is being taken out of the next picks, since the map
     // shows it until its close
     logic [15:0]  group_k;
     logic [31:0]  index_k;
     logic [511:0] taken;
 
-    assign group_k = taking ? (16'd1 << pick[8:5]) : 16'd0;
-    assign index_k = 32'd1 << pick[4:0];
+    assign group_k = taking_any ? (16'd1 << taking_position[8:5]) : 16'd0;
+    assign index_k = 32'd1 << taking_position[4:0];
 
     always_comb begin
         for (int index = 0; index < 512; index++)
@@ -65,24 +87,32 @@ module chainer_scrubber (
 
     // Find the lowest stale head in two stages, taking first the heads that were
     // already stale at the last age step (early), so that heads are ended in the
-    // order in which they became stale
+    // order in which they became stale, and beside it the lowest stale full head
     logic [511:0]        request_any;
     logic [511:0]        request_early;
+    logic [511:0]        request_full;
     logic [15:0]         found_any;
     logic [15:0][4:0]    index_any;
     logic [15:0]         found_early;
     logic [15:0][4:0]    index_early;
+    logic [15:0]         found_full;
+    logic [15:0][4:0]    index_full;
     logic [15:0]         found_any_q;
     logic [15:0][4:0]    index_any_q;
     logic [15:0]         found_early_q;
     logic [15:0][4:0]    index_early_q;
+    logic [15:0]         found_full_q;
+    logic [15:0][4:0]    index_full_q;
     logic                any_early;
     logic [3:0]          group_early;
     logic                any_group;
     logic [3:0]          group_any;
+    logic                any_full;
+    logic [3:0]          group_full;
 
     assign request_any = head_stale & ~taken;
     assign request_early = request_any & head_early;
+    assign request_full = request_any & head_full;
 
     for (genvar group = 0; group < 16; group++) begin : g_group
         priority_encoder #(.BITS(5)) u_any (
@@ -95,6 +125,12 @@ module chainer_scrubber (
             .request (request_early[32*group +: 32]),
             .found   (found_early[group]),
             .index   (index_early[group])
+        );
+
+        priority_encoder #(.BITS(5)) u_full (
+            .request (request_full[32*group +: 32]),
+            .found   (found_full[group]),
+            .index   (index_full[group])
         );
     end
 
@@ -110,36 +146,62 @@ module chainer_scrubber (
         .index   (group_any)
     );
 
+    priority_encoder #(.BITS(4)) u_groups_full (
+        .request (found_full_q),
+        .found   (any_full),
+        .index   (group_full)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             found_any_q <= 16'd0;
             found_early_q <= 16'd0;
+            found_full_q <= 16'd0;
             pick_valid <= 1'b0;
+            full_valid <= 1'b0;
         end else begin
             found_any_q <= found_any;
             found_early_q <= found_early;
+            found_full_q <= found_full;
             pick_valid <= any_group;
+            full_valid <= any_full;
         end
     end
 
     always_ff @(posedge clk) begin
         index_any_q <= index_any;
         index_early_q <= index_early;
+        index_full_q <= index_full;
         pick <= any_early ? {group_early, index_early_q[group_early]} : {group_any, index_any_q[group_any]};
+        full_pick <= {group_full, index_full_q[group_full]};
     end
 
     // The pick was stale and open when its map was read, two cycles before it is taken. Any
-    // update that reaches it from then on, in flight then or applied at its close, cancels the
-    // close, so that neither a fresh head nor a word that the read would miss is ended.
+    // update that reaches it from then on, in flight then or applied at a slot start before
+    // its close, drops the target, so that neither a fresh head nor a word that the read would
+    // miss is ended.
     logic touch;
     logic pick_touched;
     logic closing;
+    logic dropping;
+    logic slot_free;
+    logic hold_allowed;
+    logic may_hold;
 
     assign touch = (update_act & (update_dest == target)) | (update_moved & (update_source == target));
-    assign pick_touched = (update_act & (update_dest == pick)) | (update_moved & (update_source == pick))
-                        | (previous_act & (previous_dest == pick)) | (previous_moved & (previous_source == pick));
-    assign closing = slot_start & t_valid & ~t_closed & ~t_dirty & ~touch;
+    assign pick_touched = (update_act & (update_dest == taking_position)) | (update_moved & (update_source == taking_position))
+                        | (previous_act & (previous_dest == taking_position)) | (previous_moved & (previous_source == taking_position));
+    assign may_hold = hold_allowed & (t_full | ~full_valid | (full_pick == target));
+    assign closing = slot_start & waiting & ~t_dirty & ~touch & (slot_free | may_hold);
+    assign dropping = slot_start & waiting & (t_dirty | touch);
     assign close = closing;
+
+    // Slots since the last held slot, counted to 16. A hold is asked for at a
+    // slot start only when the count is 16, so that at most one slot in 17
+    // is held.
+    logic [4:0] since_hold;
+
+    assign hold_allowed = since_hold[4];
 
     // Free port cycles of the target's RAM. In the first cycle the slot's hit
     // has already decided its reads of c-1 and c, and its read of c+1 and the
@@ -149,7 +211,6 @@ module chainer_scrubber (
     logic       grant0;
     logic       grant1;
     logic       late_free;
-    logic       slot_free;
 
     assign target_way = target[0];
     assign target_channel = target[8:1];
@@ -187,22 +248,32 @@ module chainer_scrubber (
             t_closed <= 1'b0;
             t_go <= 1'b0;
             t_done <= 1'b0;
+            t_recent <= 1'b0;
+            t_full <= 1'b0;
+            since_hold <= 5'd16;
             hold_request <= 1'b0;
         end else begin
-            // A target that no port of its slot can read holds the next slot,
-            // which carries no hit, so that it is read in its first cycle
+            // A target closed in a slot in which no port of its RAM is free
+            // holds the next slot, which carries no hit, so that it is read in
+            // its first cycle
             hold_request <= closing & ~slot_free;
+            t_recent <= closing | dropping;
             if (read_port0 | read_port1)
                 t_done <= 1'b1;
             if (slot_start) begin
+                if (closing & ~slot_free)
+                    since_hold <= 5'd0;
+                else if (~since_hold[4])
+                    since_hold <= since_hold + 5'd1;
                 t_go <= t_closed | (closing & slot_free);
                 if (closing)
                     t_closed <= 1'b1;
-                else if (~t_closed)
+                else if (dropping)
                     t_valid <= 1'b0;
-            end else if (taking) begin
+            end else if (taking_any) begin
                 t_valid <= 1'b1;
-                target <= pick;
+                target <= taking_position;
+                t_full <= preempting;
                 t_dirty <= pick_touched;
                 t_closed <= 1'b0;
                 t_go <= 1'b0;

@@ -75,7 +75,97 @@ def backlog():
     return case
 
 
-CASES = [way1_ages, backlog]
+def dense_block(name="dense_block", words=TICK_SLOTS, tick_window=28, burst_rate=18):
+    """A stopping muon whose head goes stale beside a dense block of in-place hits.
+
+    The streams together carry one word in every slot, words a tick, with a
+    word on each stream in every tick, so the marker spacing is one tick. A
+    block on channels 205 to 221 opens one way-0 head a channel at tick 1,
+    high charge on the even and low charge on the odd channels, and from tick
+    2 to tick 125 every word that carries nothing else is a hit of the block
+    that joins its own head in place, the channels taken three apart. Such a
+    hit reads the way-0 heads of c-1, c and c+1 and follows a head write in
+    way 0, so it takes every port cycle of head RAM 0. Two bursts of 200
+    one-hit segments on channels 0 to 199, at ticks 40 to 51 and 60 to 71,
+    open way-0 heads that go stale while the block runs. The muon on channel
+    240 ends at tick 75; its Michel hits lie tick_window ticks before and 2
+    ticks after its end point, so that tick_window + 4 age steps + marker
+    spacing is the lookback rule's limit. THRESH.min_hits is 1, so the record
+    is a Michel candidate with both hits.
+    """
+    cfg = mc.gm.Config(tick_window=tick_window, chan_window=4, min_hits=1, chi2=5000, scale_min=8,
+                       scale_max=24)
+    first = 100
+    case = mc.Case(name, cfg=cfg, pace=2 * words, seed=103, marker_period=(0, 0), start=first, tail=0)
+    case.start_tick = first
+    end = 75
+    block = list(range(205, 222))
+    charge = {c: 50 if c % 2 == 0 else 2 for c in block + list(range(0, 200))}
+    muon = dict(zip(range(end - 9, end + 1), [60, 20, 10, 11, 12, 14, 16, 20, 28, 40]))
+    michel = {end - tick_window: 243, end + 2: 237}
+
+    # the block's heads: even channels first, so that each odd one opens its own
+    for channel in sorted(block, key=lambda c: (c % 2, c)):
+        case.hit(channel, first + 1, charge[channel])
+
+    # the bursts, burst_rate a tick, one fewer in a tick with a hit of the muon
+    bursts = {}
+    burst_channels = list(range(0, 200, 2)) + list(range(1, 200, 2))
+    for start in (40, 60):
+        left = list(burst_channels)
+        tick = start
+        while left:
+            take = burst_rate - (1 if tick in muon else 0)
+            bursts[tick], left = left[:take], left[take:]
+            tick += 1
+    for tick in sorted(bursts):
+        for channel in bursts[tick]:
+            case.hit(channel, first + tick, charge[channel])
+
+    # the muon and its Michel hits
+    case.add("muon", [(240, first + t, q) for t, q in sorted(muon.items())])
+    for tick, channel in sorted(michel.items()):
+        case.hit(channel, first + tick, 2 if tick < end else 1)
+
+    # every other word of ticks 2 to 125 is a hit of the block, and a stream
+    # without a hit in a tick carries a marker
+    turn = 0
+    for tick in range(1, 126 + 140):
+        hits = [0, 0]
+        for channel in bursts.get(tick, []):
+            hits[channel >> 7] += 1
+        if tick in muon:
+            hits[1] += 1
+        if tick in michel:
+            hits[1] += 1
+        if tick == 1:
+            hits[1] += len(block)
+        fill = words - sum(hits)
+        if 2 <= tick <= 125:
+            hits[1] += 1
+            fill -= 1 + (1 if hits[0] == 0 else 0)
+            for _ in range(fill + 1):
+                channel = block[(3 * turn) % len(block)]
+                turn += 1
+                case.hit(channel, first + tick, charge[channel])
+            if hits[0] == 0:
+                case.hold(0, first + tick, 1)
+        else:
+            for stream in (0, 1):
+                if hits[stream] == 0:
+                    case.hold(stream, first + tick, 1)
+                    fill -= 1
+            if fill > 0:
+                case.hold(0, first + tick, fill)
+    return case
+
+
+def dense_block_fast():
+    """The dense block at the speed grade's 25 slots a tick, its lookback limit of 38 ticks."""
+    return dense_block("dense_block_fast", words=25, tick_window=21, burst_rate=22)
+
+
+CASES = [way1_ages, backlog, dense_block, dense_block_fast]
 
 # Name the generator in the files
 mc.COMMAND = "python3 tests/directed/make_cases.py"
