@@ -120,7 +120,19 @@ ci-signoff:
 
 ci: ci-signoff ci-flow formal spare-test mask-test congestion-test power-window power-window-shifted directed-rtl directed-mutants \
     power-window-fast chainer-hold chainer-hold-never chainer-hold-go-stuck chainer-scrub chainer-scrub-close-stuck \
-    chainer-scrub-early-cleared chainer-scrub-upper-read chainer-scrub-two-steps-lost read-reset read-reset-open-gate
+    chainer-scrub-early-cleared chainer-scrub-upper-read chainer-scrub-two-steps-lost read-reset read-reset-open-gate \
+    directed-fast directed-dense-hold_unspaced directed-dense-no_full_pick directed-bench-check directed-bench-check-stale
+
+# The directed bench must be what its script writes from the testbench; the
+# fault case compares the script's output with a copy that lost a line
+directed-bench-check:
+	python3 scripts/make_directed_tb.py --check
+
+directed-bench-check-stale:
+	@mkdir -p $(BUILD)/tests
+	grep -v 'dense_block' tests/bench/godwit_trg_directed_tb.sv > $(BUILD)/tests/directed_tb_stale.sv
+	! python3 scripts/make_directed_tb.py --check --target $(BUILD)/tests/directed_tb_stale.sv
+	@echo "directed-bench-check-stale: the stale copy failed as expected"
 
 # The speed grade's power windows, from its workload at 10.0 ns
 power-window-fast:
@@ -327,7 +339,7 @@ clean-layout:
 	rm -rf $(PNR_DIR) $(HANDOFF_DIR)
 
 
-.PHONY: path-classes eco-path-classes power-window-fast
+.PHONY: path-classes eco-path-classes power-window-fast directed-bench-check directed-bench-check-stale
 .PHONY: all synth floorplan place cts grt route final check-floorplan early ci-flow ci-signoff ci signoff signoff-family release release-family release-1-2-sums released-levels released-layouts final-equiv release-equiv \
     handoff pictures congestion congestion-test clean-layout
 

@@ -43,8 +43,9 @@ def prepare(work, test, case, cases, root):
     return folder
 
 
-def verdict(log, status, timeout):
-    # Judge one run by its BENCH lines and the design's assertions
+def verdict(log, status, timeout, required=()):
+    # Judge one run by its BENCH lines, the design's assertions and the lines
+    # that its monitors must print
     failure = bench_lines_verdict(log, status, timeout) if os.path.isfile(log) else "no log"
     lines = open(log, errors="replace").readlines() if os.path.isfile(log) else []
     errors = [line.strip() for line in lines if line.startswith("ERROR ")]
@@ -55,6 +56,9 @@ def verdict(log, status, timeout):
         failure = (failure + ", " if failure else "") + f"{len(asserts)} assertion or simulator error lines, first: {asserts[0][:160]}"
     if not any(line.startswith("gates open:") for line in lines):
         failure = (failure + ", " if failure else "") + "the gates were not held open"
+    for pattern in required:
+        if not any(re.search(pattern, line) for line in lines):
+            failure = (failure + ", " if failure else "") + f"no line matches '{pattern}'"
     return failure
 
 
@@ -64,6 +68,8 @@ def main():
     parser.add_argument("--cases", default="tests/directed/cases", help="folder of the directed cases")
     parser.add_argument("--run", action="append", default=[], metavar="TEST[=CASE]",
                         help="a test of the testbench, on its own cases or with CASE in place of its one case")
+    parser.add_argument("--require", action="append", default=[], metavar="REGEX",
+                        help="a line that every run's log must hold, such as a monitor's summary")
     checklib.add_arguments(parser, timeout=300)
     parser.add_argument("command", nargs=argparse.REMAINDER, help="-- simulator command")
     arguments = parser.parse_args()
@@ -89,7 +95,7 @@ def main():
             continue
         log = os.path.join(folder, "simulation.log")
         status, _ = run_in(folder, command + [f"+test={test}"], log, arguments.timeout)
-        failure = verdict(log, status, arguments.timeout)
+        failure = verdict(log, status, arguments.timeout, arguments.require)
         print(f"{name}: {label}: {'FAIL ' + failure if failure else 'PASS'}", flush=True)
         if failure:
             failures.append(f"{label}: {failure}")
@@ -103,7 +109,7 @@ def run_in(folder, command, log, timeout):
     here = os.getcwd()
     os.chdir(folder)
     try:
-        return checklib.run(command, log, timeout, show=r"^(case |BENCH|test |gates open)")
+        return checklib.run(command, log, timeout, show=r"^(case |BENCH|test |gates open|slot monitor)")
     finally:
         os.chdir(here)
 

@@ -55,6 +55,17 @@ model = ["tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 name = ["*.u_macro/addr0[*]", "*.u_macro/addr1[*]", "*.u_macro/wmask0[*]"]
 reason = "the SRAM views ask 0.04 ns of slew on address and mask pins, which no cell meets; the SDC holds these pins to 0.75 ns"
 
+# The directed cases of the project's own tests as a second bench of the
+# same design, the testbench with its cases folder and table of tests
+# changed (scripts/make_directed_tb.py): a stopping track behind a backlog
+# of stale one-hit heads, muons kept open in way 1, and a stopping track
+# beside a block of hits that fills every port cycle of head RAM 0
+[[extra_bench]]
+top = "godwit_trg_directed_tb"
+files = ["tests/models/sky130_sram_1kbyte_1rw1r_32x256_8.v", "tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+         "tests/bench/godwit_trg_directed_tb.sv"]
+plusargs = ["+test=backlog", "+test=way1_ages", "+test=dense_block"]
+
 # The supplies are fed at both ends of every met5 strap, on the west and east
 # edges, where the chip's own met5 straps continue across the block. The
 # points follow the outline of the placed design, and the floorplan check
