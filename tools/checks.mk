@@ -205,20 +205,45 @@ flow-power-workload: $(FLOW_POWER_DB) $(FLOW_POWER_SPEF)
 .PHONY: flow-power flow-power-quiet flow-power-workload
 
 # Directed runs with the word gates of the age map, the home map and the
-# replayed word held open, on the RTL and on copies with sign-off's four
-# surviving mutants. The scrub test brings the homes case, which takes all
-# 512 homes, way1_ages keeps muons open in way 1, and backlog ends a
-# stopping track behind bursts of one-hit segments, one word in every slot.
-# Poppy starts every register unknown, which shows the home map's lost
-# reset.
-DIRECTED_SIM = $(CHECK_SIM_RTL) $(CHECK_TB) --top godwit_trg_tb --top gates_open tests/directed/gates_open.sv
-DIRECTED_RUNS = --run scrub --run stalls=way1_ages --run stalls=backlog
+# replayed word held open, and the slot monitor, which fails a run whose
+# held slots lie closer than 17 slots, on the RTL and on copies with
+# sign-off's four surviving mutants. The scrub test brings the homes case,
+# which takes all 512 homes, way1_ages keeps muons open in way 1, backlog
+# ends a stopping track behind bursts of one-hit segments, one word in every
+# slot, and dense_block ends one beside a block of hits that fills every
+# port cycle of head RAM 0. Poppy starts every register unknown, which
+# shows the home map's lost reset.
+DIRECTED_SIM = $(CHECK_SIM_RTL) $(CHECK_TB) --top godwit_trg_tb --top gates_open tests/directed/gates_open.sv \
+    --top slot_monitor tests/directed/slot_monitor.sv +period_ns=$(CHECK_PERIOD)
+DIRECTED_RUNS = --run scrub --run stalls=way1_ages --run stalls=backlog --run stalls=dense_block
+DIRECTED_REQUIRE = --require '^slot monitor:'
 DIRECTED_MUTANTS = 3 8 93 101
 DIRECTED_MUTANT_DIR = $(BUILD)/mutants
 
 directed-rtl:
-	python3 scripts/directed_test.py --name $@ --work $(CHECK_DIR)/directed_rtl $(DIRECTED_RUNS) \
+	python3 scripts/directed_test.py --name $@ --work $(CHECK_DIR)/directed_rtl $(DIRECTED_RUNS) $(DIRECTED_REQUIRE) \
 	    -- $(DIRECTED_SIM)
+
+# The dense block in the speed grade, 25 words a tick at 10.0 ns, on its RTL
+directed-fast:
+	$(MAKE) --no-print-directory FAMILY=fast directed-fast-run
+
+directed-fast-run:
+	python3 scripts/directed_test.py --name directed-fast --work $(CHECK_DIR)/directed_fast \
+	    --run stalls=dense_block_fast $(DIRECTED_REQUIRE) -- $(DIRECTED_SIM)
+
+# Fault cases of the dense block: a scrubber that holds whenever its target
+# finds no port, which must lose the Michel hit and hold slots closer than
+# 17, and one whose waiting target never gives way to the full pick, which
+# must lose the Michel hit
+DENSE_FAULT_hold_unspaced = missing record .*held slots [0-9]+ and [0-9]+ lie [0-9]+ slots apart, fewer than 17
+DENSE_FAULT_no_full_pick = missing record f8015e1000661e10
+
+directed-dense-%: RTL_LIST = $(DIRECTED_MUTANT_DIR)/$*/files.f
+directed-dense-%:
+	python3 scripts/make_mutant.py --mutant $* --out $(DIRECTED_MUTANT_DIR)/$*
+	python3 scripts/directed_test.py --name $@ --work $(CHECK_DIR)/directed_dense_$* --run stalls=dense_block \
+	    $(DIRECTED_REQUIRE) --expect-fail '$(DENSE_FAULT_$*)' -- $(DIRECTED_SIM)
 
 # One mutant: its RTL copy, and the directed runs expected to fail on it
 directed-mutant-%:
@@ -227,7 +252,7 @@ directed-mutant-%:
 	    DIRECTED_NAME=$@ DIRECTED_WORK=$(CHECK_DIR)/directed_m$*
 
 directed-run-mutant:
-	python3 scripts/directed_test.py --name $(DIRECTED_NAME) --work $(DIRECTED_WORK) $(DIRECTED_RUNS) \
+	python3 scripts/directed_test.py --name $(DIRECTED_NAME) --work $(DIRECTED_WORK) $(DIRECTED_RUNS) $(DIRECTED_REQUIRE) \
 	    --expect-fail 'the testbench printed BENCH FAIL' -- $(DIRECTED_SIM)
 
 directed-mutants:
@@ -238,7 +263,7 @@ directed-mutants:
 	if [ -n "$$failed" ]; then echo "$@: not caught:$$failed"; exit 1; fi; \
 	echo "$@: every mutant caught"
 
-.PHONY: directed-rtl directed-mutants directed-run-mutant
+.PHONY: directed-rtl directed-mutants directed-run-mutant directed-fast directed-fast-run
 
 # Chainer unit test of the scrubber's hold, on the RTL and on a copy whose
 # scrubber never asks for a hold, which must lose stale segments
@@ -269,14 +294,16 @@ chainer-hold-go-stuck:
 
 # Chainer unit test of the scrubber's drops, order and holds and of the age
 # steps, on the RTL and on mutant copies, each of which must fail on the
-# check that is written for it
+# check that is written for it. The forced c+1 read now shows as segments
+# that never end, since the scrubber's forecast of its port reads the c+1
+# read without the forced term.
 CHAINER_SCRUB_SIM = $(CHECK_SIM_RTL) tests/chainer/chainer_scrub_tb.sv --top chainer_scrub_tb
 CHAINER_SCRUB_FAULTS = chainer-scrub-close-stuck chainer-scrub-early-cleared chainer-scrub-upper-read \
     chainer-scrub-two-steps-lost
 
 SCRUB_FAULT_close_stuck = [1-9][0-9]* segments ended twice, [1-9][0-9]* hits joined an ended segment
 SCRUB_FAULT_early_cleared = [1-9][0-9]* ends out of staleness order
-SCRUB_FAULT_upper_read_forced = [1-9][0-9]* holds without a c\+1 read
+SCRUB_FAULT_upper_read_forced = [1-9][0-9]* segments stale too long, [1-9][0-9]* never ended
 SCRUB_FAULT_two_steps_lost = [1-9][0-9]* segments stale too long
 
 chainer-scrub:
