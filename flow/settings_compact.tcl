@@ -30,7 +30,10 @@ set spare_window_blockages {matcher 100.0 45.0 port 100.0 45.0}
 # At the product's 0.55 the band filled to the target everywhere, and global
 # routing overflowed on the floor under the head RAMs and in the gap between
 # them. At 0.50 the cells also take the east strip and the corridor's edges.
-set place_density 0.50
+# The full-head map and its pick add 625 registers and about 3,100 cells to
+# the chainer, whose band above the head RAMs then overflowed at 0.50 (up to
+# 254% near the east edge of head RAM 1), so the band is spread to 0.46.
+set place_density 0.46
 
 # Routing
 # A net that detoured through the macro channels read 0.55 ns of slew with
