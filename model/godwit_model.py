@@ -295,7 +295,10 @@ class Model:
         end queue holds at most QUEUE_SPARE segments, and enters the queue
         CLOSE_SLOTS after it was taken. Fits start FIT_SLOTS
         apart. A read that the scrubber must move to a held slot is left to
-        the margins.
+        the margins, and so is a target that waits for a port cycle and the
+        full pick that may take its place: the model does not follow the
+        head RAMs' port cycles, and a case that depends on them, such as a
+        block of hits that fills them, is left open.
         """
         while True:
             time = self.scrub_time
