@@ -17,7 +17,7 @@ SOURCE = "tb/godwit_trg_tb.sv"
 TARGET = "tests/bench/godwit_trg_directed_tb.sv"
 
 # Directed cases run as tests of the directed bench
-TESTS = {"backlog": "backlog", "way1_ages": "way1_ages", "dense_block": "dense_block"}
+TESTS = {"backlog": "backlog", "way1_ages": "way1_ages", "dense_block": "dense_block", "dense_way1": "dense_way1"}
 
 
 def derive(text):

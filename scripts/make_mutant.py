@@ -41,6 +41,8 @@ MUTANTS["go_stuck"] = [("rtl/chainer_scrubber.sv", 69, "(~t_valid | t_go)", "(~t
 # full pick
 MUTANTS["hold_unspaced"] = ("rtl/chainer_scrubber.sv", 204, "assign hold_allowed = since_hold[4];",
                             "assign hold_allowed = 1'b1;")
+MUTANTS["full_request_319"] = ("rtl/chainer_scrubber.sv", 115, "assign request_full = request_any & head_full;",
+                               "assign request_full = request_any & head_full & ~(512'd1 << 319);")
 MUTANTS["no_full_pick"] = ("rtl/chainer_scrubber.sv", 70, "assign preempting = ", "assign preempting = 1'b0 & ")
 
 

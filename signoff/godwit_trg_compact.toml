@@ -38,13 +38,14 @@ reason = "the SRAM views ask 0.04 ns of slew on address and mask pins, which no 
 # The directed cases of the project's own tests as a second bench of the
 # same design, the testbench with its cases folder and table of tests
 # changed (scripts/make_directed_tb.py): a stopping track behind a backlog
-# of stale one-hit heads, muons kept open in way 1, and a stopping track
-# beside a block of hits that fills every port cycle of head RAM 0
+# of stale one-hit heads, muons kept open in way 1, a stopping track beside
+# a block of hits that fills every port cycle of head RAM 0, and one in way 1
+# beside that block that only the full pick ends in time
 [[extra_bench]]
 top = "godwit_trg_directed_tb"
 files = ["tests/models/sky130_sram_1kbyte_1rw1r_32x256_8.v", "tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
          "tests/bench/godwit_trg_directed_tb.sv"]
-plusargs = ["+test=backlog", "+test=way1_ages", "+test=dense_block"]
+plusargs = ["+test=backlog", "+test=way1_ages", "+test=dense_block", "+test=dense_way1"]
 
 # Power workload and supply feeds
 # met5 is the kit's top layer, so the chip's grid cannot drop onto the block

@@ -1372,6 +1372,7 @@ module godwit_trg_directed_tb;
       "backlog": names = '{"backlog"};
       "way1_ages": names = '{"way1_ages"};
       "dense_block": names = '{"dense_block"};
+      "dense_way1": names = '{"dense_way1"};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (reset_kind != 0)

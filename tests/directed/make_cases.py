@@ -172,7 +172,93 @@ def dense_block_fast():
     return dense_block("dense_block_fast", words=25, tick_window=21, burst_rate=22)
 
 
-CASES = [way1_ages, backlog, dense_block, dense_block_fast]
+def dense_way1(name="dense_way1", tick_window=34):
+    """A stopping muon in way 1 beside the dense block, ended only if the full pick finds it.
+
+    As dense_block, with the bursts on channels 0 to 139 and the muon on
+    channel 159. A high-charge hit at tick 60 opens way 0 of channel 159, and
+    the muon's first seven hits, each below CHAIN.low, do not extend that
+    head, so the muon opens way 1 (position 319) and keeps it; from tick 69
+    that head is too old for the muon's last eight hits, which rise to the
+    Bragg peak. The muon's head lies in head RAM 1, whose ports the block
+    leaves free, while the bursts' stale heads wait in head RAM 0 for held
+    slots. Its Michel hits lie tick_window ticks before and 2 ticks after
+    its end point on channels 162 and 156, and the hit that held way 0 of
+    channel 159 joins the cluster too. The first Michel hit, 34 ticks before
+    the end point, joins only if the muon's entry comes within about 14 ticks
+    of its last hit, which it does when a waiting target gives way to it as
+    the full pick (at 36 ticks it would not), and not when the muon waits
+    behind the bursts' heads at lower positions (it fails from 32 ticks on
+    a copy whose full pick never sees position 319). The case gives its one
+    record itself, as dense_block does.
+    """
+    cfg = mc.gm.Config(tick_window=tick_window, chan_window=4, min_hits=1, chi2=5000, scale_min=8,
+                       scale_max=24)
+    first = 100
+    words = TICK_SLOTS
+    case = mc.Case(name, cfg=cfg, pace=2 * words, seed=104, marker_period=(0, 0), start=first, tail=0)
+    case.start_tick = first
+    end = 76
+    case.given = [(159, first + end, 3, 53, 6, tick_window + 2, 16)]
+    block = list(range(205, 222))
+    charge = {c: 50 if c % 2 == 0 else 2 for c in block + list(range(0, 140))}
+    muon = dict(zip(range(end - 14, end + 1), [3] * 7 + [10, 11, 12, 14, 16, 20, 28, 40]))
+    michel = {end - tick_window: 162, end + 2: 156}
+
+    # the block's heads: even channels first, so that each odd one opens its own
+    for channel in sorted(block, key=lambda c: (c % 2, c)):
+        case.hit(channel, first + 1, charge[channel])
+
+    # the bursts, 18 a tick, one fewer in a tick with a hit of the muon or the
+    # head that holds way 0 of its channel
+    bursts = {}
+    for start in (40, 60):
+        left = list(range(0, 140, 2)) + list(range(1, 140, 2))
+        tick = start
+        while left:
+            take = 18 - (1 if tick in muon or tick == 60 else 0)
+            bursts[tick], left = left[:take], left[take:]
+            tick += 1
+    for tick in sorted(bursts):
+        for channel in bursts[tick]:
+            case.hit(channel, first + tick, charge[channel])
+
+    # way 0 of channel 159, the muon and its Michel hits
+    case.hit(159, first + 60, 50)
+    case.add("muon", [(159, first + t, q) for t, q in sorted(muon.items())])
+    for tick, channel in sorted(michel.items()):
+        case.hit(channel, first + tick, 2 if tick < end else 1)
+
+    # every other word of ticks 2 to 125 is a hit of the block, and a stream
+    # without a hit in a tick carries a marker
+    turn = 0
+    for tick in range(1, 126 + 140):
+        hits = [0, 0]
+        for channel in bursts.get(tick, []):
+            hits[channel >> 7] += 1
+        hits[1] += (tick in muon) + (tick in michel) + (tick == 60)
+        if tick == 1:
+            hits[1] += len(block)
+        fill = words - sum(hits)
+        if 2 <= tick <= 125:
+            fill -= 1 if hits[0] == 0 else 0
+            for _ in range(fill):
+                channel = block[(3 * turn) % len(block)]
+                turn += 1
+                case.hit(channel, first + tick, charge[channel])
+            if hits[0] == 0:
+                case.hold(0, first + tick, 1)
+        else:
+            for stream in (0, 1):
+                if hits[stream] == 0:
+                    case.hold(stream, first + tick, 1)
+                    fill -= 1
+            if fill > 0:
+                case.hold(0, first + tick, fill)
+    return case
+
+
+CASES = [way1_ages, backlog, dense_block, dense_block_fast, dense_way1]
 
 # Name the generator in the files
 mc.COMMAND = "python3 tests/directed/make_cases.py"
