@@ -210,12 +210,13 @@ flow-power-workload: $(FLOW_POWER_DB) $(FLOW_POWER_SPEF)
 # sign-off's four surviving mutants. The scrub test brings the homes case,
 # which takes all 512 homes, way1_ages keeps muons open in way 1, backlog
 # ends a stopping track behind bursts of one-hit segments, one word in every
-# slot, and dense_block ends one beside a block of hits that fills every
-# port cycle of head RAM 0. Poppy starts every register unknown, which
-# shows the home map's lost reset.
+# slot, dense_block ends one beside a block of hits that fills every port
+# cycle of head RAM 0, and dense_way1 one in way 1 beside that block, which
+# only the full pick ends in time. Poppy starts every register unknown,
+# which shows the home map's lost reset.
 DIRECTED_SIM = $(CHECK_SIM_RTL) $(CHECK_TB) --top godwit_trg_tb --top gates_open tests/directed/gates_open.sv \
     --top slot_monitor tests/directed/slot_monitor.sv +period_ns=$(CHECK_PERIOD)
-DIRECTED_RUNS = --run scrub --run stalls=way1_ages --run stalls=backlog --run stalls=dense_block
+DIRECTED_RUNS = --run scrub --run stalls=way1_ages --run stalls=backlog --run stalls=dense_block --run stalls=dense_way1
 DIRECTED_REQUIRE = --require '^slot monitor:'
 DIRECTED_MUTANTS = 3 8 93 101
 DIRECTED_MUTANT_DIR = $(BUILD)/mutants
@@ -238,6 +239,14 @@ directed-fast-run:
 # must lose the Michel hit
 DENSE_FAULT_hold_unspaced = missing record .*held slots [0-9]+ and [0-9]+ lie [0-9]+ slots apart, fewer than 17
 DENSE_FAULT_no_full_pick = missing record f8015e1000661e10
+
+# Fault case of the muon in way 1: a copy whose full pick never sees its
+# position, 319, which must lose its first Michel hit
+directed-way1-full-request: RTL_LIST = $(DIRECTED_MUTANT_DIR)/full_request_319/files.f
+directed-way1-full-request:
+	python3 scripts/make_mutant.py --mutant full_request_319 --out $(DIRECTED_MUTANT_DIR)/full_request_319
+	python3 scripts/directed_test.py --name $@ --work $(CHECK_DIR)/directed_way1_full_request --run stalls=dense_way1 \
+	    $(DIRECTED_REQUIRE) --expect-fail 'missing record cf8160180' -- $(DIRECTED_SIM)
 
 directed-dense-%: RTL_LIST = $(DIRECTED_MUTANT_DIR)/$*/files.f
 directed-dense-%:
@@ -263,7 +272,7 @@ directed-mutants:
 	if [ -n "$$failed" ]; then echo "$@: not caught:$$failed"; exit 1; fi; \
 	echo "$@: every mutant caught"
 
-.PHONY: directed-rtl directed-mutants directed-run-mutant directed-fast directed-fast-run
+.PHONY: directed-rtl directed-mutants directed-run-mutant directed-fast directed-fast-run directed-way1-full-request
 
 # Chainer unit test of the scrubber's hold, on the RTL and on a copy whose
 # scrubber never asks for a hold, which must lose stale segments
