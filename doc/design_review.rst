@@ -296,7 +296,7 @@ The plan for the 100 MHz speed grade was checked against the requirements, the l
 Repairs after release 1.4
 -------------------------
 
-Two defects of units that every level shares were found in the released RTL after release 1.4. The findings continue the numbering above.
+Three defects of units that every level shares were found after release 1.4, two in the released RTL and one in the repair of the first. The findings continue the numbering above.
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +317,8 @@ Two defects of units that every level shares were found in the released RTL afte
      - serious
      - The enable is ``request && waiting && cfg_running``, with ``waiting`` a flop that the core reset clears, so that a reset in any order can only close the gate.
      - ``make read-reset`` and its fault case ``read-reset-open-gate``
+   * - 50
+     - The repaired scrubber read each target in the slot after its pick, or held the next slot when the slot's hit took all four port cycles of the target's head RAM. A block of hits that each join their own head in place, beside open heads of both neighbours in the same way, takes all four port cycles of one RAM in nearly every slot, so every stale head of that RAM cost a held slot. Beside such a block, 400 stale one-hit heads held 234 of the run's 6,878 slots, 226 of them within 16 slots of the one before, and a stopping muon's entry came more than 1,023 slots after its Michel hit 28 ticks before the end point, at the window rule's limit, so that hit did not join.
+     - serious
+     - A target that finds no free port cycle waits, open, and is closed for a held slot only when no slot has been held in the last 16, so at most one slot in 17 is held. A waiting target gives way once to the lowest stale head of eight or more hits, taken from a full map of 512 flops, and while such a head is stale only it may take a held slot. The latency table counts nine held slots 17 apart for the segments of eight or more hits ahead and the segment's own, and the window rule becomes 40 ticks (34 in the speed grade).
+     - The dense-block cases of ``make directed-rtl`` and ``make directed-fast`` with the slot monitor, their fault cases ``directed-dense-hold_unspaced``, ``directed-dense-no_full_pick`` and ``directed-way1-full-request``, and the directed bench in sign-off's coverage and mutant runs; the run 16 record
