@@ -14,7 +14,7 @@ include tools/eco.mk
 
 # Copy the frozen sources and apply the patches, which must fit exactly
 eco-rtl: $(ECO_PATCHED)
-# The workload trace of the ECO revision replaces the first release's in the copy
+# The workload trace of the ECO revision replaces the base trace in the copy
 ECO_TRACE := eco/workload_trace.hex
 
 ECO_FAMILY_UNITS := $(if $(filter fast,$(FAMILY)),$(wildcard rtl/fast/*.sv))
