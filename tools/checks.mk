@@ -77,7 +77,7 @@ utilization-small-core:
 	python3 scripts/utilization.py --synth $(CHECK_SYNTH) --floorplan $(CHECK_FLOORPLAN) \
 	    --final $(CHECK_DEF) $(addprefix --settings ,$(SETTINGS_FILES)) --drop-rows 0.1 --name $@ --expect-fail '^floorplan core'
 
-# Workload trace against the first release
+# Workload trace against the renewed locked trace
 trace-match: trace-match-rtl trace-match-netlist
 
 trace-match-rtl:
