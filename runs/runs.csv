@@ -85,3 +85,8 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 15,fast_final,0.000,0.000,0.628,0.096,,0,632400,70148,trial 15.5 (0debfce) read-data window blockage and 250 um spare grid; trial ECO -1.074 at the ceiling registers; rejected
 15,fast_final,0.000,0.000,0.854,0.122,,0,631474,70139,trial 15.6 (97ffed8) 3.4 ns enable margin through the THRESH enable net; trial ECO +0.854 root 1.654 99 spares 178 nets; base SIGNOFF OPEN; ECO sign-off failed slew 0.789 ns at the read-data split; rejected
 15,fast_final,0.000,0.000,0.531,0.108,,0,633454,70142,trial 15.7 (9921fd7) strengthened logic drivers kept dont_touch; trial ECO +0.522 root 1.931 100 spares 177 nets; chosen
+16,product_final,0.000,0.000,0.120,0.118,,0,653832,70447,trial 16.1 (the RTL of a41f1d8 without its hold rule for the full pick) first layout of the waiting scrubber; matcher loop 0.177 chainer 0.247 root 3.988; superseded by the hold rule
+16,compact_grt,,,,,2742 gcell edges short,,,,trial 16.1 (the same RTL) global route failed (GRT-0116) at place density 0.50: up to 254% near the east edge of head RAM 1; rejected
+16,product_final,0.000,0.000,0.210,0.134,,0,647024,70093,trial 16.2 (2f7ede8 sources) matcher loop 0.231 chainer 0.210 root 3.945; trial ECO +0.133 root 0.922 77 spares 142 nets; chosen
+16,compact_final,0.000,0.000,0.170,0.107,,0,660531,72814,trial 16.2 (2f7ede8 sources) place density 0.46; matcher loop 0.170 chainer 0.182 root 3.761; trial ECO +0.140 root 0.733 129 spares 216 nets; chosen
+16,fast_final,0.000,0.000,0.842,0.109,,0,676785,76350,trial 16.2 (2f7ede8 sources) matcher loop 0.960 chainer 0.983 root 4.543; trial ECO +0.498 root 1.671 122 spares 210 nets; chosen
