@@ -20,7 +20,7 @@ ECO_TRACE := eco/workload_trace.hex
 ECO_FAMILY_UNITS := $(if $(filter fast,$(FAMILY)),$(wildcard rtl/fast/*.sv))
 
 $(ECO_PATCHED): eco/rtl.patch eco/tests.patch $(ECO_TRACE) $(RTL_LIST) $(RTL) \
-    $(wildcard tb/*.sv model/*.py tests/cases/* tests/xcheck/* tests/models/*)
+    $(wildcard tb/*.sv model/*.py tests/cases/* tests/xcheck/* tests/models/* tests/directed/cases/*) scripts/make_directed_tb.py
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model tests $(ECO_SRC)/
@@ -35,6 +35,9 @@ $(ECO_PATCHED): eco/rtl.patch eco/tests.patch $(ECO_TRACE) $(RTL_LIST) $(RTL) \
 	# Point the patched testbench at this family's copy of the cases
 	sed -i 's|"build/eco/src/tests/cases/"|"$(ECO_SRC)/tests/cases/"|' $(ECO_SRC)/tb/godwit_trg_tb.sv
 	grep -q '"$(ECO_SRC)/tests/cases/"' $(ECO_SRC)/tb/godwit_trg_tb.sv
+	# The directed bench of the ECO revision, from its patched testbench
+	python3 scripts/make_directed_tb.py --source $(ECO_SRC)/tb/godwit_trg_tb.sv \
+	    --target $(ECO_SRC)/tests/bench/godwit_trg_directed_tb.sv
 	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $(ECO_RTL_LIST)
 	touch $@
 

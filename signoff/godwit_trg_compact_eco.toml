@@ -56,15 +56,16 @@ name = ["*.u_macro/addr0[*]", "*.u_macro/addr1[*]", "*.u_macro/wmask0[*]"]
 reason = "the SRAM views ask 0.04 ns of slew on address and mask pins, which no cell meets; the SDC holds these pins to 0.75 ns"
 
 # The directed cases of the project's own tests as a second bench of the
-# same design, the testbench with its cases folder and table of tests
-# changed (scripts/make_directed_tb.py): a stopping track behind a backlog
+# same design, the ECO's patched testbench with its cases folder and table
+# of tests changed (scripts/make_directed_tb.py, run when the ECO's copy of
+# the sources is made): a stopping track behind a backlog
 # of stale one-hit heads, muons kept open in way 1, a stopping track beside
 # a block of hits that fills every port cycle of head RAM 0, and one in way 1
 # beside that block that only the full pick ends in time
 [[extra_bench]]
 top = "godwit_trg_directed_tb"
 files = ["tests/models/sky130_sram_1kbyte_1rw1r_32x256_8.v", "tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
-         "tests/bench/godwit_trg_directed_tb.sv"]
+         "build/compact/eco/src/tests/bench/godwit_trg_directed_tb.sv"]
 plusargs = ["+test=backlog", "+test=way1_ages", "+test=dense_block", "+test=dense_way1"]
 
 # The supplies are fed at both ends of every met5 strap, on the west and east
