@@ -21,6 +21,7 @@ proc repair_root_margin {} {
     puts [format "root margin: %.3f ns after repair" [get_property [lindex $paths 0] slack]]
     unset_path_exceptions -through $net
     repair_enable_margins
+    repair_gate_margins
 }
 
 # ECO margin through the clock-gate enables that the ECO taps
@@ -56,5 +57,37 @@ proc repair_enable_margins {} {
             puts [format "enable margin: %.3f ns through $name after repair" [get_property [lindex $paths 0] slack]]
             unset_path_exceptions -through $net
         }
+    }
+}
+
+# Setup margin through the enables of groups of clock gates
+#
+# gate_margins holds {pattern margin ...}: the enable nets of the clock gates
+# whose names match a pattern keep that margin of slack in the flow, a flow
+# target only, lifted before the stage reports and saves. All nets of a
+# pattern are repaired together.
+proc repair_gate_margins {} {
+    if {![info exists ::gate_margins]} {
+        return
+    }
+    foreach {pattern margin} $::gate_margins {
+        set nets {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[regexp -- $pattern [$inst getName]]} {
+                lappend nets [get_nets [[[$inst findITerm GATE] getNet] getName]]
+            }
+        }
+        if {[llength $nets] == 0} {
+            error "gate margin: no clock gate matches $pattern"
+        }
+        set limit [expr {$::core_period - $margin}]
+        set_max_delay $limit -through $nets
+        set paths [find_timing_paths -through $nets -path_delay max -corner $::slow_corner]
+        puts [format "gate margin: %.3f ns through the enables of %d gates matching %s against a limit of %.2f ns" \
+            [get_property [lindex $paths 0] slack] [llength $nets] $pattern $limit]
+        repair_timing -setup -setup_margin 0.0
+        set paths [find_timing_paths -through $nets -path_delay max -corner $::slow_corner]
+        puts [format "gate margin: %.3f ns after repair" [get_property [lindex $paths 0] slack]]
+        unset_path_exceptions -through $nets
     }
 }

@@ -117,6 +117,9 @@ set scan_en_held 0
 set core_period 12.0
 set broadcast_root u_matcher.hit_valid
 set root_margin 3.6
+# Clock gates whose enables keep a margin of setup slack at the tree and
+# global-route stages, {pattern margin ...} (flow/root_margin.tcl)
+set gate_margins {}
 
 # Routing
 set signal_layers met1-met4
@@ -158,11 +161,11 @@ set spare_extra {
 }
 # Side of the square region that holds the matcher's input register
 set spare_input_region 60.0
-# Grid islands alternate one spare flop of each reset kind. At 300 um the
-# repaired RTL's layout held 865 spares, 1.32% of its 65,312 logic cells;
-# 265 um gives about 1.5%.
+# Grid islands alternate one spare flop of each reset kind. At 265 um the
+# layout with the full map held 792 spares, 1.14% of its 69,301 logic cells;
+# 230 um gives about 1.5%.
 set spare_grid_flops {sdfrtp_1 sdfstp_1}
-set spare_grid_pitch 265.0
+set spare_grid_pitch 230.0
 # Repeater stops every 0.4 mm between the register port and the matcher
 set spare_stop_pitch 400.0
 # A tie cell serves at most this many inputs
@@ -175,10 +178,13 @@ set spare_row_length 40.0
 set spare_grid_shift 0.0
 # Partial placement blockages, each a square of the given side in um at an
 # anchor (matcher, port or read) with a maximum density in percent:
-# {anchor side percent ...}. The repaired RTL's layout filled the register
-# port's 100 um window to 60.5%, against the limit of 60%, so it is held to
-# 45% up to legalization, as in the derivative and the speed grade.
-set spare_window_blockages {port 100.0 45.0}
+# {anchor side percent ...}. The register port's 100 um window is held to
+# 35% up to legalization. With the full map it still ends above 60%: 63.1%
+# at 45%, 60.7% at 35%, 61.0% at 30%, and 62.4% at 35% over 140 um with
+# scan_en held, since the timing repair adds about 200 buffers there after
+# legalization, on the register file's outputs, scan_en, the core reset and
+# the Bragg check.
+set spare_window_blockages {port 100.0 35.0}
 
 # ECO
 # Registers whose outputs the ECO script taps, by patterns of their instance

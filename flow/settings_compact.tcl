@@ -60,3 +60,14 @@ set spare_grid_pitch 230.0
 # 200 um. Each stop of the derivative holds four more buf_4 and two more
 # buf_8.
 dict set spare_extra stop {dlygate4sd3_1 2 diode_2 4 buf_4 4 buf_8 2}
+
+# Clock-gate enables
+# The core reset reaches the enables of the matcher entries' end-point gates
+# through the repair's long buffer tree. On the base with the full map that
+# path kept +0.25 ns in the flow but +0.002 ns at sign-off, and the ECO's
+# rerouting took it to -0.029 ns (u_rst_core.stage1 to
+# u_matcher.g_entry[7].u_entry.u_gate.u_cell/GATE), so the tree and
+# global-route stages keep 0.45 ns of slack through those enables.
+# The database escapes the brackets of instance names, so the pattern takes
+# either form.
+set gate_margins {{^u_matcher\.g_entry\\?\[[0-9]+\\?\]\.u_entry\.u_gate\.u_cell$} 0.45}
