@@ -23,8 +23,12 @@ endef
 # both designs start from a reset of both domains held for four cycles.
 ECO_EQUIV_DIR = $(shell readlink -f $(BUILD))/eco/equiv
 
+# The ECO netlist is made before, by the caller's prerequisite; the proof's
+# own make takes it as made (-o), since with the ECO's SYNTH_DIR the base
+# layout's stages would look older than the ECO's synthesis and be laid out
+# again.
 define eco_equiv
-	$(MAKE) --no-print-directory equiv RTL_LIST=$(1) SYNTH_DIR=$(2) EQUIV_NETLIST=$(3) EQUIV_DIR=$(ECO_EQUIV_DIR) \
+	$(MAKE) --no-print-directory -o $(3) equiv RTL_LIST=$(1) SYNTH_DIR=$(2) EQUIV_NETLIST=$(3) EQUIV_DIR=$(ECO_EQUIV_DIR) \
 	    EQUIV_CLOCK_GATES=as_enables EQUIV_BASE_STAGES=$(SYNTH_DIR)/stages EQUIV_RESET=4
 endef
 
