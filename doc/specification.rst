@@ -438,10 +438,10 @@ Each island of a planned function holds at least twice the count of each cell ty
      - Beside ``u_cfg``
      - Spare flops of both reset kinds on ``clk_cfg``
    * - ``gI_J``
-     - A grid at a 300 um pitch over the rest of the standard-cell area, clear of the macro rows
+     - A grid at a 230 um pitch over the rest of the standard-cell area, clear of the macro rows
      - Small mixed islands with one spare flop on ``clk_core`` each, ``sdfrtp`` and ``sdfstp`` in turn
 
-Every island holds ``diode_2`` cells for antenna repair and ``dlygate4sd3`` cells for hold. The placement density is 0.55, because the tree, repair and hold buffers add about two points to it and the register port and the matcher's input register must stay below 60% in a 100 um window.
+Every island holds ``diode_2`` cells for antenna repair and ``dlygate4sd3`` cells for hold. The placement density is 0.55, because the tree, repair and hold buffers add about two points to it and the register port and the matcher's input register must stay below 60% in a 100 um window. A partial placement blockage holds the register port's 100 um window to 35% up to legalization. The timing repair after legalization adds about 200 buffers in that window, on the register file's outputs, ``scan_en``, the core reset and the Bragg check, and with the full map it ends at 60.7%, above the 60% target.
 
 The ECO revision reconnects spare cells on the routed base, deletes the wires of every net whose pins change and routes those nets again. A metal-only change cannot resize the broadcast tree. The metal-only ECO of release 1.1 took 2.86 ns through the root of the broadcast tree (``u_matcher.hit_valid``), so from release 1.2 the base keeps at least 3.4 ns of setup slack at ss_100C_1v60 through it: the clock-tree and global-route stages repair the paths through the root to 3.6 ns, and a base layout is accepted only once the ECO script has closed setup on it in the flow.
 
@@ -472,7 +472,7 @@ The macro rows and the head RAMs keep the product's positions, so the rows end a
 
 The north pins keep their 3.68 um pitch and their centres at 30% and 80% of the core width: the hit streams from x = 578.45 to 942.77 um and the candidate stream from x = 1,891.29 to 2,130.49 um. The 95 west pins take a 6.0 um pitch, from y = 1,638.24 um down to y = 1,074.24 um, because at the product's 6.80 um they would reach below the band. ``clk_core`` enters at y = 1,188.24 um and ``clk_cfg`` at y = 1,200.24 um. The power grid is the product's, with 30 VDD and 30 VSS met5 straps fed at both ends on the west and east die edges.
 
-The spare islands are made as in the product, at the same anchors. The grid has a pitch of 230 um, since at 300 um the band leaves few points clear of the fixed islands and the spares came to 1.23% of the cells. A grid point whose island would touch a macro row or its channel blockage moves east or west by up to 150 um to free ground, which puts a column of islands into the east strip. Partial placement blockages hold the 100 um windows at the matcher's input register and at the register port to 45% up to legalization. The window at the matcher leaves out the input register's 60 um region.
+The spare islands are made as in the product, at the same anchors. The grid has a pitch of 230 um, since at 300 um the band leaves few points clear of the fixed islands and the spares came to 1.23% of the cells. A grid point whose island would touch a macro row or its channel blockage moves east or west by up to 150 um to free ground, which puts a column of islands into the east strip. Partial placement blockages hold the 100 um windows at the matcher's input register and at the register port to 45% up to legalization. The window at the matcher leaves out the input register's 60 um region. The placement density is 0.46, against the product's 0.55, since the chainer's band above the head RAMs overflowed in global routing at 0.50 once the full map had joined it. The core reset reaches the enables of the matcher entries' end-point gates through the repair's long buffer tree, so the tree and global-route stages keep 0.45 ns of setup slack through those 24 enables (``gate_margins``); without that the path closed at +0.002 ns at sign-off and the ECO's rerouting took it to -0.029 ns.
 
 The repair on routed wires extracts with the kit's maximum rules, because a net that detoured through the macro channels read 0.55 ns of slew with the flow's rules and 0.80 ns at sign-off. The ECO script's hops reach at most 450 um from a ``buf_4`` and 800 um from a ``buf_8``, set from the derivative's first trial ECO, where ``buf_4`` hops of 584 to 599 um reached up to 0.84 ns.
 
@@ -616,8 +616,8 @@ Design change after the freeze. Release 1.2 adds the gates from the chainer's ma
      - 39
      - An allocation is pending, or reset
    * - All
-     - 182
-     - 7,224 of 8,843 flops
+     - 198
+     - 7,736 of 9,468 flops
      -
 
 The register counts are those of the synthesized netlist. The early map and its gates came with the scrubber that ends one head a slot, after release 1.4, and the full map and its gates with the scrubber's held slots at most one in 17. The matcher entry's state stays on the free clock behind its hold multiplexer. The output queue's slots stay on the free clock as well, because the candidate port's ready reaches them, which makes them port registers. The clock-tree report of the layout lists every gate with the sinks behind it.
@@ -664,7 +664,7 @@ The extent compares are exact. With the offset within 256 ticks it lies in [-256
 Synthesis and layout
 ^^^^^^^^^^^^^^^^^^^^
 
-Synthesis reads the speed grade's constraints and builds ``clk_core`` against 2.0 ns more setup uncertainty, as room for the wires that it does not see, so that the sums and compares are mapped for speed: the worst Bragg sum now ends in a carry network of about 2.1 ns behind its compressor, where the product's rippled through seven full adders. The speed grade has 52,684 synthesized cells against the product's 48,231. Its layout keeps the product's floorplan and differs in these settings: the flow holds ``scan_en`` at 0 in func as sign-off does and frees it only for the repair of slew and hold, setup repair keeps 0.15 ns in hand, the registers that the ECO script taps, the drivers of the read-data pins that it splits and the driver of the THRESH gate's enable get a drive of 4 before placement, the logic drivers among them kept by a dont_touch mark, the tree and global-route stages keep 3.4 ns of slack through that enable net, the spare grid has a pitch of 250 um, and partial blockages hold the register port's and the read-data registers' 100 um windows to 45% up to legalization. The clock tree is built as the product's; building the matcher entries' gates as leaves gained 0.7 ns on the root path but left those gates driving their registers alone, with 1.7 ns of slew. Run 13 records each trial and the path classes at every stage.
+Synthesis reads the speed grade's constraints and builds ``clk_core`` against 2.0 ns more setup uncertainty, as room for the wires that it does not see, so that the sums and compares are mapped for speed: the worst Bragg sum now ends in a carry network of about 2.1 ns behind its compressor, where the product's rippled through seven full adders. The speed grade has 56,774 synthesized cells against the product's 51,320. Its layout keeps the product's floorplan and differs in these settings: the flow holds ``scan_en`` at 0 in func as sign-off does and frees it only for the repair of slew and hold, setup repair keeps 0.15 ns in hand, the registers that the ECO script taps, the drivers of the read-data pins that it splits and the driver of the THRESH gate's enable get a drive of 4 before placement, the logic drivers among them kept by a dont_touch mark, the tree and global-route stages keep 3.4 ns of slack through that enable net, the spare grid has a pitch of 250 um, and partial blockages hold the register port's and the read-data registers' 100 um windows to 45% up to legalization. The clock tree is built as the product's; building the matcher entries' gates as leaves gained 0.7 ns on the root path but left those gates driving their registers alone, with 1.7 ns of slew. Run 13 records each trial and the path classes at every stage.
 
 At 10.0 ns the base keeps +0.53 ns of setup and 4.65 ns through the broadcast root, and the ECO +0.53 ns and 1.93 ns (run 15). The standard cells draw 33.9 mW on the sustained workload, within the 38.4 mW of the product's energy per hit.
 

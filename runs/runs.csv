@@ -87,6 +87,10 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 15,fast_final,0.000,0.000,0.531,0.108,,0,633454,70142,trial 15.7 (9921fd7) strengthened logic drivers kept dont_touch; trial ECO +0.522 root 1.931 100 spares 177 nets; chosen
 16,product_final,0.000,0.000,0.120,0.118,,0,653832,70447,trial 16.1 (the RTL of a41f1d8 without its hold rule for the full pick) first layout of the waiting scrubber; matcher loop 0.177 chainer 0.247 root 3.988; superseded by the hold rule
 16,compact_grt,,,,,2742 gcell edges short,,,,trial 16.1 (the same RTL) global route failed (GRT-0116) at place density 0.50: up to 254% near the east edge of head RAM 1; rejected
-16,product_final,0.000,0.000,0.210,0.134,,0,647024,70093,trial 16.2 (2f7ede8 sources) matcher loop 0.231 chainer 0.210 root 3.945; trial ECO +0.133 root 0.922 77 spares 142 nets; chosen
-16,compact_final,0.000,0.000,0.170,0.107,,0,660531,72814,trial 16.2 (2f7ede8 sources) place density 0.46; matcher loop 0.170 chainer 0.182 root 3.761; trial ECO +0.140 root 0.733 129 spares 216 nets; chosen
+16,product_final,0.000,0.000,0.210,0.134,,0,647024,70093,trial 16.2 (2f7ede8 sources) matcher loop 0.231 chainer 0.210 root 3.945; trial ECO +0.133 root 0.922 77 spares 142 nets; signed off in the first pass, where the spare report found the register-port window at 63.1% and 792 spares (1.14%); replaced by 16.3
+16,compact_final,0.000,0.000,0.170,0.107,,0,660531,72814,trial 16.2 (2f7ede8 sources) place density 0.46; matcher loop 0.170 chainer 0.182 root 3.761; trial ECO +0.140 root 0.733 129 spares 216 nets; in the first pass sign-off read +0.002 ns on the base and -0.029 ns on the ECO (core reset to the matcher entries' gate enables); replaced by 16.6
 16,fast_final,0.000,0.000,0.842,0.109,,0,676785,76350,trial 16.2 (2f7ede8 sources) matcher loop 0.960 chainer 0.983 root 4.543; trial ECO +0.498 root 1.671 122 spares 210 nets; chosen
+16,product_final,0.000,0.000,0.736,0.127,,0,651019,70482,trial 16.3 (sources of 88a39d7) spare grid 230 um and register-port window held to 35%: 1032 spares (1.49%) and the window at 60.7%; matcher loop 0.765 chainer 0.847 root 4.538; trial ECO +0.731 root 1.709 77 spares 142 nets; chosen
+16,product_final,0.000,0.000,0.724,0.134,,0,653422,70685,trial 16.4 spare grid 230 um and the window held to 30%: window 61.0%; rejected
+16,product_final,0.000,0.000,0.809,0.098,,0,656595,70975,trial 16.5 spare grid 230 um, the window held to 35% over 140 um and scan_en held at 0 in func: window 62.4%; rejected
+16,compact_final,0.000,0.000,0.605,0.085,,0,664037,72791,trial 16.6 (sources of 88a39d7) 0.45 ns kept through the enables of the matcher entries' end-point gates (0.011 ns before and 0.375 ns after the repair at global route; 0.630 ns at the final stage); matcher loop 0.746 chainer 0.671 root 3.696; trial ECO +0.601 root 0.725 129 spares 216 nets; chosen
