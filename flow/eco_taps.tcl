@@ -103,7 +103,7 @@ proc strengthen_eco_taps {} {
 }
 
 # Clock gates whose enable net the ECO script taps, by a pattern of the gate
-# cell's instance name; the product's list is empty
+# cell's instance name; the derivative's list is empty
 if {![info exists eco_tap_gates]} {
     set eco_tap_gates {}
 }

@@ -193,14 +193,28 @@ set eco_tap_registers {}
 # Registers whose data pin the ECO script splits with a spare gate, whose
 # data-pin drivers get the same drive
 set eco_split_registers {}
+# The ECO script takes the ceiling registers' load enable from the THRESH
+# clock gate's enable net. On the base with the full map its sign-off read
+# 0.860 ns of slew at that gate's GATE pin and at the spare buffer of the
+# read island that the ECO hangs on the net (spare_r_048_buf_4), against
+# 0.75 ns, so the net's driver gets a drive of 4 and a dont_touch mark, and
+# the tree and global-route stages keep 3.4 ns of slack through it, as in
+# the speed grade.
+set eco_tap_gates {
+    {^u_regs\.u_gate_thresh\.u_cell$}
+}
+set eco_enable_margin 3.4
 set eco_tap_drive 4
 # Reach of a spare buffer's hop, in um of Manhattan distance from the buffer
 # to the next. In run 09 the write data and read-back crossed the 0.72 mm
 # from repeater stop s2 to s3 on a buf_4 each: 750 to 826 um of routed wire
 # gave 0.67 to 0.79 ns of slew at ss, against the limit of 0.75 ns, and the
-# load enable's buf_8 gave 0.42 ns over 716 um. 600 um keeps a buf_4 near
-# 0.6 ns and 1000 um a buf_8 near the same.
-set eco_hop_reach {buf_4 600 buf_8 1000}
+# load enable's buf_8 gave 0.42 ns over 716 um. 600 um kept a buf_4 near
+# 0.6 ns and 1000 um a buf_8 near the same, until the trial ECO on the base
+# with the full map and the strengthened THRESH enable read up to 0.87 ns
+# of slew at the ends of 597 um buf_4 hops in the flow; 450 and 800 um, as
+# in the derivative, left no pin over the limit.
+set eco_hop_reach {buf_4 450 buf_8 800}
 
 # Family of levels
 # The product's settings stand above. A derivative's settings file, named by

@@ -71,3 +71,7 @@ dict set spare_extra stop {dlygate4sd3_1 2 diode_2 4 buf_4 4 buf_8 2}
 # The database escapes the brackets of instance names, so the pattern takes
 # either form.
 set gate_margins {{^u_matcher\.g_entry\\?\[[0-9]+\\?\]\.u_entry\.u_gate\.u_cell$} 0.45}
+
+# The derivative's ECO met sign-off's slew limit at the THRESH gate's enable
+# without a stronger driver, so it keeps the first release's layout there.
+set eco_tap_gates {}

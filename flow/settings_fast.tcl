@@ -93,6 +93,7 @@ set eco_tap_gates {
 set eco_enable_margin 3.4
 
 # ECO hop reaches
-# The product's 600 um for a buf_4 and 1000 um for a buf_8 stand: on the
-# accepted base the trial ECO's hops reached up to 599 and 997 um and passed
-# sign-off's slew limit.
+# 600 um for a buf_4 and 1000 um for a buf_8, the product's until it took
+# the derivative's shorter hops: on the accepted base the trial ECO's hops
+# reached up to 599 and 997 um and passed sign-off's slew limit.
+set eco_hop_reach {buf_4 600 buf_8 1000}
