@@ -5,12 +5,12 @@ Godwit-TRG is a hard block with one flat level, ``godwit_trg``, built in sky130h
 
 The die is 2904.44 um by 1944.80 um (5,648,555 um2) with the long edge north, and the core is 2884.20 um by 1923.04 um. The outline was sized for 45% utilization at the RTL freeze of the first release, and since release 1.2 it is frozen as the block's footprint in the chip, so later netlists do not change it. The hit streams and the candidate stream have their pins on the north edge, and the register port, clocks, resets and scan pins are on the west edge. Signals are routed on met1 to met4, and met5 carries only the power straps, whose ends on the west and east edges are the supply pins.
 
-The function, ports and registers are given in the Godwit-TRG interface, and the floorplan, clocking and scan are derived in the Godwit-TRG specification. The figures below come from run 15, the layouts of the repaired RTL, unless another run is named.
+The function, ports and registers are given in the Godwit-TRG interface, and the floorplan, clocking and scan are derived in the Godwit-TRG specification. The figures below come from run 16, the layouts of the RTL whose scrubber holds at most one slot in 17, unless another run is named.
 
 Views
 -----
 
-``make handoff`` writes the views of the base revision into ``build/handoff`` and ``make eco-handoff`` those of the ECO revision into ``build/eco/handoff``. Both build from a clean checkout, each from the routed database of its revision. Run 15 wrote the SPEF files that the layout tool's power analysis reads, but not the other views.
+``make handoff`` writes the views of the base revision into ``build/handoff`` and ``make eco-handoff`` those of the ECO revision into ``build/eco/handoff``. Both build from a clean checkout, each from the routed database of its revision. Run 16 wrote the Liberty and SPEF views of each corner of both revisions, which the clock-tree and SRAM reports and the layout tool's power analysis read, but not the GDS, LEF, netlist and SDC views.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ The static IR drop is measured from these 138 feed points, on the activity of th
 
 Sign-off takes the power of the sustained workload over its streaming part, from the clock edge that takes the first hit to the edge that takes the last one (37,218 ns to 336,642 ns of the testbench's workload run, 24,952 cycles at 12.0 ns), so that idle cycles before and after do not lower the average.
 
-The figures below are run 15's. Sign-off's power and drop checks take the workload's run with its trace check, which the first release's locked trace fails since the scrubber's repair (see the README), so they ran in a copy whose locked trace was renewed from the repaired RTL, on this layout, and cover the base revision only:
+The product's figures in this section and the next ones (power, drop, clock trees, SRAM margins, port registers, spares and ECO) are run 15's, of the layout that run 16 replaces: run 16 lays the product out again, and the README gives the state of its sign-off. Run 15's power and drop came from sign-off's analysis in a copy with the renewed locked trace and cover the base revision only:
 
 ================================ =============== ===============
 Figure (sign-off, run 15)        Base            ECO
@@ -115,7 +115,7 @@ SRAM view                    34.14 mW   34.14 mW
 
 The quiet test is the testbench's run of tick markers, idle and disabled streams, flushes and ageing cases (``+test=quiet``), in which few hits arrive. Its standard cells draw 20.46 mW, of which the free-running part of the clock tree and the ungated flops are most. The same analysis of the workload over sign-off's window reads 27.23 mW, against sign-off's 27.98 mW. Add 8 mW a macro for the SRAMs, as the limits do, at any rate.
 
-The clocks of 7,224 of the 8,843 flops are gated. Each gate is a ``sky130_fd_sc_hd__sdlclkp`` cell in front of one group of registers, with ``scan_en`` on its test enable, so that every flop shifts in scan mode. The specification's clock-gate table gives each group, its register count and its enable; the clock-tree report (``make reports``) lists every gate with its sinks.
+The clocks of 7,736 of the 9,468 flops are gated. Each gate is a ``sky130_fd_sc_hd__sdlclkp`` cell in front of one group of registers, with ``scan_en`` on its test enable, so that every flop shifts in scan mode. The specification's clock-gate table gives each group, its register count and its enable; the clock-tree report (``make reports``) lists every gate with its sinks.
 
 ============================================= ===== =====================
 Group                                         Gates Registers a gate
@@ -123,6 +123,7 @@ Group                                         Gates Registers a gate
 Chainer open map, words of 32 heads           16    32
 Chainer age map, words of 16 heads            32    32
 Chainer early map, words of 32 heads          16    32
+Chainer full map, words of 32 heads           16    32
 Chainer home map, words of 16 homes           32    32
 Chainer slot, update and charge stages        3     213, 121, 32
 Chainer end queue entries                     8     35
@@ -227,7 +228,7 @@ Clock        Corner         Revision   Sinks  Insertion min / max Skew     Sink 
 
 The sinks include the 47 spare flops on ``clk_core`` and the 4 on ``clk_cfg``, which the tree builder clocks like the other flops. The ECO revision keeps every cell of both trees and its sinks, and the ceiling registers are spare flops that were sinks already. On the extracted wires its insertion delays differ from the base by at most 2 ps. The tree of ``clk_core`` holds 1,232 buffers and 182 clock gates in 12 to 15 levels, and its worst slew at any pin is 0.450 ns at ss_100C_1v60 (0.456 ns in the ECO revision), against the limit of 0.75 ns. The tree of ``clk_cfg`` holds 7 buffers in 3 levels.
 
-Since release 1.2 the flops of most registers sit behind a clock gate, 7,224 of the 8,843 flops of the synthesized netlist, and the clock-tree report lists each gate with its level, its arrival and its sinks.
+Since release 1.2 the flops of most registers sit behind a clock gate, 7,736 of the 9,468 flops of the synthesized netlist, and the clock-tree report lists each gate with its level, its arrival and its sinks.
 
 Among flops alone the skew of ``clk_core`` is 0.526 ns at ss_100C_1v60, above the 0.40 ns that the tree is built against; setup and hold are met with it at every corner. The port registers' spread is given in Port timing. The setup skew that ``report_clock_skew`` gives (2.423 ns) pairs a flop with the clock pin of a clock gate near the root, so it measures the gate's enable check and not the tree.
 
@@ -399,22 +400,22 @@ The north pins lie at y = 1,688.12 um and the west pins at x = 1.00 um. ``clk_cf
 
 The supply pins are the product's met5 straps, 3.2 um wide with ``VDD`` and ``VSS`` alternating every 28 um, cut to the derivative's width: 30 ``VDD`` straps at y = 24.88 + 56 k um and 30 ``VSS`` straps at y = 52.88 + 56 k um, each reaching the west and east die edges. As for the product, you must connect the chip's met5 straps to both ends of every strap, at x = 1.0 and 2,520.26 um, which is where sign-off feeds the supplies.
 
-The derivative's figures of run 15, with the same power window and SRAM allowance as the product's. The power and drop come from sign-off's analysis in a copy whose locked workload trace was renewed from the repaired RTL, since this checkout's trace check fails (see the README), and cover the base revision only:
+The derivative's figures of run 16, from the sign-off of both revisions, with the same power window and SRAM allowance as the product's:
 
 ================================ =============== ===============
-Figure (run 15)                  Base            ECO
+Figure (run 16)                  Base            ECO
 ================================ =============== ===============
-Power, sustained workload        126.92 mW       not measured
-of which flops                   7.94 mW
-of which clock tree              10.64 mW
-of which logic                   10.20 mW
-Standard cells                   28.78 mW
-Worst static drop, ``VDD``       0.39% (7.07 mV)
-Worst static drop, ``VSS``       0.41% (7.31 mV)
-Port-register skew (sign-off)    0.331 ns        0.346 ns
+Power, sustained workload        127.94 mW       127.99 mW
+of which flops                   8.39 mW         8.39 mW
+of which clock tree              11.08 mW        11.10 mW
+of which logic                   10.33 mW        10.36 mW
+Standard cells                   29.79 mW        29.85 mW
+Worst static drop, ``VDD``       0.39% (6.94 mV) 0.39% (6.94 mV)
+Worst static drop, ``VSS``       0.41% (7.34 mV) 0.41% (7.34 mV)
+Port-register skew (sign-off)    0.161 ns        0.168 ns
 ================================ =============== ===============
 
-The worst drop lies at ``u_chainer.u_head1.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``. The tree of ``clk_core`` holds 1,416 buffers and the same 182 clock gates in 10 to 13 levels, with 4.402 to 4.901 ns of insertion delay at ss_100C_1v60 and 0.498 ns of skew among its 8,828 sinks. The layout tool's own analysis (``make FAMILY=compact flow-power``) reads 21.07 mW in the standard cells on the quiet test and 28.07 mW over the workload's window at tt_025C_1v80. Each repeater stop of the derivative holds six more spare buffers than the product's, because all of its ECO's chains leave the matcher through the stop nearest it.
+The worst drop lies at ``u_chainer.u_head1.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``. The tree of ``clk_core`` holds 1,243 buffers and 198 clock gates in 11 to 15 levels, with 4.501 to 4.901 ns of insertion delay at ss_100C_1v60, 0.401 ns of skew among its 9,451 sinks and 0.341 ns among its flops (``make FAMILY=compact reports``); the ECO revision keeps every cell of it, and its insertion delays differ from the base by at most 4 ps. The layout tool's own analysis (``make FAMILY=compact flow-power``) reads 21.73 mW in the standard cells on the quiet test and 29.04 mW over the workload's window at tt_025C_1v80. Each repeater stop of the derivative holds six more spare buffers than the product's, because all of its ECO's chains leave the matcher through the stop nearest it. The derivative's base layers hold 946 spare cells with their tie cells, 1.32% of its logic cells, and its 100 um windows at the matcher's input register, the register port and the read-data registers hold 29.1%, 50.2% and 48.3% (``make FAMILY=compact spare-report``). Its ECO reconnects 129 spare cells and routes 216 nets again.
 
 ``make FAMILY=compact handoff`` writes the views of the derivative's base revision into ``build/compact/handoff`` and ``make FAMILY=compact eco-handoff`` those of its ECO revision into ``build/compact/eco/handoff``, with the same file names as the product's. The scan chain order is in ``build/compact/pnr/scan_chains.txt`` and ``build/compact/eco/pnr/scan_chains.txt``.
 

@@ -94,3 +94,5 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 16,product_final,0.000,0.000,0.724,0.134,,0,653422,70685,trial 16.4 spare grid 230 um and the window held to 30%: window 61.0%; rejected
 16,product_final,0.000,0.000,0.809,0.098,,0,656595,70975,trial 16.5 spare grid 230 um, the window held to 35% over 140 um and scan_en held at 0 in func: window 62.4%; rejected
 16,compact_final,0.000,0.000,0.605,0.085,,0,664037,72791,trial 16.6 (sources of 88a39d7) 0.45 ns kept through the enables of the matcher entries' end-point gates (0.011 ns before and 0.375 ns after the repair at global route; 0.630 ns at the final stage); matcher loop 0.746 chainer 0.671 root 3.696; trial ECO +0.601 root 0.725 129 spares 216 nets; chosen
+16,product_final,0.000,0.000,0.815,0.093,,0,652413,71163,trial 16.7 (sources of c2a13e5) THRESH enable driver at drive 4 with 3.4 ns of slack through its net: 1140 spares (1.63%) and every window below 60% (register port 36.0%); matcher loop 1.041 chainer 0.914 root 4.278; trial ECO with 600/1000 um hops +0.615 with 0.87 ns of slew in the flow; rejected for the ECO's hops
+16,product_final,0.000,0.000,0.815,0.093,,0,652413,71163,trial 16.8 (c2a13e5) the same base; trial ECO with 450/800 um hops +0.618 root 1.210 126 spares 219 nets and no pin over the flow's slew limit; chosen
