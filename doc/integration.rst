@@ -464,27 +464,27 @@ At 10.0 ns the replay ring of 1,024 slots reaches back 40.9 ticks of a 2 MHz TPC
 Figures
 ^^^^^^^
 
-The speed grade's figures of run 15, with the power window of its workload at 10.0 ns (31,215 ns to 280,735 ns of the testbench's workload run, 24,952 cycles) and every SRAM at 9.6 mW. As for the product, the power and drop come from sign-off's analysis in a copy whose locked trace was renewed from the repaired RTL, and cover the base revision only:
+The speed grade's figures of run 16, from the sign-off of both revisions, with the power window of its workload at 10.0 ns (31,215 ns to 280,735 ns of the testbench's workload run, 24,952 cycles) and every SRAM at 9.6 mW:
 
 ================================ =============== ===============
-Figure (run 15)                  Base            ECO
+Figure (run 16)                  Base            ECO
 ================================ =============== ===============
-Setup, func, ss_100C_1v60        +0.530 ns       +0.526 ns       
-Hold, func and shift             +0.097 ns (ff)  +0.097 ns (ff)  
-Scan shift, ss_100C_1v60         +12.689 ns      +12.679 ns      
-Port-register skew (sign-off)    0.357 ns        0.360 ns        
-Power, sustained workload        151.67 mW       not measured
-of which flops                   9.64 mW
-of which clock tree              12.18 mW
-of which logic                   12.11 mW
-Standard cells                   33.93 mW
-Worst static drop, ``VDD``       0.52% (9.41 mV)
-Worst static drop, ``VSS``       0.54% (9.71 mV)
+Setup, func, ss_100C_1v60        +0.856 ns       +0.442 ns
+Hold, func and shift             +0.026 ns (ff)  +0.026 ns (ff)
+Scan shift, ss_100C_1v60         +12.416 ns      +12.407 ns
+Port-register skew (sign-off)    0.150 ns        0.147 ns
+Power, sustained workload        152.76 mW       152.79 mW
+of which flops                   10.15 mW        10.15 mW
+of which clock tree              12.82 mW        12.84 mW
+of which logic                   12.04 mW        12.06 mW
+Standard cells                   35.01 mW        35.05 mW
+Worst static drop, ``VDD``       0.52% (9.42 mV) 0.52% (9.42 mV)
+Worst static drop, ``VSS``       0.54% (9.74 mV) 0.54% (9.74 mV)
 ================================ =============== ===============
 
-The standard cells are held to 38.4 mW on the sustained workload, the product's energy per hit at 20% more hits a second. The worst drop lies at ``u_delay.u_line0.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``, as in the product. The layout tool's own analysis of the base (``make FAMILY=fast flow-power``) reads 24.85 mW in the standard cells on the quiet test and 32.86 mW on the workload's window. Every figure that touches an SRAM rests on the typical-only views and is an estimate.
+The standard cells are held to 38.4 mW on the sustained workload, the product's energy per hit at 20% more hits a second. The worst drop lies at ``u_delay.u_line0.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``, as in the product. The layout tool's own analysis of the base (``make FAMILY=fast flow-power``) reads 25.29 mW in the standard cells on the quiet test and 34.01 mW on the workload's window. Every figure that touches an SRAM rests on the typical-only views and is an estimate.
 
-The tree of ``clk_core`` holds 1,306 buffers and the same 182 clock gates in 9 to 12 levels, with 3.943 to 4.523 ns of insertion delay at ss_100C_1v60 and 0.580 ns of skew among its 8,837 sinks (the product's: 1,232 buffers in 12 to 15 levels, 5.125 to 5.651 ns and 0.526 ns). Its worst slew is 0.281 ns at a sink and 0.419 ns at any pin of the tree. The ECO revision keeps every cell of it, and its insertion delays differ from the base by at most 12 ps (``make FAMILY=fast reports eco-reports``, run 15).
+The tree of ``clk_core`` holds 1,383 buffers and 198 clock gates in 10 to 14 levels, with 4.082 to 4.626 ns of insertion delay at ss_100C_1v60, 0.543 ns of skew among its 9,465 sinks and 0.455 ns among its flops (``make FAMILY=fast reports``, run 16). Its worst slew is 0.198 ns at a sink and 0.536 ns at any pin of the tree. The ECO revision keeps every cell of it. The speed grade's base layers hold 1,092 spare cells with their tie cells, 1.45% of its logic cells, its 100 um windows at the matcher's input register, the register port and the read-data registers hold 38.7%, 48.7% and 30.9%, and its ECO reconnects 122 spare cells and routes 210 nets again.
 
 Views
 ^^^^^

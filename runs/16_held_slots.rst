@@ -128,7 +128,16 @@ The product's family failed two steps: its ECO sign-off, on slew (``slew/func/ss
 
 The speed grade's first run in the second clone was paused by a guard whenever less than 7 to 10 GB of memory stayed free, and one mutant run then ran past its time limit (``mutant 4 was stopped from outside``), so that run was stopped and its steps ran again: the base's sign-off and checks in one command and the ECO's layout, proof, sign-off, record, own checks and diode tests in another, side by side, the same steps as the family run of ``make signoff``.
 
-The speed grade's base passed (``SIGNOFF PASS godwit_trg_fast: 29 passed``), with +0.856 ns of setup at ss, +0.026 ns of hold at ff and its standard cells at 35.01 mW, against 38.4 mW; its ECO's sign-off was still running when this record was written.
+Both commands ended with status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS godwit_trg_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS godwit_trg_fast_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   fast base steps ended with status 0
+   fast ECO steps ended with status 0
+
+The base keeps +0.856 ns of setup at ss and +0.026 ns of hold at ff, the ECO +0.442 ns and +0.026 ns, and their standard cells draw 35.01 and 35.05 mW, against 38.4 mW.
 
 The product then got the speed grade's fix of that net (c2a13e5): the driver of the THRESH gate's enable is given a drive of 4 and a dont_touch mark before placement, and the tree and global-route stages keep 3.4 ns of slack through the net (``eco_tap_gates``, ``eco_enable_margin``). The enable margin read +0.794 ns before the tree's repair and +1.994 ns after, and +1.981 ns after global route's. The base came out with +0.815 ns in the flow, the matcher loop at 1.041 ns, 1,140 spares (1.63%) and the register-port window at 36.0%, with every window below 60% (trial 16.7). On it the trial ECO's hops of up to 597 um from a ``buf_4`` read up to 0.87 ns of slew in the flow, so the product's hops now reach 450 and 800 um, as the derivative's do: 126 spares and 219 nets, +0.618 ns, and no pin over the flow's slew limit (trial 16.8).
 

@@ -86,16 +86,21 @@ godwit_trg_fast,setup_slack_ns,0.855928
 godwit_trg_fast,synth_cells,56766
 godwit_trg_fast,timed_endpoints,43878
 godwit_trg_fast,wire_length_um,3.77983e+06
-godwit_trg_fast_eco,cell_area_um2,633454
+godwit_trg_fast_eco,bench_cycles,30674
+godwit_trg_fast_eco,bench_hits_per_cycle,0.5
+godwit_trg_fast_eco,bench_matcher_lookups_per_cycle,1
+godwit_trg_fast_eco,cell_area_um2,676785
+godwit_trg_fast_eco,cell_power_mw,35.047
 godwit_trg_fast_eco,core_area_um2,5.54643e+06
 godwit_trg_fast_eco,die_area_um2,5.64855e+06
 godwit_trg_fast_eco,eco_cells_changed,0
 godwit_trg_fast_eco,excepted_endpoints,920
 godwit_trg_fast_eco,exceptions,9
-godwit_trg_fast_eco,hold_slack_ns,0.097095
+godwit_trg_fast_eco,hold_slack_ns,0.026402
 godwit_trg_fast_eco,max_delays_ns,48
 godwit_trg_fast_eco,period_ns,10
-godwit_trg_fast_eco,setup_slack_ns,0.525616
-godwit_trg_fast_eco,synth_cells,52126
-godwit_trg_fast_eco,timed_endpoints,41310
-godwit_trg_fast_eco,wire_length_um,3.64481e+06
+godwit_trg_fast_eco,power_mw,152.794
+godwit_trg_fast_eco,setup_slack_ns,0.441585
+godwit_trg_fast_eco,synth_cells,55492
+godwit_trg_fast_eco,timed_endpoints,43902
+godwit_trg_fast_eco,wire_length_um,3.81072e+06
