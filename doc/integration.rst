@@ -81,39 +81,39 @@ The static IR drop is measured from these 138 feed points, on the activity of th
 
 Sign-off takes the power of the sustained workload over its streaming part, from the clock edge that takes the first hit to the edge that takes the last one (37,218 ns to 336,642 ns of the testbench's workload run, 24,952 cycles at 12.0 ns), so that idle cycles before and after do not lower the average.
 
-The product's figures in this section and the next ones (power, drop, clock trees, SRAM margins, port registers, spares and ECO) are run 15's, of the layout that run 16 replaces: run 16 lays the product out again, and the README gives the state of its sign-off. Run 15's power and drop came from sign-off's analysis in a copy with the renewed locked trace and cover the base revision only:
+The figures below are run 16's, from the sign-off of c2a13e5. The ECO revision's sign-off was still running when they were written, so its column waits for it:
 
 ================================ =============== ===============
-Figure (sign-off, run 15)        Base            ECO
+Figure (sign-off, run 16)        Base            ECO
 ================================ =============== ===============
-Power, sustained workload        126.13 mW       not measured
+Power, sustained workload        126.22 mW       pending
 of which SRAM allowance (limits) 64.00 mW
 of which SRAM view               34.14 mW
-of which flops                   7.96 mW
-of which clock tree              10.27 mW
-of which logic                   9.76 mW
-Standard cells                   27.98 mW
-Worst static drop, ``VDD``       0.44% (7.86 mV)
-Worst static drop, ``VSS``       0.45% (8.12 mV)
+of which flops                   8.45 mW
+of which clock tree              10.08 mW
+of which logic                   9.54 mW
+Standard cells                   28.07 mW
+Worst static drop, ``VDD``       0.44% (7.83 mV)
+Worst static drop, ``VSS``       0.45% (8.14 mV)
 ================================ =============== ===============
 
 The two SRAM lines are not a measurement. The allowance is the 8 mW a macro that the limits add for power and IR drop, and the view line is the kit's typical view, which charges the same energy on every edge of both clock pins whatever the chip select, so it does not fall when a macro is idle. The SRAM clocks are not gated, because the macro's own control already gates its internals by chip select.
 
 The block is held to 3% on each rail. The drop of the chip's grid up to the block's pins adds to it, so the chip must keep its own share within the rest of the budget.
 
-At a low rate the block draws less. The layout tool's own power analysis of the base layout (``make flow-power``, run 15) read a simulation dump of the final netlist at tt_025C_1v80, with the SRAMs' view alone and no allowance:
+At a low rate the block draws less. The layout tool's own power analysis of the base layout (``make flow-power``, run 16) read a simulation dump of the final netlist at tt_025C_1v80, with the SRAMs' view alone and no allowance:
 
 ============================ ========== ================
-Figure (layout tool, run 15) Quiet test Workload, window
+Figure (layout tool, run 16) Quiet test Workload, window
 ============================ ========== ================
-Flops                        6.69 mW    7.97 mW
-Clock tree                   9.62 mW    10.30 mW
-Logic                        4.15 mW    8.96 mW
-Standard cells               20.46 mW   27.23 mW
-SRAM view                    34.14 mW   34.14 mW
+Flops                        7.14 mW    8.47 mW
+Clock tree                   9.46 mW    10.14 mW
+Logic                        4.04 mW    8.78 mW
+Standard cells               20.64 mW   27.38 mW
+SRAM view                    34.13 mW   34.14 mW
 ============================ ========== ================
 
-The quiet test is the testbench's run of tick markers, idle and disabled streams, flushes and ageing cases (``+test=quiet``), in which few hits arrive. Its standard cells draw 20.46 mW, of which the free-running part of the clock tree and the ungated flops are most. The same analysis of the workload over sign-off's window reads 27.23 mW, against sign-off's 27.98 mW. Add 8 mW a macro for the SRAMs, as the limits do, at any rate.
+The quiet test is the testbench's run of tick markers, idle and disabled streams, flushes and ageing cases (``+test=quiet``), in which few hits arrive. Its standard cells draw 20.64 mW, of which the free-running part of the clock tree and the ungated flops are most. The same analysis of the workload over sign-off's window reads 27.38 mW, against sign-off's 28.07 mW. Add 8 mW a macro for the SRAMs, as the limits do, at any rate.
 
 The clocks of 7,736 of the 9,468 flops are gated. Each gate is a ``sky130_fd_sc_hd__sdlclkp`` cell in front of one group of registers, with ``scan_en`` on its test enable, so that every flop shifts in scan mode. The specification's clock-gate table gives each group, its register count and its enable; the clock-tree report (``make reports``) lists every gate with its sinks.
 
@@ -206,27 +206,28 @@ What the neighbours must meet:
 - The hit finders abut the block. They must launch ``hit*_data`` and ``hit*_valid`` from a register and bring them to the pins within 4.8 ns of the ``clk_core`` edge, and must capture ``hit*_ready`` with at most 4.8 ns from the pin.
 - The link formatter lies across the chip. It has 5.4 ns on each side of the candidate stream, wire included.
 - The minimum delays are 0 ns, so each side meets hold on its own.
-- The budgets count from the mean arrival of ``clk_core`` at the block's port registers, so any skew between that arrival and the clock at your registers comes out of your side. The ``clk_core`` port registers lie within 0.098 ns (base) and 0.090 ns (ECO) of the mean arrival of the block's flops at ss_100C_1v60 in func mode (run 15, ``make port-skew``). None of them has a clock gate.
+- The budgets count from the mean arrival of ``clk_core`` at the block's port registers, so any skew between that arrival and the clock at your registers comes out of your side. The ``clk_core`` port registers lie within 0.118 ns (base) of the mean arrival of the block's flops at ss_100C_1v60 in func mode (run 16, ``make port-skew``). None of them has a clock gate.
 - Every port has a buffer next to its pin. A wire load beyond 10 fF (25 fF on the candidate stream) must be counted in your side of the budget.
 
 Clock trees
 -----------
 
-Each clock has its own tree from its pin. The insertion delay is the arrival of the rising edge at the flop and SRAM clock pins, counted from the pin, with the 5% derate of late paths. The skew is the latest minus the earliest of these arrivals. The figures are run 15's, read from the final layout of each revision by ``make reports`` and ``make eco-reports`` (``scripts/clock_trees.tcl``), one corner a session, with the SPEF of the hand-off views.
+Each clock has its own tree from its pin. The insertion delay is the arrival of the rising edge at the flop and SRAM clock pins, counted from the pin, with the 5% derate of late paths. The skew is the latest minus the earliest of these arrivals, and the flops' skew that among the flops alone. The figures are run 16's, read from the final layout of each revision by ``make reports`` and ``make eco-reports`` (``scripts/clock_trees.tcl``), one corner a session, with the SPEF of the hand-off views.
 
-============ ============== ========== ====== =================== ======== =========
-Clock        Corner         Revision   Sinks  Insertion min / max Skew     Sink slew
-============ ============== ========== ====== =================== ======== =========
-``clk_core`` ss_100C_1v60   base       8,827  5.125 / 5.651 ns    0.526 ns 0.187 ns
-``clk_core`` ss_100C_1v60   ECO        8,827  5.126 / 5.651 ns    0.526 ns 0.187 ns
-``clk_core`` ff_n40C_1v95   base       8,827  1.860 / 2.045 ns    0.185 ns 0.083 ns
-``clk_core`` ff_n40C_1v95   ECO        8,827  1.860 / 2.045 ns    0.185 ns 0.083 ns
-``clk_cfg``  ss_100C_1v60   base       83     1.063 / 1.076 ns    0.013 ns 0.133 ns
-``clk_cfg``  ss_100C_1v60   ECO        83     1.064 / 1.077 ns    0.013 ns 0.133 ns
-``clk_cfg``  ff_n40C_1v95   base       83     0.410 / 0.416 ns    0.006 ns 0.064 ns
-============ ============== ========== ====== =================== ======== =========
+============ ============== ========== ====== =================== ======== ======== =========
+Clock        Corner         Revision   Sinks  Insertion min / max Skew     Flops    Sink slew
+============ ============== ========== ====== =================== ======== ======== =========
+``clk_core`` ss_100C_1v60   base       9,465  4.498 / 5.227 ns    0.730 ns 0.340 ns 0.214 ns
+``clk_core`` ss_100C_1v60   ECO        9,465  4.502 / 5.234 ns    0.732 ns 0.342 ns 0.215 ns
+``clk_core`` ff_n40C_1v95   base       9,465  1.608 / 1.870 ns    0.262 ns 0.143 ns 0.091 ns
+``clk_core`` ff_n40C_1v95   ECO        9,465  1.609 / 1.872 ns    0.263 ns 0.144 ns 0.092 ns
+``clk_cfg``  ss_100C_1v60   base       83     1.043 / 1.066 ns    0.023 ns 0.023 ns 0.164 ns
+``clk_cfg``  ss_100C_1v60   ECO        83     1.046 / 1.068 ns    0.022 ns 0.022 ns 0.164 ns
+``clk_cfg``  ff_n40C_1v95   base       83     0.395 / 0.404 ns    0.009 ns 0.009 ns 0.072 ns
+``clk_cfg``  ff_n40C_1v95   ECO        83     0.396 / 0.405 ns    0.009 ns 0.009 ns 0.072 ns
+============ ============== ========== ====== =================== ======== ======== =========
 
-The sinks include the 47 spare flops on ``clk_core`` and the 4 on ``clk_cfg``, which the tree builder clocks like the other flops. The ECO revision keeps every cell of both trees and its sinks, and the ceiling registers are spare flops that were sinks already. On the extracted wires its insertion delays differ from the base by at most 2 ps. The tree of ``clk_core`` holds 1,232 buffers and 182 clock gates in 12 to 15 levels, and its worst slew at any pin is 0.450 ns at ss_100C_1v60 (0.456 ns in the ECO revision), against the limit of 0.75 ns. The tree of ``clk_cfg`` holds 7 buffers in 3 levels.
+The sinks include the spare flops on ``clk_core`` and on ``clk_cfg``, which the tree builder clocks like the other flops. The ECO revision keeps every cell of both trees and its sinks, and the ceiling registers are spare flops that were sinks already. On the extracted wires its insertion delays differ from the base by at most 7 ps. The tree of ``clk_core`` holds 1,288 buffers and 198 clock gates in 10 to 13 levels, and its worst slew at any pin is 0.569 ns at ss_100C_1v60, against the limit of 0.75 ns. The tree of ``clk_cfg`` holds 9 buffers in 3 levels.
 
 Since release 1.2 the flops of most registers sit behind a clock gate, 7,736 of the 9,468 flops of the synthesized netlist, and the clock-tree report lists each gate with its level, its arrival and its sinks.
 
@@ -282,26 +283,27 @@ In shift mode ``test_mode`` bypasses the reset synchronizers, so the reset pins 
 Spare cells
 -----------
 
-The base layers hold 784 spare cells and 113 tie cells in 39 islands, 1.35% of the 66,246 logic cells of run 15's final base layout. They let you make the ceiling ECO, or a late fix of its size, on the metal and via masks alone. Every spare is named ``spare_ISLAND_NNN_CELL`` (for example ``spare_m_012_a21o_1``) and every tie cell ``spare_ISLAND_tieN``, and all are placed ``FIXED`` in the DEF. ``make spare-report`` lists each spare with its cell and position from the final DEF (``build/reports/spares.txt``), and checks that every island of a planned function holds at least twice the cells that the trial netlist of the ceiling ECO needs there (``eco/trial_netlist.v``).
+The base layers hold 998 spare cells and 142 tie cells in 53 islands, 1.63% of the 70,023 logic cells of run 16's final base layout (1.43% without the tie cells). They let you make the ceiling ECO, or a late fix of its size, on the metal and via masks alone. Every spare is named ``spare_ISLAND_NNN_CELL`` (for example ``spare_m_012_a21o_1``) and every tie cell ``spare_ISLAND_tieN``, and all are placed ``FIXED`` in the DEF. ``make spare-report`` lists each spare with its cell and position from the final DEF (``build/reports/spares.txt``), and checks that every island of a planned function holds at least twice the cells that the trial netlist of the ceiling ECO needs there (``eco/trial_netlist.v``).
 
 ========= ============== ===== ===== ===================================================================
 Island    Centre (um)    Cells Ties  Use
 ========= ============== ===== ===== ===================================================================
-``m``     1430.6, 1297.4 132   23    Ceiling registers (12 ``sdfstp``), term, broadcast root driver, taps of
+``m``     1452.2, 1183.2 132   23    Ceiling registers (12 ``sdfstp``), term, broadcast root driver, taps of
                                      the matcher's input register, which a 60 um region keeps beside it
-``r``     473.8, 1569.4  68    13    Address taps and decode, ID byte and ceiling read-back into the read data
-``e``     772.8, 1588.5  9     1     Tap of the THRESH clock gate's enable
-``s0``    156.9, 1651.0  32    3     Repeater stop at the held write data
-``s1``    460.5, 1547.7  32    3     Repeater stop
-``s2``    785.2, 1477.0  32    3     Repeater stop
-``s3``    1095.3, 1536.8 32    3     Repeater stop, the last before ``m``
-``c``     201.9, 1642.9  13    2     Two spare flops of each reset kind on ``clk_cfg``, beside ``u_cfg``
+``r``     300.8, 1545.0  68    13    Address taps and decode, ID byte and ceiling read-back into the read data
+``e``     770.0, 1569.4  9     1     Tap of the THRESH clock gate's enable
+``s0``    62.1, 1648.3   32    3     Repeater stop at the held write data
+``s1``    359.7, 1547.7  32    3     Repeater stop
+``s2``    659.6, 1534.1  32    3     Repeater stop
+``s3``    957.3, 1534.1  32    3     Repeater stop
+``s4``    1259.5, 1112.5 32    3     Repeater stop, the last before ``m``
+``c``     96.6, 1615.7   13    2     Two spare flops of each reset kind on ``clk_cfg``, beside ``u_cfg``
 ``gI_J``  see below      14    2     One spare flop on ``clk_core`` each, ``sdfrtp`` and ``sdfstp`` in turn
 ========= ============== ===== ===== ===================================================================
 
-The centre is the median of the lower-left corners of an island's cells, in um. The 31 grid islands lie at a 265 um pitch over the standard-cell area outside the macro rows, their channels and the head RAMs, where a site is free: ``g0_4`` (139, 1202), ``g0_5`` (143, 1469), ``g1_6`` (404, 1733), ``g2_6`` (668, 1733), ``g3_6`` (933, 1733), ``g4_6`` (1199, 1733), ``g5_5`` (1467, 1469), ``g5_6`` (1463, 1733), ``g6_4`` (1728, 1202), ``g6_5`` (1728, 1469), ``g6_6`` (1729, 1733), ``g7_4`` (1995, 1202), ``g7_5`` (1995, 1469), ``g7_6`` (1993, 1733), ``g8_4`` (2257, 1202), ``g8_5`` (2259, 1469), ``g8_6`` (2258, 1733), ``g9_0`` (2524, 144), ``g9_1`` (2522, 408), ``g9_2`` (2523, 675), ``g9_3`` (2524, 938), ``g9_4`` (2524, 1202), ``g9_5`` (2524, 1469), ``g9_6`` (2525, 1733), ``g10_0`` (2787, 144), ``g10_1`` (2788, 408), ``g10_2`` (2788, 675), ``g10_3`` (2788, 938), ``g10_4`` (2792, 1202), ``g10_5`` (2792, 1469), ``g10_6`` (2787, 1733).
+The centre is the median of the lower-left corners of an island's cells, in um. The 44 grid islands lie at a 230 um pitch over the standard-cell area outside the macro rows, their channels and the head RAMs, where a site is free: ``g0_4`` (121, 1047), ``g0_5`` (122, 1276), ``g1_4`` (353, 1047), ``g1_7`` (350, 1735), ``g2_4`` (580, 1047), ``g2_7`` (584, 1735), ``g3_4`` (811, 1047), ``g3_5`` (813, 1276), ``g3_7`` (810, 1735), ``g4_4`` (1043, 1047), ``g4_7`` (1040, 1735), ``g5_4`` (1270, 1047), ``g5_7`` (1274, 1735), ``g6_4`` (1502, 1047), ``g6_6`` (1500, 1507), ``g6_7`` (1500, 1735), ``g7_4`` (1733, 1047), ``g7_5`` (1733, 1276), ``g7_6`` (1730, 1507), ``g7_7`` (1730, 1735), ``g8_4`` (1960, 1047), ``g8_5`` (1960, 1276), ``g8_6`` (1964, 1507), ``g8_7`` (1964, 1735), ``g9_4`` (2191, 1047), ``g9_5`` (2192, 1276), ``g9_6`` (2190, 1507), ``g9_7`` (2190, 1735), ``g10_0`` (2425, 125), ``g10_1`` (2420, 356), ``g10_2`` (2420, 585), ``g10_3`` (2425, 816), ``g10_4`` (2423, 1047), ``g10_5`` (2423, 1276), ``g10_6`` (2420, 1507), ``g10_7`` (2420, 1735), ``g11_0`` (2650, 125), ``g11_1`` (2652, 356), ``g11_2`` (2652, 585), ``g11_3`` (2650, 816), ``g11_4`` (2650, 1047), ``g11_5`` (2650, 1276), ``g11_6`` (2654, 1507), ``g11_7`` (2654, 1735).
 
-The 100 um windows at the matcher's input register, at the register port and at the read-data registers hold 28.5%, 41.2% and 35.4% of their area in cells, below the 60% target. A partial placement blockage holds the register port's window to 45% up to legalization.
+The 100 um windows at the matcher's input register, at the register port and at the read-data registers hold 39.5%, 36.0% and 35.6% of their area in cells, below the 60% target. A partial placement blockage holds the register port's window to 35% up to legalization.
 
 Each grid island holds ``inv_2``, two ``buf_4``, ``buf_8``, ``nand2_1``, ``nor2_1``, ``xnor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``dlygate4sd3_1``, two ``diode_2`` and a flop. The planned islands also hold ``a21o``, ``and2``, ``and2b``, ``or2``, ``nor3b``, ``nor4``, ``nor4b``, ``buf_16`` and spares of both reset kinds, and every island holds ``diode_2`` cells for antenna repair and delay cells for hold.
 
@@ -312,7 +314,7 @@ ECO revision
 
 The ECO revision rejects hits whose integral exceeds 64 times the 6-bit ceiling in ``THRESH[29:24]``. Such a hit joins no cluster, live or on replay, but is still chained, fitted and replayed. The field resets to 63 and reads back, and ``ID`` reads 0x47545202. A host that writes 63 to the field, as it must for the base revision, keeps the ECO revision at its widest ceiling. On the sustained workload of the testbench this changes no record, because none of the 41 hits above 4,032 counts lies in the window of an end point.
 
-From release 1.1 the ECO is a metal-only change of the routed base layout. On run 15's base it reconnects 109 spare cells and routes 185 nets again, and no cell of the base is added, removed, resized or moved, fill and decap included. Macros, pins, outline, clock tree, scan chains and every front-end layer are those of the base. You order new masks only for the layers below, which the per-layer comparison of the two GDS files gives (``make eco-masks``, ``build/eco/pnr/masks.txt``).
+From release 1.1 the ECO is a metal-only change of the routed base layout. On run 16's base it reconnects 126 spare cells and routes 219 nets again, and no cell of the base is added, removed, resized or moved, fill and decap included. Macros, pins, outline, clock tree, scan chains and every front-end layer are those of the base. You order new masks only for the layers below, which the per-layer comparison of the two GDS files gives (``make eco-masks``, ``build/eco/pnr/masks.txt``). The areas in the table below and the spares of the functions after it are those of run 15's ECO, on the layout that run 16 replaced; run 16's ECO record lists its own masks, areas and spares.
 
 =================== ========= ============================
 Mask                GDS layer Changed area (XOR)
@@ -341,7 +343,7 @@ Ceiling term and broadcast root                 ``and2b``, ``xnor2``, ``a21o``, 
 Address decode, ID byte, THRESH read data       ``buf_4`` taps, ``nor4b``, ``nor3b``, ``nor4``, ``and2b``, ``or2``, ``a21o`` of ``r``
 =============================================== =============================================================
 
-The ECO record (``make eco-record``, ``build/eco/pnr/eco_record.rst``) names the spare of every function with its position, and the nets routed again. The ceiling term sits between ``u_matcher.hit_valid`` and the root of its broadcast tree, so every entry's compare sees it in the same cycle. At ss_100C_1v60 the flow reads 4.41 ns of setup slack through the root of the broadcast tree in the base and 1.65 ns in the ECO, and sign-off reads a worst setup slack of +0.900 ns in the base and +0.887 ns in the ECO.
+The ECO record (``make eco-record``, ``build/eco/pnr/eco_record.rst``) names the spare of every function with its position, and the nets routed again. The ceiling term sits between ``u_matcher.hit_valid`` and the root of its broadcast tree, so every entry's compare sees it in the same cycle. At ss_100C_1v60 the flow reads 4.28 ns of setup slack through the root of the broadcast tree in the base and 1.21 ns in the ECO, and sign-off reads a worst setup slack of +0.994 ns in the base (run 16).
 
 SRAM timing estimate
 --------------------
@@ -352,17 +354,17 @@ The SRAM macros have only a typical timing view, which sign-off derates by 10%, 
 Macro                           Worst input pin (base) Input slack,       Read slack,        Clock-to-output may grow by,
                                                        base / ECO         base / ECO         base / ECO
 =============================== ====================== ================== ================== ==============================
-``u_chainer.u_head0.u_macro``   ``addr0[0]``           1.083 / 1.078 ns   3.330 / 3.338 ns   3.027 / 3.034 ns
-``u_chainer.u_head1.u_macro``   ``csb0``               0.960 / 0.950 ns   2.781 / 2.787 ns   2.528 / 2.533 ns
-``u_chainer.u_charge0.u_macro`` ``csb0``               6.436 / 6.416 ns   2.659 / 2.661 ns   2.417 / 2.419 ns
-``u_chainer.u_charge1.u_macro`` ``csb0``               6.554 / 6.534 ns   3.707 / 3.709 ns   3.370 / 3.371 ns
-``u_delay.u_line0.u_macro``     ``din0[11]``           1.825 / 1.802 ns   2.490 / 2.490 ns   2.263 / 2.263 ns
-``u_delay.u_line1.u_macro``     ``din0[0]``            1.040 / 1.021 ns   2.678 / 2.677 ns   2.434 / 2.434 ns
-``u_delay.u_line2.u_macro``     ``din0[11]``           2.693 / 2.670 ns   3.347 / 3.347 ns   3.043 / 3.043 ns
-``u_delay.u_line3.u_macro``     ``din0[0]``            2.080 / 2.061 ns   3.172 / 3.172 ns   2.884 / 2.884 ns
+``u_chainer.u_head0.u_macro``   ``csb0``               1.143 / 1.136 ns   3.021 / 3.018 ns   2.746 / 2.743 ns
+``u_chainer.u_head1.u_macro``   ``csb1``               1.265 / 1.258 ns   2.587 / 2.590 ns   2.352 / 2.354 ns
+``u_chainer.u_charge0.u_macro`` ``csb0``               6.450 / 6.427 ns   2.574 / 2.578 ns   2.340 / 2.343 ns
+``u_chainer.u_charge1.u_macro`` ``csb0``               6.507 / 6.485 ns   3.404 / 3.407 ns   3.094 / 3.097 ns
+``u_delay.u_line0.u_macro``     ``din0[31]``           3.192 / 3.181 ns   2.291 / 2.295 ns   2.083 / 2.087 ns
+``u_delay.u_line1.u_macro``     ``csb1``               3.573 / 3.562 ns   2.488 / 2.490 ns   2.262 / 2.263 ns
+``u_delay.u_line2.u_macro``     ``din0[29]``           4.591 / 4.580 ns   3.338 / 3.347 ns   3.034 / 3.042 ns
+``u_delay.u_line3.u_macro``     ``csb1``               4.016 / 4.005 ns   3.165 / 3.167 ns   2.878 / 2.879 ns
 =============================== ====================== ================== ================== ==============================
 
-The head RAMs' inputs have the least input margin (0.960 ns at ``u_chainer.u_head1.u_macro``'s ``csb0``, and 1.040 ns at the delay line's ``u_delay.u_line1.u_macro``), and the ECO revision changes each margin by at most 0.03 ns. The smallest margin on read data is 2.263 ns of clock-to-output on ``u_delay.u_line0.u_macro``. Neither figure includes a derate of the macros' setup times, which the constraints do not derate. The figures are run 15's.
+The head RAMs' inputs have the least input margin (1.143 ns at ``u_chainer.u_head0.u_macro``'s ``csb0``, and 3.192 ns at the delay line's ``u_delay.u_line0.u_macro``), and the ECO revision changes each margin by at most 0.02 ns. The smallest margin on read data is 2.083 ns of clock-to-output on ``u_delay.u_line0.u_macro``. Neither figure includes a derate of the macros' setup times, which the constraints do not derate. The figures are run 16's.
 
 Compact derivative
 ------------------
