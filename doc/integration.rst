@@ -81,20 +81,20 @@ The static IR drop is measured from these 138 feed points, on the activity of th
 
 Sign-off takes the power of the sustained workload over its streaming part, from the clock edge that takes the first hit to the edge that takes the last one (37,218 ns to 336,642 ns of the testbench's workload run, 24,952 cycles at 12.0 ns), so that idle cycles before and after do not lower the average.
 
-The figures below are run 16's, from the sign-off of c2a13e5. The ECO revision's sign-off was still running when they were written, so its column waits for it:
+The figures below are run 16's, from the sign-off of both revisions of c2a13e5:
 
 ================================ =============== ===============
 Figure (sign-off, run 16)        Base            ECO
 ================================ =============== ===============
-Power, sustained workload        126.22 mW       pending
-of which SRAM allowance (limits) 64.00 mW
-of which SRAM view               34.14 mW
-of which flops                   8.45 mW
-of which clock tree              10.08 mW
-of which logic                   9.54 mW
-Standard cells                   28.07 mW
-Worst static drop, ``VDD``       0.44% (7.83 mV)
-Worst static drop, ``VSS``       0.45% (8.14 mV)
+Power, sustained workload        126.22 mW       126.26 mW
+of which SRAM allowance (limits) 64.00 mW        64.00 mW
+of which SRAM view               34.14 mW        34.14 mW
+of which flops                   8.45 mW         8.46 mW
+of which clock tree              10.08 mW        10.10 mW
+of which logic                   9.54 mW         9.56 mW
+Standard cells                   28.07 mW        28.11 mW
+Worst static drop, ``VDD``       0.44% (7.83 mV) 0.44% (7.83 mV)
+Worst static drop, ``VSS``       0.45% (8.14 mV) 0.45% (8.15 mV)
 ================================ =============== ===============
 
 The two SRAM lines are not a measurement. The allowance is the 8 mW a macro that the limits add for power and IR drop, and the view line is the kit's typical view, which charges the same energy on every edge of both clock pins whatever the chip select, so it does not fall when a macro is idle. The SRAM clocks are not gated, because the macro's own control already gates its internals by chip select.
@@ -343,7 +343,7 @@ Ceiling term and broadcast root                 ``and2b``, ``xnor2``, ``a21o``, 
 Address decode, ID byte, THRESH read data       ``buf_4`` taps, ``nor4b``, ``nor3b``, ``nor4``, ``and2b``, ``or2``, ``a21o`` of ``r``
 =============================================== =============================================================
 
-The ECO record (``make eco-record``, ``build/eco/pnr/eco_record.rst``) names the spare of every function with its position, and the nets routed again. The ceiling term sits between ``u_matcher.hit_valid`` and the root of its broadcast tree, so every entry's compare sees it in the same cycle. At ss_100C_1v60 the flow reads 4.28 ns of setup slack through the root of the broadcast tree in the base and 1.21 ns in the ECO, and sign-off reads a worst setup slack of +0.994 ns in the base (run 16).
+The ECO record (``make eco-record``, ``build/eco/pnr/eco_record.rst``) names the spare of every function with its position, and the nets routed again. The ceiling term sits between ``u_matcher.hit_valid`` and the root of its broadcast tree, so every entry's compare sees it in the same cycle. At ss_100C_1v60 the flow reads 4.28 ns of setup slack through the root of the broadcast tree in the base and 1.21 ns in the ECO, and sign-off reads a worst setup slack of +0.994 ns in the base and +0.691 ns in the ECO (run 16).
 
 SRAM timing estimate
 --------------------

@@ -141,4 +141,11 @@ The base keeps +0.856 ns of setup at ss and +0.026 ns of hold at ff, the ECO +0.
 
 The product then got the speed grade's fix of that net (c2a13e5): the driver of the THRESH gate's enable is given a drive of 4 and a dont_touch mark before placement, and the tree and global-route stages keep 3.4 ns of slack through the net (``eco_tap_gates``, ``eco_enable_margin``). The enable margin read +0.794 ns before the tree's repair and +1.994 ns after, and +1.981 ns after global route's. The base came out with +0.815 ns in the flow, the matcher loop at 1.041 ns, 1,140 spares (1.63%) and the register-port window at 36.0%, with every window below 60% (trial 16.7). On it the trial ECO's hops of up to 597 um from a ``buf_4`` read up to 0.87 ns of slew in the flow, so the product's hops now reach 450 and 800 um, as the derivative's do: 126 spares and 219 nets, +0.618 ns, and no pin over the flow's slew limit (trial 16.8).
 
-The product's ``make signoff FAMILIES=product SIGNOFF_ARGS=--record`` of c2a13e5 started in a fresh clone; its first start was stopped after 12 minutes while the machine ran short of memory beside the speed grade's two runs, and it was started again once they had passed their routing checks. It signed off the product's base (``SIGNOFF PASS godwit_trg: 29 passed``) with +0.994 ns of setup at ss, +0.086 ns of hold at ff and the standard cells at 28.07 mW, and every step of the base's part of the family run passed: the equivalence proof, the own checks, the layout tool's power analysis and the spare report (1,140 spares, 1.63%, every window below 60%, the register port's at 36.0%). Its ECO reconnected 126 spares and routed 219 nets again, and the equivalence checker proved it equal to the patched RTL. The ECO's sign-off had passed every check but DRC, which was still running, when this record was written, the slew at the THRESH gate's enable among them.
+The product's ``make signoff FAMILIES=product SIGNOFF_ARGS=--record`` of c2a13e5 started in a fresh clone; its first start was stopped after 12 minutes while the machine ran short of memory beside the speed grade's two runs, and it was started again once they had passed their routing checks. It signed off the product's base (``SIGNOFF PASS godwit_trg: 29 passed``) with +0.994 ns of setup at ss, +0.086 ns of hold at ff and the standard cells at 28.07 mW, and every step of the base's part of the family run passed: the equivalence proof, the own checks, the layout tool's power analysis and the spare report (1,140 spares, 1.63%, every window below 60%, the register port's at 36.0%). Its ECO reconnected 126 spares and routed 219 nets again, and the equivalence checker proved it equal to the patched RTL. Its ECO's sign-off then passed too, the slew at the THRESH gate's enable among its checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS godwit_trg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS godwit_trg_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+With the derivative's and the speed grade's sign-off of 9a34e96, whose layouts c2a13e5 leaves as they were, every level of run 16 is signed off. The family run's last steps on the product's ECO (its record, own checks and the spare-diode test) were still running when this record was written.

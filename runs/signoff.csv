@@ -2,20 +2,38 @@ name,figure,value
 godwit_trg,bench_cycles,30611
 godwit_trg,bench_hits_per_cycle,0.5
 godwit_trg,bench_matcher_lookups_per_cycle,1
-godwit_trg,cell_area_um2,651019
-godwit_trg,cell_power_mw,28.6433
+godwit_trg,cell_area_um2,652413
+godwit_trg,cell_power_mw,28.0728
 godwit_trg,core_area_um2,5.54643e+06
 godwit_trg,die_area_um2,5.64855e+06
 godwit_trg,excepted_endpoints,896
 godwit_trg,exceptions,9
-godwit_trg,hold_slack_ns,0.110341
+godwit_trg,hold_slack_ns,0.085777
 godwit_trg,max_delays_ns,50
 godwit_trg,period_ns,12
-godwit_trg,power_mw,126.786
-godwit_trg,setup_slack_ns,0.694888
+godwit_trg,power_mw,126.216
+godwit_trg,setup_slack_ns,0.993734
 godwit_trg,synth_cells,51312
-godwit_trg,timed_endpoints,43876
-godwit_trg,wire_length_um,3.78677e+06
+godwit_trg,timed_endpoints,43872
+godwit_trg,wire_length_um,3.77785e+06
+godwit_trg_eco,bench_cycles,30611
+godwit_trg_eco,bench_hits_per_cycle,0.5
+godwit_trg_eco,bench_matcher_lookups_per_cycle,1
+godwit_trg_eco,cell_area_um2,652413
+godwit_trg_eco,cell_power_mw,28.1141
+godwit_trg_eco,core_area_um2,5.54643e+06
+godwit_trg_eco,die_area_um2,5.64855e+06
+godwit_trg_eco,eco_cells_changed,0
+godwit_trg_eco,excepted_endpoints,920
+godwit_trg_eco,exceptions,9
+godwit_trg_eco,hold_slack_ns,0.086328
+godwit_trg_eco,max_delays_ns,50
+godwit_trg_eco,period_ns,12
+godwit_trg_eco,power_mw,126.257
+godwit_trg_eco,setup_slack_ns,0.690934
+godwit_trg_eco,synth_cells,51353
+godwit_trg_eco,timed_endpoints,43896
+godwit_trg_eco,wire_length_um,3.8095e+06
 godwit_trg_compact,bench_cycles,30611
 godwit_trg_compact,bench_hits_per_cycle,0.5
 godwit_trg_compact,bench_matcher_lookups_per_cycle,1
@@ -51,24 +69,6 @@ godwit_trg_compact_eco,setup_slack_ns,0.477578
 godwit_trg_compact_eco,synth_cells,51353
 godwit_trg_compact_eco,timed_endpoints,43868
 godwit_trg_compact_eco,wire_length_um,4.07562e+06
-godwit_trg_eco,bench_cycles,30611
-godwit_trg_eco,bench_hits_per_cycle,0.5
-godwit_trg_eco,bench_matcher_lookups_per_cycle,1
-godwit_trg_eco,cell_area_um2,651019
-godwit_trg_eco,cell_power_mw,28.6703
-godwit_trg_eco,core_area_um2,5.54643e+06
-godwit_trg_eco,die_area_um2,5.64855e+06
-godwit_trg_eco,eco_cells_changed,0
-godwit_trg_eco,excepted_endpoints,920
-godwit_trg_eco,exceptions,9
-godwit_trg_eco,hold_slack_ns,0.110377
-godwit_trg_eco,max_delays_ns,50
-godwit_trg_eco,period_ns,12
-godwit_trg_eco,power_mw,126.813
-godwit_trg_eco,setup_slack_ns,0.690703
-godwit_trg_eco,synth_cells,51353
-godwit_trg_eco,timed_endpoints,43900
-godwit_trg_eco,wire_length_um,3.79745e+06
 godwit_trg_fast,bench_cycles,30674
 godwit_trg_fast,bench_hits_per_cycle,0.5
 godwit_trg_fast,bench_matcher_lookups_per_cycle,1
