@@ -148,4 +148,4 @@ The product's ``make signoff FAMILIES=product SIGNOFF_ARGS=--record`` of c2a13e5
    SIGNOFF PASS godwit_trg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS godwit_trg_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-With the derivative's and the speed grade's sign-off of 9a34e96, whose layouts c2a13e5 leaves as they were, every level of run 16 is signed off. The family run's last steps on the product's ECO (its record, own checks and the spare-diode test) were still running when this record was written.
+With the derivative's and the speed grade's sign-off of 9a34e96, whose layouts c2a13e5 leaves as they were, every level of run 16 is signed off. The family run's last steps on the product's ECO passed too (its record and mask comparison, own checks and the spare-diode test with its fault case), and the family ended with status 0: ``make signoff FAMILIES=product SIGNOFF_ARGS=--record`` exited with status 0 after 105.3 minutes, with at most 42.9 GB of the machine's memory in use, the speed grade's last steps beside it at first.
