@@ -441,7 +441,7 @@ Each island of a planned function holds at least twice the count of each cell ty
      - A grid at a 230 um pitch over the rest of the standard-cell area, clear of the macro rows
      - Small mixed islands with one spare flop on ``clk_core`` each, ``sdfrtp`` and ``sdfstp`` in turn
 
-Every island holds ``diode_2`` cells for antenna repair and ``dlygate4sd3`` cells for hold. The placement density is 0.55, because the tree, repair and hold buffers add about two points to it and the register port and the matcher's input register must stay below 60% in a 100 um window. A partial placement blockage holds the register port's 100 um window to 35% up to legalization. The timing repair after legalization adds about 200 buffers in that window, on the register file's outputs, ``scan_en``, the core reset and the Bragg check, and with the full map it ends at 60.7%, above the 60% target.
+Every island holds ``diode_2`` cells for antenna repair and ``dlygate4sd3`` cells for hold. The placement density is 0.55, because the tree, repair and hold buffers add about two points to it and the register port and the matcher's input register must stay below 60% in a 100 um window. A partial placement blockage holds the register port's 100 um window to 35% up to legalization, and the window ends at 36.0% (run 16). The driver of the THRESH clock gate's enable, which the ECO taps, gets a drive of 4 and a dont_touch mark before placement, and the tree and global-route stages keep 3.4 ns of slack through its net, since on the first base with the full map the ECO left 0.860 ns of slew on it; the ECO's hops reach 450 um from a ``buf_4`` and 800 um from a ``buf_8``.
 
 The ECO revision reconnects spare cells on the routed base, deletes the wires of every net whose pins change and routes those nets again. A metal-only change cannot resize the broadcast tree. The metal-only ECO of release 1.1 took 2.86 ns through the root of the broadcast tree (``u_matcher.hit_valid``), so from release 1.2 the base keeps at least 3.4 ns of setup slack at ss_100C_1v60 through it: the clock-tree and global-route stages repair the paths through the root to 3.6 ns, and a base layout is accepted only once the ECO script has closed setup on it in the flow.
 
