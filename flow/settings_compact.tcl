@@ -48,9 +48,14 @@ set eco_hop_reach {buf_4 450 buf_8 800}
 
 # Spare grid
 # At the product's 300 um the grid gave 19 islands and 1.23% of the cells,
-# since the band has few points clear of the fixed islands; 230 um gives
-# about 1.5%.
+# since the band has few points clear of the fixed islands. 230 um gives 30
+# islands, but with the full map the layout has 71,845 logic cells, and the
+# 946 spares came to 1.32%. Each grid island of the derivative therefore
+# holds a second inv_2, nand2_1, nor2_1 and o21ai_1, which with their tie
+# cell add five cells an island.
 set spare_grid_pitch 230.0
+dict set spare_extra grid {inv_2 2 buf_4 2 buf_8 1 nand2_1 2 nor2_1 2 xnor2_1 1 a21oi_1 1 o21ai_1 2
+                           mux2_1 1 dlygate4sd3_1 1 diode_2 2}
 
 # Repeater stops
 # On the base of the repaired RTL the ECO's thirteen chains between the

@@ -96,3 +96,4 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 16,compact_final,0.000,0.000,0.605,0.085,,0,664037,72791,trial 16.6 (sources of 88a39d7) 0.45 ns kept through the enables of the matcher entries' end-point gates (0.011 ns before and 0.375 ns after the repair at global route; 0.630 ns at the final stage); matcher loop 0.746 chainer 0.671 root 3.696; trial ECO +0.601 root 0.725 129 spares 216 nets; chosen
 16,product_final,0.000,0.000,0.815,0.093,,0,652413,71163,trial 16.7 (sources of c2a13e5) THRESH enable driver at drive 4 with 3.4 ns of slack through its net: 1140 spares (1.63%) and every window below 60% (register port 36.0%); matcher loop 1.041 chainer 0.914 root 4.278; trial ECO with 600/1000 um hops +0.615 with 0.87 ns of slew in the flow; rejected for the ECO's hops
 16,product_final,0.000,0.000,0.815,0.093,,0,652413,71163,trial 16.8 (c2a13e5) the same base; trial ECO with 450/800 um hops +0.618 root 1.210 126 spares 219 nets and no pin over the flow's slew limit; chosen
+17,compact_final,0.000,0.000,0.144,0.103,,0,662231,72555,trial 17.1 (the sources of 34b1f1b with a second inv_2 nand2_1 nor2_1 and o21ai_1 in each grid island of the derivative) 1096 spares (1.53% of 71459 logic cells) against 946 (1.32%); windows 33.1% / 50.2% / 49.5%; matcher loop 0.144 chainer 0.314 root 3.796; sign-off timing and antenna alone +0.278 ns hold +0.096 ns; trial ECO +0.103 root 0.910 130 spares 214 nets and sign-off timing and antenna alone +0.280 ns hold +0.095 ns; chosen
