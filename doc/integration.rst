@@ -5,12 +5,12 @@ Godwit-TRG is a hard block with one flat level, ``godwit_trg``, built in sky130h
 
 The die is 2904.44 um by 1944.80 um (5,648,555 um2) with the long edge north, and the core is 2884.20 um by 1923.04 um. The outline was sized for 45% utilization at the RTL freeze of the first release, and since release 1.2 it is frozen as the block's footprint in the chip, so later netlists do not change it. The hit streams and the candidate stream have their pins on the north edge, and the register port, clocks, resets and scan pins are on the west edge. Signals are routed on met1 to met4, and met5 carries only the power straps, whose ends on the west and east edges are the supply pins.
 
-The function, ports and registers are given in the Godwit-TRG interface, and the floorplan, clocking and scan are derived in the Godwit-TRG specification. The figures below come from run 16, the layouts of the RTL whose scrubber holds at most one slot in 17, unless another run is named.
+The function, ports and registers are given in the Godwit-TRG interface, and the floorplan, clocking and scan are derived in the Godwit-TRG specification. The figures below come from run 17, the layouts of the RTL whose scrubber holds at most one slot in 17, unless another run is named.
 
 Views
 -----
 
-``make handoff`` writes the views of the base revision into ``build/handoff`` and ``make eco-handoff`` those of the ECO revision into ``build/eco/handoff``. Both build from a clean checkout, each from the routed database of its revision. Run 16 wrote the Liberty and SPEF views of each corner of both revisions, which the clock-tree and SRAM reports and the layout tool's power analysis read, but not the GDS, LEF, netlist and SDC views.
+``make handoff`` writes the views of the base revision into ``build/handoff`` and ``make eco-handoff`` those of the ECO revision into ``build/eco/handoff``. Both build from a clean checkout, each from the routed database of its revision. Run 17 wrote the Liberty and SPEF views of each corner of the layouts whose clock-tree and SRAM reports it gives, which those reports and the layout tool's power analysis read, but not the GDS, LEF, netlist and SDC views.
 
 .. list-table::
    :header-rows: 1
@@ -81,10 +81,10 @@ The static IR drop is measured from these 138 feed points, on the activity of th
 
 Sign-off takes the power of the sustained workload over its streaming part, from the clock edge that takes the first hit to the edge that takes the last one (37,218 ns to 336,642 ns of the testbench's workload run, 24,952 cycles at 12.0 ns), so that idle cycles before and after do not lower the average.
 
-The figures below are run 16's, from the sign-off of both revisions of c2a13e5:
+The figures below are run 17's, from the sign-off of both revisions of 27c313a:
 
 ================================ =============== ===============
-Figure (sign-off, run 16)        Base            ECO
+Figure (sign-off, run 17)        Base            ECO
 ================================ =============== ===============
 Power, sustained workload        126.22 mW       126.26 mW
 of which SRAM allowance (limits) 64.00 mW        64.00 mW
@@ -101,10 +101,10 @@ The two SRAM lines are not a measurement. The allowance is the 8 mW a macro that
 
 The block is held to 3% on each rail. The drop of the chip's grid up to the block's pins adds to it, so the chip must keep its own share within the rest of the budget.
 
-At a low rate the block draws less. The layout tool's own power analysis of the base layout (``make flow-power``, run 16) read a simulation dump of the final netlist at tt_025C_1v80, with the SRAMs' view alone and no allowance:
+At a low rate the block draws less. The layout tool's own power analysis of the base layout (``make flow-power``, run 17) read a simulation dump of the final netlist at tt_025C_1v80, with the SRAMs' view alone and no allowance:
 
 ============================ ========== ================
-Figure (layout tool, run 16) Quiet test Workload, window
+Figure (layout tool, run 17) Quiet test Workload, window
 ============================ ========== ================
 Flops                        7.14 mW    8.47 mW
 Clock tree                   9.46 mW    10.14 mW
@@ -206,13 +206,13 @@ What the neighbours must meet:
 - The hit finders abut the block. They must launch ``hit*_data`` and ``hit*_valid`` from a register and bring them to the pins within 4.8 ns of the ``clk_core`` edge, and must capture ``hit*_ready`` with at most 4.8 ns from the pin.
 - The link formatter lies across the chip. It has 5.4 ns on each side of the candidate stream, wire included.
 - The minimum delays are 0 ns, so each side meets hold on its own.
-- The budgets count from the mean arrival of ``clk_core`` at the block's port registers, so any skew between that arrival and the clock at your registers comes out of your side. The ``clk_core`` port registers lie within 0.118 ns (base) of the mean arrival of the block's flops at ss_100C_1v60 in func mode (run 16, ``make port-skew``). None of them has a clock gate.
+- The budgets count from the mean arrival of ``clk_core`` at the block's port registers, so any skew between that arrival and the clock at your registers comes out of your side. The ``clk_core`` port registers lie within 0.118 ns (base) of the mean arrival of the block's flops at ss_100C_1v60 in func mode (run 17, ``make port-skew``). None of them has a clock gate.
 - Every port has a buffer next to its pin. A wire load beyond 10 fF (25 fF on the candidate stream) must be counted in your side of the budget.
 
 Clock trees
 -----------
 
-Each clock has its own tree from its pin. The insertion delay is the arrival of the rising edge at the flop and SRAM clock pins, counted from the pin, with the 5% derate of late paths. The skew is the latest minus the earliest of these arrivals, and the flops' skew that among the flops alone. The figures are run 16's, read from the final layout of each revision by ``make reports`` and ``make eco-reports`` (``scripts/clock_trees.tcl``), one corner a session, with the SPEF of the hand-off views.
+Each clock has its own tree from its pin. The insertion delay is the arrival of the rising edge at the flop and SRAM clock pins, counted from the pin, with the 5% derate of late paths. The skew is the latest minus the earliest of these arrivals, and the flops' skew that among the flops alone. The figures are run 17's, read from the final layout of each revision by ``make reports`` and ``make eco-reports`` (``scripts/clock_trees.tcl``), one corner a session, with the SPEF of the hand-off views.
 
 ============ ============== ========== ====== =================== ======== ======== =========
 Clock        Corner         Revision   Sinks  Insertion min / max Skew     Flops    Sink slew
@@ -283,7 +283,7 @@ In shift mode ``test_mode`` bypasses the reset synchronizers, so the reset pins 
 Spare cells
 -----------
 
-The base layers hold 998 spare cells and 142 tie cells in 53 islands, 1.63% of the 70,023 logic cells of run 16's final base layout (1.43% without the tie cells). They let you make the ceiling ECO, or a late fix of its size, on the metal and via masks alone. Every spare is named ``spare_ISLAND_NNN_CELL`` (for example ``spare_m_012_a21o_1``) and every tie cell ``spare_ISLAND_tieN``, and all are placed ``FIXED`` in the DEF. ``make spare-report`` lists each spare with its cell and position from the final DEF (``build/reports/spares.txt``), and checks that every island of a planned function holds at least twice the cells that the trial netlist of the ceiling ECO needs there (``eco/trial_netlist.v``).
+The base layers hold 998 spare cells and 142 tie cells in 53 islands, 1.63% of the 70,023 logic cells of run 17's final base layout (1.43% without the tie cells). They let you make the ceiling ECO, or a late fix of its size, on the metal and via masks alone. Every spare is named ``spare_ISLAND_NNN_CELL`` (for example ``spare_m_012_a21o_1``) and every tie cell ``spare_ISLAND_tieN``, and all are placed ``FIXED`` in the DEF. ``make spare-report`` lists each spare with its cell and position from the final DEF (``build/reports/spares.txt``), and checks that every island of a planned function holds at least twice the cells that the trial netlist of the ceiling ECO needs there (``eco/trial_netlist.v``).
 
 ========= ============== ===== ===== ===================================================================
 Island    Centre (um)    Cells Ties  Use
@@ -314,7 +314,7 @@ ECO revision
 
 The ECO revision rejects hits whose integral exceeds 64 times the 6-bit ceiling in ``THRESH[29:24]``. Such a hit joins no cluster, live or on replay, but is still chained, fitted and replayed. The field resets to 63 and reads back, and ``ID`` reads 0x47545202. A host that writes 63 to the field, as it must for the base revision, keeps the ECO revision at its widest ceiling. On the sustained workload of the testbench this changes no record, because none of the 41 hits above 4,032 counts lies in the window of an end point.
 
-From release 1.1 the ECO is a metal-only change of the routed base layout. On run 16's base it reconnects 126 spare cells and routes 219 nets again, and no cell of the base is added, removed, resized or moved, fill and decap included. Macros, pins, outline, clock tree, scan chains and every front-end layer are those of the base. You order new masks only for the layers below, which the per-layer comparison of the two GDS files gives (``make eco-masks``, ``build/eco/pnr/masks.txt``). The areas in the table below and the spares of the functions after it are those of run 15's ECO, on the layout that run 16 replaced; run 16's ECO record lists its own masks, areas and spares.
+From release 1.1 the ECO is a metal-only change of the routed base layout. On run 17's base it reconnects 126 spare cells and routes 219 nets again, and no cell of the base is added, removed, resized or moved, fill and decap included. Macros, pins, outline, clock tree, scan chains and every front-end layer are those of the base. You order new masks only for the layers below, which the per-layer comparison of the two GDS files gives (``make eco-masks``, ``build/eco/pnr/masks.txt``). The areas in the table below and the spares of the functions after it are those of run 15's ECO, on the layout that run 17 replaced; run 17's ECO record lists its own masks, areas and spares.
 
 =================== ========= ============================
 Mask                GDS layer Changed area (XOR)
@@ -343,7 +343,7 @@ Ceiling term and broadcast root                 ``and2b``, ``xnor2``, ``a21o``, 
 Address decode, ID byte, THRESH read data       ``buf_4`` taps, ``nor4b``, ``nor3b``, ``nor4``, ``and2b``, ``or2``, ``a21o`` of ``r``
 =============================================== =============================================================
 
-The ECO record (``make eco-record``, ``build/eco/pnr/eco_record.rst``) names the spare of every function with its position, and the nets routed again. The ceiling term sits between ``u_matcher.hit_valid`` and the root of its broadcast tree, so every entry's compare sees it in the same cycle. At ss_100C_1v60 the flow reads 4.28 ns of setup slack through the root of the broadcast tree in the base and 1.21 ns in the ECO, and sign-off reads a worst setup slack of +0.994 ns in the base and +0.691 ns in the ECO (run 16).
+The ECO record (``make eco-record``, ``build/eco/pnr/eco_record.rst``) names the spare of every function with its position, and the nets routed again. The ceiling term sits between ``u_matcher.hit_valid`` and the root of its broadcast tree, so every entry's compare sees it in the same cycle. At ss_100C_1v60 the flow reads 4.28 ns of setup slack through the root of the broadcast tree in the base and 1.21 ns in the ECO, and sign-off reads a worst setup slack of +0.994 ns in the base and +0.691 ns in the ECO (run 17).
 
 SRAM timing estimate
 --------------------
@@ -364,7 +364,7 @@ Macro                           Worst input pin (base) Input slack,       Read s
 ``u_delay.u_line3.u_macro``     ``csb1``               4.016 / 4.005 ns   3.165 / 3.167 ns   2.878 / 2.879 ns
 =============================== ====================== ================== ================== ==============================
 
-The head RAMs' inputs have the least input margin (1.143 ns at ``u_chainer.u_head0.u_macro``'s ``csb0``, and 3.192 ns at the delay line's ``u_delay.u_line0.u_macro``), and the ECO revision changes each margin by at most 0.02 ns. The smallest margin on read data is 2.083 ns of clock-to-output on ``u_delay.u_line0.u_macro``. Neither figure includes a derate of the macros' setup times, which the constraints do not derate. The figures are run 16's.
+The head RAMs' inputs have the least input margin (1.143 ns at ``u_chainer.u_head0.u_macro``'s ``csb0``, and 3.192 ns at the delay line's ``u_delay.u_line0.u_macro``), and the ECO revision changes each margin by at most 0.02 ns. The smallest margin on read data is 2.083 ns of clock-to-output on ``u_delay.u_line0.u_macro``. Neither figure includes a derate of the macros' setup times, which the constraints do not derate. The figures are run 17's.
 
 Compact derivative
 ------------------
@@ -402,22 +402,22 @@ The north pins lie at y = 1,688.12 um and the west pins at x = 1.00 um. ``clk_cf
 
 The supply pins are the product's met5 straps, 3.2 um wide with ``VDD`` and ``VSS`` alternating every 28 um, cut to the derivative's width: 30 ``VDD`` straps at y = 24.88 + 56 k um and 30 ``VSS`` straps at y = 52.88 + 56 k um, each reaching the west and east die edges. As for the product, you must connect the chip's met5 straps to both ends of every strap, at x = 1.0 and 2,520.26 um, which is where sign-off feeds the supplies.
 
-The derivative's figures of run 16, from the sign-off of both revisions, with the same power window and SRAM allowance as the product's:
+The derivative's figures of run 17, from the sign-off of both revisions, with the same power window and SRAM allowance as the product's:
 
 ================================ =============== ===============
-Figure (run 16)                  Base            ECO
+Figure (run 17)                  Base            ECO
 ================================ =============== ===============
-Power, sustained workload        127.94 mW       127.99 mW
+Power, sustained workload        127.62 mW       127.67 mW
 of which flops                   8.39 mW         8.39 mW
-of which clock tree              11.08 mW        11.10 mW
-of which logic                   10.33 mW        10.36 mW
-Standard cells                   29.79 mW        29.85 mW
-Worst static drop, ``VDD``       0.39% (6.94 mV) 0.39% (6.94 mV)
-Worst static drop, ``VSS``       0.41% (7.34 mV) 0.41% (7.34 mV)
-Port-register skew (sign-off)    0.161 ns        0.168 ns
+of which clock tree              10.74 mW        10.76 mW
+of which logic                   10.35 mW        10.38 mW
+Standard cells                   29.48 mW        29.53 mW
+Worst static drop, ``VDD``       0.39% (6.93 mV) 0.39% (6.94 mV)
+Worst static drop, ``VSS``       0.41% (7.33 mV) 0.41% (7.33 mV)
+Port-register skew (sign-off)    0.363 ns        0.360 ns
 ================================ =============== ===============
 
-The worst drop lies at ``u_chainer.u_head1.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``. The tree of ``clk_core`` holds 1,243 buffers and 198 clock gates in 11 to 15 levels, with 4.501 to 4.901 ns of insertion delay at ss_100C_1v60, 0.401 ns of skew among its 9,451 sinks and 0.341 ns among its flops (``make FAMILY=compact reports``); the ECO revision keeps every cell of it, and its insertion delays differ from the base by at most 4 ps. The layout tool's own analysis (``make FAMILY=compact flow-power``) reads 21.73 mW in the standard cells on the quiet test and 29.04 mW over the workload's window at tt_025C_1v80. Each repeater stop of the derivative holds six more spare buffers than the product's, because all of its ECO's chains leave the matcher through the stop nearest it. The derivative's base layers hold 946 spare cells with their tie cells, 1.32% of its logic cells, and its 100 um windows at the matcher's input register, the register port and the read-data registers hold 29.1%, 50.2% and 48.3% (``make FAMILY=compact spare-report``). Its ECO reconnects 129 spare cells and routes 216 nets again.
+The worst drop lies at ``u_chainer.u_head1.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``. The tree of ``clk_core`` holds 1,509 buffers and 198 clock gates in 10 to 13 levels, with 4.087 to 4.764 ns of insertion delay at ss_100C_1v60, 0.677 ns of skew among its 9,451 sinks and 0.563 ns among its flops (``make FAMILY=compact reports``). The tree builder spent skew on timing within its limit of 0.40 ns (359 ps at the tree stage, by its own estimate), and routing added to it. The ECO revision keeps every cell of the tree, and its least, mean and largest insertion delays differ from the base's by at most 5 ps. The layout tool's own analysis (``make FAMILY=compact flow-power``) reads 21.45 mW in the standard cells on the quiet test and 28.70 mW over the workload's window at tt_025C_1v80. Each repeater stop of the derivative holds six more spare buffers than the product's, because all of its ECO's chains leave the matcher through the stop nearest it, and each grid island a second ``inv_2``, ``nand2_1``, ``nor2_1`` and ``o21ai_1``. The derivative's base layers hold 1,096 spare cells with their tie cells in 39 islands, 1.53% of its 71,459 logic cells, and its 100 um windows at the matcher's input register, the register port and the read-data registers hold 33.1%, 50.2% and 49.5% (``make FAMILY=compact spare-report``). Its ECO reconnects 130 spare cells and routes 214 nets again.
 
 ``make FAMILY=compact handoff`` writes the views of the derivative's base revision into ``build/compact/handoff`` and ``make FAMILY=compact eco-handoff`` those of its ECO revision into ``build/compact/eco/handoff``, with the same file names as the product's. The scan chain order is in ``build/compact/pnr/scan_chains.txt`` and ``build/compact/eco/pnr/scan_chains.txt``.
 
@@ -466,10 +466,10 @@ At 10.0 ns the replay ring of 1,024 slots reaches back 40.9 ticks of a 2 MHz TPC
 Figures
 ^^^^^^^
 
-The speed grade's figures of run 16, from the sign-off of both revisions, with the power window of its workload at 10.0 ns (31,215 ns to 280,735 ns of the testbench's workload run, 24,952 cycles) and every SRAM at 9.6 mW:
+The speed grade's figures of run 17, from the sign-off of both revisions, with the power window of its workload at 10.0 ns (31,215 ns to 280,735 ns of the testbench's workload run, 24,952 cycles) and every SRAM at 9.6 mW:
 
 ================================ =============== ===============
-Figure (run 16)                  Base            ECO
+Figure (run 17)                  Base            ECO
 ================================ =============== ===============
 Setup, func, ss_100C_1v60        +0.856 ns       +0.442 ns
 Hold, func and shift             +0.026 ns (ff)  +0.026 ns (ff)
@@ -486,7 +486,7 @@ Worst static drop, ``VSS``       0.54% (9.74 mV) 0.54% (9.74 mV)
 
 The standard cells are held to 38.4 mW on the sustained workload, the product's energy per hit at 20% more hits a second. The worst drop lies at ``u_delay.u_line0.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``, as in the product. The layout tool's own analysis of the base (``make FAMILY=fast flow-power``) reads 25.29 mW in the standard cells on the quiet test and 34.01 mW on the workload's window. Every figure that touches an SRAM rests on the typical-only views and is an estimate.
 
-The tree of ``clk_core`` holds 1,383 buffers and 198 clock gates in 10 to 14 levels, with 4.082 to 4.626 ns of insertion delay at ss_100C_1v60, 0.543 ns of skew among its 9,465 sinks and 0.455 ns among its flops (``make FAMILY=fast reports``, run 16). Its worst slew is 0.198 ns at a sink and 0.536 ns at any pin of the tree. The ECO revision keeps every cell of it. The speed grade's base layers hold 1,092 spare cells with their tie cells, 1.45% of its logic cells, its 100 um windows at the matcher's input register, the register port and the read-data registers hold 38.7%, 48.7% and 30.9%, and its ECO reconnects 122 spare cells and routes 210 nets again.
+The tree of ``clk_core`` holds 1,383 buffers and 198 clock gates in 10 to 14 levels, with 4.082 to 4.626 ns of insertion delay at ss_100C_1v60, 0.543 ns of skew among its 9,465 sinks and 0.455 ns among its flops (``make FAMILY=fast reports``, run 17). Its worst slew is 0.198 ns at a sink and 0.536 ns at any pin of the tree. The ECO revision keeps every cell of it. The speed grade's base layers hold 1,092 spare cells with their tie cells, 1.45% of its logic cells, its 100 um windows at the matcher's input register, the register port and the read-data registers hold 38.7%, 48.7% and 30.9%, and its ECO reconnects 122 spare cells and routes 210 nets again.
 
 Views
 ^^^^^

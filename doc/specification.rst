@@ -468,11 +468,11 @@ On the site and row grid this gives a core of 2,501.02 um by 1,667.36 um, and wi
    +---------------------------------------------+-----------+
    west edge: register port, clocks, resets, test and scan
 
-The macro rows and the head RAMs keep the product's positions, so the rows end at x = 2,259.52 um and leave an east strip of 251 um, and the logic band runs from y = 1,046 um to the core's top at y = 1,678.24 um. Above the head RAMs 155 um remain for the ingress, the port registers and the wide buses, against 410 um in the product. Placing the head RAMs on the band floor moved the band's east-west traffic into the 80 um channel above row B, which then overflowed, so the heads stay where the product puts them. The placement density is 0.50, below the product's 0.55, so that the cells also take the corridor's edges and the east strip and leave tracks free on the floor under the head RAMs and between them.
+The macro rows and the head RAMs keep the product's positions, so the rows end at x = 2,259.52 um and leave an east strip of 251 um, and the logic band runs from y = 1,046 um to the core's top at y = 1,678.24 um. Above the head RAMs 155 um remain for the ingress, the port registers and the wide buses, against 410 um in the product. Placing the head RAMs on the band floor moved the band's east-west traffic into the 80 um channel above row B, which then overflowed, so the heads stay where the product puts them.
 
 The north pins keep their 3.68 um pitch and their centres at 30% and 80% of the core width: the hit streams from x = 578.45 to 942.77 um and the candidate stream from x = 1,891.29 to 2,130.49 um. The 95 west pins take a 6.0 um pitch, from y = 1,638.24 um down to y = 1,074.24 um, because at the product's 6.80 um they would reach below the band. ``clk_core`` enters at y = 1,188.24 um and ``clk_cfg`` at y = 1,200.24 um. The power grid is the product's, with 30 VDD and 30 VSS met5 straps fed at both ends on the west and east die edges.
 
-The spare islands are made as in the product, at the same anchors. The grid has a pitch of 230 um, since at 300 um the band leaves few points clear of the fixed islands and the spares came to 1.23% of the cells. A grid point whose island would touch a macro row or its channel blockage moves east or west by up to 150 um to free ground, which puts a column of islands into the east strip. Partial placement blockages hold the 100 um windows at the matcher's input register and at the register port to 45% up to legalization. The window at the matcher leaves out the input register's 60 um region. The placement density is 0.46, against the product's 0.55, since the chainer's band above the head RAMs overflowed in global routing at 0.50 once the full map had joined it. The core reset reaches the enables of the matcher entries' end-point gates through the repair's long buffer tree, so the tree and global-route stages keep 0.45 ns of setup slack through those 24 enables (``gate_margins``); without that the path closed at +0.002 ns at sign-off and the ECO's rerouting took it to -0.029 ns.
+The spare islands are made as in the product, at the same anchors. The grid has a pitch of 230 um, since at 300 um the band leaves few points clear of the fixed islands and the spares came to 1.23% of the cells, and each of its islands holds a second ``inv_2``, ``nand2_1``, ``nor2_1`` and ``o21ai_1``, since with the full map the layout has about 71,500 logic cells and the product's grid islands gave 1.32% of them. A grid point whose island would touch a macro row or its channel blockage moves east or west by up to 150 um to free ground, which puts a column of islands into the east strip. Partial placement blockages hold the 100 um windows at the matcher's input register and at the register port to 45% up to legalization. The window at the matcher leaves out the input register's 60 um region. The placement density is 0.46, against the product's 0.55, so that the cells also take the corridor's edges and the east strip and leave tracks free on the floor under the head RAMs and between them; at 0.50 the chainer's band above the head RAMs overflowed in global routing once the full map had joined it. The core reset reaches the enables of the matcher entries' end-point gates through the repair's long buffer tree, so the tree and global-route stages keep 0.45 ns of setup slack through those 24 enables (``gate_margins``); without that the path closed at +0.002 ns at sign-off and the ECO's rerouting took it to -0.029 ns.
 
 The repair on routed wires extracts with the kit's maximum rules, because a net that detoured through the macro channels read 0.55 ns of slew with the flow's rules and 0.80 ns at sign-off. The ECO script's hops reach at most 450 um from a ``buf_4`` and 800 um from a ``buf_8``, set from the derivative's first trial ECO, where ``buf_4`` hops of 584 to 599 um reached up to 0.84 ns.
 
@@ -666,7 +666,7 @@ Synthesis and layout
 
 Synthesis reads the speed grade's constraints and builds ``clk_core`` against 2.0 ns more setup uncertainty, as room for the wires that it does not see, so that the sums and compares are mapped for speed: the worst Bragg sum now ends in a carry network of about 2.1 ns behind its compressor, where the product's rippled through seven full adders. The speed grade has 56,774 synthesized cells against the product's 51,320. Its layout keeps the product's floorplan and differs in these settings: the flow holds ``scan_en`` at 0 in func as sign-off does and frees it only for the repair of slew and hold, setup repair keeps 0.15 ns in hand, the registers that the ECO script taps, the drivers of the read-data pins that it splits and the driver of the THRESH gate's enable get a drive of 4 before placement, the logic drivers among them kept by a dont_touch mark, the tree and global-route stages keep 3.4 ns of slack through that enable net, the spare grid has a pitch of 250 um, and partial blockages hold the register port's and the read-data registers' 100 um windows to 45% up to legalization. The clock tree is built as the product's; building the matcher entries' gates as leaves gained 0.7 ns on the root path but left those gates driving their registers alone, with 1.7 ns of slew. Run 13 records each trial and the path classes at every stage.
 
-At 10.0 ns the base keeps +0.53 ns of setup and 4.65 ns through the broadcast root, and the ECO +0.53 ns and 1.93 ns (run 15). The standard cells draw 33.9 mW on the sustained workload, within the 38.4 mW of the product's energy per hit.
+At 10.0 ns the base keeps +0.856 ns of setup at sign-off and 4.543 ns through the broadcast root in the flow, and the ECO +0.442 ns and 1.671 ns (run 17). The standard cells draw 35.01 mW on the sustained workload, within the 38.4 mW of the product's energy per hit.
 
 Protocol models
 ---------------

@@ -16,6 +16,41 @@ godwit_trg,setup_slack_ns,0.993734
 godwit_trg,synth_cells,51312
 godwit_trg,timed_endpoints,43872
 godwit_trg,wire_length_um,3.77785e+06
+godwit_trg_compact,bench_cycles,30611
+godwit_trg_compact,bench_hits_per_cycle,0.5
+godwit_trg_compact,bench_matcher_lookups_per_cycle,1
+godwit_trg_compact,cell_area_um2,662231
+godwit_trg_compact,cell_power_mw,29.4817
+godwit_trg_compact,core_area_um2,4.1701e+06
+godwit_trg_compact,die_area_um2,4.25871e+06
+godwit_trg_compact,excepted_endpoints,896
+godwit_trg_compact,exceptions,9
+godwit_trg_compact,hold_slack_ns,0.095921
+godwit_trg_compact,max_delays_ns,50
+godwit_trg_compact,period_ns,12
+godwit_trg_compact,power_mw,127.624
+godwit_trg_compact,setup_slack_ns,0.278368
+godwit_trg_compact,synth_cells,51312
+godwit_trg_compact,timed_endpoints,43844
+godwit_trg_compact,wire_length_um,3.99869e+06
+godwit_trg_compact_eco,bench_cycles,30611
+godwit_trg_compact_eco,bench_hits_per_cycle,0.5
+godwit_trg_compact_eco,bench_matcher_lookups_per_cycle,1
+godwit_trg_compact_eco,cell_area_um2,662231
+godwit_trg_compact_eco,cell_power_mw,29.5289
+godwit_trg_compact_eco,core_area_um2,4.1701e+06
+godwit_trg_compact_eco,die_area_um2,4.25871e+06
+godwit_trg_compact_eco,eco_cells_changed,0
+godwit_trg_compact_eco,excepted_endpoints,920
+godwit_trg_compact_eco,exceptions,9
+godwit_trg_compact_eco,hold_slack_ns,0.094975
+godwit_trg_compact_eco,max_delays_ns,50
+godwit_trg_compact_eco,period_ns,12
+godwit_trg_compact_eco,power_mw,127.671
+godwit_trg_compact_eco,setup_slack_ns,0.280052
+godwit_trg_compact_eco,synth_cells,51353
+godwit_trg_compact_eco,timed_endpoints,43868
+godwit_trg_compact_eco,wire_length_um,4.03094e+06
 godwit_trg_eco,bench_cycles,30611
 godwit_trg_eco,bench_hits_per_cycle,0.5
 godwit_trg_eco,bench_matcher_lookups_per_cycle,1
@@ -34,41 +69,6 @@ godwit_trg_eco,setup_slack_ns,0.690934
 godwit_trg_eco,synth_cells,51353
 godwit_trg_eco,timed_endpoints,43896
 godwit_trg_eco,wire_length_um,3.8095e+06
-godwit_trg_compact,bench_cycles,30611
-godwit_trg_compact,bench_hits_per_cycle,0.5
-godwit_trg_compact,bench_matcher_lookups_per_cycle,1
-godwit_trg_compact,cell_area_um2,664037
-godwit_trg_compact,cell_power_mw,29.7932
-godwit_trg_compact,core_area_um2,4.1701e+06
-godwit_trg_compact,die_area_um2,4.25871e+06
-godwit_trg_compact,excepted_endpoints,896
-godwit_trg_compact,exceptions,9
-godwit_trg_compact,hold_slack_ns,0.097616
-godwit_trg_compact,max_delays_ns,50
-godwit_trg_compact,period_ns,12
-godwit_trg_compact,power_mw,127.936
-godwit_trg_compact,setup_slack_ns,0.489755
-godwit_trg_compact,synth_cells,51312
-godwit_trg_compact,timed_endpoints,43844
-godwit_trg_compact,wire_length_um,4.04361e+06
-godwit_trg_compact_eco,bench_cycles,30611
-godwit_trg_compact_eco,bench_hits_per_cycle,0.5
-godwit_trg_compact_eco,bench_matcher_lookups_per_cycle,1
-godwit_trg_compact_eco,cell_area_um2,664037
-godwit_trg_compact_eco,cell_power_mw,29.8488
-godwit_trg_compact_eco,core_area_um2,4.1701e+06
-godwit_trg_compact_eco,die_area_um2,4.25871e+06
-godwit_trg_compact_eco,eco_cells_changed,0
-godwit_trg_compact_eco,excepted_endpoints,920
-godwit_trg_compact_eco,exceptions,9
-godwit_trg_compact_eco,hold_slack_ns,0.097642
-godwit_trg_compact_eco,max_delays_ns,50
-godwit_trg_compact_eco,period_ns,12
-godwit_trg_compact_eco,power_mw,127.991
-godwit_trg_compact_eco,setup_slack_ns,0.477578
-godwit_trg_compact_eco,synth_cells,51353
-godwit_trg_compact_eco,timed_endpoints,43868
-godwit_trg_compact_eco,wire_length_um,4.07562e+06
 godwit_trg_fast,bench_cycles,30674
 godwit_trg_fast,bench_hits_per_cycle,0.5
 godwit_trg_fast,bench_matcher_lookups_per_cycle,1
