@@ -32,7 +32,7 @@ The tree builder built 1,509 clock buffers, against 1,243, and by its own estima
 Sign-off (27c313a)
 ------------------
 
-A first start of the same command on a fresh clone of 34b1f1b was stopped after 22 minutes, in its bases' sign-off, once the derivative's new spares had passed their trial; it decided nothing. A fresh clone of 27c313a beside the lock folder, with empty build folders, ran ``make signoff SIGNOFF_ARGS=--record`` under ``scripts/peak_memory.py``. The make target ran the product and the derivative first and the speed grade when the product's family had ended. Each family laid itself out again; the derivative's base and ECO layouts equalled the trial's by checksum.
+A first start of the same command on a fresh clone of 34b1f1b was stopped after 24 minutes, in its bases' sign-off, once the derivative's new spares had passed their trial; it decided nothing. A fresh clone of 27c313a beside the lock folder, with empty build folders, ran ``make signoff SIGNOFF_ARGS=--record`` under ``scripts/peak_memory.py``. The make target ran the product and the derivative first and the speed grade when the product's family had ended. Each family laid itself out again; the derivative's base and ECO layouts equalled the trial's by checksum.
 
 .. code-block:: text
 
