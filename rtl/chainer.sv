@@ -289,6 +289,7 @@ module chainer (
     logic [1:0]       scrub_port0;
     logic [1:0]       scrub_port1;
     logic [8:0]       scrub_target;
+    logic [8:0]       scrub_read_target;
     logic             scrub_read_port0;
     logic             scrub_read_port1;
     logic [1:0]       head_rw_enable;
@@ -305,8 +306,8 @@ module chainer (
         logic [7:0] rd_address;
 
         assign head_write[way] = ~slot_start & update_act & (update_way == 1'(way));
-        assign scrub_port0[way] = scrub_read_port0 & (scrub_target[0] == 1'(way));
-        assign scrub_port1[way] = scrub_read_port1 & (scrub_target[0] == 1'(way));
+        assign scrub_port0[way] = scrub_read_port0 & (scrub_read_target[0] == 1'(way));
+        assign scrub_port1[way] = scrub_read_port1 & (scrub_read_target[0] == 1'(way));
 
         always_comb begin
             if (lower_read[way])
@@ -314,13 +315,13 @@ module chainer (
             else if (head_write[way])
                 rw_address = update_channel;
             else
-                rw_address = scrub_target[8:1];
+                rw_address = scrub_read_target[8:1];
             if (center_read[way])
                 rd_address = iss_channel;
             else if (upper_read[way])
                 rd_address = a_upper_channel;
             else
-                rd_address = scrub_target[8:1];
+                rd_address = scrub_read_target[8:1];
         end
 
         assign head_rw_address[way] = rw_address;
@@ -791,6 +792,7 @@ module chainer (
         .previous_moved  (previous_moved),
         .previous_source (previous_source),
         .target        (scrub_target),
+        .read_target   (scrub_read_target),
         .read_port0    (scrub_read_port0),
         .read_port1    (scrub_read_port1),
         .close         (close),

@@ -25,6 +25,7 @@ module chainer_scrubber (
     input  logic            previous_moved,
     input  logic [8:0]      previous_source,
     output logic [8:0]      target,
+    output logic [8:0]      read_target,
     output logic            read_port0,
     output logic            read_port1,
     output logic            close,
@@ -38,7 +39,9 @@ module chainer_scrubber (
     // slot has been held in the last 16, and it is then read in that slot, or
     // in the first cycle of the held slot after it. Until then it waits, open.
     // Its RAM word stays until a head opens there, which is written two slots
-    // after the close at the earliest.
+    // after the close at the earliest. A target closed for a held slot leaves
+    // the target register at once, so that the next target is taken in the
+    // same slot, closed at the held slot's start and read in its second cycle.
     logic t_valid;
     logic t_dirty;
     logic t_closed;
@@ -47,12 +50,12 @@ module chainer_scrubber (
     logic t_recent;
     logic t_full;
 
-    // Take a new target once the last one is read. A target that waits gives
-    // way once to the lowest stale head of eight or more hits (the full pick),
-    // so that an end point waits for no head of fewer hits behind a held slot.
-    // A target taken from the full pick is marked and gives way no more.
-    // While a full pick exists, only a marked target or the full pick itself
-    // may take a held slot.
+    // Take a new target once the last one is read, the lowest stale head of
+    // eight or more hits (the full pick) ahead of every other. A target of
+    // fewer hits that waits gives way once to a full pick that appears, so
+    // that an end point waits for no head of fewer hits. A target taken from
+    // the full pick is marked and gives way no more. While a full pick exists,
+    // only a marked target or the full pick itself may take a held slot.
     // The picks show the map of two cycles before, which still holds a target
     // that this slot start closed or dropped, so that one is not taken again.
     logic       pick_valid;
@@ -63,22 +66,28 @@ module chainer_scrubber (
     logic       taking;
     logic       preempting;
     logic       taking_any;
+    logic       taking_full;
+    logic [8:0] next_pick;
     logic [8:0] taking_position;
 
+    assign next_pick = full_valid ? full_pick : pick;
     assign waiting = t_valid & ~t_closed;
-    assign taking = ~slot_start & pick_valid & queue_spare & (~t_valid | t_go) & ~(t_recent & (pick == target));
+    assign taking = ~slot_start & (pick_valid | full_valid) & queue_spare & (~t_valid | t_go) & ~(t_recent & (next_pick == target));
     assign preempting = ~slot_start & full_valid & queue_spare & waiting & ~t_full & (full_pick != target);
     assign taking_any = taking | preempting;
-    assign taking_position = preempting ? full_pick : pick;
+    assign taking_full = full_valid;
+    assign taking_position = preempting ? full_pick : next_pick;
 
-    // Keep the pick that is being taken out of the next picks, since the map
-    // shows it until its close
+    // Keep the pick that is being taken, and the target until its close, out
+    // of the next picks, since the map shows them until the close
     logic [15:0]  group_k;
     logic [31:0]  index_k;
     logic [511:0] taken;
+    logic [8:0]   kept_position;
 
-    assign group_k = taking_any ? (16'd1 << taking_position[8:5]) : 16'd0;
-    assign index_k = 32'd1 << taking_position[4:0];
+    assign kept_position = taking_any ? taking_position : target;
+    assign group_k = (taking_any | waiting) ? (16'd1 << kept_position[8:5]) : 16'd0;
+    assign index_k = 32'd1 << kept_position[4:0];
 
     always_comb begin
         for (int index = 0; index < 512; index++)
@@ -205,20 +214,25 @@ module chainer_scrubber (
 
     // Free port cycles of the target's RAM. In the first cycle the slot's hit
     // has already decided its reads of c-1 and c, and its read of c+1 and the
-    // head write of the second cycle, so the whole slot is known then.
+    // head write of the second cycle, so the whole slot is known then. The
+    // first cycle of a held slot reads the target closed for it.
     logic       target_way;
     logic [7:0] target_channel;
     logic       grant0;
     logic       grant1;
     logic       late_free;
+    logic       held_valid;
+    logic [8:0] held_position;
+    logic       held_read;
 
     assign target_way = target[0];
     assign target_channel = target[8:1];
+    assign held_read = slot_start & held_valid;
 
     always_comb begin
         if (slot_start) begin
-            grant0 = ~lower_read[target_way];
-            grant1 = ~center_read[target_way];
+            grant0 = ~lower_read[target_way] & ~held_valid;
+            grant1 = ~center_read[target_way] & ~held_valid;
         end else begin
             grant0 = ~head_write[target_way];
             grant1 = ~upper_read[target_way] & ~(head_write[target_way] & (write_channel == target_channel));
@@ -230,12 +244,16 @@ module chainer_scrubber (
                      | ~upper_next[target_way] & (update_dest[8:1] != target_channel);
     assign slot_free = grant0 | grant1 | late_free;
 
-    // Read the closed target once
+    // Read the closed target once, and the held target on port 0
     logic readable;
 
     assign readable = t_valid & ~t_done & (closing | t_closed);
-    assign read_port0 = readable & grant0;
+    assign read_port0 = held_read | (readable & grant0);
     assign read_port1 = readable & ~grant0 & grant1;
+    assign read_target = held_read ? held_position : target;
+
+    // A held slot carries no hit, so port 0 is free in its first cycle
+    assert property (@(posedge clk) disable iff (!rst_n) held_read |-> ~lower_read[held_position[0]]);
 
     // A slot that the first cycle found free has a port for the target
     assert property (@(posedge clk) disable iff (!rst_n) (~slot_start & t_go & ~t_done) |-> (read_port0 | read_port1));
@@ -252,28 +270,35 @@ module chainer_scrubber (
             t_full <= 1'b0;
             since_hold <= 5'd16;
             hold_request <= 1'b0;
+            held_valid <= 1'b0;
+            held_position <= 9'd0;
         end else begin
             // A target closed in a slot in which no port of its RAM is free
             // holds the next slot, which carries no hit, so that it is read in
             // its first cycle
             hold_request <= closing & ~slot_free;
             t_recent <= closing | dropping;
-            if (read_port0 | read_port1)
+            if ((read_port0 & ~held_read) | read_port1)
                 t_done <= 1'b1;
             if (slot_start) begin
-                if (closing & ~slot_free)
+                held_valid <= closing & ~slot_free;
+                if (closing & ~slot_free) begin
+                    held_position <= target;
                     since_hold <= 5'd0;
-                else if (~since_hold[4])
+                end else if (~since_hold[4]) begin
                     since_hold <= since_hold + 5'd1;
+                end
                 t_go <= t_closed | (closing & slot_free);
-                if (closing)
+                if (closing & ~slot_free)
+                    t_valid <= 1'b0;
+                else if (closing)
                     t_closed <= 1'b1;
                 else if (dropping)
                     t_valid <= 1'b0;
             end else if (taking_any) begin
                 t_valid <= 1'b1;
                 target <= taking_position;
-                t_full <= preempting;
+                t_full <= preempting | taking_full;
                 t_dirty <= pick_touched;
                 t_closed <= 1'b0;
                 t_go <= 1'b0;
@@ -305,7 +330,7 @@ module chainer_scrubber (
     end
 
     always_ff @(posedge clk) begin
-        read_position <= target;
+        read_position <= read_target;
         read_port <= read_port1;
         data_position <= read_position;
         data_port <= read_port;

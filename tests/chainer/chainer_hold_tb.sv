@@ -299,7 +299,7 @@ module chainer_hold_tb;
     logic [8:0] position;
     @(posedge clk) disable iff (!rst_n)
       (dut.u_scrubber.close, position = dut.u_scrubber.target)
-      |-> ##[0:2] ((dut.u_scrubber.read_port0 || dut.u_scrubber.read_port1) && dut.u_scrubber.target == position);
+      |-> ##[0:2] ((dut.u_scrubber.read_port0 || dut.u_scrubber.read_port1) && dut.u_scrubber.read_target == position);
   endproperty
 
   assert property (closed_head_read)

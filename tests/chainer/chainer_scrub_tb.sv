@@ -424,6 +424,7 @@ module chainer_scrub_tb;
   task automatic take_end();
     int  home;
     int  bound;
+    int  full_bound;
     int  seen_steps;
 
     home = end_home;
@@ -469,13 +470,25 @@ module chainer_scrub_tb;
       return;
     end
 
-    // Heads stale at an earlier step are early and go first, unless a later
-    // step may have reached the pick. Heads of the same step go lowest
-    // channel first.
+    // Heads of eight or more hits go first, lowest channel first, and a head
+    // of fewer hits ends only while no such head has been stale for the
+    // three slots that the pick and a close already under way can take.
+    // Among the others, heads stale at an earlier step are early and go
+    // first, unless a later step may have reached the pick, and heads of the
+    // same step go lowest channel first.
+    full_bound = model_slot - 3;
     for (int other = 0; other < 512; other++) begin
       if (!open[other] || stale_step[other] == 0)
         continue;
-      if ((stale_step[other] < stale_step[home] && seen_steps == stale_step[home])
+      if (hits[other] >= 8 && hits[home] < 8 && step_slot[stale_step[other] - 1] <= full_bound) begin
+        out_of_order++;
+        fail($sformatf("home %0d on channel %0d with %0d hits ended while home %0d on channel %0d with %0d hits was stale",
+                       home, last_channel[home], hits[home], other, last_channel[other], hits[other]));
+        break;
+      end
+      if ((hits[other] >= 8) != (hits[home] >= 8))
+        continue;
+      if ((stale_step[other] < stale_step[home] && seen_steps == stale_step[home] && hits[home] < 8)
           || (stale_step[other] == stale_step[home] && last_channel[other] < last_channel[home])) begin
         out_of_order++;
         fail($sformatf("home %0d on channel %0d, stale at step %0d, ended before home %0d on channel %0d, stale at step %0d",
