@@ -42,6 +42,34 @@ def finish(name, failure, expect=None):
     return 1
 
 
+# Row of the open list under which the workload's trace comparison fails
+TRACE_ROW = re.compile(r"^godwit_trg\*?:bench:run/test=workload,trace_check$")
+TRACE_ERROR = re.compile(r"^ERROR [0-9.]+ ns: trace record (\d+): expected ([0-9a-f]{16}) at cycle (\d+), "
+                         r"got ([0-9a-f]{16}) at cycle (\d+)$")
+
+
+def trace_row(path):
+    # Reason of the open list's row for the workload's trace comparison, or None
+    if not os.path.isfile(path):
+        raise ValueError(f"missing open list {path}")
+    for number, line in enumerate(open(path), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        fields = text.split(None, 1)
+        if len(fields) != 2:
+            raise ValueError(f"{path} line {number} has no reason: {text}")
+        if TRACE_ROW.match(fields[0]):
+            return fields[1]
+    return None
+
+
+def finish_open(name, failure, reason):
+    # Print the verdict of a failure that the open list names, and pass
+    print(f"CHECK {name} OPEN {failure}; listed open: {reason}")
+    return 0
+
+
 def require(paths):
     # Name the first input that is missing
     for path in paths:

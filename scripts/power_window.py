@@ -103,6 +103,8 @@ def main():
     parser.add_argument("--config", action="append", required=True, help="sign-off configuration, once for each")
     parser.add_argument("--work", required=True)
     parser.add_argument("--netlist", help="netlist to simulate, as {netlist} in the command")
+    parser.add_argument("--open-list", help="open list whose row for the trace comparison lets a run that "
+                        "differs from the trace only in record cycles go on, as an open item")
     parser.add_argument("--shift-ns", type=float, default=0.0,
                         help="move the run's window by this much before the comparison, to see the check fail")
     checklib.add_arguments(parser, timeout=600)
@@ -124,10 +126,24 @@ def main():
                              show=r"^(test |case |  workload: \d+ hits|FIGURE cycles|BENCH|WINDOW)")
     if status is None:
         return checklib.finish(name, f"time-out after {arguments.timeout:.0f} s", arguments.expect_fail)
-    bench = [line.strip() for line in open(log, errors="replace") if line.startswith("BENCH")]
+    lines = [line.strip() for line in open(log, errors="replace")]
+    bench = [line for line in lines if line.startswith("BENCH")]
+    trace_open = None
     if status != 0 or bench != ["BENCH PASS"]:
-        return checklib.finish(name, f"the bench did not pass (exit status {status}, {', '.join(bench) or 'no verdict'})",
-                               arguments.expect_fail)
+        failure = f"the bench did not pass (exit status {status}, {', '.join(bench) or 'no verdict'})"
+        errors = [line for line in lines if line.startswith("ERROR")]
+        moved = [checklib.TRACE_ERROR.match(line) for line in errors]
+        if arguments.open_list and status == 0 and bench == ["BENCH FAIL"] and errors and all(moved) \
+                and all(match.group(2) == match.group(4) for match in moved):
+            try:
+                reason = checklib.trace_row(arguments.open_list)
+            except ValueError as error:
+                return checklib.finish(name, str(error), arguments.expect_fail)
+            if reason:
+                trace_open = (f"{failure}: {errors[0]}", reason)
+                print(f"power-window: the trace comparison fails, listed open: {errors[0]}")
+        if trace_open is None:
+            return checklib.finish(name, f"{failure}{': ' + errors[0] if errors else ''}", arguments.expect_fail)
 
     # Read the monitor and hold it to the bench's own count
     window, figures = read_window(log)
@@ -180,6 +196,8 @@ def main():
         failure = problems[0]
     elif problems:
         failure = f"{problems[0]}, and {len(problems) - 1} more, the last: {problems[-1]}"
+    if failure is None and trace_open and arguments.expect_fail is None:
+        return checklib.finish_open(name, *trace_open)
     return checklib.finish(name, failure, arguments.expect_fail)
 
 

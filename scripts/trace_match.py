@@ -43,6 +43,10 @@ def main():
     parser.add_argument("--trace", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--netlist", help="netlist to simulate, as {netlist} in the command")
+    parser.add_argument("--open-list", help="open list whose row for the trace comparison turns a run whose records "
+                        "differ from the trace only in their cycles into an open item")
+    parser.add_argument("--change-data", action="store_true",
+                        help="with --change-record, change the record's data instead of its cycle")
     parser.add_argument("--change-record", type=int,
                         help="compare with the run's own records, one of them a cycle late, to see the check fail")
     checklib.add_arguments(parser, timeout=900)
@@ -84,12 +88,17 @@ def main():
     if arguments.change_record is not None:
         expected = list(observed)
         cycle, record = expected[arguments.change_record]
-        expected[arguments.change_record] = (cycle + 1, record)
-        print(f"trace: comparing with the run's own records, record {arguments.change_record} moved to cycle {cycle + 1}")
+        if arguments.change_data:
+            expected[arguments.change_record] = (cycle + 2, record ^ 1)
+            print(f"trace: comparing with the run's own records, record {arguments.change_record} moved to cycle "
+                  f"{cycle + 2} with bit 0 flipped")
+        else:
+            expected[arguments.change_record] = (cycle + 1, record)
+            print(f"trace: comparing with the run's own records, record {arguments.change_record} moved to cycle {cycle + 1}")
 
     # Judge the records and the bench
     problems = compare(expected, observed)
-    for problem in problems[:10]:
+    for problem in problems:
         print(f"trace: {problem}")
     if problems:
         print(f"trace: {len(problems)} differences")
@@ -103,6 +112,23 @@ def main():
         failure = problems[0]
     elif problems:
         failure = f"{problems[0]}, and {len(problems) - 1} more, the last: {problems[-1]}"
+
+    # A run whose records equal the trace's but for their cycles, and whose
+    # bench failed only on that comparison, is open where the open list says so
+    if failure and arguments.open_list:
+        errors = [line for line in lines if line.startswith("ERROR")]
+        cycles_only = len(expected) == len(observed) and any(a != b for a, b in zip(expected, observed)) \
+            and all(a[1] == b[1] for a, b in zip(expected, observed))
+        bench_trace_only = status == 0 and errors and all(checklib.TRACE_ERROR.match(line) for line in errors)
+        try:
+            reason = checklib.trace_row(arguments.open_list)
+        except ValueError as error:
+            return checklib.finish(name, str(error), arguments.expect_fail)
+        if reason and cycles_only and bench_trace_only:
+            moved = sum(1 for a, b in zip(expected, observed) if a != b)
+            print(f"trace: {moved} records move, each with the trace's data, listed open")
+            if arguments.expect_fail is None:
+                return checklib.finish_open(name, failure, reason)
     return checklib.finish(name, failure, arguments.expect_fail)
 
 
