@@ -112,7 +112,7 @@ Ages saturate at 3, and a head of age 3 is stale. The head that the slot's own h
 
 After a core reset the live tick and the base are 0 until the first word is merged. Because the base follows the live tick while no segment is open, the first ticks may have any value.
 
-The scrubber ends stale heads, one target at a time. It takes first the heads that were already stale at the last age step, then the others, each group lowest channel and way first, so heads are ended in the order in which they became stale. A head taken at the end of slot n is closed at the start of the first slot from n+1 on in which a port cycle of its head RAM is free, and read once in that slot, and its entry goes into the end queue two cycles after the read. The RAM word of a closed head stays until a head opens at its position, which is written two slots after the close at the earliest, so the read always finds it. If the slot's hit takes all four port cycles of that head RAM and no slot has been held in the last 16, the head is closed all the same, the chainer asks the ingress to hold the next slot, which then carries no hit, and the head is read in its first cycle. So at most one slot in 17 is held. Otherwise the target waits, open, for a later slot. A full map of 512 flops, written with each head's word, holds bit 17 of every open head, which is set once the segment has eight or more hits. A waiting target gives way once to the lowest stale head of eight or more hits (the full pick), which then gives way no more, and while a full pick exists only a target taken from it, or the full pick itself, may take a held slot. So an end point never waits behind a head of fewer hits for a held slot. The next pick passes over the head that is being taken, since the map shows it until its close, and the pick of a slot whose start closed or dropped a target passes over that target. The scrubber takes a head only while the end queue (eight entries) holds at most five, so that every entry in flight finds room, and a stale head stays open until then. A head that an update reaches between its pick and its close is dropped, and it is taken again if it is stale again. While ``CTRL.flush`` is set, every open head counts as stale.
+The scrubber ends stale heads, one target at a time. A full map of 512 flops, written with each head's word, holds bit 17 of every open head, which is set once the segment has eight or more hits. The scrubber takes first the lowest stale head of eight or more hits (the full pick), then the heads that were already stale at the last age step, then the others, each group lowest channel and way first, so an end point never waits behind a head of fewer hits, and the others are ended in the order in which they became stale. A head taken at the end of slot n is closed at the start of the first slot from n+1 on in which a port cycle of its head RAM is free, and read once in that slot, and its entry goes into the end queue two cycles after the read. The RAM word of a closed head stays until a head opens at its position, which is written two slots after the close at the earliest, so the read always finds it. If the slot's hit takes all four port cycles of that head RAM and no slot has been held in the last 16, the head is closed all the same, the chainer asks the ingress to hold the next slot, which then carries no hit, and the head is read in the held slot's first cycle. The scrubber takes its next target in the same slot, closes it at the start of the held slot and reads it in the held slot's second cycle, where no hit reads c+1, so a held slot ends two heads. At most one slot in 17 is held. Otherwise the target waits, open, for a later slot. A waiting target of fewer hits gives way once to a full pick that appears, and while a full pick exists only a target of eight or more hits may take a held slot. The picks pass over the target until its close, and the pick of a slot whose start closed or dropped a target passes over that target. The scrubber takes a head only while the end queue (eight entries) holds at most five, so that every entry in flight finds room, and a stale head stays open until then. A head that an update reaches between its pick and its close is dropped, and it is taken again if it is stale again. While ``CTRL.flush`` is set, every open head counts as stale.
 
 Bragg check
 -----------
@@ -179,25 +179,30 @@ The matcher counts one comparison for every live hit and, once the delay line is
 Latency and windows
 -------------------
 
-A hit that precedes its end point can only join on replay, so the end point's entry must be created no later than 1,023 slots after the hit was issued. The slowest way from a segment's last hit to its entry is:
+A hit that precedes its end point can only join on replay, so the end point's entry must be created no later than 1,023 slots after the hit was issued. The slowest way from a Michel hit to its end point's entry is:
 
-================================================================ ======================================
+================================================================ =============================================
 Step                                                             Worst case
-================================================================ ======================================
+================================================================ =============================================
+the hit to the end point's last hit                              ``MATCH.tick_window``
 ageing to stale                                                  three age steps
 live tick behind the quieter stream's tick markers               the marker spacing, at most 16 ticks
+held slots up to the staleness                                   one in 17, 1/16 of the slots above
 age map update and scrubber pick                                 2 slots
-stale heads ended ahead of it on a free port cycle, one a slot   one age step
-held slots of the full segments ahead and its own, 17 apart      9 x 17 = 153 slots
+held slots of the end points ahead and its own, two a held slot  16 + 4 x 17 + 1 = 85 slots
 close, end read and queue write                                  2 slots
 fit, release and allocation (cycle 23, then replay)              13 slots
-================================================================ ======================================
+================================================================ =============================================
 
-Every head that the scrubber ends on a free port cycle ahead of a segment became stale at the same age step or earlier, or was a full pick, so its last hit came at most one age step after the segment's own, and no two of them had their last hit in the same slot. Those reads take one slot each, at most one age step together. A segment of eight or more hits is itself a full pick while it waits, so while it is stale every held slot reads a segment of eight or more hits. At most nine held slots therefore come before its own read: one for each of the eight such segments that the table allows ahead of it, and its own. Held slots lie at least 17 slots apart, and a target that finds no port waits at most 16 slots for the next, so these reads take at most 153 slots. They also cover the end queue: a fit starts every 12 cycles, 6 slots, so fits that follow reads 17 slots apart never queue, and eight fits that follow reads one a slot take 48 slots, less than the reads that the 153 slots allow for. Four age steps are 2 gap ticks for an even gap and 2 gap + 2 for an odd one. The live tick can lag the drift time by the marker spacing of a stream that has no hits, because the merge waits for that stream's next marker before it issues later ticks.
+The first three rows are ticks of issued words. Held slots carry no word, so the slots from the hit to the staleness exceed those words by the held slots among them, one in 17 at most, which is 1/16 of the words. Once the end point is stale, the scrubber takes only heads of eight or more hits ahead of it, the lowest first, and a target of fewer hits that was taken before gives way or is read within the first held slot. In the worst case the end point and the eight such heads that the table allows ahead of it lie in a head RAM whose ports a dense block takes in every slot. The first held slot then comes at most 16 slots after the pick, since the last one may have been held just before, and reads two of them, and each later held slot, 17 slots after the one before, reads two more, so the end point is read in the fifth held slot. Heads ahead of it in a RAM with free port cycles are read one a slot, which takes less time. The reads also cover the end queue: a fit starts every 12 cycles, 6 slots, so the eight fits ahead of the end point, the first from the first held slot on, finish 48 slots later, before its own read.
 
-With the TPC sampled at 2 MHz, one tick lasts 0.5 us, which is 20.8 slots of 24 ns. The fixed part is 170 slots, or about 8.2 ticks. A Michel hit at most ``MATCH.tick_window`` ticks before its end point joins when tick_window + 4 age steps + marker spacing + 8.2 <= 1,023 / 20.8 = 49.1 ticks. Keep tick_window + 4 age steps + marker spacing at or below 40, where the marker spacing is the longest time in ticks between the tick markers of a hit finder that has no hits. The reset values (gap 8, tick window 24) with hit finders that send a marker every 4 ticks need 44 ticks, more than that: at the default gap and marker spacing the host must program a tick window of at most 20. The dense-block case of the directed runs puts one stopping muon at a sum of 45 ticks, beyond this rule, beside a block of hits that fills every port cycle of its head RAM: with no other segment of eight or more hits stale, its entry waits for one held slot, and both its Michel hits join.
+With the TPC sampled at 2 MHz, one tick lasts 0.5 us, which is 20.8 slots of 24 ns, and 22.1 slots with the held slots. The fixed part is 102 slots, or 4.9 ticks. A Michel hit at most ``MATCH.tick_window`` ticks before its end point joins when
 
-The table assumes that at most eight segments of eight or more hits are ended ahead of the one in question, and that no template write falls in between. It also assumes that the ingress keeps pace with the drift time. A burst that holds the streams back spreads its ticks over more slots, and hits of such a burst can leave the ring before their end point's entry exists; the scrubber's own held slots, at most one in 17, are counted in the table.
+  (tick_window + 3 age steps + marker spacing) x 22.1 + 102 <= 1,023 slots,
+
+that is, when tick_window + 3 age steps + marker spacing is at most 41.6 ticks. Keep tick_window + 4 age steps + marker spacing at or below 45 ticks, where the marker spacing is the longest time in ticks between the tick markers of a hit finder that has no hits. This holds for an age step of at least 4 ticks, a ``CHAIN.gap`` of 7 or more. With a shorter age step the limit drops by one tick for each tick by which the step is shorter than 4, to 42 ticks at a gap of 2 or less. The reset values (gap 8, tick window 24) with hit finders that send a marker every 4 ticks need 44 ticks, within the rule.
+
+The table assumes that at most eight segments of eight or more hits are ended ahead of the one in question, and that no template write falls in between. It also assumes that the ingress keeps pace with the drift time apart from the scrubber's own held slots. A burst that holds the streams back spreads its ticks over more slots, and hits of such a burst can leave the ring before their end point's entry exists.
 
 Register port
 -------------
@@ -640,11 +645,11 @@ Clock and port budgets
 Lookback
 ^^^^^^^^
 
-The ring holds the same 1,024 slots, but a slot lasts 20 ns. With the TPC sampled at 2 MHz a tick is 25 slots, the ring reaches back 1,023 / 25 = 40.9 ticks, and the fixed part of 170 slots in the table of section Latency and windows is 6.8 ticks. A Michel hit at most ``MATCH.tick_window`` ticks before its end point joins when
+The ring holds the same 1,024 slots, but a slot lasts 20 ns. With the TPC sampled at 2 MHz a tick is 25 slots, 26.6 with the held slots, the ring reaches back 1,023 / 25 = 40.9 ticks, and the fixed part of 102 slots in the table of section Latency and windows is 4.1 ticks. A Michel hit at most ``MATCH.tick_window`` ticks before its end point joins when
 
-  tick_window + 4 age steps + marker spacing + 6.8 <= 40.9 ticks,
+  (tick_window + 3 age steps + marker spacing) x 26.6 + 102 <= 1,023 slots,
 
-so keep tick_window + 4 age steps + marker spacing at or below 34 ticks, against 40 in the product. The reset values exceed it: a tick window of 24 and a gap of 8 (four steps of 4 ticks) with a marker every 4 ticks need 50.8 ticks. At the default gap and marker spacing the host must program a tick window of at most 14. The speed grade's dense-block case, 25 words a tick at 10.0 ns, puts one stopping muon at a sum of 38 ticks, beyond this rule, and both its Michel hits join. The registers and their reset values stay the product's. The testbench sends the same ticks in the same cycles at either clock, which at 10.0 ns is a 2.4 MHz detector, so its trace cannot show this rule.
+that is, when tick_window + 3 age steps + marker spacing is at most 34.7 ticks. Keep tick_window + 4 age steps + marker spacing at or below 38 ticks, against 45 in the product, for an age step of at least 4 ticks, and one tick lower for each tick by which the step is shorter, to 35 ticks at a gap of 2 or less. The reset values exceed it: a tick window of 24 and a gap of 8 (four steps of 4 ticks) with a marker every 4 ticks need 44 ticks. At the default gap and marker spacing the host must program a tick window of at most 18. The registers and their reset values stay the product's. The testbench sends the same ticks in the same cycles at either clock, which at 10.0 ns is a 2.4 MHz detector, so its trace cannot show this rule.
 
 Units of its own
 ^^^^^^^^^^^^^^^^
