@@ -258,7 +258,200 @@ def dense_way1(name="dense_way1", tick_window=34):
     return case
 
 
-CASES = [way1_ages, backlog, dense_block, dense_block_fast, dense_way1]
+def window_limit(name="window_limit", pattern=(21, 21, 21, 21, 20), end=89, tick_window=28, singles=41,
+                 late=(63, 22)):
+    """A stopping muon in way 1 that ends behind eight full segments, at the lookback rule's limit.
+
+    The streams together carry one word in every slot, as many in each tick
+    as pattern gives: 21, and 20 in every fifth tick (ticks 4, 9, 14 and so
+    on), which is 20.8 words a tick, the slots of a 2 MHz tick. Each stream
+    has a word in every tick, a tick marker where it has no hit, so the
+    marker spacing is one tick. Every word is due at the start, and the
+    ingress takes them one a slot. The age base starts at tick 1, where the
+    first heads open, and steps every 4 ticks.
+
+    A block on channels 204 to 222 opens a way-0 head on each channel at
+    tick 1, high charge on the even channels and then low charge on the odd
+    ones. Its hits at tick 10 (even channels) and tick 11 (odd channels)
+    find those heads too old and open way-1 heads. From tick 12 to 50 ticks
+    after the end point every word that carries nothing else is a hit of
+    the block that joins its own way-1 head in place, the channels 205 to
+    221 taken three apart, and channels 204 and 222 take a hit about every
+    third tick, placed away from the hits on 205 and 221. Such a hit reads
+    three open way-1 heads and follows a head write in way 1, so it takes
+    every port cycle of head RAM 1.
+
+    The muon on channel 240 opens a way-0 head 48 ticks before its end
+    point and a way-1 head nine ticks later, which it extends every 8 ticks
+    and then in each of its last ten ticks (charges 60, 20, then 10 rising
+    to 40).
+    Its end point lies on an age step and passes the fit with scale 16.
+    Eight segments on channels 182 to 198 and 226 to 234 open way 0 24
+    ticks before the end point and way 1 nine ticks later, and take a hit in
+    each of the muon's last eight ticks. They go stale with the muon, on
+    lower channels, and fail the fit (scale 33). 92 one-hit segments on the
+    even channels 0 to 180 and on 184 open way 0 from tick singles on, in
+    channel order, ten a tick and none in a tick before an age step, and
+    way 1 nine ticks later. Their way-1 heads go stale around the first
+    Michel hit and wait for port cycles of head RAM 1 beside the block.
+    Every free word of the end point's tick and the three ticks after it
+    opens a one-hit way-0 segment on the even channels from 0 up, each
+    stream's channels spread over the four ticks. These go stale with the
+    muon and are read on free port cycles of head RAM 0.
+
+    The Michel hits lie tick_window ticks before (channel 243, charge 2) and
+    2 ticks after (channel 237, charge 1) the end point. Stream 0 has no hit
+    from the first of them to tick late[0], and its marker of that tick is
+    due late[1] slots after the slot in which the reference model's
+    schedule, which has no held slots, issues the stream's marker before
+    it. Without that marker the ingress cannot issue stream 1's words of
+    the tick before, so it issues tick-only words meanwhile. On the RTL this
+    lasts 20 slots, less than the marker spacing of 20.8, because the RTL
+    takes a ready word a slot sooner than the schedule and holds a slot in
+    tick 61. After the block the streams carry tick markers alone,
+    max(pattern) a tick, for 140 ticks.
+
+    With the product's tick window of 28 the sum tick_window + 4 age steps +
+    marker spacing is 28 + 16 + 1 = 45 ticks, the lookback rule's limit.
+    The case gives its one record itself, as dense_block does: the muon's
+    end point with both Michel hits in its cluster.
+    """
+    cfg = mc.gm.Config(tick_window=tick_window, chan_window=4, min_hits=1, chi2=5000, scale_min=8,
+                       scale_max=24)
+    first = 100
+    case = mc.Case(name, cfg=cfg, pace=0, seed=105, marker_period=(0, 0), start=first, tail=0)
+    case.start_tick = first
+    case.given = [(240, first + end, 2, 3, 6, tick_window + 2, 16)]
+    block = list(range(205, 222))
+    block_end = end + 50
+    last = block_end + 140
+    words = {t: pattern[t % len(pattern)] if t <= block_end else max(pattern) for t in range(1, last + 1)}
+    listed = {}
+
+    def put(tick, channel, charge):
+        listed.setdefault(tick, []).append((channel, charge))
+
+    # the block's heads, even channels first so that each odd one opens its own
+    for channel in sorted(range(204, 223), key=lambda c: (c % 2, c)):
+        put(1, channel, 50 if channel % 2 == 0 else 2)
+    for channel in range(204, 223, 2):
+        put(10, channel, 50)
+    for channel in range(205, 222, 2):
+        put(11, channel, 2)
+
+    # one-hit segments in way 0, and in way 1 nine ticks later
+    channels = list(range(0, 181, 2)) + [184]
+    ticks = [t for t in range(singles, singles + 20) if t % 4 != 0][:10]
+    for n, channel in enumerate(channels):
+        put(ticks[n // 10], channel, 50)
+    for n, channel in enumerate(channels):
+        put(ticks[n // 10] + 9, channel, 50)
+
+    # the muon, the eight segments and the Michel hits
+    muon = [(end - 48, 60), (end - 39, 60), (end - 31, 60), (end - 23, 60), (end - 15, 60), (end - 9, 60),
+            (end - 8, 20)] + list(zip(range(end - 7, end + 1), (10, 11, 12, 14, 16, 20, 28, 40)))
+    for tick, charge in muon:
+        put(tick, 240, charge)
+    for tick in [end - 24, end - 15] + list(range(end - 7, end + 1)):
+        for channel in (182, 186, 190, 194, 198, 226, 230, 234):
+            put(tick, channel, 50)
+    put(end - tick_window, 243, 2)
+    put(end + 2, 237, 1)
+
+    # one-hit way-0 segments in every free word of four ticks, each stream's
+    # channels spread over the ticks in proportion, so that both streams
+    # have a hit in each tick
+    free = {t: words[t] - len(listed.get(t, [])) for t in range(end, end + 4)}
+    channels = list(range(0, 2 * sum(free.values()), 2))
+    share = {}
+    for stream in (0, 1):
+        own = [c for c in channels if c >> 7 == stream]
+        share.update({c: (n + 0.5) / len(own) for n, c in enumerate(own)})
+    channels.sort(key=lambda c: share[c])
+    for tick in range(end, end + 4):
+        for channel in sorted(channels[:free[tick]]):
+            put(tick, channel, 50)
+        channels = channels[free[tick]:]
+
+    for tick in sorted(listed):
+        for channel, charge in listed[tick]:
+            if channel != 240:
+                case.hit(channel, first + tick, charge)
+    case.add("muon", [(240, first + t, q) for t, q in muon])
+
+    # every other word of ticks 12 to the block's end is a hit of the block,
+    # and a stream without a hit in a tick carries a marker
+    turn = 0
+    edges = {204: 10, 222: 10}
+    for tick in range(1, last + 1):
+        hits = [0, 0]
+        for channel, _ in listed.get(tick, []):
+            hits[channel >> 7] += 1
+        fill = words[tick] - sum(hits)
+        if hits[0] == 0:
+            if tick == late[0]:
+                marker = mc.gm.Word(0, first + tick, True)
+                case.extra_words.append(marker)
+            else:
+                case.hold(0, first + tick, 1)
+            fill -= 1
+        if fill < 0:
+            raise SystemExit("case %s: tick %d holds more than %d words" % (name, tick, words[tick]))
+        if 12 <= tick <= block_end:
+            if fill == 0 and hits[1] == 0:
+                raise SystemExit("case %s: tick %d has no word on stream 1" % (name, tick))
+            # 204 and 222 wait for a tick with room to keep two slots from 205 and 221
+            due = [c for c, t in edges.items() if tick - t >= 3] if fill >= 8 else []
+            sequence = []
+            for _ in range(fill - len(due)):
+                sequence.append(block[(3 * turn) % len(block)])
+                turn += 1
+            for channel in due:
+                neighbour = 205 if channel == 204 else 221
+                spot = next(n for n in range(2, len(sequence) - 1) if neighbour not in sequence[n - 2:n + 2])
+                sequence.insert(spot, channel)
+                edges[channel] = tick
+            for channel in sequence:
+                case.hit(channel, first + tick, 50 if channel % 2 == 0 else 2)
+        else:
+            if hits[1] == 0:
+                case.hold(1, first + tick, 1)
+                fill -= 1
+            if fill > 0:
+                case.hold(0, first + tick, fill)
+
+    # time the late marker on the reference model's ingress schedule
+    words0, words1 = case.words()
+    mc.gm.Model(cfg, words0, words1, start_tick=first).merge()
+    before = words0[next(n for n, w in enumerate(words0) if w is marker) - 1]
+    marker.due = 2 * (before.slot + 1 + late[1]) - 3
+    words0, words1 = case.words()
+    mc.gm.Model(cfg, words0, words1, start_tick=first).merge()
+    after = min(w.slot for w in words0 + words1 if w.slot is not None and w.slot > before.slot)
+    if after - before.slot - 1 != late[1]:
+        raise SystemExit("case %s: the schedule gives %d slots without a word, not %d"
+                         % (name, after - before.slot - 1, late[1]))
+    return case
+
+
+def window_limit_fast():
+    """The window limit in the speed grade, 25 words a tick at 10.0 ns, at its limit of 38 ticks.
+
+    The tick window is 21 and the muon ends at tick 85. Its hits and the
+    eight segments' hits come 4 ticks earlier than in the product's case,
+    and its Michel hits at ticks 64 and 87. The one-hit segments start 20
+    ticks before the first Michel hit, at tick 44, as in the product's case,
+    so that their way-1 heads also go stale around it. Stream 0's marker of
+    tick 66 is due 25 slots late on the schedule, and the RTL, which holds
+    no slot before it, waits 24 slots for it, less than the 25 of a tick.
+    The block runs to tick 135, and the free words of ticks 85 to 88 open 90
+    one-hit way-0 segments on the even channels 0 to 178. The sum is 21 +
+    16 + 1 = 38 ticks.
+    """
+    return window_limit("window_limit_fast", pattern=(25,), end=85, tick_window=21, singles=44, late=(66, 25))
+
+
+CASES = [way1_ages, backlog, dense_block, dense_block_fast, dense_way1, window_limit, window_limit_fast]
 
 # Name the generator in the files
 mc.COMMAND = "python3 tests/directed/make_cases.py"
