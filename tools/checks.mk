@@ -211,12 +211,15 @@ flow-power-workload: $(FLOW_POWER_DB) $(FLOW_POWER_SPEF)
 # which takes all 512 homes, way1_ages keeps muons open in way 1, backlog
 # ends a stopping track behind bursts of one-hit segments, one word in every
 # slot, dense_block ends one beside a block of hits that fills every port
-# cycle of head RAM 0, and dense_way1 one in way 1 beside that block, which
-# only the full pick ends in time. Poppy starts every register unknown,
-# which shows the home map's lost reset.
+# cycle of head RAM 0, dense_way1 one in way 1 beside that block, which
+# only the full pick ends in time, and window_limit one in way 1 behind
+# eight full segments beside a block in way 1, at 20.8 words a tick and a
+# window sum of 45 ticks. Poppy starts every register unknown, which shows
+# the home map's lost reset.
 DIRECTED_SIM = $(CHECK_SIM_RTL) $(CHECK_TB) --top godwit_trg_tb --top gates_open tests/directed/gates_open.sv \
     --top slot_monitor tests/directed/slot_monitor.sv +period_ns=$(CHECK_PERIOD)
-DIRECTED_RUNS = --run scrub --run stalls=way1_ages --run stalls=backlog --run stalls=dense_block --run stalls=dense_way1
+DIRECTED_RUNS = --run scrub --run stalls=way1_ages --run stalls=backlog --run stalls=dense_block --run stalls=dense_way1 \
+    --run stalls=window_limit
 DIRECTED_REQUIRE = --require '^slot monitor:'
 DIRECTED_MUTANTS = 3 8 93 101
 DIRECTED_MUTANT_DIR = $(BUILD)/mutants
@@ -225,13 +228,14 @@ directed-rtl:
 	python3 scripts/directed_test.py --name $@ --work $(CHECK_DIR)/directed_rtl $(DIRECTED_RUNS) $(DIRECTED_REQUIRE) \
 	    -- $(DIRECTED_SIM)
 
-# The dense block in the speed grade, 25 words a tick at 10.0 ns, on its RTL
+# The dense block and the window limit in the speed grade, 25 words a tick
+# at 10.0 ns, on its RTL
 directed-fast:
 	$(MAKE) --no-print-directory FAMILY=fast directed-fast-run
 
 directed-fast-run:
 	python3 scripts/directed_test.py --name directed-fast --work $(CHECK_DIR)/directed_fast \
-	    --run stalls=dense_block_fast $(DIRECTED_REQUIRE) -- $(DIRECTED_SIM)
+	    --run stalls=dense_block_fast --run stalls=window_limit_fast $(DIRECTED_REQUIRE) -- $(DIRECTED_SIM)
 
 # Fault cases of the dense block: a scrubber that holds whenever its target
 # finds no port, which must lose the Michel hit and hold slots closer than
