@@ -36,13 +36,16 @@ MUTANTS["upper_read_forced"] = ("rtl/chainer.sv", 223,
 MUTANTS["go_stuck"] = [("rtl/chainer_scrubber.sv", 75, "(~t_valid | t_go)", "(~t_valid | 1'b1)"),
                        ("rtl/chainer_scrubber.sv", 306, "end else if (t_go) begin", "end else if (1'b1) begin")]
 
-# Fault cases of the dense block's run: a scrubber that holds whenever its
-# target finds no port, and one that neither takes the full pick first nor
-# lets a waiting target give way to it
+# Fault cases of the dense block's and the window limit's runs: a scrubber
+# that holds whenever its target finds no port, one that takes its next
+# target only after the held slot, so that a held slot ends one head, and
+# one that neither takes the full pick first nor lets a waiting target give
+# way to it
 MUTANTS["hold_unspaced"] = ("rtl/chainer_scrubber.sv", 213, "assign hold_allowed = since_hold[4];",
                             "assign hold_allowed = 1'b1;")
 MUTANTS["full_request_319"] = ("rtl/chainer_scrubber.sv", 124, "assign request_full = request_any & head_full;",
                                "assign request_full = request_any & head_full & ~(512'd1 << 319);")
+MUTANTS["one_per_hold"] = ("rtl/chainer_scrubber.sv", 75, "(~t_valid | t_go)", "((~t_valid & ~held_valid) | t_go)")
 MUTANTS["no_full_pick"] = [("rtl/chainer_scrubber.sv", 73, "assign next_pick = full_valid ? full_pick : pick;",
                              "assign next_pick = pick;"),
                             ("rtl/chainer_scrubber.sv", 76, "assign preempting = ", "assign preempting = 1'b0 & ")]

@@ -258,17 +258,19 @@ def dense_way1(name="dense_way1", tick_window=34):
     return case
 
 
-def window_limit(name="window_limit", pattern=(21, 21, 21, 21, 20), end=89, tick_window=28, singles=41,
-                 late=(63, 22)):
+def window_limit_paced(name="window_limit_paced", pattern=(21, 21, 21, 21, 20), end=89, tick_window=28, singles=41,
+                       late=(63, 22), marker_extra=False):
     """A stopping muon in way 1 that ends behind eight full segments, at the lookback rule's limit.
 
     The streams together carry one word in every slot, as many in each tick
     as pattern gives: 21, and 20 in every fifth tick (ticks 4, 9, 14 and so
     on), which is 20.8 words a tick, the slots of a 2 MHz tick. Each stream
     has a word in every tick, a tick marker where it has no hit, so the
-    marker spacing is one tick. Every word is due at the start, and the
-    ingress takes them one a slot. The age base starts at tick 1, where the
-    first heads open, and steps every 4 ticks.
+    marker spacing is one tick. With marker_extra, stream 0's marker of a
+    tick of the block comes beside that tick's words, which is about 21.8
+    words a tick, more than the ingress takes in a tick. Every word is due
+    at the start, and the ingress takes them one a slot. The age base starts
+    at tick 1, where the first heads open, and steps every 4 ticks.
 
     A block on channels 204 to 222 opens a way-0 head on each channel at
     tick 1, high charge on the even channels and then low charge on the odd
@@ -305,10 +307,8 @@ def window_limit(name="window_limit", pattern=(21, 21, 21, 21, 20), end=89, tick
     due late[1] slots after the slot in which the reference model's
     schedule, which has no held slots, issues the stream's marker before
     it. Without that marker the ingress cannot issue stream 1's words of
-    the tick before, so it issues tick-only words meanwhile. On the RTL this
-    lasts 20 slots, less than the marker spacing of 20.8, because the RTL
-    takes a ready word a slot sooner than the schedule and holds a slot in
-    tick 61. After the block the streams carry tick markers alone,
+    the tick before, so it issues tick-only words meanwhile, for 20 slots on
+    the RTL, less than the marker spacing of 20.8. After the block the streams carry tick markers alone,
     max(pattern) a tick, for 140 ticks.
 
     With the product's tick window of 28 the sum tick_window + 4 age steps +
@@ -367,7 +367,7 @@ def window_limit(name="window_limit", pattern=(21, 21, 21, 21, 20), end=89, tick
     for stream in (0, 1):
         own = [c for c in channels if c >> 7 == stream]
         share.update({c: (n + 0.5) / len(own) for n, c in enumerate(own)})
-    channels.sort(key=lambda c: share[c])
+    channels.sort(key=(lambda c: c) if marker_extra else (lambda c: share[c]))
     for tick in range(end, end + 4):
         for channel in sorted(channels[:free[tick]]):
             put(tick, channel, 50)
@@ -394,12 +394,15 @@ def window_limit(name="window_limit", pattern=(21, 21, 21, 21, 20), end=89, tick
                 case.extra_words.append(marker)
             else:
                 case.hold(0, first + tick, 1)
-            fill -= 1
+            if not (marker_extra and 12 <= tick <= block_end):
+                fill -= 1
         if fill < 0:
             raise SystemExit("case %s: tick %d holds more than %d words" % (name, tick, words[tick]))
         if 12 <= tick <= block_end:
             if fill == 0 and hits[1] == 0:
-                raise SystemExit("case %s: tick %d has no word on stream 1" % (name, tick))
+                if not marker_extra:
+                    raise SystemExit("case %s: tick %d has no word on stream 1" % (name, tick))
+                case.hold(1, first + tick, 1)
             # 204 and 222 wait for a tick with room to keep two slots from 205 and 221
             due = [c for c, t in edges.items() if tick - t >= 3] if fill >= 8 else []
             sequence = []
@@ -434,7 +437,24 @@ def window_limit(name="window_limit", pattern=(21, 21, 21, 21, 20), end=89, tick
     return case
 
 
+def window_limit():
+    """The paced window limit with stream 0's markers beside the words of the block's ticks.
+
+    The streams carry about 21.8 words a tick, so the ingress falls behind
+    the drift time by about one slot a tick. Before the scrubber's held slots
+    end two heads each, with the end points ahead of the others, the muon's
+    first Michel hit leaves the ring before its entry exists.
+    """
+    return window_limit_paced("window_limit", marker_extra=True)
+
+
 def window_limit_fast():
+    """The speed grade's window limit with stream 0's markers beside the words of the block's ticks."""
+    return window_limit_paced("window_limit_fast", pattern=(25,), end=85, tick_window=21, singles=44, late=(66, 25),
+                              marker_extra=True)
+
+
+def window_limit_paced_fast():
     """The window limit in the speed grade, 25 words a tick at 10.0 ns, at its limit of 38 ticks.
 
     The tick window is 21 and the muon ends at tick 85. Its hits and the
@@ -442,16 +462,17 @@ def window_limit_fast():
     and its Michel hits at ticks 64 and 87. The one-hit segments start 20
     ticks before the first Michel hit, at tick 44, as in the product's case,
     so that their way-1 heads also go stale around it. Stream 0's marker of
-    tick 66 is due 25 slots late on the schedule, and the RTL, which holds
-    no slot before it, waits 24 slots for it, less than the 25 of a tick.
+    tick 66 is due 25 slots late on the schedule, and the RTL waits 24
+    slots for it, less than the 25 of a tick.
     The block runs to tick 135, and the free words of ticks 85 to 88 open 90
     one-hit way-0 segments on the even channels 0 to 178. The sum is 21 +
     16 + 1 = 38 ticks.
     """
-    return window_limit("window_limit_fast", pattern=(25,), end=85, tick_window=21, singles=44, late=(66, 25))
+    return window_limit_paced("window_limit_paced_fast", pattern=(25,), end=85, tick_window=21, singles=44, late=(66, 25))
 
 
-CASES = [way1_ages, backlog, dense_block, dense_block_fast, dense_way1, window_limit, window_limit_fast]
+CASES = [way1_ages, backlog, dense_block, dense_block_fast, dense_way1, window_limit_paced, window_limit_paced_fast,
+         window_limit, window_limit_fast]
 
 # Name the generator in the files
 mc.COMMAND = "python3 tests/directed/make_cases.py"
