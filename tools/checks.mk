@@ -222,14 +222,16 @@ flow-power-workload: $(FLOW_POWER_DB) $(FLOW_POWER_SPEF)
 # ends a stopping track behind bursts of one-hit segments, one word in every
 # slot, dense_block ends one beside a block of hits that fills every port
 # cycle of head RAM 0, dense_way1 one in way 1 beside that block, which
-# only the full pick ends in time, and window_limit one in way 1 behind
-# eight full segments beside a block in way 1, at 20.8 words a tick and a
-# window sum of 45 ticks. Poppy starts every register unknown, which shows
-# the home map's lost reset.
+# only the full pick ends in time, and window_limit_paced one in way 1
+# behind eight full segments beside a block in way 1, at 20.8 words a tick
+# and a window sum of 45 ticks. window_limit is the same with stream 0's
+# markers beside the block's words, about 21.8 words a tick, which the
+# scrubber that ends one head a held slot loses. Poppy starts every register
+# unknown, which shows the home map's lost reset.
 DIRECTED_SIM = $(CHECK_SIM_RTL) $(CHECK_TB) --top godwit_trg_tb --top gates_open tests/directed/gates_open.sv \
     --top slot_monitor tests/directed/slot_monitor.sv +period_ns=$(CHECK_PERIOD)
 DIRECTED_RUNS = --run scrub --run stalls=way1_ages --run stalls=backlog --run stalls=dense_block --run stalls=dense_way1 \
-    --run stalls=window_limit
+    --run stalls=window_limit_paced --run stalls=window_limit
 DIRECTED_REQUIRE = --require '^slot monitor:'
 DIRECTED_MUTANTS = 3 8 93 101
 DIRECTED_MUTANT_DIR = $(BUILD)/mutants
@@ -245,7 +247,8 @@ directed-fast:
 
 directed-fast-run:
 	python3 scripts/directed_test.py --name directed-fast --work $(CHECK_DIR)/directed_fast \
-	    --run stalls=dense_block_fast --run stalls=window_limit_fast $(DIRECTED_REQUIRE) -- $(DIRECTED_SIM)
+	    --run stalls=dense_block_fast --run stalls=window_limit_paced_fast --run stalls=window_limit_fast \
+	    $(DIRECTED_REQUIRE) -- $(DIRECTED_SIM)
 
 # Fault cases of the dense block: a scrubber that holds whenever its target
 # finds no port, which must hold slots closer than 17, and one that neither
