@@ -47,7 +47,6 @@ module chainer_scrubber (
     logic t_closed;
     logic t_go;
     logic t_done;
-    logic t_recent;
     logic t_full;
 
     // Take a new target once the last one is read, the lowest stale head of
@@ -55,9 +54,7 @@ module chainer_scrubber (
     // fewer hits that waits gives way once to a full pick that appears, so
     // that an end point waits for no head of fewer hits. A target taken from
     // the full pick is marked and gives way no more. While a full pick exists,
-    // only a marked target or the full pick itself may take a held slot.
-    // The picks show the map of two cycles before, which still holds a target
-    // that this slot start closed or dropped, so that one is not taken again.
+    // only a marked target may take a held slot.
     logic       pick_valid;
     logic [8:0] pick;
     logic       full_valid;
@@ -72,14 +69,16 @@ module chainer_scrubber (
 
     assign next_pick = full_valid ? full_pick : pick;
     assign waiting = t_valid & ~t_closed;
-    assign taking = ~slot_start & (pick_valid | full_valid) & queue_spare & (~t_valid | t_go) & ~(t_recent & (next_pick == target));
-    assign preempting = ~slot_start & full_valid & queue_spare & waiting & ~t_full & (full_pick != target);
+    assign taking = ~slot_start & (pick_valid | full_valid) & queue_spare & (~t_valid | t_go);
+    assign preempting = ~slot_start & full_valid & queue_spare & waiting & ~t_full;
     assign taking_any = taking | preempting;
     assign taking_full = full_valid;
-    assign taking_position = preempting ? full_pick : next_pick;
+    assign taking_position = next_pick;
 
     // Keep the pick that is being taken, and the target until its close, out
-    // of the next picks, since the map shows them until the close
+    // of the next picks. The map shows a target until its close, and the picks
+    // show the map of two cycles before, so no target that a slot start closed
+    // or dropped is taken again.
     logic [15:0]  group_k;
     logic [31:0]  index_k;
     logic [511:0] taken;
@@ -200,7 +199,7 @@ module chainer_scrubber (
     assign touch = (update_act & (update_dest == target)) | (update_moved & (update_source == target));
     assign pick_touched = (update_act & (update_dest == taking_position)) | (update_moved & (update_source == taking_position))
                         | (previous_act & (previous_dest == taking_position)) | (previous_moved & (previous_source == taking_position));
-    assign may_hold = hold_allowed & (t_full | ~full_valid | (full_pick == target));
+    assign may_hold = hold_allowed & (t_full | ~full_valid);
     assign closing = slot_start & waiting & ~t_dirty & ~touch & (slot_free | may_hold);
     assign dropping = slot_start & waiting & (t_dirty | touch);
     assign close = closing;
@@ -266,7 +265,6 @@ module chainer_scrubber (
             t_closed <= 1'b0;
             t_go <= 1'b0;
             t_done <= 1'b0;
-            t_recent <= 1'b0;
             t_full <= 1'b0;
             since_hold <= 5'd16;
             hold_request <= 1'b0;
@@ -277,7 +275,6 @@ module chainer_scrubber (
             // holds the next slot, which carries no hit, so that it is read in
             // its first cycle
             hold_request <= closing & ~slot_free;
-            t_recent <= closing | dropping;
             if ((read_port0 & ~held_read) | read_port1)
                 t_done <= 1'b1;
             if (slot_start) begin

@@ -19,7 +19,7 @@ MUTANTS = {
 }
 
 # Fault cases of the project's own tests, by name
-MUTANTS["never_hold"] = ("rtl/chainer_scrubber.sv", 279, "hold_request <= closing & ~slot_free;",
+MUTANTS["never_hold"] = ("rtl/chainer_scrubber.sv", 277, "hold_request <= closing & ~slot_free;",
                          "hold_request <= 1'b0;")
 MUTANTS["two_steps_lost"] = ("rtl/chainer.sv", 611, "age_by_two <= any_open & past_two & ~past_three;",
                              "age_by_two <= 1'b0;")
@@ -28,27 +28,27 @@ MUTANTS["two_steps_lost"] = ("rtl/chainer.sv", 611, "age_by_two <= any_open & pa
 # named, since that draw's numbers clash with those above. Mutant 103 holds a
 # register's output at 1, which changes every line that reads it, so it is
 # given as a list of edits.
-MUTANTS["close_stuck"] = ("rtl/chainer_scrubber.sv", 294, "if (closing)", "if (1'b1)")
+MUTANTS["close_stuck"] = ("rtl/chainer_scrubber.sv", 291, "if (closing)", "if (1'b1)")
 MUTANTS["early_cleared"] = ("rtl/chainer.sv", 711, "(dest_high[word] & dest_low[index])", "1'b1")
 MUTANTS["upper_read_forced"] = ("rtl/chainer.sv", 223,
                                 "iss_hit & has_upper & upper_open[way] & ~upper_written & ~upper_moved",
                                 "1'b1")
-MUTANTS["go_stuck"] = [("rtl/chainer_scrubber.sv", 75, "(~t_valid | t_go)", "(~t_valid | 1'b1)"),
-                       ("rtl/chainer_scrubber.sv", 306, "end else if (t_go) begin", "end else if (1'b1) begin")]
+MUTANTS["go_stuck"] = [("rtl/chainer_scrubber.sv", 72, "(~t_valid | t_go)", "(~t_valid | 1'b1)"),
+                       ("rtl/chainer_scrubber.sv", 303, "end else if (t_go) begin", "end else if (1'b1) begin")]
 
 # Fault cases of the dense block's and the window limit's runs: a scrubber
 # that holds whenever its target finds no port, one that takes its next
 # target only after the held slot, so that a held slot ends one head, and
 # one that neither takes the full pick first nor lets a waiting target give
 # way to it
-MUTANTS["hold_unspaced"] = ("rtl/chainer_scrubber.sv", 213, "assign hold_allowed = since_hold[4];",
+MUTANTS["hold_unspaced"] = ("rtl/chainer_scrubber.sv", 212, "assign hold_allowed = since_hold[4];",
                             "assign hold_allowed = 1'b1;")
-MUTANTS["full_request_319"] = ("rtl/chainer_scrubber.sv", 124, "assign request_full = request_any & head_full;",
+MUTANTS["full_request_319"] = ("rtl/chainer_scrubber.sv", 123, "assign request_full = request_any & head_full;",
                                "assign request_full = request_any & head_full & ~(512'd1 << 319);")
-MUTANTS["one_per_hold"] = ("rtl/chainer_scrubber.sv", 75, "(~t_valid | t_go)", "((~t_valid & ~held_valid) | t_go)")
-MUTANTS["no_full_pick"] = [("rtl/chainer_scrubber.sv", 73, "assign next_pick = full_valid ? full_pick : pick;",
+MUTANTS["one_per_hold"] = ("rtl/chainer_scrubber.sv", 72, "(~t_valid | t_go)", "((~t_valid & ~held_valid) | t_go)")
+MUTANTS["no_full_pick"] = [("rtl/chainer_scrubber.sv", 70, "assign next_pick = full_valid ? full_pick : pick;",
                              "assign next_pick = pick;"),
-                            ("rtl/chainer_scrubber.sv", 76, "assign preempting = ", "assign preempting = 1'b0 & ")]
+                            ("rtl/chainer_scrubber.sv", 73, "assign preempting = ", "assign preempting = 1'b0 & ")]
 
 
 def main():
