@@ -112,7 +112,7 @@ Ages saturate at 3, and a head of age 3 is stale. The head that the slot's own h
 
 After a core reset the live tick and the base are 0 until the first word is merged. Because the base follows the live tick while no segment is open, the first ticks may have any value.
 
-The scrubber ends stale heads, one target at a time. A full map of 512 flops, written with each head's word, holds bit 17 of every open head, which is set once the segment has eight or more hits. The scrubber takes first the lowest stale head of eight or more hits (the full pick), then the heads that were already stale at the last age step, then the others, each group lowest channel and way first, so an end point never waits behind a head of fewer hits, and the others are ended in the order in which they became stale. A head taken at the end of slot n is closed at the start of the first slot from n+1 on in which a port cycle of its head RAM is free, and read once in that slot, and its entry goes into the end queue two cycles after the read. The RAM word of a closed head stays until a head opens at its position, which is written two slots after the close at the earliest, so the read always finds it. If the slot's hit takes all four port cycles of that head RAM and no slot has been held in the last 16, the head is closed all the same, the chainer asks the ingress to hold the next slot, which then carries no hit, and the head is read in the held slot's first cycle. The scrubber takes its next target in the same slot, closes it at the start of the held slot and reads it in the held slot's second cycle, where no hit reads c+1, so a held slot ends two heads. At most one slot in 17 is held. Otherwise the target waits, open, for a later slot. A waiting target of fewer hits gives way once to a full pick that appears, and while a full pick exists only a target of eight or more hits may take a held slot. The picks pass over the target until its close, and the pick of a slot whose start closed or dropped a target passes over that target. The scrubber takes a head only while the end queue (eight entries) holds at most five, so that every entry in flight finds room, and a stale head stays open until then. A head that an update reaches between its pick and its close is dropped, and it is taken again if it is stale again. While ``CTRL.flush`` is set, every open head counts as stale.
+The scrubber ends stale heads, one target at a time. A full map of 512 flops, written with each head's word, holds bit 17 of every open head, which is set once the segment has eight or more hits. The scrubber takes first the lowest stale head of eight or more hits (the full pick), then the heads that were already stale at the last age step, then the others, each group lowest channel and way first, so an end point never waits behind a head of fewer hits, and the others are ended in the order in which they became stale. A head taken at the end of slot n is closed at the start of the first slot from n+1 on in which a port cycle of its head RAM is free, and read once in that slot, and its entry goes into the end queue two cycles after the read. The RAM word of a closed head stays until a head opens at its position, which is written two slots after the close at the earliest, so the read always finds it. If the slot's hit takes all four port cycles of that head RAM and no slot has been held in the last 16, the head is closed all the same, the chainer asks the ingress to hold the next slot, which then carries no hit, and the head is read in the held slot's first cycle. The scrubber takes its next target in the same slot, closes it at the start of the held slot and reads it in the held slot's second cycle, where no hit reads c+1, so a held slot ends two heads. At most one slot in 17 is held. Otherwise the target waits, open, for a later slot. A waiting target of fewer hits gives way once to a full pick that appears, and while a full pick exists only a target of eight or more hits may take a held slot. The picks pass over the target from its take to its close. They show the maps of two cycles before, so a target that a slot start closed or dropped is not taken again. The scrubber takes a head only while the end queue (eight entries) holds at most five, so that every entry in flight finds room, and a stale head stays open until then. A head that an update reaches between its pick and its close is dropped, and it is taken again if it is stale again. While ``CTRL.flush`` is set, every open head counts as stale.
 
 Bragg check
 -----------
