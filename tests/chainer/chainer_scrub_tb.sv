@@ -9,6 +9,7 @@ module chainer_scrub_tb;
   localparam int LOW = 4;
   localparam int HIGH = 40;
   localparam int AGE_STEP = (GAP + 1) / 2;
+  localparam int HELD_ROUNDS = 40;
   localparam int MAX_SLOTS = 4000;
 
   logic        clk = 1'b0;
@@ -219,6 +220,42 @@ module chainer_scrub_tb;
     plan_tick++;
     add_ticks(30);
     end_all();
+
+    // Batch D (30 heads of one hit) goes stale in head RAM 0 while a dense
+    // block on channels 99 to 111 takes its port cycles, so that the heads
+    // wait and are ended lowest channel first, most of them two in a held
+    // slot. Channels 100 to 110 are extended in place every tick, each hit
+    // reading c-1, c and c+1 of way 0 beside the head write of the hit two
+    // slots before, and the edge channels only every fourth tick, since
+    // their own hits leave a port cycle free. A head of nine hits on channel
+    // 90 goes stale two steps after batch D, while most of it waits, and
+    // must be ended ahead of the rest.
+    add_phase("held");
+    plan_tick += 20;
+    add_ticks(4);
+    for (int channel = 10; channel <= 68; channel += 2)
+      add_hit(channel, 20);
+    add_hit(90, 20);
+
+    // Open the block, the high-charge heads first, so that no opening hit
+    // joins a neighbour
+    for (int channel = 100; channel <= 110; channel += 2)
+      add_hit(channel, 50);
+    for (int channel = 99; channel <= 111; channel += 2)
+      add_hit(channel, 2);
+
+    // Extend it, and the head on channel 90 for eight ticks
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      plan_tick++;
+      for (int channel = 99; channel <= 111; channel += 2)
+        if (round % 4 == 3 || (channel != 99 && channel != 111))
+          add_hit(channel, 20);
+      for (int channel = 100; channel <= 110; channel += 2)
+        add_hit(channel, 20);
+      if (round < 8)
+        add_hit(90, 20);
+    end
+    end_all();
   endtask
 
   // Issued slots, by ring address
@@ -232,6 +269,9 @@ module chainer_scrub_tb;
 
   int unsigned slots = 0;
   int unsigned hold_slots = 0;
+  int unsigned phase_holds = 0;
+  int unsigned close_holds = 0;
+  int unsigned last_hold = 0;
   int unsigned bare_holds = 0;
   int unsigned idle_slots = 0;
   bit          hold_seen = 1'b0;
@@ -259,7 +299,15 @@ module chainer_scrub_tb;
         slot_hit[10'(iss_ring + 10'd1)] = 1'b0;
         slot_tick[10'(iss_ring + 10'd1)] = live_tick;
         if (hold_seen || hold_request) begin
+          // At most one slot in 17 is held
+          if (hold_slots > 0 && slots - last_hold < 17) begin
+            close_holds++;
+            fail($sformatf("held slots %0d and %0d lie %0d slots apart, fewer than 17", last_hold, slots, slots - last_hold));
+          end
+          last_hold = slots;
           hold_slots++;
+          if (phase == "held")
+            phase_holds++;
           iss_hit <= 1'b0;
           iss_tick <= live_tick;
         end else begin
@@ -386,10 +434,12 @@ module chainer_scrub_tb;
       end
     end
 
-    // Give each new stale head two slots for every head waiting, and twelve more
+    // Give each new stale head two slots for every head waiting, and twelve
+    // more. In the held phase the dense block leaves its head RAM no port,
+    // so that the heads are ended two in a held slot, one slot in 17.
     for (int home = 0; home < 512; home++)
       if (open[home] && stale_step[home] == steps)
-        deadline[home] = model_slot + 2 * waiting + 12;
+        deadline[home] = model_slot + (phase == "held" ? 17 * ((waiting + 1) / 2) : 2 * waiting) + 12;
   endtask
 
   task automatic take_tag(input logic [9:0] ring, input bit has_home, input logic [8:0] home);
@@ -546,6 +596,8 @@ module chainer_scrub_tb;
       fail($sformatf("%0d of %0d segments never ended", missing, segments));
     if (end_valid || segments_open)
       fail("segments still open or queued at the end");
+    if (phase_holds == 0)
+      fail("no slot was held in the held phase");
 
     $display("chainer_scrub: %0d slots, %0d held slots, %0d age steps, %0d segments, %0d ends",
              slots, hold_slots, steps, segments, ends);
@@ -553,8 +605,8 @@ module chainer_scrub_tb;
       $display("RESULT PASS");
       $finish;
     end
-    $display("RESULT FAIL %0d segments ended twice, %0d hits joined an ended segment, %0d ends out of staleness order, %0d holds without a c+1 read, %0d ends before stale, %0d segments stale too long, %0d never ended, %0d errors",
-             twice, joined_ended, out_of_order, bare_holds, before_stale, stale_too_long, missing, errors);
+    $display("RESULT FAIL %0d segments ended twice, %0d hits joined an ended segment, %0d ends out of staleness order, %0d holds without a c+1 read, %0d held slots closer than 17, %0d ends before stale, %0d segments stale too long, %0d never ended, %0d errors",
+             twice, joined_ended, out_of_order, bare_holds, close_holds, before_stale, stale_too_long, missing, errors);
     $fatal(1, "chainer scrub test failed");
   end
 
