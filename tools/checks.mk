@@ -300,31 +300,24 @@ chainer-hold-never:
 	    --expect-fail '0 held slots, [1-9][0-9]* errors' \
 	    -- $(CHAINER_HOLD_SIM)
 
-# Fault case: the copy with the scrubber's t_go held at 1 takes its next
-# target before a held read, which must leave closed heads unread and
-# their segments never ended
-chainer-hold-go-stuck: RTL_LIST = $(DIRECTED_MUTANT_DIR)/go_stuck/files.f
-chainer-hold-go-stuck:
-	python3 scripts/make_mutant.py --mutant go_stuck --out $(DIRECTED_MUTANT_DIR)/go_stuck
-	python3 scripts/run_bench.py --name $@ --work $(CHECK_DIR)/chainer_hold_go_stuck --timeout 300 --show '^(chainer_hold|RESULT)' \
-	    --expect-fail '^[1-9][0-9]* segments never ended, [1-9][0-9]* closed heads read late' \
-	    -- $(CHAINER_HOLD_SIM)
-
-.PHONY: chainer-hold chainer-hold-never chainer-hold-go-stuck
+.PHONY: chainer-hold chainer-hold-never
 
 # Chainer unit test of the scrubber's drops, order and holds and of the age
-# steps, on the RTL and on mutant copies, each of which must fail on the
-# check that is written for it. The forced c+1 read now shows as segments
-# that never end, since the scrubber's forecast of its port reads the c+1
-# read without the forced term.
+# steps, with a held phase in which stale heads wait beside a dense block
+# that takes the port cycles of their head RAM, on the RTL and on mutant
+# copies, each of which must fail on the check that is written for it. The
+# forced c+1 read now shows as segments that never end, since the
+# scrubber's forecast of its port reads the c+1 read without the forced
+# term.
 CHAINER_SCRUB_SIM = $(CHECK_SIM_RTL) tests/chainer/chainer_scrub_tb.sv --top chainer_scrub_tb
 CHAINER_SCRUB_FAULTS = chainer-scrub-close-stuck chainer-scrub-early-cleared chainer-scrub-upper-read \
-    chainer-scrub-two-steps-lost
+    chainer-scrub-two-steps-lost chainer-scrub-go-stuck
 
 SCRUB_FAULT_close_stuck = [1-9][0-9]* segments ended twice, [1-9][0-9]* hits joined an ended segment
 SCRUB_FAULT_early_cleared = [1-9][0-9]* ends out of staleness order
 SCRUB_FAULT_upper_read_forced = [1-9][0-9]* segments stale too long, [1-9][0-9]* never ended
 SCRUB_FAULT_two_steps_lost = [1-9][0-9]* segments stale too long
+SCRUB_FAULT_go_stuck = [1-9][0-9]* ends out of staleness order
 
 chainer-scrub:
 	python3 scripts/run_bench.py --name $@ --work $(CHECK_DIR)/chainer_scrub --timeout 120 -- $(CHAINER_SCRUB_SIM)
@@ -351,6 +344,14 @@ chainer-scrub-upper-read:
 chainer-scrub-two-steps-lost: RTL_LIST = $(DIRECTED_MUTANT_DIR)/two_steps_lost/files.f
 chainer-scrub-two-steps-lost:
 	$(call chainer_scrub_fault,two_steps_lost)
+
+# The copy with the scrubber's t_go held at 1 replaces a waiting target
+# with the next pick in every slot, so that the heads that wait in a
+# blocked head RAM take turns and the held slots end them out of order.
+# The held phase must show those ends out of staleness order.
+chainer-scrub-go-stuck: RTL_LIST = $(DIRECTED_MUTANT_DIR)/go_stuck/files.f
+chainer-scrub-go-stuck:
+	$(call chainer_scrub_fault,go_stuck)
 
 .PHONY: chainer-scrub $(CHAINER_SCRUB_FAULTS)
 
