@@ -172,25 +172,33 @@ def dense_block_fast():
     return dense_block("dense_block_fast", words=25, tick_window=21, burst_rate=22)
 
 
-def dense_way1(name="dense_way1", tick_window=34):
-    """A stopping muon in way 1 beside the dense block, ended only if the full pick finds it.
+def dense_way1(name="dense_way1", tick_window=28):
+    """A stopping muon in way 1 beside the dense block, ended in time only if the full pick finds it.
 
-    As dense_block, with the bursts on channels 0 to 139 and the muon on
-    channel 159. A high-charge hit at tick 60 opens way 0 of channel 159, and
-    the muon's first seven hits, each below CHAIN.low, do not extend that
-    head, so the muon opens way 1 (position 319) and keeps it; from tick 69
-    that head is too old for the muon's last eight hits, which rise to the
-    Bragg peak. The muon's head lies in head RAM 1, whose ports the block
-    leaves free, while the bursts' stale heads wait in head RAM 0 for held
-    slots. Its Michel hits lie tick_window ticks before and 2 ticks after
-    its end point on channels 162 and 156, and the hit that held way 0 of
-    channel 159 joins the cluster too. The first Michel hit, 34 ticks before
-    the end point, joins only if the muon's entry comes within about 14 ticks
-    of its last hit, which it does when a waiting target gives way to it as
-    the full pick (at 36 ticks it would not), and not when the muon waits
-    behind the bursts' heads at lower positions (it fails from 32 ticks on
-    a copy whose full pick never sees position 319). The case gives its one
-    record itself, as dense_block does.
+    As dense_block, with the bursts on channels 0 to 139 at ticks 40 and 66
+    and the muon on channel 159. Heads on channels 204 and 222, opened with
+    the block and extended every fourth tick, keep c-1 of the block's lowest
+    channel and c+1 of its highest open, so that the block's own edge hits
+    also take every port cycle of head RAM 0. A high-charge hit at tick 60
+    opens way 0 of channel 159, and the muon's first seven hits, each below
+    CHAIN.low, do not extend that head, so the muon opens way 1 (position
+    319) and keeps it. From tick 69 that head is too old for the muon's last
+    eight hits, which rise to the Bragg peak. The muon's head lies in head
+    RAM 1, whose ports the block leaves free, while the second burst's stale
+    heads wait in head RAM 0 for held slots. The muon's Michel hits lie
+    tick_window ticks before and 2 ticks after its end point on channels 162
+    and 156, and the hit that held way 0 of channel 159 joins the cluster
+    too. The tick window of 28 with the marker spacing of one tick and four
+    age steps of 4 ticks meets the lookback rule exactly.
+
+    The RTL takes the muon as the full pick ahead of the waiting heads and
+    ends it two slots after it goes stale. Its entry comes 826 slots after
+    the first Michel hit, and that hit would still join at a tick window of
+    37 and is lost at 38. On a copy whose full pick never sees position 319
+    the muon waits 355 slots, while 93 heads at lower positions are ended,
+    and its entry comes 1,179 slots after the hit, beyond the ring's 1,023.
+    There the hit is lost at every tick window from 21 up, and joins at 20.
+    The case gives its one record itself, as dense_block does.
     """
     cfg = mc.gm.Config(tick_window=tick_window, chan_window=4, min_hits=1, chi2=5000, scale_min=8,
                        scale_max=24)
@@ -201,18 +209,20 @@ def dense_way1(name="dense_way1", tick_window=34):
     end = 76
     case.given = [(159, first + end, 3, 53, 6, tick_window + 2, 16)]
     block = list(range(205, 222))
-    charge = {c: 50 if c % 2 == 0 else 2 for c in block + list(range(0, 140))}
+    guards = [204, 222]
+    charge = {c: 50 if c % 2 == 0 else 2 for c in guards + block + list(range(0, 140))}
     muon = dict(zip(range(end - 14, end + 1), [3] * 7 + [10, 11, 12, 14, 16, 20, 28, 40]))
     michel = {end - tick_window: 162, end + 2: 156}
 
-    # the block's heads: even channels first, so that each odd one opens its own
-    for channel in sorted(block, key=lambda c: (c % 2, c)):
+    # the block's heads and its guards: even channels first, so that each odd
+    # one opens its own
+    for channel in sorted(block + guards, key=lambda c: (c % 2, c)):
         case.hit(channel, first + 1, charge[channel])
 
     # the bursts, 18 a tick, one fewer in a tick with a hit of the muon or the
     # head that holds way 0 of its channel
     bursts = {}
-    for start in (40, 60):
+    for start in (40, 66):
         left = list(range(0, 140, 2)) + list(range(1, 140, 2))
         tick = start
         while left:
@@ -229,8 +239,9 @@ def dense_way1(name="dense_way1", tick_window=34):
     for tick, channel in sorted(michel.items()):
         case.hit(channel, first + tick, 2 if tick < end else 1)
 
-    # every other word of ticks 2 to 125 is a hit of the block, and a stream
-    # without a hit in a tick carries a marker
+    # every other word of ticks 2 to 125 is a hit of the block, or of a guard
+    # in every fourth tick, and a stream without a hit in a tick carries a
+    # marker
     turn = 0
     for tick in range(1, 126 + 140):
         hits = [0, 0]
@@ -238,13 +249,16 @@ def dense_way1(name="dense_way1", tick_window=34):
             hits[channel >> 7] += 1
         hits[1] += (tick in muon) + (tick in michel) + (tick == 60)
         if tick == 1:
-            hits[1] += len(block)
+            hits[1] += len(block) + len(guards)
         fill = words - sum(hits)
         if 2 <= tick <= 125:
             fill -= 1 if hits[0] == 0 else 0
-            for _ in range(fill):
-                channel = block[(3 * turn) % len(block)]
-                turn += 1
+            for index in range(fill):
+                if tick % 4 == 0 and index < len(guards):
+                    channel = guards[index]
+                else:
+                    channel = block[(3 * turn) % len(block)]
+                    turn += 1
                 case.hit(channel, first + tick, charge[channel])
             if hits[0] == 0:
                 case.hold(0, first + tick, 1)
