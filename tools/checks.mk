@@ -251,12 +251,14 @@ DENSE_FAULT_hold_unspaced = held slots [0-9]+ and [0-9]+ lie [0-9]+ slots apart,
 DENSE_FAULT_no_full_pick = missing record f8015e1000661e10
 
 # Fault case of the muon in way 1: a copy whose full pick never sees its
-# position, 319, which must lose its first Michel hit
+# position, 319, leaves the muon behind the bursts' waiting heads, so that
+# its entry comes after its first Michel hit, 28 ticks before the end
+# point, has left the ring. The record must miss that hit.
 directed-way1-full-request: RTL_LIST = $(DIRECTED_MUTANT_DIR)/full_request_319/files.f
 directed-way1-full-request:
 	python3 scripts/make_mutant.py --mutant full_request_319 --out $(DIRECTED_MUTANT_DIR)/full_request_319
 	python3 scripts/directed_test.py --name $@ --work $(CHECK_DIR)/directed_way1_full_request --run stalls=dense_way1 \
-	    $(DIRECTED_REQUIRE) --expect-fail 'missing record cf8160180' -- $(DIRECTED_SIM)
+	    $(DIRECTED_REQUIRE) --expect-fail 'missing record cf81601806a61e10' -- $(DIRECTED_SIM)
 
 directed-dense-%: RTL_LIST = $(DIRECTED_MUTANT_DIR)/$*/files.f
 directed-dense-%:
