@@ -259,7 +259,7 @@ def dense_way1(name="dense_way1", tick_window=34):
 
 
 def window_limit_paced(name="window_limit_paced", pattern=(21, 21, 21, 21, 20), end=89, tick_window=28, singles=41,
-                       late=(63, 22), marker_extra=False):
+                       late=(63, 22), marker_extra=False, blocked=False):
     """A stopping muon in way 1 that ends behind eight full segments, at the lookback rule's limit.
 
     The streams together carry one word in every slot, as many in each tick
@@ -322,7 +322,6 @@ def window_limit_paced(name="window_limit_paced", pattern=(21, 21, 21, 21, 20), 
     case = mc.Case(name, cfg=cfg, pace=0, seed=105, marker_period=(0, 0), start=first, tail=0)
     case.start_tick = first
     case.given = [(240, first + end, 2, 3, 6, tick_window + 2, 16)]
-    block = list(range(205, 222))
     block_end = end + 50
     last = block_end + 140
     words = {t: pattern[t % len(pattern)] if t <= block_end else max(pattern) for t in range(1, last + 1)}
@@ -331,16 +330,32 @@ def window_limit_paced(name="window_limit_paced", pattern=(21, 21, 21, 21, 20), 
     def put(tick, channel, charge):
         listed.setdefault(tick, []).append((channel, charge))
 
-    # the block's heads, even channels first so that each odd one opens its own
-    for channel in sorted(range(204, 223), key=lambda c: (c % 2, c)):
-        put(1, channel, 50 if channel % 2 == 0 else 2)
-    for channel in range(204, 223, 2):
-        put(10, channel, 50)
-    for channel in range(205, 222, 2):
-        put(11, channel, 2)
+    # the blocks: lowest channel, the ticks of the way-0 and way-1 heads, the first in-place tick
+    blocks = [dict(low=204, opens=(1, 10, 11), start=12, room=8, period=3)]
+    if blocked:
+        blocks = [dict(low=204, opens=(1, 10, 11), start=12, room=5, period=6),
+                  dict(low=104, opens=(2, 11, 12), start=13, room=5, period=6)]
+    for block in blocks:
+        low = block["low"]
+        block["inner"] = list(range(low + 1, low + 18))
+        block["turn"] = 0
+        block["edges"] = {low: block["opens"][1], low + 18: block["opens"][1]}
+
+    # the blocks' heads, even channels first so that each odd one opens its own
+    for block in blocks:
+        low = block["low"]
+        for channel in sorted(range(low, low + 19), key=lambda c: (c % 2, c)):
+            put(block["opens"][0], channel, 50 if channel % 2 == 0 else 2)
+        for channel in range(low, low + 19, 2):
+            put(block["opens"][1], channel, 50)
+        for channel in range(low + 1, low + 18, 2):
+            put(block["opens"][2], channel, 2)
 
     # one-hit segments in way 0, and in way 1 nine ticks later
-    channels = list(range(0, 181, 2)) + [184]
+    if blocked:
+        channels = list(range(0, 103, 2)) + list(range(124, 181, 2)) + [184, 200, 202] + list(range(246, 255, 2))
+    else:
+        channels = list(range(0, 181, 2)) + [184]
     ticks = [t for t in range(singles, singles + 20) if t % 4 != 0][:10]
     for n, channel in enumerate(channels):
         put(ticks[n // 10], channel, 50)
@@ -361,17 +376,18 @@ def window_limit_paced(name="window_limit_paced", pattern=(21, 21, 21, 21, 20), 
     # one-hit way-0 segments in every free word of four ticks, each stream's
     # channels spread over the ticks in proportion, so that both streams
     # have a hit in each tick
-    free = {t: words[t] - len(listed.get(t, [])) for t in range(end, end + 4)}
-    channels = list(range(0, 2 * sum(free.values()), 2))
-    share = {}
-    for stream in (0, 1):
-        own = [c for c in channels if c >> 7 == stream]
-        share.update({c: (n + 0.5) / len(own) for n, c in enumerate(own)})
-    channels.sort(key=(lambda c: c) if marker_extra else (lambda c: share[c]))
-    for tick in range(end, end + 4):
-        for channel in sorted(channels[:free[tick]]):
-            put(tick, channel, 50)
-        channels = channels[free[tick]:]
+    if not blocked:
+        free = {t: words[t] - len(listed.get(t, [])) for t in range(end, end + 4)}
+        channels = list(range(0, 2 * sum(free.values()), 2))
+        share = {}
+        for stream in (0, 1):
+            own = [c for c in channels if c >> 7 == stream]
+            share.update({c: (n + 0.5) / len(own) for n, c in enumerate(own)})
+        channels.sort(key=(lambda c: c) if marker_extra else (lambda c: share[c]))
+        for tick in range(end, end + 4):
+            for channel in sorted(channels[:free[tick]]):
+                put(tick, channel, 50)
+            channels = channels[free[tick]:]
 
     for tick in sorted(listed):
         for channel, charge in listed[tick]:
@@ -379,16 +395,20 @@ def window_limit_paced(name="window_limit_paced", pattern=(21, 21, 21, 21, 20), 
                 case.hit(channel, first + tick, charge)
     case.add("muon", [(240, first + t, q) for t, q in muon])
 
-    # every other word of ticks 12 to the block's end is a hit of the block,
+    # With both blocks the edge channels take no hit in the ticks in which the
+    # muon goes stale and is read, since such a hit leaves its lower read's
+    # port cycle free. They take one in the tick before, so that no edge
+    # waits longer than CHAIN.gap and a later hit still joins it in place.
+    quiet = range(end + 11, end + 17) if blocked else range(0)
+
+    # every other word of ticks 12 to the block's end is a hit of a block,
     # and a stream without a hit in a tick carries a marker
-    turn = 0
-    edges = {204: 10, 222: 10}
     for tick in range(1, last + 1):
         hits = [0, 0]
         for channel, _ in listed.get(tick, []):
             hits[channel >> 7] += 1
         fill = words[tick] - sum(hits)
-        if hits[0] == 0:
+        if hits[0] == 0 and not (blocked and 12 <= tick <= block_end):
             if tick == late[0]:
                 marker = mc.gm.Word(0, first + tick, True)
                 case.extra_words.append(marker)
@@ -403,25 +423,21 @@ def window_limit_paced(name="window_limit_paced", pattern=(21, 21, 21, 21, 20), 
                 if not marker_extra:
                     raise SystemExit("case %s: tick %d has no word on stream 1" % (name, tick))
                 case.hold(1, first + tick, 1)
-            # 204 and 222 wait for a tick with room to keep two slots from 205 and 221
-            due = [c for c, t in edges.items() if tick - t >= 3] if fill >= 8 else []
-            sequence = []
-            for _ in range(fill - len(due)):
-                sequence.append(block[(3 * turn) % len(block)])
-                turn += 1
-            for channel in due:
-                neighbour = 205 if channel == 204 else 221
-                spot = next(n for n in range(2, len(sequence) - 1) if neighbour not in sequence[n - 2:n + 2])
-                sequence.insert(spot, channel)
-                edges[channel] = tick
-            for channel in sequence:
-                case.hit(channel, first + tick, 50 if channel % 2 == 0 else 2)
+            active = [block for block in blocks if tick >= block["start"]]
+            shares = [fill // len(active)] * (len(active) - 1)
+            shares.insert(0, fill - sum(shares))
+            for block, count in zip(active, shares):
+                for channel in block_hits(block, tick, count, quiet):
+                    case.hit(channel, first + tick, 50 if channel % 2 == 0 else 2)
         else:
             if hits[1] == 0:
                 case.hold(1, first + tick, 1)
                 fill -= 1
             if fill > 0:
                 case.hold(0, first + tick, fill)
+
+    if blocked:
+        return case
 
     # time the late marker on the reference model's ingress schedule
     words0, words1 = case.words()
@@ -435,6 +451,34 @@ def window_limit_paced(name="window_limit_paced", pattern=(21, 21, 21, 21, 20), 
         raise SystemExit("case %s: the schedule gives %d slots without a word, not %d"
                          % (name, after - before.slot - 1, late[1]))
     return case
+
+
+def block_hits(block, tick, count, quiet):
+    """Channels of count in-place hits of a block in one tick, the inner
+    channels taken three apart, and each edge channel every period ticks."""
+    low = block["low"]
+    edges = block["edges"]
+
+    # the edges wait for a tick with room to keep two slots from their neighbours
+    due = []
+    if count >= block["room"]:
+        due = [c for c, t in edges.items()
+               if tick not in quiet and (tick - t >= block["period"] or tick + 1 == quiet.start and tick > t)]
+    sequence = []
+    for _ in range(count - len(due)):
+        sequence.append(block["inner"][(3 * block["turn"]) % len(block["inner"])])
+        block["turn"] += 1
+    for channel in due:
+        neighbour = low + 1 if channel == low else low + 17
+        spot = next((n for n in range(2, len(sequence) - 1) if neighbour not in sequence[n - 2:n + 2]), None)
+        # an edge without such a spot waits for the next tick
+        if spot is None:
+            sequence.append(block["inner"][(3 * block["turn"]) % len(block["inner"])])
+            block["turn"] += 1
+            continue
+        sequence.insert(spot, channel)
+        edges[channel] = tick
+    return sequence
 
 
 def window_limit():
@@ -452,6 +496,56 @@ def window_limit_fast():
     """The speed grade's window limit with stream 0's markers beside the words of the block's ticks."""
     return window_limit_paced("window_limit_fast", pattern=(25,), end=85, tick_window=21, singles=44, late=(66, 25),
                               marker_extra=True)
+
+
+def window_limit_blocked(name="window_limit_blocked", tick_window=29, **changes):
+    """The window limit beside a block of in-place hits on each stream, which take every port cycle of head RAM 1.
+
+    A second block, on channels 104 to 122 of stream 0, is built as the
+    first one, with its way-0 heads at tick 2, its way-1 heads at ticks 11
+    and 12 and its in-place hits from tick 13. From tick 12 to 50 ticks after
+    the end point every word of either stream that carries nothing else is a
+    hit of a block, about half of them in each block. Each stream has a hit in
+    every tick of the blocks and no tick marker, so the ingress never waits
+    for one and the marker spacing is 0. The tick window is 29, and the sum
+    is 29 + 16 + 0 = 45 ticks. The free words of the end point's tick and
+    the three after it are hits of the blocks too. The 89 one-hit segments
+    lie on the even channels 0 to 102, 124 to 180, 184, 200, 202 and 246 to
+    254. The edge channels (104, 122, 204 and 222) take a hit every six
+    ticks, and none from 11 to 16 ticks after the end point.
+
+    Through the muon's window a slot that is not held takes every port
+    cycle of head RAM 1, except the hits of the case's own segments and of
+    the edge channels, all of them before the muon goes stale, and the slot
+    two after each held slot. That slot has no head write in its second
+    cycle, since the held slot carried no hit, so one waiting head is read
+    there. On the RTL the muon goes stale 862 slots after the first Michel
+    hit, with 21 held slots between, and it is read 39 slots later, two
+    slots after the third held slot that the eight segments and the muon
+    take. Its entry comes 98 slots before the first Michel hit's replay.
+    A scrubber that takes its next target only after the held slot reads
+    the muon in the fifth held slot, 71 slots after its staleness, as the
+    latency table counts, and keeps both Michel hits with 73 slots to spare.
+    It loses the first one from a tick window of 33 on, where this RTL still
+    passes with 16 slots to spare; from 34 on both lose it.
+    """
+    return window_limit_paced(name, tick_window=tick_window, blocked=True, **changes)
+
+
+def window_limit_blocked_fast():
+    """The blocked window limit in the speed grade, 25 words a tick at 10.0 ns, at its limit of 38 ticks.
+
+    The muon ends at tick 85 and the one-hit segments start at tick 44, as
+    in window_limit_paced_fast. The marker spacing is 0, so the tick window
+    is 22 and the sum 22 + 16 + 0 = 38 ticks. On the RTL the muon goes
+    stale 857 slots after the first Michel hit, with 22 held slots between,
+    is read 39 slots later, and its entry comes 103 slots before the first
+    Michel hit's replay. The scrubber that takes its next target only after
+    the held slot reads the muon 71 slots after its staleness and keeps both
+    Michel hits with 82 slots to spare. It loses the first one from a tick
+    window of 26 on, where this RTL passes with 3 slots to spare.
+    """
+    return window_limit_blocked("window_limit_blocked_fast", tick_window=22, pattern=(25,), end=85, singles=44)
 
 
 def window_limit_paced_fast():
@@ -472,7 +566,7 @@ def window_limit_paced_fast():
 
 
 CASES = [way1_ages, backlog, dense_block, dense_block_fast, dense_way1, window_limit_paced, window_limit_paced_fast,
-         window_limit, window_limit_fast]
+         window_limit, window_limit_fast, window_limit_blocked, window_limit_blocked_fast]
 
 # Name the generator in the files
 mc.COMMAND = "python3 tests/directed/make_cases.py"
