@@ -226,12 +226,15 @@ flow-power-workload: $(FLOW_POWER_DB) $(FLOW_POWER_SPEF)
 # behind eight full segments beside a block in way 1, at 20.8 words a tick
 # and a window sum of 45 ticks. window_limit is the same with stream 0's
 # markers beside the block's words, about 21.8 words a tick, which the
-# scrubber that ends one head a held slot loses. Poppy starts every register
-# unknown, which shows the home map's lost reset.
+# scrubber that ends one head a held slot loses. window_limit_blocked adds a
+# second block on stream 0, so that every word of the blocks' ticks is a hit
+# and head RAM 1 has a free port cycle after the muon's staleness only in
+# the slot two after each held slot. Poppy starts every register unknown,
+# which shows the home map's lost reset.
 DIRECTED_SIM = $(CHECK_SIM_RTL) $(CHECK_TB) --top godwit_trg_tb --top gates_open tests/directed/gates_open.sv \
     --top slot_monitor tests/directed/slot_monitor.sv +period_ns=$(CHECK_PERIOD)
 DIRECTED_RUNS = --run scrub --run stalls=way1_ages --run stalls=backlog --run stalls=dense_block --run stalls=dense_way1 \
-    --run stalls=window_limit_paced --run stalls=window_limit
+    --run stalls=window_limit_paced --run stalls=window_limit --run stalls=window_limit_blocked
 DIRECTED_REQUIRE = --require '^slot monitor:'
 DIRECTED_MUTANTS = 3 8 93 101
 DIRECTED_MUTANT_DIR = $(BUILD)/mutants
@@ -248,6 +251,7 @@ directed-fast:
 directed-fast-run:
 	python3 scripts/directed_test.py --name directed-fast --work $(CHECK_DIR)/directed_fast \
 	    --run stalls=dense_block_fast --run stalls=window_limit_paced_fast --run stalls=window_limit_fast \
+	    --run stalls=window_limit_blocked_fast \
 	    $(DIRECTED_REQUIRE) -- $(DIRECTED_SIM)
 
 # Fault cases of the dense block: a scrubber that holds whenever its target
