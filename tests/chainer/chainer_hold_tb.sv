@@ -313,6 +313,22 @@ module chainer_hold_tb;
     if (rst_n && dut.u_scrubber.close)
       closes++;
 
+  // A held slot ends two heads: the one closed for it in its first cycle,
+  // and in its second cycle the next target, wherever another stale head is
+  // open at its start and the end queue has room
+  int unsigned single_reads = 0;
+  bit          second_due = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (second_due && !(dut.u_scrubber.read_port0 || dut.u_scrubber.read_port1)) begin
+        single_reads++;
+        fail("a held slot read one head while another stale head was open");
+      end
+      second_due <= dut.u_scrubber.held_read && $countones(dut.head_stale) > 0 && dut.u_scrubber.queue_spare;
+    end
+  end
+
   // Run the plan and judge
 
   initial begin
@@ -352,8 +368,8 @@ module chainer_hold_tb;
       $display("RESULT PASS");
       $finish;
     end
-    $display("RESULT FAIL %0d segments never ended, %0d closed heads read late, %0d held slots, %0d errors",
-             missing, late_reads, hold_slots, errors);
+    $display("RESULT FAIL %0d segments never ended, %0d closed heads read late, %0d held slots, %0d held slots with one read, %0d errors",
+             missing, late_reads, hold_slots, single_reads, errors);
     $fatal(1, "chainer hold test failed");
   end
 
