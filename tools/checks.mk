@@ -310,10 +310,20 @@ chainer-hold-never: RTL_LIST = $(DIRECTED_MUTANT_DIR)/never_hold/files.f
 chainer-hold-never:
 	python3 scripts/make_mutant.py --mutant never_hold --out $(DIRECTED_MUTANT_DIR)/never_hold
 	python3 scripts/run_bench.py --name $@ --work $(CHECK_DIR)/chainer_hold_never --timeout 300 --show '^(chainer_hold|RESULT)' \
-	    --expect-fail '0 held slots, [1-9][0-9]* errors' \
+	    --expect-fail '0 held slots, [0-9]+ held slots with one read, [1-9][0-9]* errors' \
 	    -- $(CHAINER_HOLD_SIM)
 
-.PHONY: chainer-hold chainer-hold-never
+# Fault case: the copy whose scrubber takes its next target only after the
+# held slot reads one head in each held slot, which the test's count of held
+# slots with one read must show
+chainer-hold-one-per-hold: RTL_LIST = $(DIRECTED_MUTANT_DIR)/one_per_hold/files.f
+chainer-hold-one-per-hold:
+	python3 scripts/make_mutant.py --mutant one_per_hold --out $(DIRECTED_MUTANT_DIR)/one_per_hold
+	python3 scripts/run_bench.py --name $@ --work $(CHECK_DIR)/chainer_hold_one_per_hold --timeout 300 --show '^(chainer_hold|RESULT)' \
+	    --expect-fail '[1-9][0-9]* held slots with one read' \
+	    -- $(CHAINER_HOLD_SIM)
+
+.PHONY: chainer-hold chainer-hold-never chainer-hold-one-per-hold
 
 # Chainer unit test of the scrubber's drops, order and holds and of the age
 # steps, with a held phase in which stale heads wait beside a dense block
