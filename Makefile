@@ -119,7 +119,7 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 ci: ci-signoff ci-flow formal spare-test mask-test congestion-test power-window power-window-shifted directed-rtl directed-mutants \
-    power-window-fast chainer-hold chainer-hold-never chainer-scrub chainer-scrub-close-stuck \
+    power-window-fast chainer-hold chainer-hold-never chainer-hold-one-per-hold chainer-scrub chainer-scrub-close-stuck \
     chainer-scrub-early-cleared chainer-scrub-upper-read chainer-scrub-two-steps-lost chainer-scrub-go-stuck \
     read-reset read-reset-open-gate \
     directed-fast directed-dense-hold_unspaced directed-dense-no_full_pick directed-bench-check directed-bench-check-stale \
