@@ -241,7 +241,7 @@ The host must follow these rules:
 - Use the four-phase handshake of the Godwit-TRG interface, section Register port. Hold ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` until ``cfg_ack`` rises, then drop ``cfg_req``, and raise the next request only after ``cfg_ack`` has fallen.
 - Drop ``cfg_req`` while ``rst_cfg_n`` is asserted. You may raise it in the first ``clk_cfg`` cycle after the release.
 - Write 63 to ``THRESH[29:24]`` in every write of ``THRESH``. The base revision ignores the field, and the ECO revision uses it as its integral ceiling, whose widest setting is 63.
-- Keep ``MATCH.tick_window`` + 4 age steps + the tick-marker spacing of the hit finders at or below 45 ticks (the Godwit-TRG specification, section Latency and windows). An age step is half of ``CHAIN.gap`` rounded up, so four steps are 2 ``CHAIN.gap`` for an even gap and 2 ``CHAIN.gap`` + 2 for an odd one. The limit holds for a gap of 7 or more. With a gap of 5 or 6 keep the sum at 44 ticks, with 3 or 4 at 43, and with 2 or less at 42. The bound allows for eight segments of eight or more hits ending ahead of a muon in a head RAM whose port cycles a block of hits fills, read two in a held slot, and for held slots at most one in 17 before the muon goes stale. The reset values (24 and 8) with a marker every 4 ticks need 44 ticks, within the limit. Set the windows for your hit finders, which may space their markers by up to 16 ticks.
+- Keep ``MATCH.tick_window`` + 4 age steps + the tick-marker spacing of the hit finders at or below 45 ticks (the Godwit-TRG specification, section Latency and windows). An age step is half of ``CHAIN.gap`` rounded up, so four steps are 2 ``CHAIN.gap`` for an even gap and 2 ``CHAIN.gap`` + 2 for an odd one. The limit holds for a gap of 5 or more. With a gap of 3 or 4 keep the sum at 44 ticks, and with 2 or less at 43. The bound allows for eight segments of eight or more hits ending ahead of a muon in a head RAM whose port cycles a block of hits fills, read three in each 17 slots, and for held slots at most one in 17 before the muon goes stale. The reset values (24 and 8) with a marker every 4 ticks need 44 ticks, within the limit. Set the windows for your hit finders, which may space their markers by up to 16 ticks.
 - After a write of ``TMPL0``, ``TMPL1`` or ``CUT`` the Bragg check stops starting fits for 11 ``clk_core`` cycles while it updates its template terms. Write the template and cuts before the run starts.
 
 Resets
@@ -461,7 +461,7 @@ The budgets count from the mean arrival of ``clk_core`` at the port registers, a
 Lookback
 ^^^^^^^^
 
-At 10.0 ns the replay ring of 1,024 slots reaches back 40.9 ticks of a 2 MHz TPC, against 49.1 at 12.0 ns. Keep ``MATCH.tick_window`` + 4 age steps + the tick-marker spacing of the hit finders at or below 38 ticks for a gap of 7 or more, and one tick lower for each tick by which the age step is shorter than 4, down to 35 ticks at a gap of 2 or less (the Godwit-TRG specification, section Speed grade). The reset values exceed it: a tick window of 24 and a gap of 8 with a marker every 4 ticks need 44 ticks, so a Michel hit more than about 18 ticks before its end point could leave the ring before its entry exists. At the default gap and marker spacing, program a tick window of at most 18 before the run starts.
+At 10.0 ns the replay ring of 1,024 slots reaches back 40.9 ticks of a 2 MHz TPC, against 49.1 at 12.0 ns. Keep ``MATCH.tick_window`` + 4 age steps + the tick-marker spacing of the hit finders at or below 38 ticks for a gap of 5 or more, 37 for a gap of 3 or 4 and 36 for a gap of 2 or less (the Godwit-TRG specification, section Speed grade). The reset values exceed it: a tick window of 24 and a gap of 8 with a marker every 4 ticks need 44 ticks, so a Michel hit more than about 18 ticks before its end point could leave the ring before its entry exists. At the default gap and marker spacing, program a tick window of at most 18 before the run starts.
 
 Figures
 ^^^^^^^

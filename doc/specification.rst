@@ -189,18 +189,19 @@ ageing to stale                                                  three age steps
 live tick behind the quieter stream's tick markers               the marker spacing, at most 16 ticks
 held slots up to the staleness                                   one in 17, 1/16 of the slots above
 age map update and scrubber pick                                 2 slots
-held slots of the end points ahead and its own, two a held slot  16 + 4 x 17 + 1 = 85 slots
-close, end read and queue write                                  2 slots
+the first held slot, 17 slots after the one before               16 slots
+read, queue write and pop                                        1 slot
+eight fits ahead of it, one every 12 cycles                      48 slots
 fit, release and allocation (cycle 23, then replay)              13 slots
 ================================================================ =============================================
 
-The first three rows are ticks of issued words. Held slots carry no word, so the slots from the hit to the staleness exceed those words by the held slots among them, one in 17 at most, which is 1/16 of the words. Once the end point is stale, the scrubber takes only heads of eight or more hits ahead of it, the lowest first, and a target of fewer hits that was taken before gives way or is read within the first held slot. In the worst case the end point and the eight such heads that the table allows ahead of it lie in a head RAM whose ports a dense block takes in every slot. The first held slot then comes at most 16 slots after the pick, since the last one may have been held just before, and reads two of them, and each later held slot, 17 slots after the one before, reads two more, so the end point is read in the fifth held slot. Heads ahead of it in a RAM with free port cycles are read one a slot, which takes less time. The reads also cover the end queue: a fit starts every 12 cycles, 6 slots, so the eight fits ahead of the end point, the first from the first held slot on, finish 48 slots later, before its own read.
+The first three rows are ticks of issued words. Held slots carry no word, so the slots from the hit to the staleness exceed those words by the held slots among them, one in 17 at most, which is 1/16 of the words. Once the end point is stale, the scrubber takes only heads of eight or more hits ahead of it, the lowest first, and a target of fewer hits that was taken before gives way or is read within the first held slot. In the worst case the end point and the eight such heads that the table allows ahead of it lie in a head RAM whose ports a dense block takes in every slot. A held slot then ends two of them, and the slot two after it a third, since its second cycle carries the head write of the held slot, which has none. The first held slot comes at most 16 slots after the pick, since the last one may have been held just before, and the next two come 17 slots apart, so the nine are read within 16 + 2 x 17 + 2 = 52 slots. Heads ahead of it in a RAM with free port cycles are read one a slot, which takes less time. The fits take longer than the reads: a fit starts every 12 cycles, 6 slots, so the eight fits ahead of the end point, the first from the first held slot on, take 48 slots, and the end point's own fit starts after them.
 
-With the TPC sampled at 2 MHz, one tick lasts 0.5 us, which is 20.8 slots of 24 ns, and 22.1 slots with the held slots. The fixed part is 102 slots, or 4.9 ticks. A Michel hit at most ``MATCH.tick_window`` ticks before its end point joins when
+With the TPC sampled at 2 MHz, one tick lasts 0.5 us, which is 20.8 slots of 24 ns, and 22.1 slots with the held slots. The fixed part is 80 slots, or 3.6 ticks. A Michel hit at most ``MATCH.tick_window`` ticks before its end point joins when
 
-  (tick_window + 3 age steps + marker spacing) x 22.1 + 102 <= 1,023 slots,
+  (tick_window + 3 age steps + marker spacing) x 22.1 + 80 <= 1,023 slots,
 
-that is, when tick_window + 3 age steps + marker spacing is at most 41.6 ticks. Keep tick_window + 4 age steps + marker spacing at or below 45 ticks, where the marker spacing is the longest time in ticks between the tick markers of a hit finder that has no hits. This holds for an age step of at least 4 ticks, a ``CHAIN.gap`` of 7 or more. With a shorter age step the limit drops by one tick for each tick by which the step is shorter than 4, to 42 ticks at a gap of 2 or less. The reset values (gap 8, tick window 24) with hit finders that send a marker every 4 ticks need 44 ticks, within the rule.
+that is, when tick_window + 3 age steps + marker spacing is at most 42.6 ticks. Keep tick_window + 4 age steps + marker spacing at or below 45 ticks, where the marker spacing is the longest time in ticks between the tick markers of a hit finder that has no hits. This holds for an age step of at least 3 ticks, a ``CHAIN.gap`` of 5 or more. With a shorter age step the limit drops by one tick for each tick by which the step is shorter than 3, to 44 ticks at a gap of 3 or 4 and 43 at a gap of 2 or less. The reset values (gap 8, tick window 24) with hit finders that send a marker every 4 ticks need 44 ticks, within the rule.
 
 The table assumes that at most eight segments of eight or more hits are ended ahead of the one in question, and that no template write falls in between. It also assumes that the ingress keeps pace with the drift time apart from the scrubber's own held slots. A burst that holds the streams back spreads its ticks over more slots, and hits of such a burst can leave the ring before their end point's entry exists.
 
@@ -645,11 +646,11 @@ Clock and port budgets
 Lookback
 ^^^^^^^^
 
-The ring holds the same 1,024 slots, but a slot lasts 20 ns. With the TPC sampled at 2 MHz a tick is 25 slots, 26.6 with the held slots, the ring reaches back 1,023 / 25 = 40.9 ticks, and the fixed part of 102 slots in the table of section Latency and windows is 4.1 ticks. A Michel hit at most ``MATCH.tick_window`` ticks before its end point joins when
+The ring holds the same 1,024 slots, but a slot lasts 20 ns. With the TPC sampled at 2 MHz a tick is 25 slots, 26.6 with the held slots, the ring reaches back 1,023 / 25 = 40.9 ticks, and the fixed part of 80 slots in the table of section Latency and windows is 3.2 ticks. A Michel hit at most ``MATCH.tick_window`` ticks before its end point joins when
 
-  (tick_window + 3 age steps + marker spacing) x 26.6 + 102 <= 1,023 slots,
+  (tick_window + 3 age steps + marker spacing) x 26.6 + 80 <= 1,023 slots,
 
-that is, when tick_window + 3 age steps + marker spacing is at most 34.7 ticks. Keep tick_window + 4 age steps + marker spacing at or below 38 ticks, against 45 in the product, for an age step of at least 4 ticks, and one tick lower for each tick by which the step is shorter, to 35 ticks at a gap of 2 or less. The reset values exceed it: a tick window of 24 and a gap of 8 (four steps of 4 ticks) with a marker every 4 ticks need 44 ticks. At the default gap and marker spacing the host must program a tick window of at most 18. The registers and their reset values stay the product's. The testbench sends the same ticks in the same cycles at either clock, which at 10.0 ns is a 2.4 MHz detector, so its trace cannot show this rule.
+that is, when tick_window + 3 age steps + marker spacing is at most 35.5 ticks. Keep tick_window + 4 age steps + marker spacing at or below 38 ticks, against 45 in the product, for an age step of at least 3 ticks, and one tick lower for each tick by which the step is shorter, to 37 ticks at a gap of 3 or 4 and 36 at a gap of 2 or less. The reset values exceed it: a tick window of 24 and a gap of 8 (four steps of 4 ticks) with a marker every 4 ticks need 44 ticks. At the default gap and marker spacing the host must program a tick window of at most 18. The registers and their reset values stay the product's. The testbench sends the same ticks in the same cycles at either clock, which at 10.0 ns is a 2.4 MHz detector, so its trace cannot show this rule.
 
 Units of its own
 ^^^^^^^^^^^^^^^^
