@@ -322,3 +322,8 @@ Three defects of units that every level shares were found after release 1.4, two
      - serious
      - A target that finds no free port cycle waits, open, and is closed for a held slot only when no slot has been held in the last 16, so at most one slot in 17 is held. A waiting target gives way once to the lowest stale head of eight or more hits, taken from a full map of 512 flops, and while such a head is stale only it may take a held slot. The latency table counts nine held slots 17 apart for the segments of eight or more hits ahead and the segment's own, and the window rule becomes 40 ticks (34 in the speed grade).
      - The dense-block cases of ``make directed-rtl`` and ``make directed-fast`` with the slot monitor, their fault cases ``directed-dense-hold_unspaced``, ``directed-dense-no_full_pick`` and ``directed-way1-full-request``, and the directed bench in sign-off's coverage and mutant runs; the run 16 record
+   * - 51
+     - With the scrubber of finding 50, a waiting target gave way to the full pick, but a target that found a free port cycle did not, and a held slot ended one head. Beside a block of in-place hits in way 1, with one-hit heads of way 1 taking held slots one in 17 before a stopping muon in way 1 went stale, the muon went stale with eight other segments of eight or more hits in way 1 and 73 one-hit heads in way 0 on lower channels. Its entry came more than 1,023 slots after its Michel hit 28 ticks before the end point, at a window sum of 45 ticks, and the latency table counted neither the held slots before the staleness nor the one-hit heads read ahead on free port cycles.
+     - serious
+     - The full pick goes ahead of every other stale head, and a held slot ends two heads: the one closed for it in its first cycle and the next target, taken in the same slot, in its second. The latency table counts the held slots up to the staleness, one in 17, and reads nine end points within 52 slots, and the window rule is 45 ticks (38 in the speed grade) for a gap of 5 or more.
+     - The cases window_limit, window_limit_paced and window_limit_blocked of ``make directed-rtl`` and their speed-grade versions in ``make directed-fast``, the held phase of ``make chainer-scrub``, the second read of ``make chainer-hold``, and the fault cases ``directed-dense-no_full_pick``, ``chainer-scrub-go-stuck`` and ``chainer-hold-one-per-hold``; the run 18 record
