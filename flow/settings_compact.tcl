@@ -34,6 +34,17 @@ set spare_window_blockages {matcher 100.0 45.0 port 100.0 45.0}
 # the chainer, whose band above the head RAMs then overflowed at 0.50 (up to
 # 254% near the east edge of head RAM 1), so the band is spread to 0.46.
 set place_density 0.46
+# The head RAMs stand on the floor of the logic band with three channels
+# between them. One channel up and two apart, with the scrubber that ends two
+# heads in a held slot, the placement put the chainer between the head RAMs
+# and the register port and the Bragg check 1.4 mm east of their pins and
+# charge RAMs, and global routing overflowed by 33,110 to 48,045 tracks in the
+# 165 um above the head RAMs and in the corridor below them. On the floor the
+# band keeps 245 um above them, the register port and the Bragg check sit
+# beside their pins and charge RAMs again, and global routing leaves 7,204
+# tracks of overflow to detailed routing, against 4,160 in run 17.
+set head_rise 0
+set head_gap 3
 
 # Routing
 # A net that detoured through the macro channels read 0.55 ns of slew with
