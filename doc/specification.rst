@@ -474,7 +474,7 @@ On the site and row grid this gives a core of 2,501.02 um by 1,667.36 um, and wi
    +---------------------------------------------+-----------+
    west edge: register port, clocks, resets, test and scan
 
-The macro rows and the head RAMs keep the product's positions, so the rows end at x = 2,259.52 um and leave an east strip of 251 um, and the logic band runs from y = 1,046 um to the core's top at y = 1,678.24 um. Above the head RAMs 155 um remain for the ingress, the port registers and the wide buses, against 410 um in the product. Placing the head RAMs on the band floor moved the band's east-west traffic into the 80 um channel above row B, which then overflowed, so the heads stay where the product puts them.
+The macro rows keep the product's positions, so the rows end at x = 2,259.52 um and leave an east strip of 251 um, and the logic band runs from y = 1,046 um to the core's top at y = 1,678.24 um. The head RAMs stand on the band's floor at y = 1,047.20 um, at x = 210.22 and 930.12 um with three channels between them, so that 234 um remain above them for the ingress, the port registers and the wide buses, against 410 um in the product. One channel up and two apart, as in the product, they left 155 um above them, and the placement moved the register port and the Bragg check 1.3 to 1.4 mm east of their pins and charge RAMs, so that global routing overflowed above and below the head RAMs by 33,110 to 48,045 tracks (run 18).
 
 The north pins keep their 3.68 um pitch and their centres at 30% and 80% of the core width: the hit streams from x = 578.45 to 942.77 um and the candidate stream from x = 1,891.29 to 2,130.49 um. The 95 west pins take a 6.0 um pitch, from y = 1,638.24 um down to y = 1,074.24 um, because at the product's 6.80 um they would reach below the band. ``clk_core`` enters at y = 1,188.24 um and ``clk_cfg`` at y = 1,200.24 um. The power grid is the product's, with 30 VDD and 30 VSS met5 straps fed at both ends on the west and east die edges.
 

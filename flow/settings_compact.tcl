@@ -39,8 +39,8 @@ set place_density 0.46
 # heads in a held slot, the placement put the chainer between the head RAMs
 # and the register port and the Bragg check 1.4 mm east of their pins and
 # charge RAMs, and global routing overflowed by 33,110 to 48,045 tracks in the
-# 165 um above the head RAMs and in the corridor below them. On the floor the
-# band keeps 245 um above them, the register port and the Bragg check sit
+# 155 um above the head RAMs and in the corridor below them. On the floor the
+# band keeps 234 um above them, the register port and the Bragg check sit
 # beside their pins and charge RAMs again, and global routing leaves 7,204
 # tracks of overflow to detailed routing, against 4,160 in run 17.
 set head_rise 0
