@@ -39,7 +39,9 @@ estimate_parasitics -placement
 
 # Repair slew, load and fanout, scan_en among them
 if {$scan_en_held} { free_scan_en }
+free_test_mode
 repair_design -slew_margin 10 -cap_margin 10
+hold_test_mode
 hold_scan_en
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement

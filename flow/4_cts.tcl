@@ -28,7 +28,9 @@ report_clock_skew > $pnr_dir/4_cts.skew
 
 # Repair slew and load on the tree's new loads, then setup and hold
 if {$scan_en_held} { free_scan_en }
+free_test_mode
 repair_design -slew_margin 10 -cap_margin 10
+hold_test_mode
 hold_scan_en
 repair_timing -setup -setup_margin $setup_margin
 repair_root_margin

@@ -17,7 +17,9 @@ estimate_parasitics -global_routing
 
 # Repair on the routed estimate
 if {$scan_en_held} { free_scan_en }
+free_test_mode
 repair_design -slew_margin 10 -cap_margin 10
+hold_test_mode
 hold_scan_en
 repair_timing -setup -setup_margin $setup_margin
 repair_root_margin

@@ -20,6 +20,19 @@ proc hold_scan_en {} {
         set_case_analysis 0 [get_ports scan_en]
     }
 }
+# Where the settings ask for it (test_mode_repaired), test_mode is freed
+# around the repair of slew as well, since its case analysis hides its slew
+# from the flow while sign-off checks it
+proc free_test_mode {} {
+    if {$::test_mode_repaired} {
+        unset_case_analysis [get_ports test_mode]
+    }
+}
+proc hold_test_mode {} {
+    if {$::test_mode_repaired} {
+        set_case_analysis 0 [get_ports test_mode]
+    }
+}
 if {$scan_en_held} {
     puts "constraints: scan_en held at 0 in func, freed for the repair of slew and hold"
 } else {

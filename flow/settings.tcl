@@ -111,6 +111,9 @@ set setup_margin 0.0
 # scan_en is left free through the flow (0), or held at 0 in func as sign-off
 # holds it, and freed only for the repair of slew and hold (1)
 set scan_en_held 0
+# test_mode stays at 0 in func through the flow (0), or is freed for the
+# repair of slew (1)
+set test_mode_repaired 0
 
 # Slack kept through the root of the matcher's broadcast tree for the
 # metal-only ECO: 3.4 ns at sign-off, with 0.2 ns for routing and extraction

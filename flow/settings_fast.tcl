@@ -29,6 +29,12 @@ set synth_setup_margin 2.0
 # size the scan-enable tree for the clock gates' test enables, which sign-off
 # times only in shift.
 set scan_en_held 1
+# The speed grade's reset bypass is a kit mux whose select is test_mode. On
+# the base of the scrubber that ends two heads in a held slot the core
+# reset's mux stood far from the pin, and a buf_4 of the first repair drove
+# its select with 1.016 ns of slew at sign-off, against 0.75 ns, where the
+# flow's case analysis had hidden the net.
+set test_mode_repaired 1
 
 # Slack kept through the root of the matcher's broadcast tree for the
 # metal-only ECO, at the speed grade's period
