@@ -97,3 +97,12 @@ run,stage,setup_wns_ns,setup_tns_ns,setup_slack_ns,hold_slack_ns,overflow,drc,ce
 16,product_final,0.000,0.000,0.815,0.093,,0,652413,71163,trial 16.7 (sources of c2a13e5) THRESH enable driver at drive 4 with 3.4 ns of slack through its net: 1140 spares (1.63%) and every window below 60% (register port 36.0%); matcher loop 1.041 chainer 0.914 root 4.278; trial ECO with 600/1000 um hops +0.615 with 0.87 ns of slew in the flow; rejected for the ECO's hops
 16,product_final,0.000,0.000,0.815,0.093,,0,652413,71163,trial 16.8 (c2a13e5) the same base; trial ECO with 450/800 um hops +0.618 root 1.210 126 spares 219 nets and no pin over the flow's slew limit; chosen
 17,compact_final,0.000,0.000,0.144,0.103,,0,662231,72555,trial 17.1 (the sources of 34b1f1b with a second inv_2 nand2_1 nor2_1 and o21ai_1 in each grid island of the derivative) 1096 spares (1.53% of 71459 logic cells) against 946 (1.32%); windows 33.1% / 50.2% / 49.5%; matcher loop 0.144 chainer 0.314 root 3.796; sign-off timing and antenna alone +0.278 ns hold +0.096 ns; trial ECO +0.103 root 0.910 130 spares 214 nets and sign-off timing and antenna alone +0.280 ns hold +0.095 ns; chosen
+18,compact_5_grt,,,,,33110,,,,trial 18.1 (sources of ae1bc59) the derivative at run 17's floorplan and settings: global route failed (GRT-0116) with 33110 tracks of overflow against 4160 in run 17; placement -0.208 from u_chainer.u_scrubber.target[6] through the take's compare to the early map's encoders; rejected
+18,compact_5_grt,,,,,48045,,651188,72505,trial 18.2 (2b5d0e5) the compares removed: placement -0.288 (u_bragg) and first-placement HPWL 2.84 mm against 2.51 mm in run 17 with the register port and the Bragg check 1.3 to 1.4 mm east of their pins and charge RAMs; global route failed; rejected
+18,compact_5_grt,,,-12.542,,40439,,,74655,trial 18.3 (2b5d0e5) density caps of 30% under the head RAMs and above them: global route failed; rejected
+18,compact_5_grt,,,-0.149,,48537,,,72911,trial 18.4 (2b5d0e5) place_density 0.43: global route failed; rejected
+18,compact_5_grt,,,,,,,,,trials 18.5 to 18.7 (2b5d0e5) first placement with its pins and density caps of 20% and 30% over the corridor below the head RAMs and over their gap: global route failed each time (overflow not recorded); rejected
+18,compact_5_grt,,,,,,,,,trials 18.8 and 18.9 (2b5d0e5) first placement without routability spreading with and without its pins: first-placement HPWL 2.84 mm either way; global route failed (overflow not recorded); rejected
+18,compact_5_grt,0.000,0.000,0.095,0.346,17312,,673542,73794,trial 18.10 (a8cabca) head_gap 4: global route passed with the register port still 1.4 mm east of its pins; rejected
+18,compact_5_grt,0.000,0.000,0.485,0.246,7204,,668173,72762,trial 18.11 (a8cabca) head RAMs on the band floor (head_rise 0) three channels apart (head_gap 3): placement as in run 17 (register port at x = 24 um, Bragg check at x = 432 um); matcher loop 0.949 chainer 0.624 root 3.837; chosen
+18,compact_final,0.000,0.000,0.434,0.245,,0,670823,73413,trial 18.11 continued: matcher loop 0.889 chainer 0.434 root 3.759; sign-off timing and antenna alone +0.409 ns hold +0.092 ns; trial ECO +0.355 root 0.945 139 spares 235 nets and sign-off timing and antenna alone +0.329 ns hold +0.094 ns; chosen
