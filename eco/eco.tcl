@@ -467,8 +467,24 @@ proc patch_bit {bit cell pins} {
     set old_d [pin_net $flop D]
     set new_d [new_net eco_rdata_d$bit]
     set gate [take_spare r $cell "read data $bit" [location $flop]]
+    set gate_out $new_d
+
+    # Where the gate lies farther than eco_split_reach (in um, from the flow
+    # settings of a level) from the old driver or from the register, drive
+    # that wire from a spare buffer: the one nearest the driver, or one of the
+    # read island
+    if {[info exists ::eco_split_reach]} {
+        set reach [expr {$::eco_split_reach * $::dbu}]
+        if {[distance [driver_point $old_d] [location $gate]] > $reach} {
+            set old_d [tap $old_d "read data $bit"]
+        }
+        if {[distance [location $gate] [location $flop]] > $reach} {
+            set gate_out [new_net eco_rdata_gate$bit]
+            wire_gate [take_spare r buf_4 "read data $bit driver" [location $gate]] [list A $gate_out X $new_d]
+        }
+    }
     connect $flop D $new_d
-    wire_gate $gate [string map [list OLD $old_d NEW $new_d] $pins]
+    wire_gate $gate [string map [list OLD $old_d NEW $gate_out] $pins]
 }
 
 patch_bit 0 and2b_1 [list A_N $id_select B OLD X NEW]

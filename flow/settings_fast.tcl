@@ -82,6 +82,12 @@ set eco_tap_registers {
 set eco_split_registers {
     {^u_regs\.held_rdata\[(0|1|2[4-9])\]}
 }
+# On the base of the scrubber that ends two heads in a held slot, the read
+# island stood 250 to 290 um from the registers of bits 0 and 1 and 330 um
+# from the drive-4 driver of bit 1, and those wires reached 0.78 to 0.81 ns
+# of slew at sign-off, against 0.75 ns. Beyond 200 um the ECO drives them
+# from spare buffers.
+set eco_split_reach 200
 
 # The ECO script takes the ceiling registers' load enable from the THRESH
 # clock gate's enable net. On the base of the repaired RTL its o21ai_1
