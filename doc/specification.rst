@@ -670,7 +670,7 @@ The extent compares are exact. With the offset within 256 ticks it lies in [-256
 Synthesis and layout
 ^^^^^^^^^^^^^^^^^^^^
 
-Synthesis reads the speed grade's constraints and builds ``clk_core`` against 2.0 ns more setup uncertainty, as room for the wires that it does not see, so that the sums and compares are mapped for speed: the worst Bragg sum now ends in a carry network of about 2.1 ns behind its compressor, where the product's rippled through seven full adders. The speed grade has 56,774 synthesized cells against the product's 51,320. Its layout keeps the product's floorplan and differs in these settings: the flow holds ``scan_en`` at 0 in func as sign-off does and frees it only for the repair of slew and hold, setup repair keeps 0.15 ns in hand, the registers that the ECO script taps, the drivers of the read-data pins that it splits and the driver of the THRESH gate's enable get a drive of 4 before placement, the logic drivers among them kept by a dont_touch mark, the tree and global-route stages keep 3.4 ns of slack through that enable net, the spare grid has a pitch of 250 um, and partial blockages hold the register port's and the read-data registers' 100 um windows to 45% up to legalization. The clock tree is built as the product's; building the matcher entries' gates as leaves gained 0.7 ns on the root path but left those gates driving their registers alone, with 1.7 ns of slew. Run 13 records each trial and the path classes at every stage.
+Synthesis reads the speed grade's constraints and builds ``clk_core`` against 2.0 ns more setup uncertainty, as room for the wires that it does not see, so that the sums and compares are mapped for speed: the worst Bragg sum now ends in a carry network of about 2.1 ns behind its compressor, where the product's rippled through seven full adders. The speed grade has 56,774 synthesized cells against the product's 51,320. Its layout keeps the product's floorplan and differs in these settings: the flow holds ``scan_en`` at 0 in func as sign-off does and frees it only for the repair of slew and hold, setup repair keeps 0.15 ns in hand, the registers that the ECO script taps, the drivers of the read-data pins that it splits and the driver of the THRESH gate's enable get a drive of 4 before placement, the logic drivers among them kept by a dont_touch mark, the tree and global-route stages keep 3.4 ns of slack through that enable net, the spare grid has a pitch of 250 um, partial blockages hold the register port's and the read-data registers' 100 um windows to 45% up to legalization, the flow frees ``test_mode`` for the repair of slew, since the reset bypass muxes take it on their select, and the ECO drives any wire of its read-data gates that is longer than 200 um from a spare buffer. The clock tree is built as the product's; building the matcher entries' gates as leaves gained 0.7 ns on the root path but left those gates driving their registers alone, with 1.7 ns of slew. Run 13 records each trial and the path classes at every stage.
 
 At 10.0 ns the base keeps +0.856 ns of setup at sign-off and 4.543 ns through the broadcast root in the flow, and the ECO +0.442 ns and 1.671 ns (run 17). The standard cells draw 35.01 mW on the sustained workload, within the 38.4 mW of the product's energy per hit.
 
