@@ -447,7 +447,7 @@ Each island of a planned function holds at least twice the count of each cell ty
      - A grid at a 230 um pitch over the rest of the standard-cell area, clear of the macro rows
      - Small mixed islands with one spare flop on ``clk_core`` each, ``sdfrtp`` and ``sdfstp`` in turn
 
-Every island holds ``diode_2`` cells for antenna repair and ``dlygate4sd3`` cells for hold. The placement density is 0.55, because the tree, repair and hold buffers add about two points to it and the register port and the matcher's input register must stay below 60% in a 100 um window. A partial placement blockage holds the register port's 100 um window to 35% up to legalization, and the window ends at 36.0% (run 16). The driver of the THRESH clock gate's enable, which the ECO taps, gets a drive of 4 and a dont_touch mark before placement, and the tree and global-route stages keep 3.4 ns of slack through its net, since on the first base with the full map the ECO left 0.860 ns of slew on it; the ECO's hops reach 450 um from a ``buf_4`` and 800 um from a ``buf_8``.
+Every island holds ``diode_2`` cells for antenna repair and ``dlygate4sd3`` cells for hold. The placement density is 0.55, because the tree, repair and hold buffers add about two points to it and the register port and the matcher's input register must stay below 60% in a 100 um window. A partial placement blockage holds the register port's 100 um window to 35% up to legalization, and the window ends at 21.7% (run 18). The driver of the THRESH clock gate's enable, which the ECO taps, gets a drive of 4 and a dont_touch mark before placement, and the tree and global-route stages keep 3.4 ns of slack through its net, since on the first base with the full map the ECO left 0.860 ns of slew on it; the ECO's hops reach 450 um from a ``buf_4`` and 800 um from a ``buf_8``.
 
 The ECO revision reconnects spare cells on the routed base, deletes the wires of every net whose pins change and routes those nets again. A metal-only change cannot resize the broadcast tree. The metal-only ECO of release 1.1 took 2.86 ns through the root of the broadcast tree (``u_matcher.hit_valid``), so from release 1.2 the base keeps at least 3.4 ns of setup slack at ss_100C_1v60 through it: the clock-tree and global-route stages repair the paths through the root to 3.6 ns, and a base layout is accepted only once the ECO script has closed setup on it in the flow.
 
@@ -672,7 +672,7 @@ Synthesis and layout
 
 Synthesis reads the speed grade's constraints and builds ``clk_core`` against 2.0 ns more setup uncertainty, as room for the wires that it does not see, so that the sums and compares are mapped for speed: the worst Bragg sum now ends in a carry network of about 2.1 ns behind its compressor, where the product's rippled through seven full adders. The speed grade has 56,774 synthesized cells against the product's 51,320. Its layout keeps the product's floorplan and differs in these settings: the flow holds ``scan_en`` at 0 in func as sign-off does and frees it only for the repair of slew and hold, setup repair keeps 0.15 ns in hand, the registers that the ECO script taps, the drivers of the read-data pins that it splits and the driver of the THRESH gate's enable get a drive of 4 before placement, the logic drivers among them kept by a dont_touch mark, the tree and global-route stages keep 3.4 ns of slack through that enable net, the spare grid has a pitch of 250 um, partial blockages hold the register port's and the read-data registers' 100 um windows to 45% up to legalization, the flow frees ``test_mode`` for the repair of slew, since the reset bypass muxes take it on their select, and the ECO drives any wire of its read-data gates that is longer than 200 um from a spare buffer. The clock tree is built as the product's; building the matcher entries' gates as leaves gained 0.7 ns on the root path but left those gates driving their registers alone, with 1.7 ns of slew. Run 13 records each trial and the path classes at every stage.
 
-At 10.0 ns the base keeps +0.856 ns of setup at sign-off and 4.543 ns through the broadcast root in the flow, and the ECO +0.442 ns and 1.671 ns (run 17). The standard cells draw 35.01 mW on the sustained workload, within the 38.4 mW of the product's energy per hit.
+At 10.0 ns the base keeps +0.199 ns of setup at sign-off and 4.037 ns through the broadcast root in the flow, and the ECO +0.189 ns and 1.187 ns (run 18). The layout tool's power analysis reads 33.59 mW in the standard cells over the sustained workload's window, within the 38.4 mW of the product's energy per hit.
 
 Protocol models
 ---------------
