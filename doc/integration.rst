@@ -5,12 +5,12 @@ Godwit-TRG is a hard block with one flat level, ``godwit_trg``, built in sky130h
 
 The die is 2904.44 um by 1944.80 um (5,648,555 um2) with the long edge north, and the core is 2884.20 um by 1923.04 um. The outline was sized for 45% utilization at the RTL freeze of the first release, and since release 1.2 it is frozen as the block's footprint in the chip, so later netlists do not change it. The hit streams and the candidate stream have their pins on the north edge, and the register port, clocks, resets and scan pins are on the west edge. Signals are routed on met1 to met4, and met5 carries only the power straps, whose ends on the west and east edges are the supply pins.
 
-The function, ports and registers are given in the Godwit-TRG interface, and the floorplan, clocking and scan are derived in the Godwit-TRG specification. The figures below come from run 17, the layouts of the RTL whose scrubber holds at most one slot in 17, unless another run is named.
+The function, ports and registers are given in the Godwit-TRG interface, and the floorplan, clocking and scan are derived in the Godwit-TRG specification. The figures below come from run 18, the layouts of the RTL in which a held slot ends two heads, unless another run is named.
 
 Views
 -----
 
-``make handoff`` writes the views of the base revision into ``build/handoff`` and ``make eco-handoff`` those of the ECO revision into ``build/eco/handoff``. Both build from a clean checkout, each from the routed database of its revision. Run 17 wrote the Liberty and SPEF views of each corner of the layouts whose clock-tree and SRAM reports it gives, which those reports and the layout tool's power analysis read, but not the GDS, LEF, netlist and SDC views.
+``make handoff`` writes the views of the base revision into ``build/handoff`` and ``make eco-handoff`` those of the ECO revision into ``build/eco/handoff``. Both build from a clean checkout, each from the routed database of its revision. Run 18 wrote the Liberty and SPEF views of each corner of the layouts whose clock-tree and SRAM reports it gives, which those reports and the layout tool's power analysis read, but not the GDS, LEF, netlist and SDC views.
 
 .. list-table::
    :header-rows: 1
@@ -77,11 +77,11 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAMs. Its pins are horizontal met5 straps 3.2 um wide that reach both the west and east die edges, with ``VDD`` and ``VSS`` alternating every 28 um. There are 35 ``VDD`` straps at y = 24.88 + 56 k um and 34 ``VSS`` straps at y = 52.88 + 56 k um. You must connect the chip's met5 straps to both ends of every strap, which is where sign-off feeds the supplies. Feeding one end only doubles the longest path along a strap to the full width of the block.
 
-The static IR drop is measured from these 138 feed points, on the activity of the sustained workload with every SRAM at 8 mW. The worst drop of both rails lies at ``u_delay.u_line0.u_macro`` for ``VDD`` (x = 1155 um, y = 260 um) and ``u_delay.u_line2.u_macro`` for ``VSS`` (x = 1155 um, y = 758 um).
+The static IR drop is measured from these 138 feed points, on the activity of the sustained workload with every SRAM at 8 mW.
 
 Sign-off takes the power of the sustained workload over its streaming part, from the clock edge that takes the first hit to the edge that takes the last one (37,218 ns to 336,642 ns of the testbench's workload run, 24,952 cycles at 12.0 ns), so that idle cycles before and after do not lower the average.
 
-The figures below are run 17's, from the sign-off of both revisions of 27c313a:
+Sign-off measured no power and no IR drop on run 18's layouts. Both checks take their activity from the testbench's workload run with the trace comparison, and that comparison is an open item. The scrubber now takes a stale head of eight or more hits ahead of every other, so 15 of the workload's 48 records leave 2 or 4 cycles earlier than in the locked trace, each with the same content, and the locked trace has not yet been renewed from this RTL. For comparison, run 17's sign-off of both revisions of 27c313a, the layouts that run 18 replaces, gave these figures:
 
 ================================ =============== ===============
 Figure (sign-off, run 17)        Base            ECO
@@ -97,25 +97,25 @@ Worst static drop, ``VDD``       0.44% (7.83 mV) 0.44% (7.83 mV)
 Worst static drop, ``VSS``       0.45% (8.14 mV) 0.45% (8.15 mV)
 ================================ =============== ===============
 
-The two SRAM lines are not a measurement. The allowance is the 8 mW a macro that the limits add for power and IR drop, and the view line is the kit's typical view, which charges the same energy on every edge of both clock pins whatever the chip select, so it does not fall when a macro is idle. The SRAM clocks are not gated, because the macro's own control already gates its internals by chip select.
+The two SRAM lines are not a measurement. The allowance is the 8 mW a macro that the limits add for power and IR drop, and the view line is the kit's typical view, which charges the same energy on every edge of both clock pins whatever the chip select, so it does not fall when a macro is idle. The SRAM clocks are not gated, because the macro's own control already gates its internals by chip select. In run 17 the worst drop of both rails lay at ``u_delay.u_line0.u_macro`` for ``VDD`` (x = 1155 um, y = 260 um) and ``u_delay.u_line2.u_macro`` for ``VSS`` (x = 1155 um, y = 758 um).
 
 The block is held to 3% on each rail. The drop of the chip's grid up to the block's pins adds to it, so the chip must keep its own share within the rest of the budget.
 
-At a low rate the block draws less. The layout tool's own power analysis of the base layout (``make flow-power``, run 17) read a simulation dump of the final netlist at tt_025C_1v80, with the SRAMs' view alone and no allowance:
+At a low rate the block draws less. The layout tool's own power analysis of the base layout (``make flow-power``, run 18) read a simulation dump of the final netlist at tt_025C_1v80, with the SRAMs' view alone and no allowance. Its workload run has no trace comparison, and it passed. These are the only power figures of run 18:
 
 ============================ ========== ================
-Figure (layout tool, run 17) Quiet test Workload, window
+Figure (layout tool, run 18) Quiet test Workload, window
 ============================ ========== ================
-Flops                        7.14 mW    8.47 mW
-Clock tree                   9.46 mW    10.14 mW
-Logic                        4.04 mW    8.78 mW
-Standard cells               20.64 mW   27.38 mW
-SRAM view                    34.13 mW   34.14 mW
+Flops                        7.17 mW    8.48 mW
+Clock tree                   11.29 mW   11.95 mW
+Logic                        4.01 mW    9.06 mW
+Standard cells               22.47 mW   29.49 mW
+SRAM view                    34.14 mW   34.14 mW
 ============================ ========== ================
 
-The quiet test is the testbench's run of tick markers, idle and disabled streams, flushes and ageing cases (``+test=quiet``), in which few hits arrive. Its standard cells draw 20.64 mW, of which the free-running part of the clock tree and the ungated flops are most. The same analysis of the workload over sign-off's window reads 27.38 mW, against sign-off's 28.07 mW. Add 8 mW a macro for the SRAMs, as the limits do, at any rate.
+The quiet test is the testbench's run of tick markers, idle and disabled streams, flushes and ageing cases (``+test=quiet``), in which few hits arrive. Its standard cells draw 22.47 mW, of which the free-running part of the clock tree and the ungated flops are most. The same analysis of the workload over sign-off's window reads 29.49 mW. On run 17's layouts it read 27.38 mW, against that sign-off's 28.07 mW. Add 8 mW a macro for the SRAMs, as the limits do, at any rate.
 
-The clocks of 7,736 of the 9,468 flops are gated. Each gate is a ``sky130_fd_sc_hd__sdlclkp`` cell in front of one group of registers, with ``scan_en`` on its test enable, so that every flop shifts in scan mode. The specification's clock-gate table gives each group, its register count and its enable; the clock-tree report (``make reports``) lists every gate with its sinks.
+The clocks of 7,736 of the 9,477 flops are gated. Each gate is a ``sky130_fd_sc_hd__sdlclkp`` cell in front of one group of registers, with ``scan_en`` on its test enable, so that every flop shifts in scan mode. The specification's clock-gate table gives each group, its register count and its enable; the clock-tree report (``make reports``) lists every gate with its sinks.
 
 ============================================= ===== =====================
 Group                                         Gates Registers a gate
