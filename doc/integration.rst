@@ -206,32 +206,32 @@ What the neighbours must meet:
 - The hit finders abut the block. They must launch ``hit*_data`` and ``hit*_valid`` from a register and bring them to the pins within 4.8 ns of the ``clk_core`` edge, and must capture ``hit*_ready`` with at most 4.8 ns from the pin.
 - The link formatter lies across the chip. It has 5.4 ns on each side of the candidate stream, wire included.
 - The minimum delays are 0 ns, so each side meets hold on its own.
-- The budgets count from the mean arrival of ``clk_core`` at the block's port registers, so any skew between that arrival and the clock at your registers comes out of your side. The ``clk_core`` port registers lie within 0.118 ns (base) of the mean arrival of the block's flops at ss_100C_1v60 in func mode (run 17, ``make port-skew``). None of them has a clock gate.
+- The budgets count from the mean arrival of ``clk_core`` at the block's port registers, so any skew between that arrival and the clock at your registers comes out of your side. The ``clk_core`` port registers lie within 0.132 ns (base) and 0.134 ns (ECO) of the mean arrival of the block's flops at ss_100C_1v60 in func mode (run 18, ``make port-skew``). None of them has a clock gate.
 - Every port has a buffer next to its pin. A wire load beyond 10 fF (25 fF on the candidate stream) must be counted in your side of the budget.
 
 Clock trees
 -----------
 
-Each clock has its own tree from its pin. The insertion delay is the arrival of the rising edge at the flop and SRAM clock pins, counted from the pin, with the 5% derate of late paths. The skew is the latest minus the earliest of these arrivals, and the flops' skew that among the flops alone. The figures are run 17's, read from the final layout of each revision by ``make reports`` and ``make eco-reports`` (``scripts/clock_trees.tcl``), one corner a session, with the SPEF of the hand-off views.
+Each clock has its own tree from its pin. The insertion delay is the arrival of the rising edge at the flop and SRAM clock pins, counted from the pin, with the 5% derate of late paths. The skew is the latest minus the earliest of these arrivals, and the flops' skew that among the flops alone. The figures are run 18's, read from the final layout of each revision by ``make reports`` and ``make eco-reports`` (``scripts/clock_trees.tcl``), one corner a session, with the SPEF of the hand-off views.
 
 ============ ============== ========== ====== =================== ======== ======== =========
 Clock        Corner         Revision   Sinks  Insertion min / max Skew     Flops    Sink slew
 ============ ============== ========== ====== =================== ======== ======== =========
-``clk_core`` ss_100C_1v60   base       9,465  4.498 / 5.227 ns    0.730 ns 0.340 ns 0.214 ns
-``clk_core`` ss_100C_1v60   ECO        9,465  4.502 / 5.234 ns    0.732 ns 0.342 ns 0.215 ns
-``clk_core`` ff_n40C_1v95   base       9,465  1.608 / 1.870 ns    0.262 ns 0.143 ns 0.091 ns
-``clk_core`` ff_n40C_1v95   ECO        9,465  1.609 / 1.872 ns    0.263 ns 0.144 ns 0.092 ns
-``clk_cfg``  ss_100C_1v60   base       83     1.043 / 1.066 ns    0.023 ns 0.023 ns 0.164 ns
-``clk_cfg``  ss_100C_1v60   ECO        83     1.046 / 1.068 ns    0.022 ns 0.022 ns 0.164 ns
-``clk_cfg``  ff_n40C_1v95   base       83     0.395 / 0.404 ns    0.009 ns 0.009 ns 0.072 ns
-``clk_cfg``  ff_n40C_1v95   ECO        83     0.396 / 0.405 ns    0.009 ns 0.009 ns 0.072 ns
+``clk_core`` ss_100C_1v60   base       9,475  4.212 / 4.663 ns    0.451 ns 0.451 ns 0.196 ns
+``clk_core`` ss_100C_1v60   ECO        9,475  4.218 / 4.686 ns    0.468 ns 0.468 ns 0.200 ns
+``clk_core`` ff_n40C_1v95   base       9,475  1.527 / 1.680 ns    0.153 ns 0.153 ns 0.089 ns
+``clk_core`` ff_n40C_1v95   ECO        9,475  1.528 / 1.688 ns    0.159 ns 0.159 ns 0.091 ns
+``clk_cfg``  ss_100C_1v60   base       83     1.036 / 1.045 ns    0.008 ns 0.008 ns 0.140 ns
+``clk_cfg``  ss_100C_1v60   ECO        83     1.042 / 1.050 ns    0.008 ns 0.008 ns 0.141 ns
+``clk_cfg``  ff_n40C_1v95   base       83     0.394 / 0.397 ns    0.003 ns 0.003 ns 0.063 ns
+``clk_cfg``  ff_n40C_1v95   ECO        83     0.396 / 0.399 ns    0.004 ns 0.004 ns 0.064 ns
 ============ ============== ========== ====== =================== ======== ======== =========
 
-The sinks include the spare flops on ``clk_core`` and on ``clk_cfg``, which the tree builder clocks like the other flops. The ECO revision keeps every cell of both trees and its sinks, and the ceiling registers are spare flops that were sinks already. On the extracted wires its insertion delays differ from the base by at most 7 ps. The tree of ``clk_core`` holds 1,288 buffers and 198 clock gates in 10 to 13 levels, and its worst slew at any pin is 0.569 ns at ss_100C_1v60, against the limit of 0.75 ns. The tree of ``clk_cfg`` holds 9 buffers in 3 levels.
+The sinks include the spare flops on ``clk_core`` and on ``clk_cfg``, which the tree builder clocks like the other flops. The ECO revision keeps every cell of both trees and its sinks, and the ceiling registers are spare flops that were sinks already. On the extracted wires its earliest and mean insertion delays differ from the base's by at most 7 ps and its latest by at most 23 ps (``clk_core`` at ss_100C_1v60). The tree of ``clk_core`` holds 1,526 buffers and 198 clock gates in 10 to 14 levels, and its worst slew at any pin is 0.441 ns at ss_100C_1v60, against the limit of 0.75 ns. The tree of ``clk_cfg`` holds 9 buffers in 3 levels.
 
-Since release 1.2 the flops of most registers sit behind a clock gate, 7,736 of the 9,468 flops of the synthesized netlist, and the clock-tree report lists each gate with its level, its arrival and its sinks.
+Since release 1.2 the flops of most registers sit behind a clock gate, 7,736 of the 9,477 flops of the synthesized netlist, and the clock-tree report lists each gate with its level, its arrival and its sinks.
 
-Among flops alone the skew of ``clk_core`` is 0.526 ns at ss_100C_1v60, above the 0.40 ns that the tree is built against; setup and hold are met with it at every corner. The port registers' spread is given in Port timing. The setup skew that ``report_clock_skew`` gives (2.423 ns) pairs a flop with the clock pin of a clock gate near the root, so it measures the gate's enable check and not the tree.
+Among flops alone the skew of ``clk_core`` is 0.451 ns at ss_100C_1v60 in the base, above the 0.40 ns that the tree is built against, and setup and hold are met with it at every corner. The SRAM clock pins lie inside the flops' spread, so the skew of all sinks is the same. The port registers' spread is given in Port timing. The setup skew that ``report_clock_skew`` gives (2.315 ns) pairs a flop with the clock pin of a clock gate near the root, so it measures the gate's enable check and not the tree.
 
 Register port
 -------------
@@ -259,17 +259,17 @@ There are eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
 ======= ====== ====== ===========
 Chain   Base   ECO    Clock
 ======= ====== ====== ===========
-0       1,258  1,258  ``clk_core``
-1       1,259  1,259  ``clk_core``
-2       1,259  1,259  ``clk_core``
-3       1,258  1,258  ``clk_core``
-4       1,259  1,259  ``clk_core``
-5       1,259  1,259  ``clk_core``
-6       1,259  1,259  ``clk_core``
+0       1,351  1,351  ``clk_core``
+1       1,351  1,351  ``clk_core``
+2       1,351  1,351  ``clk_core``
+3       1,352  1,352  ``clk_core``
+4       1,351  1,351  ``clk_core``
+5       1,351  1,351  ``clk_core``
+6       1,352  1,352  ``clk_core``
 7       83     83     ``clk_cfg``
 ======= ====== ====== ===========
 
-The chains hold the spare flops too, 47 on ``clk_core`` and 4 on ``clk_cfg``, and none ends on one. The ECO keeps every chain as it is, because its ceiling registers are spare flops that were stitched in the base.
+The chains hold the spare flops too, 61 on ``clk_core`` and 4 on ``clk_cfg``. Chain 6 starts at a spare flop (``spare_g0_4_011_sdfrtp_1``), and no chain ends on one. The ECO keeps every chain as it is, because its ceiling registers are spare flops that were stitched in the base.
 
 ====== ================================= ================================================ ==========================================
 Mode   ``scan_en``, ``test_mode``         Clocks                                           Use
