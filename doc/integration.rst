@@ -283,50 +283,50 @@ In shift mode ``test_mode`` bypasses the reset synchronizers, so the reset pins 
 Spare cells
 -----------
 
-The base layers hold 998 spare cells and 142 tie cells in 53 islands, 1.63% of the 70,023 logic cells of run 17's final base layout (1.43% without the tie cells). They let you make the ceiling ECO, or a late fix of its size, on the metal and via masks alone. Every spare is named ``spare_ISLAND_NNN_CELL`` (for example ``spare_m_012_a21o_1``) and every tie cell ``spare_ISLAND_tieN``, and all are placed ``FIXED`` in the DEF. ``make spare-report`` lists each spare with its cell and position from the final DEF (``build/reports/spares.txt``), and checks that every island of a planned function holds at least twice the cells that the trial netlist of the ceiling ECO needs there (``eco/trial_netlist.v``).
+The base layers hold 1,012 spare cells and 144 tie cells in 54 islands, 1.64% of the 70,444 logic cells of run 18's final base layout (1.44% without the tie cells). They let you make the ceiling ECO, or a late fix of its size, on the metal and via masks alone. Every spare is named ``spare_ISLAND_NNN_CELL`` (for example ``spare_m_012_a21o_1``) and every tie cell ``spare_ISLAND_tieN``, and all are placed ``FIXED`` in the DEF. ``make spare-report`` lists each spare with its cell and position from the final DEF (``build/reports/spares.txt``), and checks that every island of a planned function holds at least twice the cells that the trial netlist of the ceiling ECO needs there (``eco/trial_netlist.v``).
 
 ========= ============== ===== ===== ===================================================================
 Island    Centre (um)    Cells Ties  Use
 ========= ============== ===== ===== ===================================================================
-``m``     1452.2, 1183.2 132   23    Ceiling registers (12 ``sdfstp``), term, broadcast root driver, taps of
+``m``     1422.8, 1175.0 132   23    Ceiling registers (12 ``sdfstp``), term, broadcast root driver, taps of
                                      the matcher's input register, which a 60 um region keeps beside it
-``r``     300.8, 1545.0  68    13    Address taps and decode, ID byte and ceiling read-back into the read data
-``e``     770.0, 1569.4  9     1     Tap of the THRESH clock gate's enable
-``s0``    62.1, 1648.3   32    3     Repeater stop at the held write data
-``s1``    359.7, 1547.7  32    3     Repeater stop
-``s2``    659.6, 1534.1  32    3     Repeater stop
-``s3``    957.3, 1534.1  32    3     Repeater stop
-``s4``    1259.5, 1112.5 32    3     Repeater stop, the last before ``m``
-``c``     96.6, 1615.7   13    2     Two spare flops of each reset kind on ``clk_cfg``, beside ``u_cfg``
+``r``     364.3, 1561.3  68    13    Address taps and decode, ID byte and ceiling read-back into the read data
+``e``     676.2, 1618.4  9     1     Tap of the THRESH clock gate's enable
+``s0``    24.8, 1648.3   32    3     Repeater stop at the held write data
+``s1``    321.1, 1547.7  32    3     Repeater stop
+``s2``    615.9, 1534.1  32    3     Repeater stop
+``s3``    921.8, 1536.8  32    3     Repeater stop
+``s4``    1218.1, 1109.8 32    3     Repeater stop, the last before ``m``
+``c``     63.5, 1632.0   13    2     Two spare flops of each reset kind on ``clk_cfg``, beside ``u_cfg``
 ``gI_J``  see below      14    2     One spare flop on ``clk_core`` each, ``sdfrtp`` and ``sdfstp`` in turn
 ========= ============== ===== ===== ===================================================================
 
-The centre is the median of the lower-left corners of an island's cells, in um. The 44 grid islands lie at a 230 um pitch over the standard-cell area outside the macro rows, their channels and the head RAMs, where a site is free: ``g0_4`` (121, 1047), ``g0_5`` (122, 1276), ``g1_4`` (353, 1047), ``g1_7`` (350, 1735), ``g2_4`` (580, 1047), ``g2_7`` (584, 1735), ``g3_4`` (811, 1047), ``g3_5`` (813, 1276), ``g3_7`` (810, 1735), ``g4_4`` (1043, 1047), ``g4_7`` (1040, 1735), ``g5_4`` (1270, 1047), ``g5_7`` (1274, 1735), ``g6_4`` (1502, 1047), ``g6_6`` (1500, 1507), ``g6_7`` (1500, 1735), ``g7_4`` (1733, 1047), ``g7_5`` (1733, 1276), ``g7_6`` (1730, 1507), ``g7_7`` (1730, 1735), ``g8_4`` (1960, 1047), ``g8_5`` (1960, 1276), ``g8_6`` (1964, 1507), ``g8_7`` (1964, 1735), ``g9_4`` (2191, 1047), ``g9_5`` (2192, 1276), ``g9_6`` (2190, 1507), ``g9_7`` (2190, 1735), ``g10_0`` (2425, 125), ``g10_1`` (2420, 356), ``g10_2`` (2420, 585), ``g10_3`` (2425, 816), ``g10_4`` (2423, 1047), ``g10_5`` (2423, 1276), ``g10_6`` (2420, 1507), ``g10_7`` (2420, 1735), ``g11_0`` (2650, 125), ``g11_1`` (2652, 356), ``g11_2`` (2652, 585), ``g11_3`` (2650, 816), ``g11_4`` (2650, 1047), ``g11_5`` (2650, 1276), ``g11_6`` (2654, 1507), ``g11_7`` (2654, 1735).
+The centre is the median of the lower-left corners of an island's cells, in um. The 45 grid islands lie at a 230 um pitch over the standard-cell area outside the macro rows, their channels and the head RAMs, where a site is free: ``g0_4`` (121, 1047), ``g0_5`` (122, 1276), ``g0_6`` (120, 1507), ``g1_4`` (353, 1047), ``g1_7`` (350, 1735), ``g2_4`` (580, 1047), ``g2_7`` (584, 1735), ``g3_4`` (812, 1047), ``g3_6`` (810, 1507), ``g3_7`` (810, 1735), ``g4_4`` (1043, 1047), ``g4_7`` (1040, 1735), ``g5_4`` (1270, 1047), ``g5_7`` (1274, 1735), ``g6_4`` (1501, 1047), ``g6_6`` (1500, 1507), ``g6_7`` (1500, 1735), ``g7_4`` (1733, 1047), ``g7_5`` (1733, 1276), ``g7_6`` (1730, 1507), ``g7_7`` (1730, 1735), ``g8_4`` (1960, 1047), ``g8_5`` (1960, 1276), ``g8_6`` (1964, 1507), ``g8_7`` (1964, 1735), ``g9_4`` (2192, 1047), ``g9_5`` (2191, 1276), ``g9_6`` (2190, 1507), ``g9_7`` (2190, 1735), ``g10_0`` (2425, 125), ``g10_1`` (2420, 356), ``g10_2`` (2420, 585), ``g10_3`` (2425, 816), ``g10_4`` (2423, 1047), ``g10_5`` (2423, 1276), ``g10_6`` (2420, 1507), ``g10_7`` (2420, 1735), ``g11_0`` (2650, 125), ``g11_1`` (2652, 356), ``g11_2`` (2652, 585), ``g11_3`` (2650, 816), ``g11_4`` (2650, 1047), ``g11_5`` (2650, 1276), ``g11_6`` (2654, 1507), ``g11_7`` (2654, 1735).
 
-The 100 um windows at the matcher's input register, at the register port and at the read-data registers hold 39.5%, 36.0% and 35.6% of their area in cells, below the 60% target. A partial placement blockage holds the register port's window to 35% up to legalization.
+The 100 um windows at the matcher's input register, at the register port and at the read-data registers hold 30.0%, 21.7% and 40.6% of their area in cells, below the 60% target. A partial placement blockage holds the register port's window to 35% up to legalization.
 
 Each grid island holds ``inv_2``, two ``buf_4``, ``buf_8``, ``nand2_1``, ``nor2_1``, ``xnor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``dlygate4sd3_1``, two ``diode_2`` and a flop. The planned islands also hold ``a21o``, ``and2``, ``and2b``, ``or2``, ``nor3b``, ``nor4``, ``nor4b``, ``buf_16`` and spares of both reset kinds, and every island holds ``diode_2`` cells for antenna repair and delay cells for hold.
 
-To use a spare gate, take the ``dont_touch`` mark off it, disconnect its inputs from the tie net, connect its pins, delete the wires of every net whose pins changed and route those nets again. A spare flop is already clocked by a leaf of its clock tree and stitched into a chain, with ``scan_en`` on its scan enable. Connect its D and its reset or set pin, and leave its scan pins, so that the chains keep their length. A flop whose register has an enable takes a spare ``mux2`` as its load enable, because its clock must stay on its leaf. Carry a long net through spare buffers of the repeater stops and the grid islands, with each hop within 600 um (Manhattan) of a ``buf_4`` and 1000 um of a ``buf_8``, which keeps the slew near 0.6 ns at ss_100C_1v60 against the limit of 0.75 ns. The stops lie on the straight line from the held write data to ``m``, which crosses the head RAMs between ``s2`` and ``s3``, so a net that follows the stops alone has a hop of 0.72 mm there. Where a long net breaks the antenna rule, break it at a spare buffer or connect a spare ``diode_2``, since the router's own antenna repair adds cells. ``eco/eco.tcl`` does all of this for the ceiling ECO, and chooses each net's buffers on the path of least wire within those reaches.
+To use a spare gate, take the ``dont_touch`` mark off it, disconnect its inputs from the tie net, connect its pins, delete the wires of every net whose pins changed and route those nets again. A spare flop is already clocked by a leaf of its clock tree and stitched into a chain, with ``scan_en`` on its scan enable. Connect its D and its reset or set pin, and leave its scan pins, so that the chains keep their length. A flop whose register has an enable takes a spare ``mux2`` as its load enable, because its clock must stay on its leaf. Carry a long net through spare buffers of the repeater stops and the grid islands, with each hop within 600 um (Manhattan) of a ``buf_4`` and 1000 um of a ``buf_8``, which keeps the slew near 0.6 ns at ss_100C_1v60 against the limit of 0.75 ns. The stops lie on the straight line from the held write data to ``m``, which crosses ``u_chainer.u_head1.u_macro`` between ``s3`` and ``s4``, so a net that follows the stops alone has a hop of 0.72 mm there. Where a long net breaks the antenna rule, break it at a spare buffer or connect a spare ``diode_2``, since the router's own antenna repair adds cells. ``eco/eco.tcl`` does all of this for the ceiling ECO, and chooses each net's buffers on the path of least wire within those reaches.
 
 ECO revision
 ------------
 
 The ECO revision rejects hits whose integral exceeds 64 times the 6-bit ceiling in ``THRESH[29:24]``. Such a hit joins no cluster, live or on replay, but is still chained, fitted and replayed. The field resets to 63 and reads back, and ``ID`` reads 0x47545202. A host that writes 63 to the field, as it must for the base revision, keeps the ECO revision at its widest ceiling. On the sustained workload of the testbench this changes no record, because none of the 41 hits above 4,032 counts lies in the window of an end point.
 
-From release 1.1 the ECO is a metal-only change of the routed base layout. On run 17's base it reconnects 126 spare cells and routes 219 nets again, and no cell of the base is added, removed, resized or moved, fill and decap included. Macros, pins, outline, clock tree, scan chains and every front-end layer are those of the base. You order new masks only for the layers below, which the per-layer comparison of the two GDS files gives (``make eco-masks``, ``build/eco/pnr/masks.txt``). The areas in the table below and the spares of the functions after it are those of run 15's ECO, on the layout that run 17 replaced; run 17's ECO record lists its own masks, areas and spares.
+From release 1.1 the ECO is a metal-only change of the routed base layout. On run 18's base it reconnects 127 spare cells and routes 225 nets again, and no cell of the base is added, removed, resized or moved, fill and decap included. Macros, pins, outline, clock tree, scan chains and every front-end layer are those of the base. You order new masks only for the layers below, which the per-layer comparison of the two GDS files gives (``make eco-masks``, ``build/eco/pnr/masks.txt``). The areas in the table below and the spares of the functions after it are those of run 18's ECO, from its mask comparison and its ECO record.
 
 =================== ========= ============================
 Mask                GDS layer Changed area (XOR)
 =================== ========= ============================
-``mcon``            67/44     13.7 um2
-``met1``            68/20     1,867.6 um2
-``via``             68/44     41.3 um2
-``met2``            69/20     1,564.1 um2
-``via2``            69/44     39.4 um2
-``met3``            70/20     3,219.6 um2
-``via3``            70/44     24.9 um2
-``met4``            71/20     1,278.5 um2
+``mcon``            67/44     11.6 um2
+``met1``            68/20     1,721.7 um2
+``via``             68/44     35.0 um2
+``met2``            69/20     1,271.1 um2
+``via2``            69/44     31.4 um2
+``met3``            70/20     3,855.0 um2
+``via3``            70/44     18.1 um2
+``met4``            71/20     1,741.4 um2
 =================== ========= ============================
 
 ``via4``, ``met5``, the pin and label layers and all 34 front-end layers, ``li1`` and ``licon1`` among them, are identical in both files. Sign-off's frozen check finds the base layers, pins, pin order, outline and clock tree unchanged.
@@ -336,14 +336,14 @@ Function of the patch                           Spares
 =============================================== =============================================================
 Ceiling registers                               6 ``sdfstp_1`` of ``m``, on ``clk_core`` leaves, set by the core reset
 Load enables of the ceiling registers           6 ``mux2_1`` of ``m``
-Read-back of the ceiling                        6 ``buf_4`` of ``m``, then spare buffers of ``s3``, ``s2`` and ``g5_5``
-Write data and load enable to ``m``             taps at ``s0`` and ``e``, then ``buf_4`` and ``buf_8`` at the four stops
+Read-back of the ceiling                        6 ``buf_4`` of ``m``, then spare buffers of ``s4``, ``s3``, ``s2`` and five grid islands
+Write data and load enable to ``m``             taps at ``c``, ``s0`` and ``g2_7``, then ``buf_4`` and ``buf_8`` of ``s1`` to ``s4`` and 14 grid islands
 Taps of the matcher's input register            9 ``buf_4`` of ``m``
 Ceiling term and broadcast root                 ``and2b``, ``xnor2``, ``a21o``, ``and2``, ``nor4b_2`` and ``buf_8`` of ``m``
-Address decode, ID byte, THRESH read data       ``buf_4`` taps, ``nor4b``, ``nor3b``, ``nor4``, ``and2b``, ``or2``, ``a21o`` of ``r``
+Address decode, ID byte, THRESH read data       ``buf_4`` taps of ``s0``, then ``nor4b``, ``nor3b``, ``nor4``, ``and2b``, ``or2``, ``a21o`` and a ``buf_4`` of ``r``
 =============================================== =============================================================
 
-The ECO record (``make eco-record``, ``build/eco/pnr/eco_record.rst``) names the spare of every function with its position, and the nets routed again. The ceiling term sits between ``u_matcher.hit_valid`` and the root of its broadcast tree, so every entry's compare sees it in the same cycle. At ss_100C_1v60 the flow reads 4.28 ns of setup slack through the root of the broadcast tree in the base and 1.21 ns in the ECO, and sign-off reads a worst setup slack of +0.994 ns in the base and +0.691 ns in the ECO (run 17).
+The ECO record (``make eco-record``, ``build/eco/pnr/eco_record.rst``) names the spare of every function with its position, and the nets routed again. The ceiling term sits between ``u_matcher.hit_valid`` and the root of its broadcast tree, so every entry's compare sees it in the same cycle. At ss_100C_1v60 the flow reads 4.38 ns of setup slack through the root of the broadcast tree in the base and 1.76 ns in the ECO, and sign-off reads a worst setup slack of +1.042 ns in the base and +0.969 ns in the ECO (run 18).
 
 SRAM timing estimate
 --------------------
@@ -354,17 +354,17 @@ The SRAM macros have only a typical timing view, which sign-off derates by 10%, 
 Macro                           Worst input pin (base) Input slack,       Read slack,        Clock-to-output may grow by,
                                                        base / ECO         base / ECO         base / ECO
 =============================== ====================== ================== ================== ==============================
-``u_chainer.u_head0.u_macro``   ``csb0``               1.143 / 1.136 ns   3.021 / 3.018 ns   2.746 / 2.743 ns
-``u_chainer.u_head1.u_macro``   ``csb1``               1.265 / 1.258 ns   2.587 / 2.590 ns   2.352 / 2.354 ns
-``u_chainer.u_charge0.u_macro`` ``csb0``               6.450 / 6.427 ns   2.574 / 2.578 ns   2.340 / 2.343 ns
-``u_chainer.u_charge1.u_macro`` ``csb0``               6.507 / 6.485 ns   3.404 / 3.407 ns   3.094 / 3.097 ns
-``u_delay.u_line0.u_macro``     ``din0[31]``           3.192 / 3.181 ns   2.291 / 2.295 ns   2.083 / 2.087 ns
-``u_delay.u_line1.u_macro``     ``csb1``               3.573 / 3.562 ns   2.488 / 2.490 ns   2.262 / 2.263 ns
-``u_delay.u_line2.u_macro``     ``din0[29]``           4.591 / 4.580 ns   3.338 / 3.347 ns   3.034 / 3.042 ns
-``u_delay.u_line3.u_macro``     ``csb1``               4.016 / 4.005 ns   3.165 / 3.167 ns   2.878 / 2.879 ns
+``u_chainer.u_head0.u_macro``   ``csb0``               1.515 / 1.508 ns   3.690 / 3.698 ns   3.354 / 3.361 ns
+``u_chainer.u_head1.u_macro``   ``csb1``               1.621 / 1.611 ns   3.524 / 3.529 ns   3.204 / 3.208 ns
+``u_chainer.u_charge0.u_macro`` ``din0[6]``            6.504 / 6.487 ns   2.830 / 2.831 ns   2.572 / 2.574 ns
+``u_chainer.u_charge1.u_macro`` ``addr0[4]``           7.138 / 7.119 ns   3.641 / 3.642 ns   3.310 / 3.311 ns
+``u_delay.u_line0.u_macro``     ``din0[11]``           3.858 / 3.849 ns   2.809 / 2.817 ns   2.553 / 2.561 ns
+``u_delay.u_line1.u_macro``     ``addr1[7]``           4.097 / 4.091 ns   2.649 / 2.652 ns   2.408 / 2.411 ns
+``u_delay.u_line2.u_macro``     ``din0[11]``           4.247 / 4.239 ns   3.436 / 3.444 ns   3.124 / 3.131 ns
+``u_delay.u_line3.u_macro``     ``csb1``               4.614 / 4.607 ns   3.151 / 3.154 ns   2.865 / 2.867 ns
 =============================== ====================== ================== ================== ==============================
 
-The head RAMs' inputs have the least input margin (1.143 ns at ``u_chainer.u_head0.u_macro``'s ``csb0``, and 3.192 ns at the delay line's ``u_delay.u_line0.u_macro``), and the ECO revision changes each margin by at most 0.02 ns. The smallest margin on read data is 2.083 ns of clock-to-output on ``u_delay.u_line0.u_macro``. Neither figure includes a derate of the macros' setup times, which the constraints do not derate. The figures are run 17's.
+The head RAMs' inputs have the least input margin (1.515 ns at ``u_chainer.u_head0.u_macro``'s ``csb0``, and 3.858 ns at the delay line's ``u_delay.u_line0.u_macro``), and the ECO revision changes each margin by at most 0.02 ns. The smallest margin on read data is 2.408 ns of clock-to-output on ``u_delay.u_line1.u_macro``. Neither figure includes a derate of the macros' setup times, which the constraints do not derate. The figures are run 18's.
 
 Compact derivative
 ------------------
