@@ -371,7 +371,7 @@ Compact derivative
 
 From release 1.3 the block also comes as a compact derivative, for a chip with less room for the trigger processor. Its levels are ``godwit_trg_compact``, the base revision with spare cells, and ``godwit_trg_compact_eco``, the ceiling ECO made metal-only on the derivative's routed base. The top module is ``godwit_trg`` in both, with the same ports, function, registers, constraints and targets as the product, so the interface, port timing, register port, resets and scan above apply unchanged. Only the outline, the pin positions, the supply pins and the layout differ. The derivative's floorplan is derived in the Godwit-TRG specification, section Compact derivative.
 
-The die is 2,521.26 um by 1,689.12 um (4,258,711 um2, 75% of the product's), with the long edge north, and the core is 2,501.02 um by 1,667.36 um at (10.12, 10.88) um. Like the product's, the outline is frozen.
+The die is 2,521.26 um by 1,689.12 um (4,258,711 um2, 75% of the product's), with the long edge north, and the core is 2,501.02 um by 1,667.36 um at (10.12, 10.88) um. Like the product's, the outline is frozen. In run 18 the head RAMs stand on the floor of the logic band, three channels apart, with their lower-left corners at y = 1,047.20 um and x = 210.22 and 930.12 um.
 
 .. list-table::
    :header-rows: 1
@@ -395,10 +395,10 @@ The die is 2,521.26 um by 1,689.12 um (4,258,711 um2, 75% of the product's), wit
    * - west
      - The product's west ports in the product's order
      - met3
-     - 6.0 um
-     - y = 1,638.24 down to 1,074.24 um, north to south
+     - 6.12 or 5.44 um
+     - y = 1,638.46 down to 1,074.06 um, north to south
 
-The north pins lie at y = 1,688.12 um and the west pins at x = 1.00 um. ``clk_cfg`` enters at y = 1,200.24 um and ``clk_core`` at y = 1,188.24 um.
+The north pins lie at y = 1,688.12 um and the west pins at x = 1.00 um. The west pins sit on met3 tracks, 6.12 um apart with 16 steps of 5.44 um among them. ``clk_cfg`` enters at y = 1,200.54 um and ``clk_core`` at y = 1,188.30 um.
 
 The supply pins are the product's met5 straps, 3.2 um wide with ``VDD`` and ``VSS`` alternating every 28 um, cut to the derivative's width: 30 ``VDD`` straps at y = 24.88 + 56 k um and 30 ``VSS`` straps at y = 52.88 + 56 k um, each reaching the west and east die edges. As for the product, you must connect the chip's met5 straps to both ends of every strap, at x = 1.0 and 2,520.26 um, which is where sign-off feeds the supplies.
 
