@@ -402,22 +402,18 @@ The north pins lie at y = 1,688.12 um and the west pins at x = 1.00 um. The west
 
 The supply pins are the product's met5 straps, 3.2 um wide with ``VDD`` and ``VSS`` alternating every 28 um, cut to the derivative's width: 30 ``VDD`` straps at y = 24.88 + 56 k um and 30 ``VSS`` straps at y = 52.88 + 56 k um, each reaching the west and east die edges. As for the product, you must connect the chip's met5 straps to both ends of every strap, at x = 1.0 and 2,520.26 um, which is where sign-off feeds the supplies.
 
-The derivative's figures of run 17, from the sign-off of both revisions, with the same power window and SRAM allowance as the product's:
+The derivative's figures of run 18, from the sign-off of its base revision:
 
-================================ =============== ===============
-Figure (run 17)                  Base            ECO
-================================ =============== ===============
-Power, sustained workload        127.62 mW       127.67 mW
-of which flops                   8.39 mW         8.39 mW
-of which clock tree              10.74 mW        10.76 mW
-of which logic                   10.35 mW        10.38 mW
-Standard cells                   29.48 mW        29.53 mW
-Worst static drop, ``VDD``       0.39% (6.93 mV) 0.39% (6.94 mV)
-Worst static drop, ``VSS``       0.41% (7.33 mV) 0.41% (7.33 mV)
-Port-register skew (sign-off)    0.363 ns        0.360 ns
-================================ =============== ===============
+================================ ===============
+Figure (sign-off, run 18)        Base
+================================ ===============
+Setup, func, ss_100C_1v60        +0.409 ns
+Hold, func and shift             +0.092 ns (ff)
+Scan shift, ss_100C_1v60         +12.328 ns
+Port-register skew               0.356 ns
+================================ ===============
 
-The worst drop lies at ``u_chainer.u_head1.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``. The tree of ``clk_core`` holds 1,509 buffers and 198 clock gates in 10 to 13 levels, with 4.087 to 4.764 ns of insertion delay at ss_100C_1v60, 0.677 ns of skew among its 9,451 sinks and 0.563 ns among its flops (``make FAMILY=compact reports``). The tree builder spent skew on timing within its limit of 0.40 ns (359 ps at the tree stage, by its own estimate), and routing added to it. The ECO revision keeps every cell of the tree, and its least, mean and largest insertion delays differ from the base's by at most 5 ps. The layout tool's own analysis (``make FAMILY=compact flow-power``) reads 21.45 mW in the standard cells on the quiet test and 28.70 mW over the workload's window at tt_025C_1v80. Each repeater stop of the derivative holds six more spare buffers than the product's, because all of its ECO's chains leave the matcher through the stop nearest it, and each grid island a second ``inv_2``, ``nand2_1``, ``nor2_1`` and ``o21ai_1``. The derivative's base layers hold 1,096 spare cells with their tie cells in 39 islands, 1.53% of its 71,459 logic cells, and its 100 um windows at the matcher's input register, the register port and the read-data registers hold 33.1%, 50.2% and 49.5% (``make FAMILY=compact spare-report``). Its ECO reconnects 130 spare cells and routes 214 nets again.
+Sign-off measured no power and no IR drop on the derivative's run 18 layouts, for the reason given in Power. On run 17's layouts, which run 18 replaces, it read 29.48 mW in the standard cells of the base over the product's power window and a worst drop of 0.41% (7.33 mV), on ``VSS``. The tree of ``clk_core`` holds 1,417 buffers and 198 clock gates in 10 to 13 levels, with 4.235 to 4.723 ns of insertion delay at ss_100C_1v60 and 0.488 ns of skew among its 9,461 sinks, the same as among its flops (``make FAMILY=compact reports``). The tree builder spent skew on timing within its limit of 0.40 ns (269.6 ps at the tree stage, by its own estimate), and routing added to it. The ECO revision keeps every cell of the tree. The layout tool's own analysis (``make FAMILY=compact flow-power``) reads 21.81 mW in the standard cells on the quiet test and 29.07 mW over the workload's window at tt_025C_1v80. Each repeater stop of the derivative holds six more spare buffers than the product's, because all of its ECO's chains leave the matcher through the stop nearest it, and each grid island a second ``inv_2``, ``nand2_1``, ``nor2_1`` and ``o21ai_1``. The derivative's base layers hold 1,117 spare cells with their tie cells in 40 islands, 1.55% of its 72,296 logic cells, and its 100 um windows at the matcher's input register, the register port and the read-data registers hold 38.4%, 39.7% and 47.6% (``make FAMILY=compact spare-report``). Its ECO reconnects 139 spare cells and routes 235 nets again.
 
 ``make FAMILY=compact handoff`` writes the views of the derivative's base revision into ``build/compact/handoff`` and ``make FAMILY=compact eco-handoff`` those of its ECO revision into ``build/compact/eco/handoff``, with the same file names as the product's. The scan chain order is in ``build/compact/pnr/scan_chains.txt`` and ``build/compact/eco/pnr/scan_chains.txt``.
 
@@ -466,27 +462,20 @@ At 10.0 ns the replay ring of 1,024 slots reaches back 40.9 ticks of a 2 MHz TPC
 Figures
 ^^^^^^^
 
-The speed grade's figures of run 17, from the sign-off of both revisions, with the power window of its workload at 10.0 ns (31,215 ns to 280,735 ns of the testbench's workload run, 24,952 cycles) and every SRAM at 9.6 mW:
+The speed grade's figures of run 18, from the sign-off of its base revision:
 
-================================ =============== ===============
-Figure (run 17)                  Base            ECO
-================================ =============== ===============
-Setup, func, ss_100C_1v60        +0.856 ns       +0.442 ns
-Hold, func and shift             +0.026 ns (ff)  +0.026 ns (ff)
-Scan shift, ss_100C_1v60         +12.416 ns      +12.407 ns
-Port-register skew (sign-off)    0.150 ns        0.147 ns
-Power, sustained workload        152.76 mW       152.79 mW
-of which flops                   10.15 mW        10.15 mW
-of which clock tree              12.82 mW        12.84 mW
-of which logic                   12.04 mW        12.06 mW
-Standard cells                   35.01 mW        35.05 mW
-Worst static drop, ``VDD``       0.52% (9.42 mV) 0.52% (9.42 mV)
-Worst static drop, ``VSS``       0.54% (9.74 mV) 0.54% (9.74 mV)
-================================ =============== ===============
+================================ ===============
+Figure (sign-off, run 18)        Base
+================================ ===============
+Setup, func, ss_100C_1v60        +0.199 ns
+Hold, func and shift             +0.089 ns (ff)
+Scan shift, ss_100C_1v60         +11.388 ns
+Port-register skew               0.135 ns
+================================ ===============
 
-The standard cells are held to 38.4 mW on the sustained workload, the product's energy per hit at 20% more hits a second. The worst drop lies at ``u_delay.u_line0.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``, as in the product. The layout tool's own analysis of the base (``make FAMILY=fast flow-power``) reads 25.29 mW in the standard cells on the quiet test and 34.01 mW on the workload's window. Every figure that touches an SRAM rests on the typical-only views and is an estimate.
+The port-register skew is that of ``clk_core``. Sign-off's summary figure ``port_skew_ns`` (0.351 ns in the base) is the spread of the ``clk_cfg`` port registers, against their limit of 3 ns. Sign-off measured no power and no IR drop on the speed grade's run 18 layouts, for the reason given in Power. Its power window is that of its workload at 10.0 ns (31,215 ns to 280,735 ns of the testbench's workload run, 24,952 cycles), with every SRAM at 9.6 mW. The standard cells are held to 38.4 mW on the sustained workload, the product's energy per hit at 20% more hits a second. The layout tool's own analysis of the base (``make FAMILY=fast flow-power``) reads 25.39 mW in the standard cells on the quiet test and 33.59 mW on the workload's window. On run 17's layouts, which run 18 replaces, sign-off read 35.01 mW in the standard cells of the base and a worst drop of 0.54% (9.74 mV), on ``VSS``. Every figure that touches an SRAM rests on the typical-only views and is an estimate.
 
-The tree of ``clk_core`` holds 1,383 buffers and 198 clock gates in 10 to 14 levels, with 4.082 to 4.626 ns of insertion delay at ss_100C_1v60, 0.543 ns of skew among its 9,465 sinks and 0.455 ns among its flops (``make FAMILY=fast reports``, run 17). Its worst slew is 0.198 ns at a sink and 0.536 ns at any pin of the tree. The ECO revision keeps every cell of it. The speed grade's base layers hold 1,092 spare cells with their tie cells, 1.45% of its logic cells, its 100 um windows at the matcher's input register, the register port and the read-data registers hold 38.7%, 48.7% and 30.9%, and its ECO reconnects 122 spare cells and routes 210 nets again.
+The tree of ``clk_core`` holds 1,255 buffers and 198 clock gates in 9 to 12 levels, with 4.304 to 4.724 ns of insertion delay at ss_100C_1v60, 0.420 ns of skew among its 9,470 sinks and 0.290 ns among its flops (``make FAMILY=fast reports``, run 18). Its worst slew is 0.206 ns at a sink and 0.490 ns at any pin of the tree. The tree of ``clk_cfg`` holds 20 buffers in 4 to 5 levels, with 0.349 ns of skew at ss_100C_1v60. The ECO revision keeps every cell of both trees. The speed grade's base layers hold 1,006 spare cells with their tie cells in 47 islands, 1.39% of its 72,328 logic cells, and its 100 um windows at the matcher's input register, the register port and the read-data registers hold 22.2%, 57.6% and 59.5%. Its ECO reconnects 103 spare cells and routes 183 nets again. Six of those spares are the buffers that drive read-data gate wires longer than 200 um, four beside the old drivers in ``s1`` and two in ``r``.
 
 Views
 ^^^^^
