@@ -402,18 +402,22 @@ The north pins lie at y = 1,688.12 um and the west pins at x = 1.00 um. The west
 
 The supply pins are the product's met5 straps, 3.2 um wide with ``VDD`` and ``VSS`` alternating every 28 um, cut to the derivative's width: 30 ``VDD`` straps at y = 24.88 + 56 k um and 30 ``VSS`` straps at y = 52.88 + 56 k um, each reaching the west and east die edges. As for the product, you must connect the chip's met5 straps to both ends of every strap, at x = 1.0 and 2,520.26 um, which is where sign-off feeds the supplies.
 
-The derivative's figures of run 18, from the sign-off of its base revision:
+The derivative's figures of run 18, from the sign-off of both revisions:
 
-================================ ===============
-Figure (sign-off, run 18)        Base
-================================ ===============
-Setup, func, ss_100C_1v60        +0.409 ns
-Hold, func and shift             +0.092 ns (ff)
-Scan shift, ss_100C_1v60         +12.328 ns
-Port-register skew               0.356 ns
-================================ ===============
+================================ =============== ===============
+Figure (sign-off, run 18)        Base            ECO
+================================ =============== ===============
+Setup, func, ss_100C_1v60        +0.409 ns       +0.329 ns
+Hold, func and shift             +0.092 ns (ff)  +0.094 ns (ff)
+Scan shift, ss_100C_1v60         +12.328 ns      +12.307 ns
+Port-register skew               0.356 ns        0.369 ns
+================================ =============== ===============
 
-Sign-off measured no power and no IR drop on the derivative's run 18 layouts, for the reason given in Power. On run 17's layouts, which run 18 replaces, it read 29.48 mW in the standard cells of the base over the product's power window and a worst drop of 0.41% (7.33 mV), on ``VSS``. The tree of ``clk_core`` holds 1,417 buffers and 198 clock gates in 10 to 13 levels, with 4.235 to 4.723 ns of insertion delay at ss_100C_1v60 and 0.488 ns of skew among its 9,461 sinks, the same as among its flops (``make FAMILY=compact reports``). The tree builder spent skew on timing within its limit of 0.40 ns (269.6 ps at the tree stage, by its own estimate), and routing added to it. The ECO revision keeps every cell of the tree. The layout tool's own analysis (``make FAMILY=compact flow-power``) reads 21.81 mW in the standard cells on the quiet test and 29.07 mW over the workload's window at tt_025C_1v80. Each repeater stop of the derivative holds six more spare buffers than the product's, because all of its ECO's chains leave the matcher through the stop nearest it, and each grid island a second ``inv_2``, ``nand2_1``, ``nor2_1`` and ``o21ai_1``. The derivative's base layers hold 1,117 spare cells with their tie cells in 40 islands, 1.55% of its 72,296 logic cells, and its 100 um windows at the matcher's input register, the register port and the read-data registers hold 38.4%, 39.7% and 47.6% (``make FAMILY=compact spare-report``). Its ECO reconnects 139 spare cells and routes 235 nets again.
+Sign-off measured no power and no IR drop on the derivative's run 18 layouts, for the reason given in Power. The layout tool's own analysis (``make FAMILY=compact flow-power``) reads 21.81 mW in the standard cells on the quiet test and 29.07 mW over the workload's window at tt_025C_1v80. On run 17's layouts, which run 18 replaces, sign-off read 29.48 mW in the standard cells of the base over the product's power window and a worst drop of 0.41% (7.33 mV), on ``VSS``.
+
+The tree of ``clk_core`` holds 1,417 buffers and 198 clock gates in 10 to 13 levels, with 4.235 to 4.723 ns of insertion delay at ss_100C_1v60 and 0.488 ns of skew among its 9,461 sinks, the same as among its flops (``make FAMILY=compact reports``). The tree builder spent skew on timing within its limit of 0.40 ns (269.6 ps at the tree stage, by its own estimate), and routing added to it. The ECO revision keeps every cell of the tree. At ss_100C_1v60 its least and mean insertion delays are 9 and 12 ps longer than the base's and its largest 35 ps longer, which takes the skew among its sinks to 0.514 ns (``make FAMILY=compact eco-reports``).
+
+Each repeater stop of the derivative holds six more spare buffers than the product's, because all of its ECO's chains leave the matcher through the stop nearest it, and each grid island a second ``inv_2``, ``nand2_1``, ``nor2_1`` and ``o21ai_1``. The derivative's base layers hold 1,117 spare cells with their tie cells in 40 islands, 1.55% of its 72,296 logic cells, and its 100 um windows at the matcher's input register, the register port and the read-data registers hold 38.4%, 39.7% and 47.6% (``make FAMILY=compact spare-report``). Its ECO reconnects 139 spare cells and routes 235 nets again.
 
 ``make FAMILY=compact handoff`` writes the views of the derivative's base revision into ``build/compact/handoff`` and ``make FAMILY=compact eco-handoff`` those of its ECO revision into ``build/compact/eco/handoff``, with the same file names as the product's. The scan chain order is in ``build/compact/pnr/scan_chains.txt`` and ``build/compact/eco/pnr/scan_chains.txt``.
 
