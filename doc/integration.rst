@@ -479,7 +479,7 @@ Port-register skew               0.135 ns        0.133 ns
 
 The port-register skew is that of ``clk_core``. Sign-off's summary figure ``port_skew_ns`` (0.351 ns in the base and 0.349 ns in the ECO) is the spread of the ``clk_cfg`` port registers, against their limit of 3 ns. Sign-off measured no power and no IR drop on the speed grade's run 18 layouts, for the reason given in Power. Its power window is that of its workload at 10.0 ns (31,215 ns to 280,735 ns of the testbench's workload run, 24,952 cycles), with every SRAM at 9.6 mW. The standard cells are held to 38.4 mW on the sustained workload, the product's energy per hit at 20% more hits a second. The layout tool's own analysis of the base (``make FAMILY=fast flow-power``) reads 25.39 mW in the standard cells on the quiet test and 33.59 mW on the workload's window. On run 17's layouts, which run 18 replaces, sign-off read 35.01 mW in the standard cells of the base and a worst drop of 0.54% (9.74 mV), on ``VSS``. Every figure that touches an SRAM rests on the typical-only views and is an estimate.
 
-The tree of ``clk_core`` holds 1,255 buffers and 198 clock gates in 9 to 12 levels, with 4.304 to 4.724 ns of insertion delay at ss_100C_1v60, 0.420 ns of skew among its 9,470 sinks and 0.290 ns among its flops (``make FAMILY=fast reports``, run 18). Its worst slew is 0.206 ns at a sink and 0.490 ns at any pin of the tree. The tree of ``clk_cfg`` holds 20 buffers in 4 to 5 levels, with 0.349 ns of skew at ss_100C_1v60. The ECO revision keeps every cell of both trees. The speed grade's base layers hold 1,006 spare cells with their tie cells in 47 islands, 1.39% of its 72,328 logic cells, and its 100 um windows at the matcher's input register, the register port and the read-data registers hold 22.2%, 57.6% and 59.5%. Its ECO reconnects 103 spare cells and routes 183 nets again. Six of those spares are the buffers that drive read-data gate wires longer than 200 um, four beside the old drivers in ``s1`` and two in ``r``.
+The tree of ``clk_core`` holds 1,255 buffers and 198 clock gates in 9 to 12 levels, with 4.304 to 4.724 ns of insertion delay at ss_100C_1v60, 0.420 ns of skew among its 9,470 sinks and 0.290 ns among its flops (``make FAMILY=fast reports``, run 18). Its worst slew is 0.206 ns at a sink and 0.490 ns at any pin of the tree. The tree of ``clk_cfg`` holds 20 buffers in 4 to 5 levels, with 0.349 ns of skew at ss_100C_1v60. The ECO revision keeps every cell of both trees, and its insertion delays differ from the base's by at most 14 ps, with 0.417 ns of skew among the sinks of ``clk_core`` and 0.292 ns among its flops at ss_100C_1v60 (``make FAMILY=fast eco-reports``). The speed grade's base layers hold 1,006 spare cells with their tie cells in 47 islands, 1.39% of its 72,328 logic cells, and its 100 um windows at the matcher's input register, the register port and the read-data registers hold 22.2%, 57.6% and 59.5%. Its ECO reconnects 103 spare cells and routes 183 nets again. Six of those spares are the buffers that drive read-data gate wires longer than 200 um, four beside the old drivers in ``s1`` and two in ``r``.
 
 Views
 ^^^^^
