@@ -5,12 +5,12 @@ Godwit-TRG is a hard block with one flat level, ``godwit_trg``, built in sky130h
 
 The die is 2904.44 um by 1944.80 um (5,648,555 um2) with the long edge north, and the core is 2884.20 um by 1923.04 um. The outline was sized for 45% utilization at the RTL freeze of the first release, and since release 1.2 it is frozen as the block's footprint in the chip, so later netlists do not change it. The hit streams and the candidate stream have their pins on the north edge, and the register port, clocks, resets and scan pins are on the west edge. Signals are routed on met1 to met4, and met5 carries only the power straps, whose ends on the west and east edges are the supply pins.
 
-The function, ports and registers are given in the Godwit-TRG interface, and the floorplan, clocking and scan are derived in the Godwit-TRG specification. The figures below come from run 17, the layouts of the RTL whose scrubber holds at most one slot in 17, unless another run is named.
+The function, ports and registers are given in the Godwit-TRG interface, and the floorplan, clocking and scan are derived in the Godwit-TRG specification. The figures below come from run 18, the layouts of the RTL in which a held slot ends two heads, unless another run is named.
 
 Views
 -----
 
-``make handoff`` writes the views of the base revision into ``build/handoff`` and ``make eco-handoff`` those of the ECO revision into ``build/eco/handoff``. Both build from a clean checkout, each from the routed database of its revision. Run 17 wrote the Liberty and SPEF views of each corner of the layouts whose clock-tree and SRAM reports it gives, which those reports and the layout tool's power analysis read, but not the GDS, LEF, netlist and SDC views.
+``make handoff`` writes the views of the base revision into ``build/handoff`` and ``make eco-handoff`` those of the ECO revision into ``build/eco/handoff``. Both build from a clean checkout, each from the routed database of its revision. Run 18 wrote the Liberty and SPEF views of each corner of the layouts whose clock-tree and SRAM reports it gives, which those reports and the layout tool's power analysis read, but not the GDS, LEF, netlist and SDC views.
 
 .. list-table::
    :header-rows: 1
@@ -77,11 +77,11 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAMs. Its pins are horizontal met5 straps 3.2 um wide that reach both the west and east die edges, with ``VDD`` and ``VSS`` alternating every 28 um. There are 35 ``VDD`` straps at y = 24.88 + 56 k um and 34 ``VSS`` straps at y = 52.88 + 56 k um. You must connect the chip's met5 straps to both ends of every strap, which is where sign-off feeds the supplies. Feeding one end only doubles the longest path along a strap to the full width of the block.
 
-The static IR drop is measured from these 138 feed points, on the activity of the sustained workload with every SRAM at 8 mW. The worst drop of both rails lies at ``u_delay.u_line0.u_macro`` for ``VDD`` (x = 1155 um, y = 260 um) and ``u_delay.u_line2.u_macro`` for ``VSS`` (x = 1155 um, y = 758 um).
+The static IR drop is measured from these 138 feed points, on the activity of the sustained workload with every SRAM at 8 mW.
 
 Sign-off takes the power of the sustained workload over its streaming part, from the clock edge that takes the first hit to the edge that takes the last one (37,218 ns to 336,642 ns of the testbench's workload run, 24,952 cycles at 12.0 ns), so that idle cycles before and after do not lower the average.
 
-The figures below are run 17's, from the sign-off of both revisions of 27c313a:
+Sign-off measured no power and no IR drop on run 18's layouts. Both checks take their activity from the testbench's workload run with the trace comparison, and that comparison is an open item. The scrubber now takes a stale head of eight or more hits ahead of every other, so 15 of the workload's 48 records leave 2 or 4 cycles earlier than in the locked trace, each with the same content, and the locked trace has not yet been renewed from this RTL. For comparison, run 17's sign-off of both revisions of 27c313a, the layouts that run 18 replaces, gave these figures:
 
 ================================ =============== ===============
 Figure (sign-off, run 17)        Base            ECO
@@ -97,25 +97,25 @@ Worst static drop, ``VDD``       0.44% (7.83 mV) 0.44% (7.83 mV)
 Worst static drop, ``VSS``       0.45% (8.14 mV) 0.45% (8.15 mV)
 ================================ =============== ===============
 
-The two SRAM lines are not a measurement. The allowance is the 8 mW a macro that the limits add for power and IR drop, and the view line is the kit's typical view, which charges the same energy on every edge of both clock pins whatever the chip select, so it does not fall when a macro is idle. The SRAM clocks are not gated, because the macro's own control already gates its internals by chip select.
+The two SRAM lines are not a measurement. The allowance is the 8 mW a macro that the limits add for power and IR drop, and the view line is the kit's typical view, which charges the same energy on every edge of both clock pins whatever the chip select, so it does not fall when a macro is idle. The SRAM clocks are not gated, because the macro's own control already gates its internals by chip select. In run 17 the worst drop of both rails lay at ``u_delay.u_line0.u_macro`` for ``VDD`` (x = 1155 um, y = 260 um) and ``u_delay.u_line2.u_macro`` for ``VSS`` (x = 1155 um, y = 758 um).
 
 The block is held to 3% on each rail. The drop of the chip's grid up to the block's pins adds to it, so the chip must keep its own share within the rest of the budget.
 
-At a low rate the block draws less. The layout tool's own power analysis of the base layout (``make flow-power``, run 17) read a simulation dump of the final netlist at tt_025C_1v80, with the SRAMs' view alone and no allowance:
+At a low rate the block draws less. The layout tool's own power analysis of the base layout (``make flow-power``, run 18) read a simulation dump of the final netlist at tt_025C_1v80, with the SRAMs' view alone and no allowance. Its workload run has no trace comparison, and it passed. These are the only power figures of run 18:
 
 ============================ ========== ================
-Figure (layout tool, run 17) Quiet test Workload, window
+Figure (layout tool, run 18) Quiet test Workload, window
 ============================ ========== ================
-Flops                        7.14 mW    8.47 mW
-Clock tree                   9.46 mW    10.14 mW
-Logic                        4.04 mW    8.78 mW
-Standard cells               20.64 mW   27.38 mW
-SRAM view                    34.13 mW   34.14 mW
+Flops                        7.17 mW    8.48 mW
+Clock tree                   11.29 mW   11.95 mW
+Logic                        4.01 mW    9.06 mW
+Standard cells               22.47 mW   29.49 mW
+SRAM view                    34.14 mW   34.14 mW
 ============================ ========== ================
 
-The quiet test is the testbench's run of tick markers, idle and disabled streams, flushes and ageing cases (``+test=quiet``), in which few hits arrive. Its standard cells draw 20.64 mW, of which the free-running part of the clock tree and the ungated flops are most. The same analysis of the workload over sign-off's window reads 27.38 mW, against sign-off's 28.07 mW. Add 8 mW a macro for the SRAMs, as the limits do, at any rate.
+The quiet test is the testbench's run of tick markers, idle and disabled streams, flushes and ageing cases (``+test=quiet``), in which few hits arrive. Its standard cells draw 22.47 mW, of which the free-running part of the clock tree and the ungated flops are most. The same analysis of the workload over sign-off's window reads 29.49 mW. On run 17's layouts it read 27.38 mW, against that sign-off's 28.07 mW. Add 8 mW a macro for the SRAMs, as the limits do, at any rate.
 
-The clocks of 7,736 of the 9,468 flops are gated. Each gate is a ``sky130_fd_sc_hd__sdlclkp`` cell in front of one group of registers, with ``scan_en`` on its test enable, so that every flop shifts in scan mode. The specification's clock-gate table gives each group, its register count and its enable; the clock-tree report (``make reports``) lists every gate with its sinks.
+The clocks of 7,736 of the 9,477 flops are gated. Each gate is a ``sky130_fd_sc_hd__sdlclkp`` cell in front of one group of registers, with ``scan_en`` on its test enable, so that every flop shifts in scan mode. The specification's clock-gate table gives each group, its register count and its enable; the clock-tree report (``make reports``) lists every gate with its sinks.
 
 ============================================= ===== =====================
 Group                                         Gates Registers a gate
@@ -206,32 +206,32 @@ What the neighbours must meet:
 - The hit finders abut the block. They must launch ``hit*_data`` and ``hit*_valid`` from a register and bring them to the pins within 4.8 ns of the ``clk_core`` edge, and must capture ``hit*_ready`` with at most 4.8 ns from the pin.
 - The link formatter lies across the chip. It has 5.4 ns on each side of the candidate stream, wire included.
 - The minimum delays are 0 ns, so each side meets hold on its own.
-- The budgets count from the mean arrival of ``clk_core`` at the block's port registers, so any skew between that arrival and the clock at your registers comes out of your side. The ``clk_core`` port registers lie within 0.118 ns (base) of the mean arrival of the block's flops at ss_100C_1v60 in func mode (run 17, ``make port-skew``). None of them has a clock gate.
+- The budgets count from the mean arrival of ``clk_core`` at the block's port registers, so any skew between that arrival and the clock at your registers comes out of your side. The ``clk_core`` port registers lie within 0.132 ns (base) and 0.134 ns (ECO) of the mean arrival of the block's flops at ss_100C_1v60 in func mode (run 18, ``make port-skew``). None of them has a clock gate.
 - Every port has a buffer next to its pin. A wire load beyond 10 fF (25 fF on the candidate stream) must be counted in your side of the budget.
 
 Clock trees
 -----------
 
-Each clock has its own tree from its pin. The insertion delay is the arrival of the rising edge at the flop and SRAM clock pins, counted from the pin, with the 5% derate of late paths. The skew is the latest minus the earliest of these arrivals, and the flops' skew that among the flops alone. The figures are run 17's, read from the final layout of each revision by ``make reports`` and ``make eco-reports`` (``scripts/clock_trees.tcl``), one corner a session, with the SPEF of the hand-off views.
+Each clock has its own tree from its pin. The insertion delay is the arrival of the rising edge at the flop and SRAM clock pins, counted from the pin, with the 5% derate of late paths. The skew is the latest minus the earliest of these arrivals, and the flops' skew that among the flops alone. The figures are run 18's, read from the final layout of each revision by ``make reports`` and ``make eco-reports`` (``scripts/clock_trees.tcl``), one corner a session, with the SPEF of the hand-off views.
 
 ============ ============== ========== ====== =================== ======== ======== =========
 Clock        Corner         Revision   Sinks  Insertion min / max Skew     Flops    Sink slew
 ============ ============== ========== ====== =================== ======== ======== =========
-``clk_core`` ss_100C_1v60   base       9,465  4.498 / 5.227 ns    0.730 ns 0.340 ns 0.214 ns
-``clk_core`` ss_100C_1v60   ECO        9,465  4.502 / 5.234 ns    0.732 ns 0.342 ns 0.215 ns
-``clk_core`` ff_n40C_1v95   base       9,465  1.608 / 1.870 ns    0.262 ns 0.143 ns 0.091 ns
-``clk_core`` ff_n40C_1v95   ECO        9,465  1.609 / 1.872 ns    0.263 ns 0.144 ns 0.092 ns
-``clk_cfg``  ss_100C_1v60   base       83     1.043 / 1.066 ns    0.023 ns 0.023 ns 0.164 ns
-``clk_cfg``  ss_100C_1v60   ECO        83     1.046 / 1.068 ns    0.022 ns 0.022 ns 0.164 ns
-``clk_cfg``  ff_n40C_1v95   base       83     0.395 / 0.404 ns    0.009 ns 0.009 ns 0.072 ns
-``clk_cfg``  ff_n40C_1v95   ECO        83     0.396 / 0.405 ns    0.009 ns 0.009 ns 0.072 ns
+``clk_core`` ss_100C_1v60   base       9,475  4.212 / 4.663 ns    0.451 ns 0.451 ns 0.196 ns
+``clk_core`` ss_100C_1v60   ECO        9,475  4.218 / 4.686 ns    0.468 ns 0.468 ns 0.200 ns
+``clk_core`` ff_n40C_1v95   base       9,475  1.527 / 1.680 ns    0.153 ns 0.153 ns 0.089 ns
+``clk_core`` ff_n40C_1v95   ECO        9,475  1.528 / 1.688 ns    0.159 ns 0.159 ns 0.091 ns
+``clk_cfg``  ss_100C_1v60   base       83     1.036 / 1.045 ns    0.008 ns 0.008 ns 0.140 ns
+``clk_cfg``  ss_100C_1v60   ECO        83     1.042 / 1.050 ns    0.008 ns 0.008 ns 0.141 ns
+``clk_cfg``  ff_n40C_1v95   base       83     0.394 / 0.397 ns    0.003 ns 0.003 ns 0.063 ns
+``clk_cfg``  ff_n40C_1v95   ECO        83     0.396 / 0.399 ns    0.004 ns 0.004 ns 0.064 ns
 ============ ============== ========== ====== =================== ======== ======== =========
 
-The sinks include the spare flops on ``clk_core`` and on ``clk_cfg``, which the tree builder clocks like the other flops. The ECO revision keeps every cell of both trees and its sinks, and the ceiling registers are spare flops that were sinks already. On the extracted wires its insertion delays differ from the base by at most 7 ps. The tree of ``clk_core`` holds 1,288 buffers and 198 clock gates in 10 to 13 levels, and its worst slew at any pin is 0.569 ns at ss_100C_1v60, against the limit of 0.75 ns. The tree of ``clk_cfg`` holds 9 buffers in 3 levels.
+The sinks include the spare flops on ``clk_core`` and on ``clk_cfg``, which the tree builder clocks like the other flops. The ECO revision keeps every cell of both trees and its sinks, and the ceiling registers are spare flops that were sinks already. On the extracted wires its earliest and mean insertion delays differ from the base's by at most 7 ps and its latest by at most 23 ps (``clk_core`` at ss_100C_1v60). The tree of ``clk_core`` holds 1,526 buffers and 198 clock gates in 10 to 14 levels, and its worst slew at any pin is 0.441 ns at ss_100C_1v60, against the limit of 0.75 ns. The tree of ``clk_cfg`` holds 9 buffers in 3 levels.
 
-Since release 1.2 the flops of most registers sit behind a clock gate, 7,736 of the 9,468 flops of the synthesized netlist, and the clock-tree report lists each gate with its level, its arrival and its sinks.
+Since release 1.2 the flops of most registers sit behind a clock gate, 7,736 of the 9,477 flops of the synthesized netlist, and the clock-tree report lists each gate with its level, its arrival and its sinks.
 
-Among flops alone the skew of ``clk_core`` is 0.526 ns at ss_100C_1v60, above the 0.40 ns that the tree is built against; setup and hold are met with it at every corner. The port registers' spread is given in Port timing. The setup skew that ``report_clock_skew`` gives (2.423 ns) pairs a flop with the clock pin of a clock gate near the root, so it measures the gate's enable check and not the tree.
+Among flops alone the skew of ``clk_core`` is 0.451 ns at ss_100C_1v60 in the base, above the 0.40 ns that the tree is built against, and setup and hold are met with it at every corner. The SRAM clock pins lie inside the flops' spread, so the skew of all sinks is the same. The port registers' spread is given in Port timing. The setup skew that ``report_clock_skew`` gives (2.315 ns) pairs a flop with the clock pin of a clock gate near the root, so it measures the gate's enable check and not the tree.
 
 Register port
 -------------
@@ -259,17 +259,17 @@ There are eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
 ======= ====== ====== ===========
 Chain   Base   ECO    Clock
 ======= ====== ====== ===========
-0       1,258  1,258  ``clk_core``
-1       1,259  1,259  ``clk_core``
-2       1,259  1,259  ``clk_core``
-3       1,258  1,258  ``clk_core``
-4       1,259  1,259  ``clk_core``
-5       1,259  1,259  ``clk_core``
-6       1,259  1,259  ``clk_core``
+0       1,351  1,351  ``clk_core``
+1       1,351  1,351  ``clk_core``
+2       1,351  1,351  ``clk_core``
+3       1,352  1,352  ``clk_core``
+4       1,351  1,351  ``clk_core``
+5       1,351  1,351  ``clk_core``
+6       1,352  1,352  ``clk_core``
 7       83     83     ``clk_cfg``
 ======= ====== ====== ===========
 
-The chains hold the spare flops too, 47 on ``clk_core`` and 4 on ``clk_cfg``, and none ends on one. The ECO keeps every chain as it is, because its ceiling registers are spare flops that were stitched in the base.
+The chains hold the spare flops too, 61 on ``clk_core`` and 4 on ``clk_cfg``. Chain 6 starts at a spare flop (``spare_g0_4_011_sdfrtp_1``), and no chain ends on one. The ECO keeps every chain as it is, because its ceiling registers are spare flops that were stitched in the base.
 
 ====== ================================= ================================================ ==========================================
 Mode   ``scan_en``, ``test_mode``         Clocks                                           Use
@@ -283,50 +283,50 @@ In shift mode ``test_mode`` bypasses the reset synchronizers, so the reset pins 
 Spare cells
 -----------
 
-The base layers hold 998 spare cells and 142 tie cells in 53 islands, 1.63% of the 70,023 logic cells of run 17's final base layout (1.43% without the tie cells). They let you make the ceiling ECO, or a late fix of its size, on the metal and via masks alone. Every spare is named ``spare_ISLAND_NNN_CELL`` (for example ``spare_m_012_a21o_1``) and every tie cell ``spare_ISLAND_tieN``, and all are placed ``FIXED`` in the DEF. ``make spare-report`` lists each spare with its cell and position from the final DEF (``build/reports/spares.txt``), and checks that every island of a planned function holds at least twice the cells that the trial netlist of the ceiling ECO needs there (``eco/trial_netlist.v``).
+The base layers hold 1,012 spare cells and 144 tie cells in 54 islands, 1.64% of the 70,444 logic cells of run 18's final base layout (1.44% without the tie cells). They let you make the ceiling ECO, or a late fix of its size, on the metal and via masks alone. Every spare is named ``spare_ISLAND_NNN_CELL`` (for example ``spare_m_012_a21o_1``) and every tie cell ``spare_ISLAND_tieN``, and all are placed ``FIXED`` in the DEF. ``make spare-report`` lists each spare with its cell and position from the final DEF (``build/reports/spares.txt``), and checks that every island of a planned function holds at least twice the cells that the trial netlist of the ceiling ECO needs there (``eco/trial_netlist.v``).
 
 ========= ============== ===== ===== ===================================================================
 Island    Centre (um)    Cells Ties  Use
 ========= ============== ===== ===== ===================================================================
-``m``     1452.2, 1183.2 132   23    Ceiling registers (12 ``sdfstp``), term, broadcast root driver, taps of
+``m``     1422.8, 1175.0 132   23    Ceiling registers (12 ``sdfstp``), term, broadcast root driver, taps of
                                      the matcher's input register, which a 60 um region keeps beside it
-``r``     300.8, 1545.0  68    13    Address taps and decode, ID byte and ceiling read-back into the read data
-``e``     770.0, 1569.4  9     1     Tap of the THRESH clock gate's enable
-``s0``    62.1, 1648.3   32    3     Repeater stop at the held write data
-``s1``    359.7, 1547.7  32    3     Repeater stop
-``s2``    659.6, 1534.1  32    3     Repeater stop
-``s3``    957.3, 1534.1  32    3     Repeater stop
-``s4``    1259.5, 1112.5 32    3     Repeater stop, the last before ``m``
-``c``     96.6, 1615.7   13    2     Two spare flops of each reset kind on ``clk_cfg``, beside ``u_cfg``
+``r``     364.3, 1561.3  68    13    Address taps and decode, ID byte and ceiling read-back into the read data
+``e``     676.2, 1618.4  9     1     Tap of the THRESH clock gate's enable
+``s0``    24.8, 1648.3   32    3     Repeater stop at the held write data
+``s1``    321.1, 1547.7  32    3     Repeater stop
+``s2``    615.9, 1534.1  32    3     Repeater stop
+``s3``    921.8, 1536.8  32    3     Repeater stop
+``s4``    1218.1, 1109.8 32    3     Repeater stop, the last before ``m``
+``c``     63.5, 1632.0   13    2     Two spare flops of each reset kind on ``clk_cfg``, beside ``u_cfg``
 ``gI_J``  see below      14    2     One spare flop on ``clk_core`` each, ``sdfrtp`` and ``sdfstp`` in turn
 ========= ============== ===== ===== ===================================================================
 
-The centre is the median of the lower-left corners of an island's cells, in um. The 44 grid islands lie at a 230 um pitch over the standard-cell area outside the macro rows, their channels and the head RAMs, where a site is free: ``g0_4`` (121, 1047), ``g0_5`` (122, 1276), ``g1_4`` (353, 1047), ``g1_7`` (350, 1735), ``g2_4`` (580, 1047), ``g2_7`` (584, 1735), ``g3_4`` (811, 1047), ``g3_5`` (813, 1276), ``g3_7`` (810, 1735), ``g4_4`` (1043, 1047), ``g4_7`` (1040, 1735), ``g5_4`` (1270, 1047), ``g5_7`` (1274, 1735), ``g6_4`` (1502, 1047), ``g6_6`` (1500, 1507), ``g6_7`` (1500, 1735), ``g7_4`` (1733, 1047), ``g7_5`` (1733, 1276), ``g7_6`` (1730, 1507), ``g7_7`` (1730, 1735), ``g8_4`` (1960, 1047), ``g8_5`` (1960, 1276), ``g8_6`` (1964, 1507), ``g8_7`` (1964, 1735), ``g9_4`` (2191, 1047), ``g9_5`` (2192, 1276), ``g9_6`` (2190, 1507), ``g9_7`` (2190, 1735), ``g10_0`` (2425, 125), ``g10_1`` (2420, 356), ``g10_2`` (2420, 585), ``g10_3`` (2425, 816), ``g10_4`` (2423, 1047), ``g10_5`` (2423, 1276), ``g10_6`` (2420, 1507), ``g10_7`` (2420, 1735), ``g11_0`` (2650, 125), ``g11_1`` (2652, 356), ``g11_2`` (2652, 585), ``g11_3`` (2650, 816), ``g11_4`` (2650, 1047), ``g11_5`` (2650, 1276), ``g11_6`` (2654, 1507), ``g11_7`` (2654, 1735).
+The centre is the median of the lower-left corners of an island's cells, in um. The 45 grid islands lie at a 230 um pitch over the standard-cell area outside the macro rows, their channels and the head RAMs, where a site is free: ``g0_4`` (121, 1047), ``g0_5`` (122, 1276), ``g0_6`` (120, 1507), ``g1_4`` (353, 1047), ``g1_7`` (350, 1735), ``g2_4`` (580, 1047), ``g2_7`` (584, 1735), ``g3_4`` (812, 1047), ``g3_6`` (810, 1507), ``g3_7`` (810, 1735), ``g4_4`` (1043, 1047), ``g4_7`` (1040, 1735), ``g5_4`` (1270, 1047), ``g5_7`` (1274, 1735), ``g6_4`` (1501, 1047), ``g6_6`` (1500, 1507), ``g6_7`` (1500, 1735), ``g7_4`` (1733, 1047), ``g7_5`` (1733, 1276), ``g7_6`` (1730, 1507), ``g7_7`` (1730, 1735), ``g8_4`` (1960, 1047), ``g8_5`` (1960, 1276), ``g8_6`` (1964, 1507), ``g8_7`` (1964, 1735), ``g9_4`` (2192, 1047), ``g9_5`` (2191, 1276), ``g9_6`` (2190, 1507), ``g9_7`` (2190, 1735), ``g10_0`` (2425, 125), ``g10_1`` (2420, 356), ``g10_2`` (2420, 585), ``g10_3`` (2425, 816), ``g10_4`` (2423, 1047), ``g10_5`` (2423, 1276), ``g10_6`` (2420, 1507), ``g10_7`` (2420, 1735), ``g11_0`` (2650, 125), ``g11_1`` (2652, 356), ``g11_2`` (2652, 585), ``g11_3`` (2650, 816), ``g11_4`` (2650, 1047), ``g11_5`` (2650, 1276), ``g11_6`` (2654, 1507), ``g11_7`` (2654, 1735).
 
-The 100 um windows at the matcher's input register, at the register port and at the read-data registers hold 39.5%, 36.0% and 35.6% of their area in cells, below the 60% target. A partial placement blockage holds the register port's window to 35% up to legalization.
+The 100 um windows at the matcher's input register, at the register port and at the read-data registers hold 30.0%, 21.7% and 40.6% of their area in cells, below the 60% target. A partial placement blockage holds the register port's window to 35% up to legalization.
 
 Each grid island holds ``inv_2``, two ``buf_4``, ``buf_8``, ``nand2_1``, ``nor2_1``, ``xnor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``dlygate4sd3_1``, two ``diode_2`` and a flop. The planned islands also hold ``a21o``, ``and2``, ``and2b``, ``or2``, ``nor3b``, ``nor4``, ``nor4b``, ``buf_16`` and spares of both reset kinds, and every island holds ``diode_2`` cells for antenna repair and delay cells for hold.
 
-To use a spare gate, take the ``dont_touch`` mark off it, disconnect its inputs from the tie net, connect its pins, delete the wires of every net whose pins changed and route those nets again. A spare flop is already clocked by a leaf of its clock tree and stitched into a chain, with ``scan_en`` on its scan enable. Connect its D and its reset or set pin, and leave its scan pins, so that the chains keep their length. A flop whose register has an enable takes a spare ``mux2`` as its load enable, because its clock must stay on its leaf. Carry a long net through spare buffers of the repeater stops and the grid islands, with each hop within 600 um (Manhattan) of a ``buf_4`` and 1000 um of a ``buf_8``, which keeps the slew near 0.6 ns at ss_100C_1v60 against the limit of 0.75 ns. The stops lie on the straight line from the held write data to ``m``, which crosses the head RAMs between ``s2`` and ``s3``, so a net that follows the stops alone has a hop of 0.72 mm there. Where a long net breaks the antenna rule, break it at a spare buffer or connect a spare ``diode_2``, since the router's own antenna repair adds cells. ``eco/eco.tcl`` does all of this for the ceiling ECO, and chooses each net's buffers on the path of least wire within those reaches.
+To use a spare gate, take the ``dont_touch`` mark off it, disconnect its inputs from the tie net, connect its pins, delete the wires of every net whose pins changed and route those nets again. A spare flop is already clocked by a leaf of its clock tree and stitched into a chain, with ``scan_en`` on its scan enable. Connect its D and its reset or set pin, and leave its scan pins, so that the chains keep their length. A flop whose register has an enable takes a spare ``mux2`` as its load enable, because its clock must stay on its leaf. Carry a long net through spare buffers of the repeater stops and the grid islands, with each hop within 600 um (Manhattan) of a ``buf_4`` and 1000 um of a ``buf_8``, which keeps the slew near 0.6 ns at ss_100C_1v60 against the limit of 0.75 ns. The stops lie on the straight line from the held write data to ``m``, which crosses ``u_chainer.u_head1.u_macro`` between ``s3`` and ``s4``, so a net that follows the stops alone has a hop of 0.72 mm there. Where a long net breaks the antenna rule, break it at a spare buffer or connect a spare ``diode_2``, since the router's own antenna repair adds cells. ``eco/eco.tcl`` does all of this for the ceiling ECO, and chooses each net's buffers on the path of least wire within those reaches.
 
 ECO revision
 ------------
 
 The ECO revision rejects hits whose integral exceeds 64 times the 6-bit ceiling in ``THRESH[29:24]``. Such a hit joins no cluster, live or on replay, but is still chained, fitted and replayed. The field resets to 63 and reads back, and ``ID`` reads 0x47545202. A host that writes 63 to the field, as it must for the base revision, keeps the ECO revision at its widest ceiling. On the sustained workload of the testbench this changes no record, because none of the 41 hits above 4,032 counts lies in the window of an end point.
 
-From release 1.1 the ECO is a metal-only change of the routed base layout. On run 17's base it reconnects 126 spare cells and routes 219 nets again, and no cell of the base is added, removed, resized or moved, fill and decap included. Macros, pins, outline, clock tree, scan chains and every front-end layer are those of the base. You order new masks only for the layers below, which the per-layer comparison of the two GDS files gives (``make eco-masks``, ``build/eco/pnr/masks.txt``). The areas in the table below and the spares of the functions after it are those of run 15's ECO, on the layout that run 17 replaced; run 17's ECO record lists its own masks, areas and spares.
+From release 1.1 the ECO is a metal-only change of the routed base layout. On run 18's base it reconnects 127 spare cells and routes 225 nets again, and no cell of the base is added, removed, resized or moved, fill and decap included. Macros, pins, outline, clock tree, scan chains and every front-end layer are those of the base. You order new masks only for the layers below, which the per-layer comparison of the two GDS files gives (``make eco-masks``, ``build/eco/pnr/masks.txt``). The areas in the table below and the spares of the functions after it are those of run 18's ECO, from its mask comparison and its ECO record.
 
 =================== ========= ============================
 Mask                GDS layer Changed area (XOR)
 =================== ========= ============================
-``mcon``            67/44     13.7 um2
-``met1``            68/20     1,867.6 um2
-``via``             68/44     41.3 um2
-``met2``            69/20     1,564.1 um2
-``via2``            69/44     39.4 um2
-``met3``            70/20     3,219.6 um2
-``via3``            70/44     24.9 um2
-``met4``            71/20     1,278.5 um2
+``mcon``            67/44     11.6 um2
+``met1``            68/20     1,721.7 um2
+``via``             68/44     35.0 um2
+``met2``            69/20     1,271.1 um2
+``via2``            69/44     31.4 um2
+``met3``            70/20     3,855.0 um2
+``via3``            70/44     18.1 um2
+``met4``            71/20     1,741.4 um2
 =================== ========= ============================
 
 ``via4``, ``met5``, the pin and label layers and all 34 front-end layers, ``li1`` and ``licon1`` among them, are identical in both files. Sign-off's frozen check finds the base layers, pins, pin order, outline and clock tree unchanged.
@@ -336,14 +336,14 @@ Function of the patch                           Spares
 =============================================== =============================================================
 Ceiling registers                               6 ``sdfstp_1`` of ``m``, on ``clk_core`` leaves, set by the core reset
 Load enables of the ceiling registers           6 ``mux2_1`` of ``m``
-Read-back of the ceiling                        6 ``buf_4`` of ``m``, then spare buffers of ``s3``, ``s2`` and ``g5_5``
-Write data and load enable to ``m``             taps at ``s0`` and ``e``, then ``buf_4`` and ``buf_8`` at the four stops
+Read-back of the ceiling                        6 ``buf_4`` of ``m``, then spare buffers of ``s4``, ``s3``, ``s2`` and five grid islands
+Write data and load enable to ``m``             taps at ``c``, ``s0`` and ``g2_7``, then ``buf_4`` and ``buf_8`` of ``s1`` to ``s4`` and 14 grid islands
 Taps of the matcher's input register            9 ``buf_4`` of ``m``
 Ceiling term and broadcast root                 ``and2b``, ``xnor2``, ``a21o``, ``and2``, ``nor4b_2`` and ``buf_8`` of ``m``
-Address decode, ID byte, THRESH read data       ``buf_4`` taps, ``nor4b``, ``nor3b``, ``nor4``, ``and2b``, ``or2``, ``a21o`` of ``r``
+Address decode, ID byte, THRESH read data       ``buf_4`` taps of ``s0``, then ``nor4b``, ``nor3b``, ``nor4``, ``and2b``, ``or2``, ``a21o`` and a ``buf_4`` of ``r``
 =============================================== =============================================================
 
-The ECO record (``make eco-record``, ``build/eco/pnr/eco_record.rst``) names the spare of every function with its position, and the nets routed again. The ceiling term sits between ``u_matcher.hit_valid`` and the root of its broadcast tree, so every entry's compare sees it in the same cycle. At ss_100C_1v60 the flow reads 4.28 ns of setup slack through the root of the broadcast tree in the base and 1.21 ns in the ECO, and sign-off reads a worst setup slack of +0.994 ns in the base and +0.691 ns in the ECO (run 17).
+The ECO record (``make eco-record``, ``build/eco/pnr/eco_record.rst``) names the spare of every function with its position, and the nets routed again. The ceiling term sits between ``u_matcher.hit_valid`` and the root of its broadcast tree, so every entry's compare sees it in the same cycle. At ss_100C_1v60 the flow reads 4.38 ns of setup slack through the root of the broadcast tree in the base and 1.76 ns in the ECO, and sign-off reads a worst setup slack of +1.042 ns in the base and +0.969 ns in the ECO (run 18).
 
 SRAM timing estimate
 --------------------
@@ -354,24 +354,24 @@ The SRAM macros have only a typical timing view, which sign-off derates by 10%, 
 Macro                           Worst input pin (base) Input slack,       Read slack,        Clock-to-output may grow by,
                                                        base / ECO         base / ECO         base / ECO
 =============================== ====================== ================== ================== ==============================
-``u_chainer.u_head0.u_macro``   ``csb0``               1.143 / 1.136 ns   3.021 / 3.018 ns   2.746 / 2.743 ns
-``u_chainer.u_head1.u_macro``   ``csb1``               1.265 / 1.258 ns   2.587 / 2.590 ns   2.352 / 2.354 ns
-``u_chainer.u_charge0.u_macro`` ``csb0``               6.450 / 6.427 ns   2.574 / 2.578 ns   2.340 / 2.343 ns
-``u_chainer.u_charge1.u_macro`` ``csb0``               6.507 / 6.485 ns   3.404 / 3.407 ns   3.094 / 3.097 ns
-``u_delay.u_line0.u_macro``     ``din0[31]``           3.192 / 3.181 ns   2.291 / 2.295 ns   2.083 / 2.087 ns
-``u_delay.u_line1.u_macro``     ``csb1``               3.573 / 3.562 ns   2.488 / 2.490 ns   2.262 / 2.263 ns
-``u_delay.u_line2.u_macro``     ``din0[29]``           4.591 / 4.580 ns   3.338 / 3.347 ns   3.034 / 3.042 ns
-``u_delay.u_line3.u_macro``     ``csb1``               4.016 / 4.005 ns   3.165 / 3.167 ns   2.878 / 2.879 ns
+``u_chainer.u_head0.u_macro``   ``csb0``               1.515 / 1.508 ns   3.690 / 3.698 ns   3.354 / 3.361 ns
+``u_chainer.u_head1.u_macro``   ``csb1``               1.621 / 1.611 ns   3.524 / 3.529 ns   3.204 / 3.208 ns
+``u_chainer.u_charge0.u_macro`` ``din0[6]``            6.504 / 6.487 ns   2.830 / 2.831 ns   2.572 / 2.574 ns
+``u_chainer.u_charge1.u_macro`` ``addr0[4]``           7.138 / 7.119 ns   3.641 / 3.642 ns   3.310 / 3.311 ns
+``u_delay.u_line0.u_macro``     ``din0[11]``           3.858 / 3.849 ns   2.809 / 2.817 ns   2.553 / 2.561 ns
+``u_delay.u_line1.u_macro``     ``addr1[7]``           4.097 / 4.091 ns   2.649 / 2.652 ns   2.408 / 2.411 ns
+``u_delay.u_line2.u_macro``     ``din0[11]``           4.247 / 4.239 ns   3.436 / 3.444 ns   3.124 / 3.131 ns
+``u_delay.u_line3.u_macro``     ``csb1``               4.614 / 4.607 ns   3.151 / 3.154 ns   2.865 / 2.867 ns
 =============================== ====================== ================== ================== ==============================
 
-The head RAMs' inputs have the least input margin (1.143 ns at ``u_chainer.u_head0.u_macro``'s ``csb0``, and 3.192 ns at the delay line's ``u_delay.u_line0.u_macro``), and the ECO revision changes each margin by at most 0.02 ns. The smallest margin on read data is 2.083 ns of clock-to-output on ``u_delay.u_line0.u_macro``. Neither figure includes a derate of the macros' setup times, which the constraints do not derate. The figures are run 17's.
+The head RAMs' inputs have the least input margin (1.515 ns at ``u_chainer.u_head0.u_macro``'s ``csb0``, and 3.858 ns at the delay line's ``u_delay.u_line0.u_macro``), and the ECO revision changes each margin by at most 0.02 ns. The smallest margin on read data is 2.408 ns of clock-to-output on ``u_delay.u_line1.u_macro``. Neither figure includes a derate of the macros' setup times, which the constraints do not derate. The figures are run 18's.
 
 Compact derivative
 ------------------
 
 From release 1.3 the block also comes as a compact derivative, for a chip with less room for the trigger processor. Its levels are ``godwit_trg_compact``, the base revision with spare cells, and ``godwit_trg_compact_eco``, the ceiling ECO made metal-only on the derivative's routed base. The top module is ``godwit_trg`` in both, with the same ports, function, registers, constraints and targets as the product, so the interface, port timing, register port, resets and scan above apply unchanged. Only the outline, the pin positions, the supply pins and the layout differ. The derivative's floorplan is derived in the Godwit-TRG specification, section Compact derivative.
 
-The die is 2,521.26 um by 1,689.12 um (4,258,711 um2, 75% of the product's), with the long edge north, and the core is 2,501.02 um by 1,667.36 um at (10.12, 10.88) um. Like the product's, the outline is frozen.
+The die is 2,521.26 um by 1,689.12 um (4,258,711 um2, 75% of the product's), with the long edge north, and the core is 2,501.02 um by 1,667.36 um at (10.12, 10.88) um. Like the product's, the outline is frozen. In run 18 the head RAMs stand on the floor of the logic band, three channels apart, with their lower-left corners at y = 1,047.20 um and x = 210.22 and 930.12 um.
 
 .. list-table::
    :header-rows: 1
@@ -395,29 +395,29 @@ The die is 2,521.26 um by 1,689.12 um (4,258,711 um2, 75% of the product's), wit
    * - west
      - The product's west ports in the product's order
      - met3
-     - 6.0 um
-     - y = 1,638.24 down to 1,074.24 um, north to south
+     - 6.12 or 5.44 um
+     - y = 1,638.46 down to 1,074.06 um, north to south
 
-The north pins lie at y = 1,688.12 um and the west pins at x = 1.00 um. ``clk_cfg`` enters at y = 1,200.24 um and ``clk_core`` at y = 1,188.24 um.
+The north pins lie at y = 1,688.12 um and the west pins at x = 1.00 um. The west pins sit on met3 tracks, 6.12 um apart with 16 steps of 5.44 um among them. ``clk_cfg`` enters at y = 1,200.54 um and ``clk_core`` at y = 1,188.30 um.
 
 The supply pins are the product's met5 straps, 3.2 um wide with ``VDD`` and ``VSS`` alternating every 28 um, cut to the derivative's width: 30 ``VDD`` straps at y = 24.88 + 56 k um and 30 ``VSS`` straps at y = 52.88 + 56 k um, each reaching the west and east die edges. As for the product, you must connect the chip's met5 straps to both ends of every strap, at x = 1.0 and 2,520.26 um, which is where sign-off feeds the supplies.
 
-The derivative's figures of run 17, from the sign-off of both revisions, with the same power window and SRAM allowance as the product's:
+The derivative's figures of run 18, from the sign-off of both revisions:
 
 ================================ =============== ===============
-Figure (run 17)                  Base            ECO
+Figure (sign-off, run 18)        Base            ECO
 ================================ =============== ===============
-Power, sustained workload        127.62 mW       127.67 mW
-of which flops                   8.39 mW         8.39 mW
-of which clock tree              10.74 mW        10.76 mW
-of which logic                   10.35 mW        10.38 mW
-Standard cells                   29.48 mW        29.53 mW
-Worst static drop, ``VDD``       0.39% (6.93 mV) 0.39% (6.94 mV)
-Worst static drop, ``VSS``       0.41% (7.33 mV) 0.41% (7.33 mV)
-Port-register skew (sign-off)    0.363 ns        0.360 ns
+Setup, func, ss_100C_1v60        +0.409 ns       +0.329 ns
+Hold, func and shift             +0.092 ns (ff)  +0.094 ns (ff)
+Scan shift, ss_100C_1v60         +12.328 ns      +12.307 ns
+Port-register skew               0.356 ns        0.369 ns
 ================================ =============== ===============
 
-The worst drop lies at ``u_chainer.u_head1.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``. The tree of ``clk_core`` holds 1,509 buffers and 198 clock gates in 10 to 13 levels, with 4.087 to 4.764 ns of insertion delay at ss_100C_1v60, 0.677 ns of skew among its 9,451 sinks and 0.563 ns among its flops (``make FAMILY=compact reports``). The tree builder spent skew on timing within its limit of 0.40 ns (359 ps at the tree stage, by its own estimate), and routing added to it. The ECO revision keeps every cell of the tree, and its least, mean and largest insertion delays differ from the base's by at most 5 ps. The layout tool's own analysis (``make FAMILY=compact flow-power``) reads 21.45 mW in the standard cells on the quiet test and 28.70 mW over the workload's window at tt_025C_1v80. Each repeater stop of the derivative holds six more spare buffers than the product's, because all of its ECO's chains leave the matcher through the stop nearest it, and each grid island a second ``inv_2``, ``nand2_1``, ``nor2_1`` and ``o21ai_1``. The derivative's base layers hold 1,096 spare cells with their tie cells in 39 islands, 1.53% of its 71,459 logic cells, and its 100 um windows at the matcher's input register, the register port and the read-data registers hold 33.1%, 50.2% and 49.5% (``make FAMILY=compact spare-report``). Its ECO reconnects 130 spare cells and routes 214 nets again.
+Sign-off measured no power and no IR drop on the derivative's run 18 layouts, for the reason given in Power. The layout tool's own analysis (``make FAMILY=compact flow-power``) reads 21.81 mW in the standard cells on the quiet test and 29.07 mW over the workload's window at tt_025C_1v80. On run 17's layouts, which run 18 replaces, sign-off read 29.48 mW in the standard cells of the base over the product's power window and a worst drop of 0.41% (7.33 mV), on ``VSS``.
+
+The tree of ``clk_core`` holds 1,417 buffers and 198 clock gates in 10 to 13 levels, with 4.235 to 4.723 ns of insertion delay at ss_100C_1v60 and 0.488 ns of skew among its 9,461 sinks, the same as among its flops (``make FAMILY=compact reports``). The tree builder spent skew on timing within its limit of 0.40 ns (269.6 ps at the tree stage, by its own estimate), and routing added to it. The ECO revision keeps every cell of the tree. At ss_100C_1v60 its least and mean insertion delays are 9 and 12 ps longer than the base's and its largest 35 ps longer, which takes the skew among its sinks to 0.514 ns (``make FAMILY=compact eco-reports``).
+
+Each repeater stop of the derivative holds six more spare buffers than the product's, because all of its ECO's chains leave the matcher through the stop nearest it, and each grid island a second ``inv_2``, ``nand2_1``, ``nor2_1`` and ``o21ai_1``. The derivative's base layers hold 1,117 spare cells with their tie cells in 40 islands, 1.55% of its 72,296 logic cells, and its 100 um windows at the matcher's input register, the register port and the read-data registers hold 38.4%, 39.7% and 47.6% (``make FAMILY=compact spare-report``). Its ECO reconnects 139 spare cells and routes 235 nets again.
 
 ``make FAMILY=compact handoff`` writes the views of the derivative's base revision into ``build/compact/handoff`` and ``make FAMILY=compact eco-handoff`` those of its ECO revision into ``build/compact/eco/handoff``, with the same file names as the product's. The scan chain order is in ``build/compact/pnr/scan_chains.txt`` and ``build/compact/eco/pnr/scan_chains.txt``.
 
@@ -466,27 +466,20 @@ At 10.0 ns the replay ring of 1,024 slots reaches back 40.9 ticks of a 2 MHz TPC
 Figures
 ^^^^^^^
 
-The speed grade's figures of run 17, from the sign-off of both revisions, with the power window of its workload at 10.0 ns (31,215 ns to 280,735 ns of the testbench's workload run, 24,952 cycles) and every SRAM at 9.6 mW:
+The speed grade's figures of run 18, from the sign-off of both revisions:
 
 ================================ =============== ===============
-Figure (run 17)                  Base            ECO
+Figure (sign-off, run 18)        Base            ECO
 ================================ =============== ===============
-Setup, func, ss_100C_1v60        +0.856 ns       +0.442 ns
-Hold, func and shift             +0.026 ns (ff)  +0.026 ns (ff)
-Scan shift, ss_100C_1v60         +12.416 ns      +12.407 ns
-Port-register skew (sign-off)    0.150 ns        0.147 ns
-Power, sustained workload        152.76 mW       152.79 mW
-of which flops                   10.15 mW        10.15 mW
-of which clock tree              12.82 mW        12.84 mW
-of which logic                   12.04 mW        12.06 mW
-Standard cells                   35.01 mW        35.05 mW
-Worst static drop, ``VDD``       0.52% (9.42 mV) 0.52% (9.42 mV)
-Worst static drop, ``VSS``       0.54% (9.74 mV) 0.54% (9.74 mV)
+Setup, func, ss_100C_1v60        +0.199 ns       +0.189 ns
+Hold, func and shift             +0.089 ns (ff)  +0.092 ns (ff)
+Scan shift, ss_100C_1v60         +11.388 ns      +11.377 ns
+Port-register skew               0.135 ns        0.133 ns
 ================================ =============== ===============
 
-The standard cells are held to 38.4 mW on the sustained workload, the product's energy per hit at 20% more hits a second. The worst drop lies at ``u_delay.u_line0.u_macro`` for ``VDD`` and ``u_delay.u_line2.u_macro`` for ``VSS``, as in the product. The layout tool's own analysis of the base (``make FAMILY=fast flow-power``) reads 25.29 mW in the standard cells on the quiet test and 34.01 mW on the workload's window. Every figure that touches an SRAM rests on the typical-only views and is an estimate.
+The port-register skew is that of ``clk_core``. Sign-off's summary figure ``port_skew_ns`` (0.351 ns in the base and 0.349 ns in the ECO) is the spread of the ``clk_cfg`` port registers, against their limit of 3 ns. Sign-off measured no power and no IR drop on the speed grade's run 18 layouts, for the reason given in Power. Its power window is that of its workload at 10.0 ns (31,215 ns to 280,735 ns of the testbench's workload run, 24,952 cycles), with every SRAM at 9.6 mW. The standard cells are held to 38.4 mW on the sustained workload, the product's energy per hit at 20% more hits a second. The layout tool's own analysis of the base (``make FAMILY=fast flow-power``) reads 25.39 mW in the standard cells on the quiet test and 33.59 mW on the workload's window. On run 17's layouts, which run 18 replaces, sign-off read 35.01 mW in the standard cells of the base and a worst drop of 0.54% (9.74 mV), on ``VSS``. Every figure that touches an SRAM rests on the typical-only views and is an estimate.
 
-The tree of ``clk_core`` holds 1,383 buffers and 198 clock gates in 10 to 14 levels, with 4.082 to 4.626 ns of insertion delay at ss_100C_1v60, 0.543 ns of skew among its 9,465 sinks and 0.455 ns among its flops (``make FAMILY=fast reports``, run 17). Its worst slew is 0.198 ns at a sink and 0.536 ns at any pin of the tree. The ECO revision keeps every cell of it. The speed grade's base layers hold 1,092 spare cells with their tie cells, 1.45% of its logic cells, its 100 um windows at the matcher's input register, the register port and the read-data registers hold 38.7%, 48.7% and 30.9%, and its ECO reconnects 122 spare cells and routes 210 nets again.
+The tree of ``clk_core`` holds 1,255 buffers and 198 clock gates in 9 to 12 levels, with 4.304 to 4.724 ns of insertion delay at ss_100C_1v60, 0.420 ns of skew among its 9,470 sinks and 0.290 ns among its flops (``make FAMILY=fast reports``, run 18). Its worst slew is 0.206 ns at a sink and 0.490 ns at any pin of the tree. The tree of ``clk_cfg`` holds 20 buffers in 4 to 5 levels, with 0.349 ns of skew at ss_100C_1v60. The ECO revision keeps every cell of both trees, and its insertion delays differ from the base's by at most 14 ps, with 0.417 ns of skew among the sinks of ``clk_core`` and 0.292 ns among its flops at ss_100C_1v60 (``make FAMILY=fast eco-reports``). The speed grade's base layers hold 1,006 spare cells with their tie cells in 47 islands, 1.39% of its 72,328 logic cells, and its 100 um windows at the matcher's input register, the register port and the read-data registers hold 22.2%, 57.6% and 59.5%. Its ECO reconnects 103 spare cells and routes 183 nets again. Six of those spares are the buffers that drive read-data gate wires longer than 200 um, four beside the old drivers in ``s1`` and two in ``r``.
 
 Views
 ^^^^^
@@ -498,3 +491,5 @@ Estimates and open items
 ------------------------
 
 Every path that starts or ends at an SRAM, and the power of the SRAMs, rests on the typical-only views with a 10% derate and 8 mW a macro, so these figures are estimates. Sign-off does not read density fill, judge the inside of the SRAMs, search the shift mode for crossings, or judge Gray coding, pulse widths and reconvergence.
+
+The sign-off verdict of run 18 is SIGNOFF OPEN on all six levels, because the workload's trace comparison against the locked trace is listed open (15 of its 48 records leave 2 or 4 cycles earlier, each with the same content). The items that need that run are open with it: the testbench's workload run, coverage, mutants, the netlist runs of the workload, power, IR drop and the goals that read their figures. Every other check of sign-off passed on the six levels, and the layouts and their figures in these notes are those of run 18.
