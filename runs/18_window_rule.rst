@@ -83,7 +83,7 @@ Each family was signed off by ``make signoff SIGNOFF_ARGS=--record`` with one fa
 - Derivative, from a clone of a28ece8 (``make signoff FAMILIES=compact``). Before its ECO steps the clone's ECO script was brought to cbcee96's, so the ECO was laid out again with it; its DEF equals the trial's by checksum (``287a2533cf498824``). The command exited with status 0 after 86 minutes, with every family step passed.
 - Speed grade, from a clone of cbcee96 (``make signoff FAMILIES=fast``). The command exited with status 0 after 106 minutes, with every family step passed.
 
-Three sign-off runs shared the machine for part of the time, with at most 41.9 GB of its 47 GB in use (sampled every 10 s); an earlier first run of the speed grade lost a routing-check process to the memory limit while a CI run and a layout also ran.
+Three sign-off runs shared the machine for part of the time, with at most 41.9 GB of its 47 GB in use (sampled every 10 s from the start of the speed grade's run); an earlier first run of the speed grade lost a routing-check process to the memory limit while a CI run and a layout also ran.
 
 .. code-block:: text
 
